@@ -1,0 +1,661 @@
+Sandomierz-XTA specification
+=============================
+
+Sandomierz-XTA measures near-end and far-end crosstalk on the four pairs of a
+cable. The top fires a pulse on one pair, every enabled channel averages the
+response of its own pair, transforms the averaged record into a spectrum, and
+the top deconvolves each spectrum by the inverse reference-pulse spectrum and
+returns it in dB over a 32-bit packet stream. The block is built in IHP SG13G2
+as one top level (``xta_top``) holding four copies of one hardened channel
+partition (``xta_channel``, instances ``u_channel0`` to ``u_channel3``, all R0).
+
+The same path serves NEXT at the main unit (main role, the block fires the
+pulse) and FEXT at the remote unit (remote role, the block triggers on the
+driven pair).
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Units
+   * - top
+     - ``xta_top``
+     - ``xta_fab_if``, ``xta_async_fifo`` (command and result), ``xta_cmd_decode``,
+       ``xta_sequencer``, ``xta_deconv``, ``xta_db``, ``xta_result``,
+       ``u_ref0``, ``u_ref1``, ``u_res0``, ``u_res1`` (``xta_sram_1p512x32``),
+       ``xta_reset_sync``, ``xta_sync``, ``xta_clock_gate``
+   * - partition
+     - ``xta_channel``
+     - ``xta_capture``, ``xta_average``, ``xta_transform`` with ``BUTTERFLIES``
+       instances of ``xta_butterfly``, ``xta_readout``, ``xta_channel_ctrl``,
+       ``u_bank0`` to ``u_bank3`` (``xta_sram_2p512x32``), ``u_twiddle``
+       (``xta_sram_1p256x32``)
+
+The partition takes no parameter override. Its sizing parameter
+``BUTTERFLIES`` (1 or 2) is set by its default value. A channel does not know
+its own index. The top tells the channels apart by wiring.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Uncertainty (hold, setup)
+     - Logic
+   * - ``core_clk``
+     - ``core_clk``
+     - 7.8125 ns (128 MHz)
+     - 0.05 ns, 0.2344 ns
+     - channels, sequencer, deconvolution, dB, result buffers
+   * - ``fab_clk``
+     - ``fab_clk``
+     - 10.0 ns (100 MHz), asynchronous to ``core_clk``
+     - 0.05 ns, 0.30 ns
+     - command and result stream framing
+
+There are two modes. In ``func`` both clocks run at their periods and
+``scan_en`` and ``scan_mode`` are 0. In ``shift`` the tester drives both clock
+ports at 40 ns with 1.2 ns setup uncertainty, and ``scan_mode`` and ``scan_en``
+are 1. There is no capture mode.
+
+Setup is met at slow_1p08V_125C, and hold at slow_1p08V_125C and
+fast_1p32V_m40C, with 5% OCV on cells and nets.
+
+Measurement
+-----------
+
+A measurement is one driven pair ``p``, a channel mask, ``N = 2^n`` shots per
+phase (``n`` from 0 to 8) and two phases ``f`` = 0 and 1.
+
+Main role
+~~~~~~~~~
+
+For phase 0 and then phase 1, the sequencer fires ``N`` shots. A shot asserts
+``pulse_fire[p]`` for exactly one cycle. ``pulse_phase`` holds ``f`` from the
+first shot of a phase to its last. ``pulse_phase = 1`` fires the pulse half a
+sample period earlier than ``pulse_phase = 0``, so a sample of phase 1 sees
+the response half a sample later in the response's own time base and is
+stored at the odd point next to the even point of the same sample.
+
+The capture window of a shot opens ``D`` cycles after its pulse (register
+DELAY) and lasts 256 cycles. Its first sample word is the one that the top's
+input register holds ``D`` cycles after the cycle in which ``pulse_fire`` is
+high at the output, and its first sample is lane 0 of that word. Shots follow
+each other every ``max(PRI, D + 268)`` cycles (register INTERVAL), which leaves
+the averaging pipeline 12 cycles to finish its writes.
+
+Remote role
+~~~~~~~~~~~
+
+The block never fires. The top compares every raw sample of the driven pair
+``p`` with the threshold ``T`` (register THRESHOLD) ahead of its input
+register, so the comparison and the samples are registered together. Samples
+are ordered lane 0 to lane 3 within a word, and the sample before lane 0 is
+lane 3 of the previous word. A trigger is the first sample ``s[n]`` of a word
+for which ``s[n] > T`` and ``s[n-1] <= T``.
+
+The crossing lies in the first half of the sample interval when
+``2 (T - s[n-1]) < s[n] - s[n-1]``. The sample ``s[n]`` then comes more than
+half a sample after the crossing, and the shot goes to the odd points
+(``f = 1``). Otherwise it goes to the even points (``f = 0``). The window
+starts at ``s[n]``, at whatever lane it is, and holds 1024 samples.
+
+While a window is open, and for 12 cycles after it, triggers are ignored. A
+trigger whose half already holds ``N`` shots is counted but opens no window.
+Each accepted trigger, used or not, counts against the trigger limit ``L``
+(THRESHOLD bits 31:16, 0 for no limit). The averaging ends when both halves
+hold ``N`` shots. If the count reaches ``L`` first, the measurement ends with
+an error packet of code INCOMPLETE and sends no results.
+
+Record and bank map
+~~~~~~~~~~~~~~~~~~~
+
+A record has 2048 points. Window sample ``j`` (0 to 1023) of phase ``f`` is
+point ``x = 2j + f``. With window cycle ``c = j / 4`` and window lane
+``k = j mod 4`` this is ``x = 8c + 2k + f``.
+
+Sum ``x`` lives in bank ``b = 2 pe + po`` at address ``x[10:2]``, where ``pe``
+is the parity of the even-numbered bits of ``x`` (bits 0, 2, ..., 10) and
+``po`` the parity of its odd-numbered bits. The four window lanes of one cycle
+differ in bits 1 and 2 of ``x``, so they always fall in four different banks.
+
+Capture and averaging
+---------------------
+
+The capture front end subtracts the channel's offset ``o`` (12 bits, register
+OFFSET of the channel) from each 12-bit sample ``s``, giving
+``d = s - o`` as a 13-bit signed value. It keeps one word of history so that a
+window may start at any lane.
+
+The averaging engine keeps a 32-bit two's-complement sum per point. The first
+shot of a phase writes ``sum[x] = d`` (sign-extended). Every later shot writes
+``sum[x] = sum[x] + d``. With ``N <= 256`` a sum never exceeds 21 bits.
+
+While a channel is armed and no window is open, its banks read the eight slots
+that window cycle 0 may use: port B the slots of ``f = 0`` and port A those of
+``f = 1``. So the read data for cycle 0 is already registered when the window
+strobe arrives, and port B then reads the slots of later cycles ahead of their
+samples. Each sum read is registered at the bank pins, and the add of that
+registered read data to the sample, bank steering included, is one cycle.
+Port A writes the new sums. Averaging never stalls inside a window.
+
+The window pipeline at the channel, in cycles after the channel's input
+register takes the window's first sample word (cycle 1, the top's input
+register being cycle 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register loaded
+   * - 0
+     - top input register (word ``W``)
+   * - 1
+     - channel input register (word ``W``)
+   * - 2
+     - channel input register (word ``W+1``), window strobe, lane, phase, first and last flags
+   * - 3
+     - window lane samples of cycle 0 with offset removed; port B read address of cycle 1
+   * - 4
+     - registered read data of cycle 0 at the bank pins; sample of cycle 0 aligned with it
+   * - 5
+     - port A write address and write data of cycle 0 at the bank pins
+
+So a sample reaches its bank's write port five cycles after the top's input
+register, in both roles, and the last write of a window is at the pins 260
+cycles after its first word.
+
+On the last shot of a phase (flag ``last``) the engine tracks the largest
+magnitude ``|sum|`` written. The register is cleared when ``ctl_arm`` rises,
+and the load pass takes the largest value over both phases.
+
+Transform
+---------
+
+The transform is a 1024-point complex radix-2 decimation-in-frequency FFT of
+``z[m] = x[2m] + j x[2m+1]`` (phase 0 real, phase 1 imaginary), done in place
+in the four banks with block floating point. The split into the 1025 bins of
+the 2048-point real transform is made as the bins are read out.
+
+Complex word ``m`` is 16-bit real (bits 31:16) and 16-bit imaginary (bits
+15:0) in one 32-bit word, kept in the slot of sum ``2m``: bank of ``2m``,
+address ``m[9:1]``.
+
+Arithmetic
+~~~~~~~~~~
+
+All values are two's complement. ``a >>> s`` is an arithmetic shift right
+(rounding towards minus infinity).
+
+*Twiddle table.* Word ``k`` (0 to 255) of the table holds
+``C[k] = round(32767 cos(2 pi k / 2048))`` in bits 31:16 and
+``S[k] = round(32767 sin(2 pi k / 2048))`` in bits 15:0, with
+``round(v) = floor(v + 0.5)``. The host loads it. ``W(k)`` is
+``exp(-j 2 pi k / 2048)`` as a pair ``(wr, wi)`` of 16-bit integers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``k``
+     - ``wr``
+     - ``wi``
+   * - 0 to 255
+     - ``C[k]``
+     - ``-S[k]``
+   * - 256
+     - 23170
+     - -23170
+   * - 257 to 511
+     - ``S[512-k]``
+     - ``-C[512-k]``
+   * - 512 to 1024
+     - ``wi`` of ``W(k-512)``
+     - ``-wr`` of ``W(k-512)``
+
+*Rounded product.* ``rmul(d, W)`` for ``d = (dr, di)`` is
+``((dr wr - di wi + 2^14) >>> 15, (dr wi + di wr + 2^14) >>> 15)``.
+
+*Butterfly.* With input shift ``sh``, inputs ``a`` and ``b`` become
+``a' = (ar >>> sh, ai >>> sh)`` and ``b'`` likewise, and the outputs are
+``X = a' + b'`` and ``Y = rmul(a' - b', W)``, each component kept to 16 bits.
+The shift rule below keeps every component in range, so no output wraps.
+
+Load pass (stages 1 and 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block exponent of the load pass is the smallest ``e >= 0`` for which
+``M >> e <= 4095``, where ``M`` is the largest magnitude of the averaging.
+Each sum is normalized as ``sum >>> e``, which lies in -4096 to 4095, so the
+two stages that follow grow it to at most about 23,900.
+
+Step ``t`` (0 to 255) reads the sums of complex words ``t``, ``t+256``,
+``t+512`` and ``t+768`` (eight reads), and writes those four words:
+
+.. code-block:: text
+
+   u0 = z[t] + z[t+512]          u2 = rmul(z[t] - z[t+512], W(2t))
+   u1 = z[t+256] + z[t+768]      u3 = rmul(z[t+256] - z[t+768], W(2t+512))
+   z'[t]     = u0 + u1           z'[t+256] = rmul(u0 - u1, W(4t))
+   z'[t+512] = u2 + u3           z'[t+768] = rmul(u2 - u3, W(4t))
+
+Word ``m`` of a step goes back to the slot of sum ``2m``, which the step has
+just read, so no sum is overwritten before it is read. The step needs two
+twiddle words (``2t`` and ``4t`` through the symmetry table) and uses both
+ports of every bank, so it takes two cycles.
+
+Passes 3 to 10
+~~~~~~~~~~~~~~
+
+Pass ``s`` has span ``h = 2^(10-s)`` (128 down to 1). Its butterflies pair
+words ``m`` and ``m + h`` for every ``m`` whose bit ``log2 h`` is 0, with
+twiddle ``W(n 1024 / h)``, ``n = m mod h``. Output ``X`` goes to ``m`` and
+``Y`` to ``m + h``.
+
+The input shift of a pass comes from the largest output component magnitude
+``P`` of the previous pass (the load pass for pass 3): ``sh = 0`` if
+``P < 11585``, 1 if ``P < 23170``, else 2. A radix-2 output component grows by
+at most ``2 sqrt(2)``, so every output fits in 16 bits.
+
+Two butterflies run per cycle. They differ in bit ``log2 h + 1`` of ``m``, so
+their four words lie in four banks and share one twiddle. Port B reads and
+port A writes, one word each per bank and cycle. A pass starts reading only
+when the previous pass's last write is done and its largest component is
+registered, so a pass never reads a word that is still being written and
+always knows its shift before its first butterfly.
+
+The block exponent of the transform is ``E = e + sum of sh`` over passes 3 to
+10. After pass 10 the words hold ``Z[k]``, the DFT of ``z`` divided by
+``2^E``, with ``Z[k]`` at word ``bitrev10(k)``.
+
+Cycle budget at two butterflies (one butterfly doubles the butterfly terms):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Cycles
+   * - load pass, stages 1 and 2
+     - 512
+   * - passes 3 to 10
+     - 8 x 256
+   * - pipeline drain between passes (10 passes, at most 20 cycles each)
+     - at most 200
+   * - total
+     - at most 2,760, against the goal of 2,950
+
+Readout and split
+-----------------
+
+The top reads one bin per cycle by bin index ``k`` (0 to 1024) with a fixed
+latency. The channel reads ``A = Z[k mod 1024]`` on port B and
+``B = Z[(1024 - k) mod 1024]`` on port A, and the twiddle word for ``W(k)``,
+and forms
+
+.. code-block:: text
+
+   P = (Ar + Br, Ai - Bi)
+   Q = (Ar - Br, Ai + Bi)
+   V = (wi, -wr) of W(k)            (that is -j W(k))
+   G = P + rmul(Q, V)               18-bit real and imaginary
+
+``G`` is twice the bin ``X[k]`` of the 2048-point real transform of the record,
+divided by ``2^E``. Bins 0 and 1024 come out real.
+
+Deconvolution and dB
+--------------------
+
+The inverse reference spectrum ``R`` is 1024 words of 16-bit real (31:16) and
+imaginary (15:0) parts. Word ``k`` for bin ``k`` (1 to 1023) is at address
+``k >> 1`` of ``u_ref0`` (``k`` even) or ``u_ref1`` (``k`` odd). Word 0 holds
+the real factor of bin 0 in bits 31:16 and that of bin 1024 in bits 15:0, both
+taken with a zero imaginary part.
+
+For each bin the top forms
+
+.. code-block:: text
+
+   Y  = ((Gr Rr - Gi Ri + 2^14) >>> 15, (Gr Ri + Gi Rr + 2^14) >>> 15)   20 bits
+   Q2 = Yr^2 + Yi^2                                                     40 bits, unsigned
+   Eb = E - 1 - n                                                       bin exponent
+
+and the dB code, a signed 16-bit value in steps of 1/64 dB:
+
+.. code-block:: text
+
+   Q2 = 0:  code = -32768
+   else:    p     = position of the leading one of Q2 (0 to 39)
+            m8    = floor(Q2 * 256 / 2^p) - 256          (0 to 255)
+            L     = 1024 p + BASE[m8 >> 5] + ((SLOPE[m8 >> 5] * (m8 & 31)) >> 5)
+            code  = ((L + 2048 Eb) * 12330 + 32768) >>> 16
+            code  = clamped to -32767 .. 32767
+
+``BASE[i] = floor(1024 log2(1 + i/8) + 0.5)`` for ``i`` = 0 to 8 (0, 174, 330,
+470, 599, 717, 827, 929, 1024) and ``SLOPE[i] = BASE[i+1] - BASE[i]``. The
+constant 12330 is ``10 log10(2) x 64 / 1024`` in units of ``2^-16``, so each
+step of ``Eb`` adds 6.0206 dB. The code is ``10 log10`` of the bin's power in
+the record's sample units squared, averaged over the ``N`` shots.
+
+Result buffers
+--------------
+
+Bins 0 to 1023 fill the 512 words of one result buffer, bin ``2w`` in bits
+15:0 and bin ``2w+1`` in bits 31:16 of word ``w``, and bin 1024 is held in a
+register. While one buffer is filled for one channel, the other drains to the
+fabric as a result packet. Enabled channels are read out in index order.
+
+Packets
+-------
+
+Both streams carry packets of a header word and ``length`` payload words.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - type
+   * - 27:24
+     - channel (result packets), else 0
+   * - 23:16
+     - register address (REG_WRITE), error code (ERROR), flags (RESULT), else 0
+   * - 15:0
+     - length in payload words
+
+.. list-table:: Commands
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Length
+     - Payload and action
+   * - 1
+     - REG_WRITE
+     - 1
+     - the value for the register named in bits 23:16
+   * - 2
+     - TWIDDLE_LOAD
+     - 256
+     - table words 0 to 255, written to all four channels at once
+   * - 3
+     - REF_LOAD
+     - 1024
+     - reference words 0 to 1023
+   * - 4
+     - START
+     - 0
+     - starts a measurement
+   * - 5
+     - ABORT
+     - 0
+     - ends a measurement at once
+   * - 6
+     - STATUS
+     - 0
+     - asks for a status packet
+
+.. list-table:: Result stream packets
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Length
+     - Payload
+   * - 8
+     - RESULT
+     - 513
+     - result buffer words 0 to 511, then bin 1024 in bits 15:0 (bits 31:16 zero); flag bit 16 is the role
+   * - 9
+     - STATUS
+     - 2
+     - status words 0 and 1
+   * - 10
+     - ERROR
+     - 1
+     - bits 15:0 count the errors that this packet reports (at least 1)
+
+.. list-table:: Error codes
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Cause
+   * - 1
+     - UNKNOWN
+     - unknown command type
+   * - 2
+     - LENGTH
+     - known type with another length
+   * - 3
+     - BUSY
+     - REG_WRITE, TWIDDLE_LOAD, REF_LOAD or START during a measurement
+   * - 4
+     - NOT_READY
+     - START with an empty channel mask or an invalid table
+   * - 5
+     - CUT
+     - a command cut by a core reset, reported by the fabric side
+   * - 6
+     - INCOMPLETE
+     - the remote role's trigger limit ran out
+   * - 7
+     - ADDRESS
+     - REG_WRITE to an unknown register
+
+Every command is consumed by its length, whatever its type. A refused or
+malformed command has no effect and is answered by an error packet. Commands
+are decoded without waiting on the result stream. One status reply and one
+error reply are held in registers and sent at the next packet boundary. A
+second error before the first is sent adds to its count and keeps the first
+code. A second status request before the first is sent is merged with it.
+
+A measurement lasts from START until the last result packet is complete in
+the result buffer, or until ABORT or INCOMPLETE. ABORT and STATUS are taken at
+any time. ABORT stops the sequencer, the windows and the transforms at once. A
+result packet whose header has been sent is completed, and no further result
+packet is sent.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Fields
+   * - 0x00
+     - CONTROL
+     - 1:0 driven pair ``p``; 2 role (0 main, 1 remote); 7:4 channel mask; 11:8 shots code ``n`` (values over 8 act as 8)
+   * - 0x01
+     - DELAY
+     - 15:0 capture delay ``D`` in cycles (0 acts as 1)
+   * - 0x02
+     - INTERVAL
+     - 15:0 pulse repetition interval ``PRI`` in cycles
+   * - 0x03
+     - THRESHOLD
+     - 11:0 threshold ``T``; 31:16 trigger limit ``L``
+   * - 0x10 to 0x13
+     - OFFSET0 to OFFSET3
+     - 11:0 offset of channel 0 to 3
+
+All registers reset to 0.
+
+.. list-table:: Status words
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 2:0
+     - state: 0 idle, 1 averaging, 2 transform, 3 readout
+   * - 0
+     - 7:4
+     - channel mask
+   * - 0
+     - 8
+     - role
+   * - 0
+     - 9
+     - twiddle table valid
+   * - 0
+     - 10
+     - reference table valid
+   * - 0
+     - 11
+     - last measurement ended INCOMPLETE
+   * - 0
+     - 12
+     - last measurement ended by ABORT
+   * - 0
+     - 31:16
+     - triggers counted in the current or last measurement
+   * - 1
+     - 15:0
+     - transform cycles of the last measurement (slowest channel, from start strobe to busy low)
+   * - 1
+     - 31:16
+     - errors reported since reset
+
+A table is valid once it is completely loaded. A load cut by a reset leaves
+it invalid until loaded again, and a core reset clears both valid flags.
+
+Resets
+------
+
+``core_rst_n`` and ``fab_rst_n`` are active low, asserted asynchronously and
+released through a two-stage synchronizer in their own domain. The top
+distributes the synchronized core reset to the partitions, so all four
+channels leave reset in the same cycle. Each reset must be held low for at
+least 16 cycles of ``core_clk`` and 16 cycles of ``fab_clk`` (160 ns), which
+covers both synchronizers, the reset status synchronizers of the other domain
+and the FIFO pointers on both sides.
+
+A reset of either domain alone clears both sides of both FIFOs. While a
+domain, or the FIFO behind a port, is in reset, ``cmd_ready`` is low and no
+new word is offered on ``res_data``.
+
+*Core reset alone.* The fabric side keeps the framing of both streams. It
+drops the rest of a command that the reset cut, taking its words once the core
+side is out of reset, and then sends an error packet of code CUT. A result
+word already offered stays offered until it is taken. The rest of a cut result
+packet is padded to its stated length with the fill word ``0x80008000`` once
+the core side is out of reset. Both tables become invalid, and a measurement
+in progress is lost.
+
+*Fabric reset alone.* The core side abandons the command being decoded
+(a cut table load leaves that table invalid) and drops a pending status or
+error reply. A result packet in progress is sent again in full from its buffer
+once the fabric side is out of reset. A measurement in progress goes on, and
+its results are sent once the fabric side is out of reset.
+
+Partition interface
+-------------------
+
+Every partition port is registered inside the partition next to its pin, and
+the top drives every partition input from a flop and registers every
+partition output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - clock, synchronized reset from the top
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     - scan controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - scan chains
+   * - ``adc_data``
+     - in
+     - 48
+     - sample word, lane ``k`` in bits ``12k+11:12k``
+   * - ``cfg_valid``, ``cfg_table``, ``cfg_addr``, ``cfg_data``
+     - in
+     - 1, 1, 8, 32
+     - write of the offset register (``cfg_table`` = 0, ``cfg_addr`` = 0) or of twiddle word ``cfg_addr`` (``cfg_table`` = 1)
+   * - ``ctl_arm``
+     - in
+     - 1
+     - high while a measurement uses this channel
+   * - ``ctl_window``, ``ctl_lane``, ``ctl_phase``, ``ctl_first``, ``ctl_last``
+     - in
+     - 1, 2, 1, 1, 1
+     - window strobe for one cycle, one cycle after the window's first word; start lane, phase, first and last shot of the phase
+   * - ``ctl_transform``, ``ctl_abort``
+     - in
+     - 1
+     - one-cycle strobes
+   * - ``ctl_busy``
+     - out
+     - 1
+     - high from a window strobe to its last write, and from a transform strobe to its end
+   * - ``ctl_exponent``
+     - out
+     - 6
+     - block exponent ``E`` of the last transform
+   * - ``bin_req``, ``bin_index``
+     - in
+     - 1, 11
+     - bin request
+   * - ``bin_valid``, ``bin_re``, ``bin_im``
+     - out
+     - 1, 18, 18
+     - bin ``G``, a fixed number of cycles after its request
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Dir
+     - Budget in ``func``
+   * - converter samples
+     - ``adc_pair0[47:0]`` to ``adc_pair3[47:0]``, lane ``k`` in bits ``12k+11:12k``
+     - in
+     - 3.5 ns input delay on ``core_clk``
+   * - pulse
+     - ``pulse_fire[3:0]`` (one-hot, one cycle), ``pulse_phase``
+     - out
+     - 3.1 ns output delay on ``core_clk``
+   * - commands
+     - ``cmd_data[31:0]``, ``cmd_valid`` in, ``cmd_ready`` out
+     - 
+     - 5.0 ns each way on ``fab_clk``
+   * - results
+     - ``res_data[31:0]``, ``res_valid`` out, ``res_ready`` in
+     - 
+     - 5.0 ns each way on ``fab_clk``
+   * - clocks, resets
+     - ``core_clk``, ``core_rst_n``, ``fab_clk``, ``fab_rst_n``
+     - in
+     - resets asynchronous
+   * - test
+     - ``scan_en``, ``scan_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - 
+     - 10 ns each way on the 40 ns shift clock
+
+Both streams use valid/ready: a word moves in a cycle in which valid and ready
+are both high, and a word once offered is held until taken.
