@@ -108,12 +108,14 @@ half a sample after the crossing, and the shot goes to the odd points
 (``f = 1``). Otherwise it goes to the even points (``f = 0``). The window
 starts at ``s[n]``, at whatever lane it is, and holds 1024 samples.
 
-While a window is open, and for 12 cycles after it, triggers are ignored. A
+While a window is open, and for 12 cycles after the word that holds its last
+sample, triggers are ignored. A
 trigger whose half already holds ``N`` shots is counted but opens no window.
 Each accepted trigger, used or not, counts against the trigger limit ``L``
 (THRESHOLD bits 31:16, 0 for no limit). The averaging ends when both halves
-hold ``N`` shots. If the count reaches ``L`` first, the measurement ends with
-an error packet of code INCOMPLETE and sends no results.
+hold ``N`` shots. If the count reaches ``L`` while a half still holds fewer
+than ``N`` shots after that trigger, the measurement ends with an error packet
+of code INCOMPLETE and sends no results.
 
 Record and bank map
 ~~~~~~~~~~~~~~~~~~~
@@ -234,7 +236,7 @@ Load pass (stages 1 and 2)
 The block exponent of the load pass is the smallest ``e >= 0`` for which
 ``M >> e <= 4095``, where ``M`` is the largest magnitude of the averaging.
 Each sum is normalized as ``sum >>> e``, which lies in -4096 to 4095, so the
-two stages that follow grow it to at most about 23,900.
+two stages that follow keep every component within 23,168.
 
 Step ``t`` (0 to 255) reads the sums of complex words ``t``, ``t+256``,
 ``t+512`` and ``t+768`` (eight reads), and writes those four words:
@@ -305,6 +307,9 @@ and forms
    Q = (Ar - Br, Ai + Bi)
    V = (wi, -wr) of W(k)            (that is -j W(k))
    G = P + rmul(Q, V)               18-bit real and imaginary
+
+For ``k`` = 0, 512 and 1024, ``A`` and ``B`` are the same word, which port B
+reads alone, so the two ports never touch one address.
 
 ``G`` is twice the bin ``X[k]`` of the 2048-point real transform of the record,
 divided by ``2^E``. Bins 0 and 1024 come out real.
@@ -659,3 +664,67 @@ Top ports
 
 Both streams use valid/ready: a word moves in a cycle in which valid and ready
 are both high, and a word once offered is held until taken.
+
+Clock structure
+---------------
+
+Each domain has one clock tree from its port. The core tree of the top drives
+the four partitions' ``core_clk`` pins, the top's own core registers and the
+four top SRAMs. It is balanced against the insertion delay that the
+partition's timing views give, so that flops on both sides of a partition port
+see the same mean arrival.
+
+Every unit's clock is gated at its root by its own busy state through
+``xta_clock_gate`` (``sg13g2_slgcp_1``, test enable on ``scan_en``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enabled while
+   * - capture and averaging
+     - ``ctl_arm`` or ``ctl_busy`` of a window
+   * - transform
+     - a transform runs
+   * - readout
+     - a bin request is in flight
+   * - sequencer, deconvolution and dB
+     - a measurement is active
+   * - configuration registers, command decode, stream framing
+     - always (ungated)
+
+An idle channel clocks only its configuration registers. Registers with an
+enable may be gated further by synthesis.
+
+Every SRAM is clocked about 0.5 ns ahead of its read-data flops. The slow
+corner clock-to-output is about 6.6 ns for the two-port macro, 6.4 ns for the
+single-port 512x32 and 5.1 ns for the 256x32. With 5% OCV, 3% uncertainty and
+the 0.34 ns setup of a scan flop, a read path of the two-port macro keeps about
+0.3 ns for its wire, and the early clock adds 0.5 ns. The address, data and
+mask pins have 0.7 to 0.9 ns of negative setup, but ``MEN``, ``WEN`` and
+``REN`` have up to about 1 ns of positive setup, so every SRAM input is driven
+straight from a flop at its pins and every read port feeds a flop at its pins
+with no logic in between.
+
+Scan
+----
+
+Scan flops are swapped in after the floorplan and stitched by placement after
+the first global placement. Chains follow the clock domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Ports
+   * - partition
+     - four, all ``core_clk``
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - top
+     - three ``core_clk`` chains and one ``fab_clk`` chain of its own
+     - ``scan_in[19:16]``, ``scan_out[19:16]``; ``scan_in[4i+j]`` feeds ``u_channelI.scan_in[j]``
+
+Chains stay under about 1,200 flops. In ``shift`` mode ``scan_mode`` makes every
+reset come from its port, the clock gates open on ``scan_en``, and no chain ends
+on a synchronizer's first stage. ``scan_en`` is distributed by a buffer tree.

@@ -1,0 +1,103 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+worked concrete cases through it. A second reading of the plan and the
+requirements added cases S1 to S4, and two changes made while the
+specification was written (A1, A2) were worked through the same way. Each
+row names the test or run that covers it. The fixes are in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Complex word ``m`` stored in the slot of sum ``m`` lets load step 0 write word 256 over a sum that step 128 still needs. About 480 of 1,024 writes destroy unread sums.
+     - blocking
+     - Word ``m`` lives in the slot of sum ``2m`` (bank of ``2m``, address ``m[9:1]``), so a load step writes only slots it has just read.
+     - Transform unit test with an assertion that no slot is written before the load pass reads it; model test of the same rule; bench run ``limits`` on the ``distinct`` record.
+   * - R2
+     - The cycle table exceeded its own goal, and a split pass with one read and one write per bank takes about 460 cycles.
+     - serious
+     - Stages 1 and 2 are folded into the load pass, and the split moves to the readout (A1). The budget is at most 2,760 cycles against 2,950.
+     - ``FIGURE transform_cycles`` of the bench run ``workload``; transform unit test assertion that no bank port is used twice in a cycle.
+   * - R3
+     - 1,025 bins of 16 bits need 513 words, and a result buffer holds 512.
+     - serious
+     - Bins 0 to 1023 fill the buffer, bin 1024 is held in a register, and a result packet has 513 data words.
+     - Bench run ``limits`` checks packet length and bins 0, 1 and 1024 against the model.
+   * - R4
+     - Shifting at most one bit per pass lets ``a = 16000(1+j)``, ``b = -a``, ``W = (1-j)/sqrt 2`` reach 45,255, which wraps.
+     - serious
+     - Each pass shifts 0, 1 or 2 bits from the previous pass's largest component against 11,585 and 23,170, and the load pass normalizes to 4,095.
+     - Model test of the case and the thresholds; transform unit test with full-scale inputs; bench run ``limits`` on the ``fullscale`` record.
+   * - R5
+     - Packet framing in the core domain lets a core reset during a table load turn data into headers, and a fabric reset write later commands into the table.
+     - blocking
+     - Framing counters live in the fabric domain, and words cross with a header mark. Cut commands are dropped and reported, cut result packets are padded, a cut table is invalid.
+     - Bench runs ``reset_core``, ``reset_fab`` and ``reset_both``.
+   * - R6
+     - In the remote role a window could open only on a word boundary, and the half-sample phase could not be told apart.
+     - serious
+     - The trigger is compared ahead of the input register, a window starts at any lane, and each shot goes to the even or odd points by the half of the interval that holds the crossing.
+     - Bench run ``remote`` with crossings in every lane and both halves; model test of the half rule.
+   * - R7
+     - With ``res_ready`` held low, a status request stalled the decoder and a later abort was never seen.
+     - serious
+     - Commands are decoded without waiting on the result stream, and one status and one error reply wait in registers.
+     - Bench run ``backpressure``.
+   * - R8
+     - Sign-off's power over the whole workload run is about half the four-transform current, so the drop limit could pass at the average and fail at full load.
+     - serious
+     - The power window is the four transforms, marked by ``FIGURE full_load_start_ns`` and ``FIGURE full_load_end_ns``.
+     - Sign-off power and ir at both levels.
+   * - R9
+     - An unrotated 256x32 table in the south-west corner has its pins on the partition edge, and a rotated one makes the west column 1,788 um.
+     - serious
+     - The table is mirrored about the x axis (pins north) with a 30 um escape channel under bank 1.
+     - Floorplan and macro-orientation check in CI.
+   * - R10
+     - The read-path margin is about 0.3 ns, not 0.7 ns, and an early SRAM clock costs the enables up to 1 ns of setup.
+     - minor
+     - Every SRAM is clocked about 0.5 ns early at both levels, and the enables come straight from flops at the pins.
+     - Placed and routed slow-corner timing of every SRAM path.
+   * - R11
+     - The locked cell ceilings allow three times the estimates.
+     - minor
+     - Not adopted. The ceiling is twice each level's estimate, and the size the design aims at is set by ``BUTTERFLIES`` and reported.
+     - Cell counts at first synthesis in the run records.
+   * - S1
+     - Half-sample interleaving was reversed in the remote role and undefined in the main role, which gives a -3 dB droop at 128 MHz and a null just off 256 MHz.
+     - serious
+     - A first-half crossing goes to the odd points, and ``pulse_phase = 1`` fires half a sample earlier than phase 0.
+     - Model test with an analytic pulse and pure tones at 128 and 255.5 MHz; bench runs ``limits`` (``pulse`` record) and ``remote``.
+   * - S2
+     - A reference load or a new start while spectra wait for a result buffer corrupts results, and a twiddle load meets transform reads.
+     - serious
+     - From START until the last result buffer is filled, REG_WRITE, TWIDDLE_LOAD, REF_LOAD and START are consumed without effect and answered with error BUSY. ABORT and STATUS stay available.
+     - Bench run ``commands``.
+   * - S3
+     - Overlapped passes choose their shift before the previous pass's last outputs are known, so a late peak overflows.
+     - serious
+     - A pass starts only after the previous pass's last write and its largest component are registered. The drain is counted in the budget.
+     - Transform unit test with the peak in the last butterflies of a pass; ``FIGURE transform_cycles``.
+   * - S4
+     - A core reset both holds and withdraws an offered result word.
+     - serious
+     - The offered word sits in a fabric-domain register reset only by ``fab_rst_n`` and stays offered until taken. Nothing new is offered until the FIFO leaves reset, and the cut packet is then padded.
+     - Bench run ``reset_core`` with ``res_ready`` low across the reset.
+   * - A1
+     - An in-place split pass pairs four points that may share a bank, so it needs both ports, a reorder buffer and a conflict-free schedule, which no cycle-level rule in the plan gave.
+     - serious
+     - The split is made at readout. The readout reads ``Z[k]`` and ``Z[1024-k]`` on the two ports of the banks and the twiddle in the same cycle, one bin per cycle, so no schedule is needed and the transform loses 256 cycles.
+     - Readout unit test against the model for bins 0, 1, 511, 512, 513, 1023 and 1024; bench run ``workload``.
+   * - A2
+     - In the remote role the window strobe reaches the channel one cycle after its first word, so a read issued after the strobe puts the first write six cycles after the top's input register, one more than the five allowed.
+     - serious
+     - While armed, the banks read the eight slots of window cycle 0 on both ports, so the read data of cycle 0 is registered when the samples are, and the first write is at cycle 5.
+     - Average unit test that checks the write cycle of every sample; bench runs ``workload`` and ``remote``.

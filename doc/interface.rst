@@ -1,0 +1,145 @@
+Sandomierz-XTA interface
+========================
+
+This note gives what is seen at the ports of ``xta_top`` and ``xta_channel``
+and in the registers, cycle by cycle where it matters, and the outcome
+wherever two requests can meet on one address or resource. Packet formats,
+error codes, registers and status words are defined in the specification,
+sections Packets, Registers and Resets, and are not repeated here.
+
+Streams
+-------
+
+``cmd_*`` and ``res_*`` are valid/ready streams on ``fab_clk``. A word moves in
+a cycle in which valid and ready are both high. A word once offered on
+``res_data`` is held with ``res_valid`` high until it is taken, across a core
+reset too. ``cmd_ready`` may fall in any cycle and says nothing about the
+packet in progress.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``cmd_data``
+     - in
+     - 32
+     - ``fab_clk``
+     - command word
+   * - ``cmd_valid``
+     - in
+     - 1
+     - ``fab_clk``
+     - a command word is offered
+   * - ``cmd_ready``
+     - out
+     - 1
+     - ``fab_clk``
+     - the block takes the word; low while either domain is in reset
+   * - ``res_data``
+     - out
+     - 32
+     - ``fab_clk``
+     - result stream word
+   * - ``res_valid``
+     - out
+     - 1
+     - ``fab_clk``
+     - a word is offered
+   * - ``res_ready``
+     - in
+     - 1
+     - ``fab_clk``
+     - the host takes the word
+
+A packet on the result stream is never interleaved with another. RESULT
+packets leave in channel index order, one for each enabled channel.
+
+Converter interface
+-------------------
+
+``adc_pair0`` to ``adc_pair3`` carry four 12-bit unsigned samples per
+``core_clk`` cycle, lane 0 first in time. The block registers them at its
+pins. In the main role ``pulse_fire[p]`` is high for one cycle per shot and
+``pulse_phase`` gives the phase of the shot. The window's first word is the
+one that the block's input register takes ``D`` cycles after the cycle in
+which ``pulse_fire`` is high at the output, that is, the word presented on
+``adc_pairI`` in the ``D``-th cycle after the pulse cycle. Shots follow every
+``max(PRI, D + 268)`` cycles, phase 0 shots first.
+
+In the remote role the block drives ``pulse_fire`` and ``pulse_phase`` low and
+triggers on the driven pair's samples by the rule of the specification,
+section Remote role.
+
+Partition interface
+-------------------
+
+Every partition input is taken by a flop next to its pin, and every output
+comes from a flop. The top drives each input from a flop and registers each
+output. Cycle numbers below are at the partition ports.
+
+- ``adc_data`` carries the top's registered sample word. The window strobe
+  ``ctl_window`` is high for one cycle, one cycle after ``adc_data`` carried
+  the window's first word, with ``ctl_lane``, ``ctl_phase``, ``ctl_first`` and
+  ``ctl_last`` valid in the same cycle.
+- ``ctl_arm`` is high from the start of a measurement to the end of its
+  averaging on each enabled channel. A strobe while ``ctl_arm`` is low is
+  ignored.
+- ``ctl_busy`` rises within two cycles of ``ctl_window`` or ``ctl_transform``
+  and falls after the last write of the window or the last write of the
+  transform. ``ctl_exponent`` holds the block exponent of the last transform
+  while ``ctl_busy`` is low.
+- ``bin_req`` with ``bin_index`` asks for one bin. ``bin_valid`` with
+  ``bin_re`` and ``bin_im`` follows after a fixed number of cycles, one bin
+  per cycle at most. Requests are only made while ``ctl_busy`` is low.
+- ``cfg_valid`` writes one word. The top makes no configuration write while
+  the channel is armed or busy.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - The two ports of one bank in one cycle
+     - They never touch one address. In averaging and passes 3 to 10, port A writes and port B reads. In the load pass and the readout both ports read, or both write, different words. An assertion in the transform and in the averaging engine checks it.
+   * - A window strobe while the previous window of the channel is still writing
+     - Cannot happen, because shots are at least ``D + 268`` cycles apart and triggers are ignored for 12 cycles after a window. The first write of a window is at least 8 cycles after the last write of the one before.
+   * - REG_WRITE, TWIDDLE_LOAD, REF_LOAD or START during a measurement
+     - Consumed without effect and answered with ERROR code BUSY. The measurement goes on.
+   * - TWIDDLE_LOAD during a transform
+     - Refused as above, so the single-port table is never written while the transform or the readout reads it.
+   * - A command after ABORT
+     - ABORT ends the measurement in the cycle after it is decoded. A command behind it in the stream is decoded after that and is taken as at idle.
+   * - ABORT while a RESULT packet is being sent
+     - The packet is completed. No further RESULT packet is sent.
+   * - ABORT at idle
+     - No effect and no reply.
+   * - STATUS while a RESULT packet waits on ``res_ready``
+     - The request is decoded at once and the reply waits in a register. The STATUS packet follows the packet in progress, and its words are taken when its header is sent. Further requests before it is sent give no further packet.
+   * - An error while an error reply waits
+     - The waiting reply keeps its code and its count grows by one. Its payload gives the count.
+   * - STATUS and ERROR replies both waiting at a packet boundary
+     - The ERROR packet goes first, then the STATUS packet, then the next RESULT packet.
+   * - A filled result buffer while both buffers hold unsent packets
+     - The readout pauses with its channel's spectrum kept in the banks until a buffer is free.
+   * - A core reset while ``res_valid`` is high and ``res_ready`` low
+     - The word stays offered until taken. Nothing new is offered until the core side is out of reset, and the rest of the cut packet is then padded with ``0x80008000``.
+   * - A core reset during a command
+     - ``cmd_ready`` is low during the reset. Afterwards the rest of the cut command is taken and dropped, and an ERROR packet of code CUT is sent at the next packet boundary.
+   * - A fabric reset during a command or a result packet
+     - The core side drops the command being decoded (a cut table load leaves the table invalid) and its waiting replies. The RESULT packet in progress is sent again in full once the fabric side is out of reset.
+
+Reset lengths
+-------------
+
+Each reset must be held low for at least 16 cycles of ``core_clk`` and 16
+cycles of ``fab_clk``. The first command word after a reset ends is taken as
+soon as ``cmd_ready`` is high, which is at most 8 cycles of ``fab_clk`` after
+the later of the two resets ends.
