@@ -1,0 +1,20 @@
+# THREADS
+THREADS ?= 4
+
+# SYNTHESIS
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+
+# PLACE AND ROUTE
+PNR := laypnr -exit -no_splash -threads $(THREADS)
+
+# HOOKS
+POST_TRACKS_TCL := tools/align_tracks.tcl
+
+# PICTURES
+# laypnr draws no picture, so OpenROAD's GUI takes the DEF offscreen.
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -gui -exit
+
+# SIGN-OFF
+SIGNOFF := signoff
+SIGNOFF_JOBS := -j $(THREADS)
