@@ -1,0 +1,45 @@
+source flow/common.tcl
+set out $::env(OUT)
+
+read_db $out/2_floorplan.odb
+read_sdc $::env(SDC)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# GLOBAL PLACEMENT
+# The core is 62% full by design, so the density target leaves the placer
+# some room to spread around the busy pin edges of the banks.
+global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
+
+# SCAN HOOK
+if {[info exists ::env(POST_GLOBAL_PLACE_TCL)] && $::env(POST_GLOBAL_PLACE_TCL) ne ""} {
+    source $::env(POST_GLOBAL_PLACE_TCL)
+}
+
+# PORT BUFFERS
+# buffer_ports leaves out inputs under case analysis, so the scan controls
+# get theirs by hand.
+buffer_ports
+foreach port {scan_en scan_mode} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets $port] -buffer_name ${port}_buffer
+}
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# REPORT
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $out/3_place.odb
+write_def $out/3_place.def
