@@ -425,7 +425,7 @@ Both streams carry packets of a header word and ``length`` payload words.
    * - 10
      - ERROR
      - 1
-     - bits 15:0 count the errors that this packet reports (at least 1)
+     - bits 15:0 count the errors that this packet reports (at least 1, saturating at 65535)
 
 .. list-table:: Error codes
    :header-rows: 1
@@ -456,7 +456,9 @@ Both streams carry packets of a header word and ``length`` payload words.
      - REG_WRITE to an unknown register
 
 Every command is consumed by its length, whatever its type. A refused or
-malformed command has no effect and is answered by an error packet. Commands
+malformed command has no effect and is answered by an error packet. A command
+is checked for type, length and register address before it is checked for
+BUSY and NOT_READY. Commands
 are decoded without waiting on the result stream. One status reply and one
 error reply are held in registers and sent at the next packet boundary. A
 second error before the first is sent adds to its count and keeps the first
@@ -530,7 +532,7 @@ All registers reset to 0.
      - transform cycles of the last measurement (slowest channel, from start strobe to busy low)
    * - 1
      - 31:16
-     - errors reported since reset
+     - errors counted by the core side since its reset, CUT aside, saturating at 65535
 
 A table is valid once it is completely loaded. A load cut by a reset leaves
 it invalid until loaded again, and a core reset clears both valid flags.
@@ -551,16 +553,21 @@ domain, or the FIFO behind a port, is in reset, ``cmd_ready`` is low and no
 new word is offered on ``res_data``.
 
 *Core reset alone.* The fabric side keeps the framing of both streams. It
-drops the rest of a command that the reset cut, taking its words once the core
-side is out of reset, and then sends an error packet of code CUT. A result
+sees a core reset within three ``fab_clk`` cycles of its assertion. It drops
+the rest of a command that the reset cut, taking its words once the core side
+is out of reset, and then sends an error packet of code CUT. Words of that
+command taken before the reset was seen are dropped with it. A command that
+was already complete at the port when the reset was seen is lost without a
+report. A result
 word already offered stays offered until it is taken. The rest of a cut result
 packet is padded to its stated length with the fill word ``0x80008000`` once
 the core side is out of reset. Both tables become invalid, and a measurement
 in progress is lost.
 
 *Fabric reset alone.* The core side abandons the command being decoded
-(a cut table load leaves that table invalid) and drops a pending status or
-error reply. A result packet in progress is sent again in full from its buffer
+(a cut table load leaves that table invalid) and drops the status or error
+reply that waits when the reset begins. An error that arises during the reset
+is kept and sent afterwards. A result packet in progress is sent again in full from its buffer
 once the fabric side is out of reset. A measurement in progress goes on, and
 its results are sent once the fabric side is out of reset.
 
