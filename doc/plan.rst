@@ -466,7 +466,8 @@ code. A second status request before the first is sent is merged with it.
 
 A measurement lasts from START until the last result packet is complete in
 the result buffer, or until ABORT or INCOMPLETE. ABORT and STATUS are taken at
-any time. ABORT stops the sequencer, the windows and the transforms at once. A
+any time. ABORT stops the sequencer, the windows and the transforms at once
+(window writes already in flight reach the bank pins for two more cycles). A
 result packet whose header has been sent is completed, and no further result
 packet is sent.
 
@@ -604,7 +605,7 @@ partition output.
    * - ``cfg_valid``, ``cfg_table``, ``cfg_addr``, ``cfg_data``
      - in
      - 1, 1, 8, 32
-     - write of the offset register (``cfg_table`` = 0, ``cfg_addr`` = 0) or of twiddle word ``cfg_addr`` (``cfg_table`` = 1)
+     - write of the offset register (``cfg_table`` = 0, ``cfg_addr`` = 0) or of twiddle word ``cfg_addr`` (``cfg_table`` = 1); a table write while the transform or the readout owns the table is dropped
    * - ``ctl_arm``
      - in
      - 1
@@ -620,7 +621,7 @@ partition output.
    * - ``ctl_busy``
      - out
      - 1
-     - high from a window strobe to its last write, and from a transform strobe to its end
+     - rises two cycles after a window or transform strobe, and falls after the window's last write (port cycle 261, counting from the cycle in which ``adc_data`` carries the first word) or at the transform's end
    * - ``ctl_exponent``
      - out
      - 6
@@ -632,7 +633,7 @@ partition output.
    * - ``bin_valid``, ``bin_re``, ``bin_im``
      - out
      - 1, 18, 18
-     - bin ``G``, a fixed number of cycles after its request
+     - bin ``G``, exactly 10 cycles after its request
 
 Top ports
 ---------
