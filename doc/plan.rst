@@ -250,8 +250,10 @@ Step ``t`` (0 to 255) reads the sums of complex words ``t``, ``t+256``,
 
 Word ``m`` of a step goes back to the slot of sum ``2m``, which the step has
 just read, so no sum is overwritten before it is read. The step needs two
-twiddle words (``2t`` and ``4t`` through the symmetry table) and uses both
-ports of every bank, so it takes two cycles.
+twiddle words (``2t`` and ``4t`` through the symmetry table) from the
+single-port table and four butterflies, so it takes two cycles: all eight
+reads in one and the four writes in the next. A sum larger than ``M``, which
+the averaging never writes, would wrap modulo 2^16 after normalization.
 
 Passes 3 to 10
 ~~~~~~~~~~~~~~
@@ -288,10 +290,10 @@ Cycle budget at two butterflies (one butterfly doubles the butterfly terms):
      - 512
    * - passes 3 to 10
      - 8 x 256
-   * - pipeline drain between passes (10 passes, at most 20 cycles each)
-     - at most 200
-   * - total
-     - at most 2,760, against the goal of 2,950
+   * - pipeline drain between passes (11 cycles after the load pass, 8 after each other pass)
+     - 75
+   * - total, from the start strobe to busy low
+     - 2,635 at two butterflies (5,197 at one), against the goal of 2,950
 
 Readout and split
 -----------------
