@@ -735,6 +735,7 @@ the first global placement. Chains follow the clock domains.
      - three ``core_clk`` chains and one ``fab_clk`` chain of its own
      - ``scan_in[19:16]``, ``scan_out[19:16]``; ``scan_in[4i+j]`` feeds ``u_channelI.scan_in[j]``
 
-Chains stay under about 1,200 flops. In ``shift`` mode ``scan_mode`` makes every
+Every chain holds fewer than 1,200 flops, and ``scan_in[19]`` to
+``scan_out[19]`` is the top's fabric chain. In ``shift`` mode ``scan_mode`` makes every
 reset come from its port, the clock gates open on ``scan_en``, and no chain ends
 on a synchronizer's first stage. ``scan_en`` is distributed by a buffer tree.

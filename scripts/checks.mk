@@ -1,0 +1,37 @@
+# FLOORPLAN AND SCAN CHECKS
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+CHECK_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+CHECK_LEFS := $(CHECK_PLATFORM)/sg13g2_tech.lef $(CHECK_PLATFORM)/sg13g2_stdcell.lef \
+  $(foreach sram,$(CHECK_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
+CHECK_FLOORPLAN := openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl
+
+# The latest placed or routed DEF of each level is checked, unless one is named.
+# Unstitched chains fail only where a level is required to have them, which
+# the partition is since its flow stitches them.
+CHANNEL_REQUIRE_SCAN ?= 1
+TOP_REQUIRE_SCAN ?= 0
+CHANNEL_CHECK_DEF ?= $(or $(lastword $(sort $(wildcard build/xta_channel/[3-6]_*.def))),build/xta_channel/3_place.def)
+TOP_CHECK_DEF ?= $(or $(lastword $(sort $(wildcard build/xta_top/[3-6]_*.def))),build/xta_top/3_place.def)
+CHANNEL_CHECK_LEF ?= build/xta_channel/xta_channel.lef
+CHANNEL_CHECK_SETTINGS ?= $(wildcard flow/channel/*.tcl)
+TOP_CHECK_SETTINGS ?= flow/top/top.mk $(wildcard flow/top/*.tcl)
+
+TOP_CHECK_GDS ?= build/xta_top/6_final.gds
+PYTHON_EXE ?= python3
+
+.PHONY: check-floorplan-channel check-floorplan-top check-tm2-top check-scripts
+
+check-floorplan-channel:
+	DEF=$(CHANNEL_CHECK_DEF) LEFS="$(CHECK_LEFS)" SETTINGS="$(CHANNEL_CHECK_SETTINGS)" \
+	  SIGNOFF_CONFIG=signoff/xta_channel.toml REQUIRE_SCAN=$(CHANNEL_REQUIRE_SCAN) $(CHECK_FLOORPLAN)
+
+check-floorplan-top:
+	DEF=$(TOP_CHECK_DEF) LEFS="$(CHECK_LEFS) $(CHANNEL_CHECK_LEF)" SETTINGS="$(TOP_CHECK_SETTINGS)" \
+	  SIGNOFF_CONFIG=signoff/xta_top.toml REQUIRE_SCAN=$(TOP_REQUIRE_SCAN) $(CHECK_FLOORPLAN)
+
+check-tm2-top:
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py --expect-shapes --cell xta_top $(TOP_CHECK_GDS)
+
+# Each check above is seen failing on a faulty copy of the latest placed DEF.
+check-scripts:
+	tests/cases/checks/run_bad_inputs.sh

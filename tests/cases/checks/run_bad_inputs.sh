@@ -1,0 +1,165 @@
+#!/usr/bin/env bash
+set -euo pipefail
+cd "$(dirname "$0")/../../.."
+
+out=build/checks
+mkdir -p "$out/logs" "$out/settings"
+lef_dir=$FLOW_HOME/platforms/ihp-sg13g2/lef
+sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+lefs="$lef_dir/sg13g2_tech.lef $lef_dir/sg13g2_stdcell.lef"
+for sram in RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist; do
+    lefs="$lefs $sram_dir/$sram.lef"
+done
+
+# A copy, because the flow may rewrite its DEF while the cases are made.
+channel_def=${CHANNEL_DEF:-build/xta_channel/3_place.def}
+cp "$channel_def" "$out/channel_source.def"
+channel_settings="flow/channel/floorplan.tcl flow/channel/place.tcl"
+top_settings="flow/top/top.mk $(echo flow/top/*.tcl)"
+
+failures=0
+
+generate() {
+    local case=$1 source=$2 target=$3 extra=${4:-}
+    if ! CASE=$case DEF=$source OUT=$target LEFS="$lefs $extra" \
+        openroad -exit -no_init -no_splash -threads 1 tests/cases/checks/make_bad_input.tcl \
+        > "$out/logs/make_$case.log" 2>&1; then
+        echo "could not make $case, see $out/logs/make_$case.log"
+        exit 1
+    fi
+}
+
+level=channel
+
+check() {
+    local name=$1 def=$2 checks=$3 settings=$4 require=$5
+    set +e
+    if [ "$level" = channel ]; then
+        make -s -f scripts/checks.mk check-floorplan-channel CHANNEL_CHECK_DEF="$def" \
+            CHANNEL_CHECK_SETTINGS="$settings" CHANNEL_REQUIRE_SCAN="$require" CHECKS="$checks" \
+            > "$out/logs/$name.log" 2>&1
+    else
+        make -s -f scripts/checks.mk check-floorplan-top TOP_CHECK_DEF="$def" CHANNEL_CHECK_LEF="$channel_lef" \
+            TOP_CHECK_SETTINGS="$settings" TOP_REQUIRE_SCAN="$require" CHECKS="$checks" \
+            > "$out/logs/$name.log" 2>&1
+    fi
+    status=$?
+    set -e
+}
+
+# A case counts when its check passes on the source and fails on the copy.
+expect_failure() {
+    local case=$1 checks=$2 source=$3 def=$4 settings=${5:-} require=${6:-0}
+    local source_settings=$channel_settings
+    if [ "$level" = top ]; then
+        source_settings=$top_settings
+    fi
+    settings=${settings:-$source_settings}
+    check "${case}_source" "$source" "$checks" "$source_settings" 0
+    local before=$status
+    check "$case" "$def" "$checks" "$settings" "$require"
+    local after=$status
+    local line
+    line=$(grep -E "^FAIL  (${checks// /|}|inputs) " "$out/logs/$case.log" | head -1 || true)
+    if [ "$before" -eq 0 ] && [ "$after" -ne 0 ] && [ -n "$line" ]; then
+        printf '%-22s %-12s source PASS, case FAIL\n%24s%s\n' "$case" "$checks" "" "$line"
+    else
+        printf '%-22s %-12s NOT SHOWN (source exit %d, case exit %d), see %s\n' \
+            "$case" "$checks" "$before" "$after" "$out/logs/$case.log"
+        failures=$((failures + 1))
+    fi
+}
+
+# PARTITION GEOMETRY
+for case in pin_north bank_flipped twiddle_turned cell_in_halo sparse; do
+    generate "$case" "$out/channel_source.def" "$out/channel_$case.def"
+done
+expect_failure pin_north pin_side "$out/channel_source.def" "$out/channel_pin_north.def"
+expect_failure bank_flipped macros "$out/channel_source.def" "$out/channel_bank_flipped.def"
+expect_failure twiddle_turned macros "$out/channel_source.def" "$out/channel_twiddle_turned.def"
+expect_failure cell_in_halo halos "$out/channel_source.def" "$out/channel_cell_in_halo.def"
+expect_failure sparse utilization "$out/channel_source.def" "$out/channel_sparse.def"
+
+# ROUTING LAYERS
+sed 's/set_routing_layers -signal Metal2-Metal5/set_routing_layers -signal Metal2-TopMetal1/' \
+    flow/channel/place.tcl > "$out/settings/place.tcl"
+if cmp -s flow/channel/place.tcl "$out/settings/place.tcl"; then
+    echo "flow/channel/place.tcl no longer sets Metal2-Metal5, so the layer case needs a new edit"
+    failures=$((failures + 1))
+fi
+expect_failure layer_above layers "$out/channel_source.def" "$out/channel_source.def" \
+    "flow/channel/floorplan.tcl $out/settings/place.tcl"
+
+# SCAN CHAINS
+# The cases are stitched afresh, whether or not the flow has stitched its
+# own DEF, and a copy with every scan input cut must fail once chains are
+# required.
+for case in scan_balanced scan_long scan_crossed scan_synchronizer scan_unstitched; do
+    generate "$case" "$out/channel_source.def" "$out/channel_$case.def"
+done
+stitched=$out/channel_scan_balanced.def
+expect_failure scan_long scan "$stitched" "$out/channel_scan_long.def"
+expect_failure scan_crossed scan "$stitched" "$out/channel_scan_crossed.def"
+expect_failure scan_synchronizer scan "$stitched" "$out/channel_scan_synchronizer.def"
+expect_failure scan_required scan "$stitched" "$out/channel_scan_unstitched.def" "$channel_settings" 1
+
+# UNREADABLE INPUTS
+head -c 2000000 "$out/channel_source.def" > "$out/channel_truncated.def"
+expect_failure truncated utilization "$out/channel_source.def" "$out/channel_truncated.def"
+expect_failure missing utilization "$out/channel_source.def" "$out/channel_missing.def"
+
+# TOP
+# Until the top flow places its own, the top cases start from a sample top
+# built around the partition's abstract.
+level=top
+if [ -n "${TOP_DEF:-}" ]; then
+    cp "$TOP_DEF" "$out/top_source.def"
+    channel_lef=${CHANNEL_LEF:-build/xta_channel/xta_channel.lef}
+else
+    channel_lef=$out/xta_channel.lef
+    if ! LEFS="$lefs" DEF=$out/channel_source.def OUT_LEF=$channel_lef OUT_DEF=$out/top_source.def \
+        openroad -exit -no_init -no_splash -threads 1 tests/cases/checks/make_top_sample.tcl \
+        > "$out/logs/make_top_sample.log" 2>&1; then
+        echo "could not make the sample top, see $out/logs/make_top_sample.log"
+        exit 1
+    fi
+fi
+for case in top_pair_misplaced top_middle_order top_partition_mirrored top_channel_wide top_cell_in_channel \
+    top_sram_in_corridor top_sram_turned top_scan_synchronizer top_scan_clocks top_partition_scan; do
+    generate "$case" "$out/top_source.def" "$out/$case.def" "$channel_lef"
+done
+top=$out/top_source.def
+expect_failure top_pair_misplaced pin_order "$top" "$out/top_pair_misplaced.def"
+expect_failure top_middle_order pin_order "$top" "$out/top_middle_order.def"
+expect_failure top_partition_mirrored macros "$top" "$out/top_partition_mirrored.def"
+expect_failure top_sram_in_corridor macros "$top" "$out/top_sram_in_corridor.def"
+expect_failure top_sram_turned macros "$top" "$out/top_sram_turned.def"
+expect_failure top_channel_wide channels "$top" "$out/top_channel_wide.def"
+expect_failure top_cell_in_channel channels "$top" "$out/top_cell_in_channel.def"
+expect_failure top_scan_synchronizer scan "$top" "$out/top_scan_synchronizer.def"
+expect_failure top_scan_clocks scan "$top" "$out/top_scan_clocks.def"
+expect_failure top_partition_scan scan "$top" "$out/top_partition_scan.def"
+sed 's/MAX_ROUTING_LAYER=TopMetal1/MAX_ROUTING_LAYER=TopMetal2/' flow/top/top.mk > "$out/settings/top.mk"
+expect_failure top_layer_above layers "$top" "$top" "$out/settings/top.mk"
+
+# TOPMETAL2 SPACING
+"$PYTHON_EXE" tests/cases/checks/draw_tm2_cases.py "$out"
+set +e
+"$PYTHON_EXE" scripts/check_tm2_spacing.py --expect-shapes "$out/tm2_good.gds" > "$out/logs/tm2_good.log" 2>&1
+before=$?
+"$PYTHON_EXE" scripts/check_tm2_spacing.py --expect-shapes "$out/tm2_bad.gds" > "$out/logs/tm2_bad.log" 2>&1
+after=$?
+set -e
+line=$(grep -E "^FAIL  tm2_spacing " "$out/logs/tm2_bad.log" | head -1 || true)
+if [ "$before" -eq 0 ] && [ "$after" -ne 0 ] && [ -n "$line" ]; then
+    printf '%-22s %-12s source PASS, case FAIL\n%24s%s\n' tm2_close tm2_spacing "" "$line"
+else
+    printf '%-22s %-12s NOT SHOWN (good exit %d, bad exit %d), see %s\n' tm2_close tm2_spacing "$before" "$after" "$out/logs/tm2_bad.log"
+    failures=$((failures + 1))
+fi
+
+if [ "$failures" -ne 0 ]; then
+    echo "$failures cases did not show their check failing"
+    exit 1
+fi
+echo "every case failed its check"
