@@ -81,7 +81,8 @@ Main role
 For phase 0 and then phase 1, the sequencer fires ``N`` shots. A shot asserts
 ``pulse_fire[p]`` for exactly one cycle. ``pulse_phase`` holds ``f`` from the
 first shot of a phase to its last. ``pulse_phase = 1`` fires the pulse half a
-sample period earlier than ``pulse_phase = 0``, so a sample of phase 1 sees
+sample period earlier than ``pulse_phase = 0``. It changes in the cycle after
+the last pulse of phase 0, so a sample of phase 1 sees
 the response half a sample later in the response's own time base and is
 stored at the odd point next to the even point of the same sample.
 
@@ -115,7 +116,9 @@ Each accepted trigger, used or not, counts against the trigger limit ``L``
 (THRESHOLD bits 31:16, 0 for no limit). The averaging ends when both halves
 hold ``N`` shots. If the count reaches ``L`` while a half still holds fewer
 than ``N`` shots after that trigger, the measurement ends with an error packet
-of code INCOMPLETE and sends no results.
+of code INCOMPLETE and sends no results. A trigger that fills the last open
+half is used even when it is the ``L``-th. Triggers are taken from the fourth
+cycle after START.
 
 Record and bank map
 ~~~~~~~~~~~~~~~~~~~
@@ -532,7 +535,7 @@ All registers reset to 0.
      - triggers counted in the current or last measurement
    * - 1
      - 15:0
-     - transform cycles of the last measurement (slowest channel, from start strobe to busy low)
+     - transform cycles of the last measurement: from the cycle after the top's transform register is set to the first cycle in which the top's busy registers of every enabled channel are low
    * - 1
      - 31:16
      - errors counted by the core side since its reset, CUT aside, saturating at 65535

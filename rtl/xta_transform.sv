@@ -211,10 +211,12 @@ module xta_transform #(
   end
 
   // TOKEN PIPELINE
+  // The clock stops with the last pass's tokens still in the deeper taps,
+  // so a start clears them before they reach the load pass's write tap.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       token_valid <= '0;
-    end else if (abort) begin
+    end else if (abort || (start && !running)) begin
       token_valid <= '0;
     end else begin
       token_valid <= {token_valid[DEPTH-1:1], issue};

@@ -1,0 +1,645 @@
+// Crosstalk analyzer top: four channel partitions, sequencer, datapath and streams.
+module xta_top (
+  input  logic [47:0] adc_pair0,
+  input  logic [47:0] adc_pair1,
+  input  logic [47:0] adc_pair2,
+  input  logic [47:0] adc_pair3,
+  output logic [3:0]  pulse_fire,
+  output logic        pulse_phase,
+  input  logic [31:0] cmd_data,
+  input  logic        cmd_valid,
+  output logic        cmd_ready,
+  output logic [31:0] res_data,
+  output logic        res_valid,
+  input  logic        res_ready,
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        fab_clk,
+  input  logic        fab_rst_n,
+  input  logic        scan_en,
+  input  logic        scan_mode,
+  input  logic [19:0] scan_in,
+  output logic [19:0] scan_out
+);
+
+  // RESETS
+  logic core_rst_sync_n;
+  logic fab_rst_sync_n;
+
+  xta_reset_sync u_core_reset_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_rst_sync_n)
+  );
+
+  xta_reset_sync u_fab_reset_sync (
+    .clk       (fab_clk),
+    .rst_n_in  (fab_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (fab_rst_sync_n)
+  );
+
+  // Scan chains are stitched after placement
+  assign scan_out = '0;
+
+  // STREAMS
+  logic [32:0] cmd_wr_data;
+  logic        cmd_wr_valid;
+  logic        cmd_wr_ready;
+  logic        cmd_wr_active;
+  logic        cmd_wr_empty;
+  logic [32:0] cmd_rd_data;
+  logic        cmd_rd_valid;
+  logic        cmd_rd_ready;
+  logic        cmd_rd_active;
+  logic [32:0] res_wr_data;
+  logic        res_wr_valid;
+  logic        res_wr_ready;
+  logic        res_wr_active;
+  logic        res_wr_empty;
+  logic [32:0] res_rd_data;
+  logic        res_rd_valid;
+  logic        res_rd_ready;
+  logic        res_rd_active;
+
+  xta_fab_if u_fab_if (
+    .clk             (fab_clk),
+    .rst_n           (fab_rst_sync_n),
+    .cmd_data        (cmd_data),
+    .cmd_valid       (cmd_valid),
+    .cmd_ready       (cmd_ready),
+    .res_data        (res_data),
+    .res_valid       (res_valid),
+    .res_ready       (res_ready),
+    .cmd_fifo_data   (cmd_wr_data),
+    .cmd_fifo_valid  (cmd_wr_valid),
+    .cmd_fifo_ready  (cmd_wr_ready),
+    .cmd_fifo_active (cmd_wr_active),
+    .res_fifo_data   (res_rd_data),
+    .res_fifo_valid  (res_rd_valid),
+    .res_fifo_ready  (res_rd_ready),
+    .res_fifo_active (res_rd_active)
+  );
+
+  xta_async_fifo #(
+    .WIDTH (33),
+    .DEPTH (16)
+  ) u_cmd_fifo (
+    .wr_clk    (fab_clk),
+    .wr_rst_n  (fab_rst_sync_n),
+    .wr_valid  (cmd_wr_valid),
+    .wr_data   (cmd_wr_data),
+    .wr_ready  (cmd_wr_ready),
+    .wr_active (cmd_wr_active),
+    .wr_empty  (cmd_wr_empty),
+    .rd_clk    (core_clk),
+    .rd_rst_n  (core_rst_sync_n),
+    .rd_valid  (cmd_rd_valid),
+    .rd_data   (cmd_rd_data),
+    .rd_ready  (cmd_rd_ready),
+    .rd_active (cmd_rd_active)
+  );
+
+  xta_async_fifo #(
+    .WIDTH (33),
+    .DEPTH (16)
+  ) u_res_fifo (
+    .wr_clk    (core_clk),
+    .wr_rst_n  (core_rst_sync_n),
+    .wr_valid  (res_wr_valid),
+    .wr_data   (res_wr_data),
+    .wr_ready  (res_wr_ready),
+    .wr_active (res_wr_active),
+    .wr_empty  (res_wr_empty),
+    .rd_clk    (fab_clk),
+    .rd_rst_n  (fab_rst_sync_n),
+    .rd_valid  (res_rd_valid),
+    .rd_data   (res_rd_data),
+    .rd_ready  (res_rd_ready),
+    .rd_active (res_rd_active)
+  );
+
+  // COMMAND DECODE
+  logic [1:0]  reg_pair;
+  logic        reg_role;
+  logic [3:0]  reg_mask;
+  logic [3:0]  reg_shots;
+  logic [15:0] reg_delay;
+  logic [15:0] reg_interval;
+  logic [11:0] reg_threshold;
+  logic [15:0] reg_trig_limit;
+  logic [3:0]  chan_cfg_valid;
+  logic        chan_cfg_table;
+  logic [7:0]  chan_cfg_addr;
+  logic [31:0] chan_cfg_data;
+  logic        ref_wr_valid;
+  logic [9:0]  ref_wr_addr;
+  logic [31:0] ref_wr_data;
+  logic        meas_start;
+  logic        meas_abort;
+  logic        meas_active;
+  logic        meas_incomplete;
+  logic [2:0]  seq_state;
+  logic [15:0] seq_trig_count;
+  logic [15:0] seq_xform_cycles;
+  logic        seq_last_incomplete;
+  logic        seq_last_abort;
+  logic        status_pending;
+  logic [31:0] status_word0;
+  logic [31:0] status_word1;
+  logic        status_taken;
+  logic        error_pending;
+  logic [7:0]  error_code;
+  logic [15:0] error_count;
+  logic        error_taken;
+  logic        fab_in_reset_core;
+
+  xta_cmd_decode u_cmd_decode (
+    .clk                 (core_clk),
+    .rst_n               (core_rst_sync_n),
+    .scan_en             (scan_en),
+    .cmd_word            (cmd_rd_data),
+    .cmd_valid           (cmd_rd_valid),
+    .cmd_ready           (cmd_rd_ready),
+    .cmd_active          (cmd_rd_active),
+    .fab_in_reset_core   (fab_in_reset_core),
+    .reg_pair            (reg_pair),
+    .reg_role            (reg_role),
+    .reg_mask            (reg_mask),
+    .reg_shots           (reg_shots),
+    .reg_delay           (reg_delay),
+    .reg_interval        (reg_interval),
+    .reg_threshold       (reg_threshold),
+    .reg_trig_limit      (reg_trig_limit),
+    .chan_cfg_valid      (chan_cfg_valid),
+    .chan_cfg_table      (chan_cfg_table),
+    .chan_cfg_addr       (chan_cfg_addr),
+    .chan_cfg_data       (chan_cfg_data),
+    .ref_wr_valid        (ref_wr_valid),
+    .ref_wr_addr         (ref_wr_addr),
+    .ref_wr_data         (ref_wr_data),
+    .meas_start          (meas_start),
+    .meas_abort          (meas_abort),
+    .meas_active         (meas_active),
+    .meas_incomplete     (meas_incomplete),
+    .seq_state           (seq_state),
+    .seq_trig_count      (seq_trig_count),
+    .seq_xform_cycles    (seq_xform_cycles),
+    .seq_last_incomplete (seq_last_incomplete),
+    .seq_last_abort      (seq_last_abort),
+    .status_pending      (status_pending),
+    .status_word0        (status_word0),
+    .status_word1        (status_word1),
+    .status_taken        (status_taken),
+    .error_pending       (error_pending),
+    .error_code          (error_code),
+    .error_count         (error_count),
+    .error_taken         (error_taken)
+  );
+
+  // CONVERTER INPUT REGISTERS AND TRIGGER FLAGS
+  // The remote-role comparisons run on the raw pins, so each flag is
+  // registered with its own sample word. A crossing in the first half of
+  // the interval, 2 (T - s[n-1]) < s[n] - s[n-1], is 2 T < s[n] + s[n-1].
+  logic [47:0] adc_pin [4];
+  logic [47:0] adc_word [4];
+  logic [3:0]  pair_enable;
+  logic [3:0]  pair_cross [4];
+  logic [3:0]  pair_half [4];
+  logic [15:0] trig_cross;
+  logic [15:0] trig_half;
+
+  assign adc_pin[0] = adc_pair0;
+  assign adc_pin[1] = adc_pair1;
+  assign adc_pin[2] = adc_pair2;
+  assign adc_pin[3] = adc_pair3;
+
+  for (genvar i = 0; i < 4; i++) begin : g_pair
+    logic        pair_clk;
+    logic [47:0] word;
+    logic [3:0]  above;
+    logic [3:0]  crossing;
+    logic [3:0]  half;
+    logic [3:0]  crossing_q;
+    logic [3:0]  half_q;
+    logic        above_last;    // lane 3 of the registered word
+
+    xta_clock_gate u_clock_gate (
+      .clk     (core_clk),
+      .enable  (pair_enable[i]),
+      .scan_en (scan_en),
+      .gclk    (pair_clk)
+    );
+
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        logic [11:0] sample;
+        logic [11:0] previous;
+        sample   = adc_pin[i][12*k +: 12];
+        previous = (k == 0) ? word[47:36] : adc_pin[i][12*k-12 +: 12];
+        above[k] = sample > reg_threshold;
+        half[k]  = ({1'b0, sample} + {1'b0, previous}) > {reg_threshold, 1'b0};
+      end
+      crossing = above & ~{above[2:0], above_last};
+    end
+
+    always_ff @(posedge pair_clk) begin
+      word <= adc_pin[i];
+    end
+
+    always_ff @(posedge pair_clk or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        crossing_q <= '0;
+        half_q     <= '0;
+        above_last <= 1'b0;
+      end else begin
+        crossing_q <= crossing;
+        half_q     <= half;
+        above_last <= above[3];
+      end
+    end
+
+    assign adc_word[i]   = word;
+    assign pair_cross[i] = crossing_q;
+    assign pair_half[i]  = half_q;
+  end
+
+  assign trig_cross = {pair_cross[3], pair_cross[2], pair_cross[1], pair_cross[0]};
+  assign trig_half  = {pair_half[3], pair_half[2], pair_half[1], pair_half[0]};
+
+  // SEQUENCER
+  logic        sequencer_clk;
+  logic        sequencer_busy;
+  logic        meas_role;
+  logic [3:0]  meas_shots;
+  logic [3:0]  win_valid;
+  logic [1:0]  win_lane;
+  logic        win_phase;
+  logic        win_first;
+  logic        win_last;
+  logic [3:0]  chan_arm;
+  logic [3:0]  chan_transform;
+  logic [3:0]  chan_abort;
+  logic [3:0]  chan_busy;
+  logic        bin_req;
+  logic [1:0]  bin_channel;
+  logic [10:0] bin_index;
+  logic        readout;
+  logic [3:0]  channel_buf;
+  logic [1:0]  buf_free;
+  logic        fill_done;
+  logic        fill_buf;
+  logic [1:0]  fill_channel;
+
+  xta_clock_gate u_sequencer_gate (
+    .clk     (core_clk),
+    .enable  (sequencer_busy | meas_start | meas_abort),
+    .scan_en (scan_en),
+    .gclk    (sequencer_clk)
+  );
+
+  xta_sequencer u_sequencer (
+    .clk                 (sequencer_clk),
+    .rst_n               (core_rst_sync_n),
+    .reg_pair            (reg_pair),
+    .reg_role            (reg_role),
+    .reg_mask            (reg_mask),
+    .reg_shots           (reg_shots),
+    .reg_delay           (reg_delay),
+    .reg_interval        (reg_interval),
+    .reg_trig_limit      (reg_trig_limit),
+    .meas_start          (meas_start),
+    .meas_abort          (meas_abort),
+    .meas_active         (meas_active),
+    .meas_incomplete     (meas_incomplete),
+    .meas_role           (meas_role),
+    .meas_shots          (meas_shots),
+    .trig_cross          (trig_cross),
+    .trig_half           (trig_half),
+    .pair_enable         (pair_enable),
+    .pulse_fire          (pulse_fire),
+    .pulse_phase         (pulse_phase),
+    .win_valid           (win_valid),
+    .win_lane            (win_lane),
+    .win_phase           (win_phase),
+    .win_first           (win_first),
+    .win_last            (win_last),
+    .chan_arm            (chan_arm),
+    .chan_transform      (chan_transform),
+    .chan_abort          (chan_abort),
+    .chan_busy           (chan_busy),
+    .bin_req             (bin_req),
+    .bin_channel         (bin_channel),
+    .bin_index           (bin_index),
+    .readout             (readout),
+    .channel_buf         (channel_buf),
+    .buf_free            (buf_free),
+    .fill_done           (fill_done),
+    .fill_buf            (fill_buf),
+    .fill_channel        (fill_channel),
+    .seq_state           (seq_state),
+    .seq_trig_count      (seq_trig_count),
+    .seq_xform_cycles    (seq_xform_cycles),
+    .seq_last_incomplete (seq_last_incomplete),
+    .seq_last_abort      (seq_last_abort),
+    .busy                (sequencer_busy)
+  );
+
+  // CHANNEL PARTITIONS
+  // Every partition port has a register here, so the long routes to the
+  // outer partitions start and end at a flop.
+  logic        busy_q [4];
+  logic        bin_valid_q [4];
+  logic [17:0] bin_re_q [4];
+  logic [17:0] bin_im_q [4];
+  logic [5:0]  exponent_q [4];
+
+  for (genvar i = 0; i < 4; i++) begin : g_channel
+    logic        cfg_valid_q;
+    logic        cfg_table_q;
+    logic [7:0]  cfg_addr_q;
+    logic [31:0] cfg_data_q;
+    logic        arm_q;
+    logic        window_q;
+    logic [1:0]  lane_q;
+    logic        phase_q;
+    logic        first_q;
+    logic        last_q;
+    logic        transform_q;
+    logic        abort_q;
+    logic        bin_req_q;
+    logic [10:0] bin_index_q;
+    logic        busy;
+    logic [5:0]  exponent;
+    logic        bin_valid;
+    logic [17:0] bin_re;
+    logic [17:0] bin_im;
+    logic        busy_in;
+    logic [5:0]  exponent_in;
+    logic        bin_valid_in;
+    logic [17:0] bin_re_in;
+    logic [17:0] bin_im_in;
+    logic [3:0]  channel_scan_out;
+    logic        bin_select;
+
+    assign bin_select = bin_req && (bin_channel == 2'(i));
+
+    always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        cfg_valid_q    <= 1'b0;
+        cfg_table_q    <= 1'b0;
+        cfg_addr_q     <= '0;
+        arm_q          <= 1'b0;
+        window_q       <= 1'b0;
+        lane_q         <= '0;
+        phase_q        <= 1'b0;
+        first_q        <= 1'b0;
+        last_q         <= 1'b0;
+        transform_q    <= 1'b0;
+        abort_q        <= 1'b0;
+        bin_req_q      <= 1'b0;
+        bin_index_q    <= '0;
+        busy_in        <= 1'b0;
+        exponent_in    <= '0;
+        bin_valid_in   <= 1'b0;
+      end else begin
+        cfg_valid_q    <= chan_cfg_valid[i];
+        arm_q          <= chan_arm[i];
+        window_q       <= win_valid[i];
+        transform_q    <= chan_transform[i];
+        abort_q        <= chan_abort[i];
+        bin_req_q      <= bin_select;
+        busy_in        <= busy;
+        exponent_in    <= exponent;
+        bin_valid_in   <= bin_valid;
+        if (chan_cfg_valid[i]) begin
+          cfg_table_q <= chan_cfg_table;
+          cfg_addr_q  <= chan_cfg_addr;
+        end
+        if (win_valid[i]) begin
+          lane_q  <= win_lane;
+          phase_q <= win_phase;
+          first_q <= win_first;
+          last_q  <= win_last;
+        end
+        if (bin_select) begin
+          bin_index_q <= bin_index;
+        end
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (chan_cfg_valid[i]) begin
+        cfg_data_q <= chan_cfg_data;
+      end
+      if (bin_valid) begin
+        bin_re_in <= bin_re;
+        bin_im_in <= bin_im;
+      end
+    end
+
+    assign busy_q[i]      = busy_in;
+    assign exponent_q[i]  = exponent_in;
+    assign bin_valid_q[i] = bin_valid_in;
+    assign bin_re_q[i]    = bin_re_in;
+    assign bin_im_q[i]    = bin_im_in;
+
+    xta_channel u_channel (
+      .core_clk      (core_clk),
+      .core_rst_n    (core_rst_sync_n),
+      .scan_en       (scan_en),
+      .scan_mode     (scan_mode),
+      .scan_in       (scan_in[4*i +: 4]),
+      .scan_out      (channel_scan_out),
+      .adc_data      (adc_word[i]),
+      .cfg_valid     (cfg_valid_q),
+      .cfg_table     (cfg_table_q),
+      .cfg_addr      (cfg_addr_q),
+      .cfg_data      (cfg_data_q),
+      .ctl_arm       (arm_q),
+      .ctl_window    (window_q),
+      .ctl_lane      (lane_q),
+      .ctl_phase     (phase_q),
+      .ctl_first     (first_q),
+      .ctl_last      (last_q),
+      .ctl_transform (transform_q),
+      .ctl_abort     (abort_q),
+      .ctl_busy      (busy),
+      .ctl_exponent  (exponent),
+      .bin_req       (bin_req_q),
+      .bin_index     (bin_index_q),
+      .bin_valid     (bin_valid),
+      .bin_re        (bin_re),
+      .bin_im        (bin_im)
+    );
+  end
+
+  // BIN MERGE
+  // Channels are read one after the other with the same latency, so at most
+  // one returns a bin in any cycle.
+  logic        bin_in_valid;
+  logic [17:0] bin_in_re;
+  logic [17:0] bin_in_im;
+  logic [1:0]  bin_in_channel;
+
+  always_comb begin
+    bin_in_re      = '0;
+    bin_in_im      = '0;
+    bin_in_channel = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (bin_valid_q[i]) begin
+        bin_in_re      = bin_in_re | bin_re_q[i];
+        bin_in_im      = bin_in_im | bin_im_q[i];
+        bin_in_channel = bin_in_channel | 2'(i);
+      end
+    end
+  end
+
+  assign chan_busy    = {busy_q[3], busy_q[2], busy_q[1], busy_q[0]};
+  assign bin_in_valid = readout && (bin_valid_q[0] || bin_valid_q[1] || bin_valid_q[2] || bin_valid_q[3]);
+
+  // DECONVOLUTION
+  logic        deconv_clk;
+  logic        deconv_busy;
+  logic        product_valid;
+  logic [19:0] product_re;
+  logic [19:0] product_im;
+  logic [10:0] product_bin;
+  logic [1:0]  product_channel;
+
+  xta_clock_gate u_deconv_gate (
+    .clk     (core_clk),
+    .enable  (deconv_busy | bin_in_valid | ref_wr_valid | meas_abort),
+    .scan_en (scan_en),
+    .gclk    (deconv_clk)
+  );
+
+  xta_deconv #(
+    .TAG_WIDTH (2)
+  ) u_deconv (
+    .clk          (deconv_clk),
+    .rst_n        (core_rst_sync_n),
+    .flush        (meas_abort),
+    .ref_wr_valid (ref_wr_valid),
+    .ref_wr_addr  (ref_wr_addr),
+    .ref_wr_data  (ref_wr_data),
+    .in_valid     (bin_in_valid),
+    .in_re        (bin_in_re),
+    .in_im        (bin_in_im),
+    .in_tag       (bin_in_channel),
+    .out_valid    (product_valid),
+    .out_re       (product_re),
+    .out_im       (product_im),
+    .out_bin      (product_bin),
+    .out_tag      (product_channel),
+    .busy         (deconv_busy)
+  );
+
+  // DB CODE
+  // The bin exponent is Eb = E - 1 - n, with E from the bin's own channel.
+  logic        db_clk;
+  logic        db_busy;
+  logic [6:0]  bin_exponent;
+  logic        code_valid;
+  logic [15:0] code;
+  logic [12:0] code_tag;
+
+  assign bin_exponent = {1'b0, exponent_q[product_channel]} - 7'd1 - {3'b000, meas_shots};
+
+  xta_clock_gate u_db_gate (
+    .clk     (core_clk),
+    .enable  (db_busy | product_valid | meas_abort),
+    .scan_en (scan_en),
+    .gclk    (db_clk)
+  );
+
+  xta_db #(
+    .TAG_WIDTH (13)
+  ) u_db (
+    .clk         (db_clk),
+    .rst_n       (core_rst_sync_n),
+    .flush       (meas_abort),
+    .in_valid    (product_valid),
+    .in_re       (product_re),
+    .in_im       (product_im),
+    .in_exponent (bin_exponent),
+    .in_tag      ({product_channel, product_bin}),
+    .out_valid   (code_valid),
+    .out_code    (code),
+    .out_tag     (code_tag),
+    .busy        (db_busy)
+  );
+
+  // RESULT BUFFER FILL
+  logic        fill_clk;
+  logic        fill_busy;
+  logic        fill_wr_valid;
+  logic        fill_wr_buf;
+  logic [8:0]  fill_wr_addr;
+  logic [31:0] fill_wr_data;
+  logic [15:0] fill_bin1024;
+  logic        fill_role;
+
+  xta_clock_gate u_fill_gate (
+    .clk     (core_clk),
+    .enable  (fill_busy | code_valid | meas_abort),
+    .scan_en (scan_en),
+    .gclk    (fill_clk)
+  );
+
+  xta_fill u_fill (
+    .clk           (fill_clk),
+    .rst_n         (core_rst_sync_n),
+    .flush         (meas_abort),
+    .in_valid      (code_valid),
+    .in_code       (code),
+    .in_bin        (code_tag[10:0]),
+    .in_channel    (code_tag[12:11]),
+    .channel_buf   (channel_buf),
+    .role          (meas_role),
+    .fill_wr_valid (fill_wr_valid),
+    .fill_wr_buf   (fill_wr_buf),
+    .fill_wr_addr  (fill_wr_addr),
+    .fill_wr_data  (fill_wr_data),
+    .fill_done     (fill_done),
+    .fill_buf      (fill_buf),
+    .fill_channel  (fill_channel),
+    .fill_bin1024  (fill_bin1024),
+    .fill_role     (fill_role),
+    .busy          (fill_busy)
+  );
+
+  // RESULT PACKETS
+  xta_result u_result (
+    .clk            (core_clk),
+    .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
+    .res_word       (res_wr_data),
+    .res_valid      (res_wr_valid),
+    .res_ready      (res_wr_ready),
+    .res_active     (res_wr_active),
+    .res_empty      (res_wr_empty),
+    .fill_wr_valid  (fill_wr_valid),
+    .fill_wr_buf    (fill_wr_buf),
+    .fill_wr_addr   (fill_wr_addr),
+    .fill_wr_data   (fill_wr_data),
+    .fill_done      (fill_done),
+    .fill_buf       (fill_buf),
+    .fill_channel   (fill_channel),
+    .fill_bin1024   (fill_bin1024),
+    .fill_role      (fill_role),
+    .buf_free       (buf_free),
+    .meas_start     (meas_start),
+    .meas_abort     (meas_abort),
+    .status_pending (status_pending),
+    .status_word0   (status_word0),
+    .status_word1   (status_word1),
+    .status_taken   (status_taken),
+    .error_pending  (error_pending),
+    .error_code     (error_code),
+    .error_count    (error_count),
+    .error_taken    (error_taken)
+  );
+
+endmodule
