@@ -81,10 +81,10 @@ Main role
 For phase 0 and then phase 1, the sequencer fires ``N`` shots. A shot asserts
 ``pulse_fire[p]`` for exactly one cycle. ``pulse_phase`` holds ``f`` from the
 first shot of a phase to its last. ``pulse_phase = 1`` fires the pulse half a
-sample period earlier than ``pulse_phase = 0``. It changes in the cycle after
-the last pulse of phase 0, so a sample of phase 1 sees
+sample period earlier than ``pulse_phase = 0``, so a sample of phase 1 sees
 the response half a sample later in the response's own time base and is
 stored at the odd point next to the even point of the same sample.
+``pulse_phase`` changes in the cycle after the last pulse of phase 0.
 
 The capture window of a shot opens ``D`` cycles after its pulse (register
 DELAY) and lasts 256 cycles. Its first sample word is the one that the top's
