@@ -36,7 +36,9 @@ Levels and units
        (``xta_sram_1p256x32``)
 
 The partition takes no parameter override. Its sizing parameter
-``BUTTERFLIES`` (1 or 2) is set by its default value. A channel does not know
+``BUTTERFLIES`` (1 or 2) is set by its default value, which is 1: with one
+butterfly the total cell count comes nearest the 120,000 the block aims at,
+and the outline stays under 7 mm2 at 62% utilization. A channel does not know
 its own index. The top tells the channels apart by wiring.
 
 Clocks and modes
@@ -282,7 +284,7 @@ The block exponent of the transform is ``E = e + sum of sh`` over passes 3 to
 10. After pass 10 the words hold ``Z[k]``, the DFT of ``z`` divided by
 ``2^E``, with ``Z[k]`` at word ``bitrev10(k)``.
 
-Cycle budget at two butterflies (one butterfly doubles the butterfly terms):
+Cycle budget (one butterfly doubles the butterfly terms):
 
 .. list-table::
    :header-rows: 1

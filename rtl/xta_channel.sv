@@ -1,6 +1,6 @@
 // Channel partition: averaging, transform and readout of one pair.
 module xta_channel #(
-  parameter int BUTTERFLIES = 2
+  parameter int BUTTERFLIES = 1
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -355,125 +355,214 @@ module xta_top (
   logic [17:0] bin_im_q [4];
   logic [5:0]  exponent_q [4];
 
-  for (genvar i = 0; i < 4; i++) begin : g_channel
-    logic        cfg_valid_q;
-    logic        cfg_table_q;
-    logic [7:0]  cfg_addr_q;
-    logic [31:0] cfg_data_q;
-    logic        arm_q;
-    logic        window_q;
-    logic [1:0]  lane_q;
-    logic        phase_q;
-    logic        first_q;
-    logic        last_q;
-    logic        transform_q;
-    logic        abort_q;
-    logic        bin_req_q;
-    logic [10:0] bin_index_q;
-    logic        busy;
-    logic [5:0]  exponent;
-    logic        bin_valid;
-    logic [17:0] bin_re;
-    logic [17:0] bin_im;
-    logic        busy_in;
-    logic [5:0]  exponent_in;
-    logic        bin_valid_in;
-    logic [17:0] bin_re_in;
-    logic [17:0] bin_im_in;
-    logic [3:0]  channel_scan_out;
-    logic        bin_select;
+  // PARTITION PORT REGISTERS
+  logic         cfg_valid_q [4];
+  logic         cfg_table_q [4];
+  logic [7:0]   cfg_addr_q [4];
+  logic [31:0]  cfg_data_q [4];
+  logic         arm_q [4];
+  logic         window_q [4];
+  logic [1:0]   lane_q [4];
+  logic         phase_q [4];
+  logic         first_q [4];
+  logic         last_q [4];
+  logic         transform_q [4];
+  logic         abort_q [4];
+  logic         bin_req_q [4];
+  logic [10:0]  bin_index_q [4];
+  logic         busy [4];
+  logic [5:0]   exponent [4];
+  logic         bin_valid [4];
+  logic [17:0]  bin_re [4];
+  logic [17:0]  bin_im [4];
+  logic         busy_in [4];
+  logic [5:0]   exponent_in [4];
+  logic         bin_valid_in [4];
+  logic [17:0]  bin_re_in [4];
+  logic [17:0]  bin_im_in [4];
+  logic [3:0]   channel_scan_out [4];
+  logic         bin_select [4];
 
-    assign bin_select = bin_req && (bin_channel == 2'(i));
+  for (genvar i = 0; i < 4; i++) begin : g_channel
+    assign bin_select[i] = bin_req && (bin_channel == 2'(i));
 
     always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
       if (!core_rst_sync_n) begin
-        cfg_valid_q    <= 1'b0;
-        cfg_table_q    <= 1'b0;
-        cfg_addr_q     <= '0;
-        arm_q          <= 1'b0;
-        window_q       <= 1'b0;
-        lane_q         <= '0;
-        phase_q        <= 1'b0;
-        first_q        <= 1'b0;
-        last_q         <= 1'b0;
-        transform_q    <= 1'b0;
-        abort_q        <= 1'b0;
-        bin_req_q      <= 1'b0;
-        bin_index_q    <= '0;
-        busy_in        <= 1'b0;
-        exponent_in    <= '0;
-        bin_valid_in   <= 1'b0;
+        cfg_valid_q[i]    <= 1'b0;
+        cfg_table_q[i]    <= 1'b0;
+        cfg_addr_q[i]     <= '0;
+        arm_q[i]          <= 1'b0;
+        window_q[i]       <= 1'b0;
+        lane_q[i]         <= '0;
+        phase_q[i]        <= 1'b0;
+        first_q[i]        <= 1'b0;
+        last_q[i]         <= 1'b0;
+        transform_q[i]    <= 1'b0;
+        abort_q[i]        <= 1'b0;
+        bin_req_q[i]      <= 1'b0;
+        bin_index_q[i]    <= '0;
+        busy_in[i]        <= 1'b0;
+        exponent_in[i]    <= '0;
+        bin_valid_in[i]   <= 1'b0;
       end else begin
-        cfg_valid_q    <= chan_cfg_valid[i];
-        arm_q          <= chan_arm[i];
-        window_q       <= win_valid[i];
-        transform_q    <= chan_transform[i];
-        abort_q        <= chan_abort[i];
-        bin_req_q      <= bin_select;
-        busy_in        <= busy;
-        exponent_in    <= exponent;
-        bin_valid_in   <= bin_valid;
+        cfg_valid_q[i]    <= chan_cfg_valid[i];
+        arm_q[i]          <= chan_arm[i];
+        window_q[i]       <= win_valid[i];
+        transform_q[i]    <= chan_transform[i];
+        abort_q[i]        <= chan_abort[i];
+        bin_req_q[i]      <= bin_select[i];
+        busy_in[i]        <= busy[i];
+        exponent_in[i]    <= exponent[i];
+        bin_valid_in[i]   <= bin_valid[i];
         if (chan_cfg_valid[i]) begin
-          cfg_table_q <= chan_cfg_table;
-          cfg_addr_q  <= chan_cfg_addr;
+          cfg_table_q[i] <= chan_cfg_table;
+          cfg_addr_q[i]  <= chan_cfg_addr;
         end
         if (win_valid[i]) begin
-          lane_q  <= win_lane;
-          phase_q <= win_phase;
-          first_q <= win_first;
-          last_q  <= win_last;
+          lane_q[i]  <= win_lane;
+          phase_q[i] <= win_phase;
+          first_q[i] <= win_first;
+          last_q[i]  <= win_last;
         end
-        if (bin_select) begin
-          bin_index_q <= bin_index;
+        if (bin_select[i]) begin
+          bin_index_q[i] <= bin_index;
         end
       end
     end
 
     always_ff @(posedge core_clk) begin
       if (chan_cfg_valid[i]) begin
-        cfg_data_q <= chan_cfg_data;
+        cfg_data_q[i] <= chan_cfg_data;
       end
-      if (bin_valid) begin
-        bin_re_in <= bin_re;
-        bin_im_in <= bin_im;
+      if (bin_valid[i]) begin
+        bin_re_in[i] <= bin_re[i];
+        bin_im_in[i] <= bin_im[i];
       end
     end
 
-    assign busy_q[i]      = busy_in;
-    assign exponent_q[i]  = exponent_in;
-    assign bin_valid_q[i] = bin_valid_in;
-    assign bin_re_q[i]    = bin_re_in;
-    assign bin_im_q[i]    = bin_im_in;
-
-    xta_channel u_channel (
-      .core_clk      (core_clk),
-      .core_rst_n    (core_rst_sync_n),
-      .scan_en       (scan_en),
-      .scan_mode     (scan_mode),
-      .scan_in       (scan_in[4*i +: 4]),
-      .scan_out      (channel_scan_out),
-      .adc_data      (adc_word[i]),
-      .cfg_valid     (cfg_valid_q),
-      .cfg_table     (cfg_table_q),
-      .cfg_addr      (cfg_addr_q),
-      .cfg_data      (cfg_data_q),
-      .ctl_arm       (arm_q),
-      .ctl_window    (window_q),
-      .ctl_lane      (lane_q),
-      .ctl_phase     (phase_q),
-      .ctl_first     (first_q),
-      .ctl_last      (last_q),
-      .ctl_transform (transform_q),
-      .ctl_abort     (abort_q),
-      .ctl_busy      (busy),
-      .ctl_exponent  (exponent),
-      .bin_req       (bin_req_q),
-      .bin_index     (bin_index_q),
-      .bin_valid     (bin_valid),
-      .bin_re        (bin_re),
-      .bin_im        (bin_im)
-    );
+    assign busy_q[i]      = busy_in[i];
+    assign exponent_q[i]  = exponent_in[i];
+    assign bin_valid_q[i] = bin_valid_in[i];
+    assign bin_re_q[i]    = bin_re_in[i];
+    assign bin_im_q[i]    = bin_im_in[i];
   end
+
+  // PARTITIONS
+  xta_channel u_channel0 (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_sync_n),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in[3:0]),
+    .scan_out      (channel_scan_out[0]),
+    .adc_data      (adc_word[0]),
+    .cfg_valid     (cfg_valid_q[0]),
+    .cfg_table     (cfg_table_q[0]),
+    .cfg_addr      (cfg_addr_q[0]),
+    .cfg_data      (cfg_data_q[0]),
+    .ctl_arm       (arm_q[0]),
+    .ctl_window    (window_q[0]),
+    .ctl_lane      (lane_q[0]),
+    .ctl_phase     (phase_q[0]),
+    .ctl_first     (first_q[0]),
+    .ctl_last      (last_q[0]),
+    .ctl_transform (transform_q[0]),
+    .ctl_abort     (abort_q[0]),
+    .ctl_busy      (busy[0]),
+    .ctl_exponent  (exponent[0]),
+    .bin_req       (bin_req_q[0]),
+    .bin_index     (bin_index_q[0]),
+    .bin_valid     (bin_valid[0]),
+    .bin_re        (bin_re[0]),
+    .bin_im        (bin_im[0])
+  );
+
+  xta_channel u_channel1 (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_sync_n),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in[7:4]),
+    .scan_out      (channel_scan_out[1]),
+    .adc_data      (adc_word[1]),
+    .cfg_valid     (cfg_valid_q[1]),
+    .cfg_table     (cfg_table_q[1]),
+    .cfg_addr      (cfg_addr_q[1]),
+    .cfg_data      (cfg_data_q[1]),
+    .ctl_arm       (arm_q[1]),
+    .ctl_window    (window_q[1]),
+    .ctl_lane      (lane_q[1]),
+    .ctl_phase     (phase_q[1]),
+    .ctl_first     (first_q[1]),
+    .ctl_last      (last_q[1]),
+    .ctl_transform (transform_q[1]),
+    .ctl_abort     (abort_q[1]),
+    .ctl_busy      (busy[1]),
+    .ctl_exponent  (exponent[1]),
+    .bin_req       (bin_req_q[1]),
+    .bin_index     (bin_index_q[1]),
+    .bin_valid     (bin_valid[1]),
+    .bin_re        (bin_re[1]),
+    .bin_im        (bin_im[1])
+  );
+
+  xta_channel u_channel2 (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_sync_n),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in[11:8]),
+    .scan_out      (channel_scan_out[2]),
+    .adc_data      (adc_word[2]),
+    .cfg_valid     (cfg_valid_q[2]),
+    .cfg_table     (cfg_table_q[2]),
+    .cfg_addr      (cfg_addr_q[2]),
+    .cfg_data      (cfg_data_q[2]),
+    .ctl_arm       (arm_q[2]),
+    .ctl_window    (window_q[2]),
+    .ctl_lane      (lane_q[2]),
+    .ctl_phase     (phase_q[2]),
+    .ctl_first     (first_q[2]),
+    .ctl_last      (last_q[2]),
+    .ctl_transform (transform_q[2]),
+    .ctl_abort     (abort_q[2]),
+    .ctl_busy      (busy[2]),
+    .ctl_exponent  (exponent[2]),
+    .bin_req       (bin_req_q[2]),
+    .bin_index     (bin_index_q[2]),
+    .bin_valid     (bin_valid[2]),
+    .bin_re        (bin_re[2]),
+    .bin_im        (bin_im[2])
+  );
+
+  xta_channel u_channel3 (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_sync_n),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in[15:12]),
+    .scan_out      (channel_scan_out[3]),
+    .adc_data      (adc_word[3]),
+    .cfg_valid     (cfg_valid_q[3]),
+    .cfg_table     (cfg_table_q[3]),
+    .cfg_addr      (cfg_addr_q[3]),
+    .cfg_data      (cfg_data_q[3]),
+    .ctl_arm       (arm_q[3]),
+    .ctl_window    (window_q[3]),
+    .ctl_lane      (lane_q[3]),
+    .ctl_phase     (phase_q[3]),
+    .ctl_first     (first_q[3]),
+    .ctl_last      (last_q[3]),
+    .ctl_transform (transform_q[3]),
+    .ctl_abort     (abort_q[3]),
+    .ctl_busy      (busy[3]),
+    .ctl_exponent  (exponent[3]),
+    .bin_req       (bin_req_q[3]),
+    .bin_index     (bin_index_q[3]),
+    .bin_valid     (bin_valid[3]),
+    .bin_re        (bin_re[3]),
+    .bin_im        (bin_im[3])
+  );
 
   // BIN MERGE
   // Channels are read one after the other with the same latency, so at most

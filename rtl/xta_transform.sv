@@ -567,24 +567,24 @@ module xta_transform #(
   // SCHEDULE CHECKS
   for (genvar bank = 0; bank < 4; bank++) begin : g_port_check
     // port A serves one user per cycle
-    assert property (@(posedge clk) !(read_a[bank] && write_valid[bank]));
+    assert property (@(posedge clk) disable iff (!rst_n) !(read_a[bank] && write_valid[bank]));
     // ports of a bank on different addresses
-    assert property (@(posedge clk) !(a_en[bank] && b_en[bank] && a_addr[bank] == b_addr[bank]));
+    assert property (@(posedge clk) disable iff (!rst_n) !(a_en[bank] && b_en[bank] && a_addr[bank] == b_addr[bank]));
   end
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot_check
-    assert property (@(posedge clk) !slot_write[slot] || lane_out_valid[slot / 2 % BUTTERFLIES]);
+    assert property (@(posedge clk) disable iff (!rst_n) !slot_write[slot] || lane_out_valid[slot / 2 % BUTTERFLIES]);
     for (genvar other = slot + 1; other < 4; other++) begin : g_pair
-      assert property (@(posedge clk)
+      assert property (@(posedge clk) disable iff (!rst_n)
         !(slot_write[slot] && slot_write[other] && bank_of(slot_word[slot]) == bank_of(slot_word[other])));
     end
   end
 
-  assert property (@(posedge clk) !(issue && twiddle_second));
-  assert property (@(posedge clk) !(token_valid[TAP_OPERAND] && twiddle_second_data));
+  assert property (@(posedge clk) disable iff (!rst_n) !(issue && twiddle_second));
+  assert property (@(posedge clk) disable iff (!rst_n) !(token_valid[TAP_OPERAND] && twiddle_second_data));
 
   // A load write goes to a word of a step whose reads were issued earlier
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(load_pass && slot_write[0] && active)
       || slot_word[0][7:0] < issue_index[7:0] || (slot_word[0][7:0] == issue_index[7:0] && !issue));
 
