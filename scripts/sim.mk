@@ -1,0 +1,119 @@
+# SIMULATION CHECKS
+SIM_BUILD := build/sim_checks
+SIM_CASES := $(SIM_BUILD)/cases
+SIM_STDCELL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SIM_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SIM_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+SIM_CELLS := $(SIM_BUILD)/cells.v
+SIM_MODELS := $(SIM_CELLS) tb/models/sg13g2_slgcp_1.v \
+  $(SIM_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SIM_SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(foreach macro,$(SIM_MACROS),$(SIM_SRAM)/verilog/$(macro).v)
+SIM_PYTHON ?= python3
+
+# Cell models come from the Liberty functions, with registers that update
+# after the clock edge, because the kit's own models lose bits behind a
+# clock tree in an event-driven simulator. The clock gate has its own model.
+$(SIM_CELLS): $(SIM_STDCELL)
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+# NETLISTS
+# The scan check takes the final netlist of a level, or else one written from
+# its latest DEF, which holds the chains from placement on.
+SIM_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(SIM_MACROS),$(SIM_SRAM)/lef/$(macro).lef)
+latest_def = $(lastword $(sort $(wildcard build/$(1)/[3-6]_*.def)))
+scan_netlist = $(or $(wildcard build/$(1)/6_final.v),$(if $(call latest_def,$(1)),$(SIM_BUILD)/$(1)_placed.v))
+
+CHANNEL_SCAN_NETLIST ?= $(call scan_netlist,xta_channel)
+TOP_SCAN_NETLIST ?= $(call scan_netlist,xta_top)
+TOP_SCAN_LEFS ?= $(SIM_LEFS) build/xta_channel/views/xta_channel.lef
+
+$(SIM_BUILD)/xta_channel_placed.v: $(call latest_def,xta_channel)
+	@mkdir -p $(@D)
+	LEFS="$(SIM_LEFS)" DEF=$< NETLIST=$@ openroad -exit -no_init -no_splash -threads 1 scripts/check_scan.tcl
+
+$(SIM_BUILD)/xta_top_placed.v: $(call latest_def,xta_top)
+	@mkdir -p $(@D)
+	LEFS="$(TOP_SCAN_LEFS)" DEF=$< NETLIST=$@ openroad -exit -no_init -no_splash -threads 1 scripts/check_scan.tcl
+
+# SCAN SHIFT
+SCAN_CHECK = $(SIM_PYTHON) scripts/check_scan.py --models $(SIM_MODELS)
+
+.PHONY: check-scan-channel check-scan-top check-fourstate check-fourstate-netlist power-ratios \
+  check-sim-cases check-scan-cases check-fourstate-cases check-power-cases
+
+check-scan-channel: $(SIM_CELLS) $(CHANNEL_SCAN_NETLIST)
+	$(SCAN_CHECK) --top xta_channel --netlist $(or $(CHANNEL_SCAN_NETLIST),build/xta_channel/6_final.v) \
+	  --out $(SIM_BUILD)/scan_channel
+
+check-scan-top: $(SIM_CELLS) $(TOP_SCAN_NETLIST) $(CHANNEL_SCAN_NETLIST)
+	$(SCAN_CHECK) --top xta_top --netlist $(or $(TOP_SCAN_NETLIST),build/xta_top/6_final.v) \
+	  $(or $(CHANNEL_SCAN_NETLIST),build/xta_channel/6_final.v) --out $(SIM_BUILD)/scan_top
+
+# FOUR STATES
+FOURSTATE_RTL ?= $(sort $(wildcard rtl/*.sv))
+FOURSTATE_NETLISTS ?= $(or $(wildcard build/xta_top/6_final.v),build/xta_top/1_synth.v) \
+  $(or $(wildcard build/xta_channel/6_final.v),build/xta_channel/1_synth.v)
+
+check-fourstate:
+	scripts/fourstate.sh $(SIM_BUILD)/fourstate_rtl $(FOURSTATE_RTL)
+
+check-fourstate-netlist: $(SIM_CELLS)
+	scripts/fourstate.sh $(SIM_BUILD)/fourstate_netlist $(SIM_MODELS) $(FOURSTATE_NETLISTS)
+
+# POWER
+# Routed netlists when both levels have them, else the synthesized ones, and
+# the result is then marked as an estimate.
+POWER_TOP_NETLIST ?= $(or $(wildcard build/xta_top/6_final.v),build/xta_top/1_synth.v)
+POWER_CHANNEL_NETLIST ?= $(or $(wildcard build/xta_channel/6_final.v),build/xta_channel/1_synth.v)
+POWER_NETLISTS := $(POWER_TOP_NETLIST) $(POWER_CHANNEL_NETLIST)
+POWER_LIBERTY := $(SIM_STDCELL) $(foreach macro,$(SIM_MACROS),$(SIM_SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
+POWER_CHECK = $(SIM_PYTHON) scripts/power_ratios.py --netlist $(POWER_NETLISTS) \
+  --routed $(filter %/6_final.v,$(POWER_NETLISTS)) --models $(SIM_MODELS) --liberty $(POWER_LIBERTY)
+
+power-ratios: $(SIM_CELLS)
+	$(POWER_CHECK) --out $(SIM_BUILD)/power
+
+# FAULTY INPUTS
+# Every check above is seen failing once on a faulty input, made afresh in
+# $(SIM_CASES) from the current netlists, RTL and workload log.
+# $(call expect_failure,CASE,EXPECTED LINE,COMMAND)
+expect_failure = log=$(SIM_CASES)/$(strip $(1)).check.log; \
+	if $(3) > $$log 2>&1; then \
+	  echo "$(strip $(1)): check passed on a faulty input, see $$log"; exit 1; \
+	elif ! grep -qE '$(strip $(2))' $$log; then \
+	  echo "$(strip $(1)): check failed without the expected line, see $$log"; exit 1; \
+	else \
+	  echo "$(strip $(1)): check failed as expected"; grep -E '$(strip $(2))' $$log | head -2; \
+	fi
+
+check-sim-cases: check-scan-cases check-fourstate-cases check-power-cases
+
+check-scan-cases: $(SIM_CELLS) $(CHANNEL_SCAN_NETLIST)
+	@mkdir -p $(SIM_CASES)
+	$(SIM_PYTHON) tests/cases/checks/make_scan_cases.py $(or $(CHANNEL_SCAN_NETLIST),build/xta_channel/6_final.v) $(SIM_CASES)
+	@$(call expect_failure,scan_gate,^FAIL +chain,\
+	  $(SCAN_CHECK) --top xta_channel --netlist $(SIM_CASES)/channel_scan_gate.v --out $(SIM_CASES)/scan_gate)
+	@$(call expect_failure,scan_bypass,^FAIL +structure,\
+	  $(SCAN_CHECK) --top xta_channel --netlist $(SIM_CASES)/channel_scan_bypass.v --out $(SIM_CASES)/scan_bypass)
+
+check-fourstate-cases:
+	@mkdir -p $(SIM_CASES)
+	tests/cases/checks/make_fourstate_case.sh rtl/xta_top.sv $(SIM_CASES)/fourstate_xta_top.sv
+	@$(call expect_failure,fourstate_phase,^FAIL +pulse_phase,\
+	  scripts/fourstate.sh $(SIM_CASES)/fourstate $(filter-out rtl/xta_top.sv,$(FOURSTATE_RTL)) $(SIM_CASES)/fourstate_xta_top.sv)
+
+# The power cases take their windows from the workload log of the last
+# power-ratios run, which is made here if there is none.
+$(SIM_BUILD)/power/workload.log: | $(SIM_CELLS)
+	-$(POWER_CHECK) --out $(SIM_BUILD)/power
+
+check-power-cases: $(SIM_CELLS) $(SIM_BUILD)/power/workload.log
+	@mkdir -p $(SIM_CASES)
+	tests/cases/checks/make_power_cases.sh $(SIM_BUILD)/power/workload.log $(SIM_CASES)
+	@$(call expect_failure,power_window_missing,^FAIL +window single missing,\
+	  $(POWER_CHECK) --out $(SIM_CASES)/power_missing --log $(SIM_CASES)/power_window_missing.log)
+	@$(call expect_failure,power_idle_busy,^FAIL +idle / full load,\
+	  $(POWER_CHECK) --out $(SIM_CASES)/power_busy --log $(SIM_CASES)/power_idle_busy.log)
