@@ -1,4 +1,6 @@
 include tools/tools.mk
+include scripts/checks.mk
+include scripts/sim.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -7,8 +9,11 @@ SHELL := /bin/bash
 CHANNEL := build/xta_channel
 CHANNEL_DESIGN := designs/xta_channel.json
 CHANNEL_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHANNEL_DESIGN))
-CHANNEL_SDC := constraints/xta_channel.func.sdc
-CHANNEL_ENV = OUT=$(CHANNEL) NETLIST=$(CHANNEL)/1_synth.v SDC=$(CHANNEL_SDC) \
+CHANNEL_FUNC_SDC := constraints/xta_channel.func.sdc
+CHANNEL_SDC := constraints/xta_channel.flow.sdc $(CHANNEL_FUNC_SDC)
+POST_FLOORPLAN_TCL := flow/channel/scan_swap.tcl
+POST_GLOBAL_PLACE_TCL := flow/channel/scan_stitch.tcl
+CHANNEL_ENV = OUT=$(CHANNEL) NETLIST=$(CHANNEL)/1_synth.v SDC=$(firstword $(CHANNEL_SDC)) \
 	POST_TRACKS_TCL=$(POST_TRACKS_TCL) POST_FLOORPLAN_TCL=$(POST_FLOORPLAN_TCL) POST_GLOBAL_PLACE_TCL=$(POST_GLOBAL_PLACE_TCL)
 FLOW_COMMON := flow/common.tcl tools/tools.mk
 
@@ -30,12 +35,14 @@ define stage
 	fi
 endef
 
-.PHONY: synth-channel floorplan-channel place-channel cts-channel picture-channel early-channel
+.PHONY: synth-channel floorplan-channel place-channel cts-channel grt-channel route-channel eco-channel \
+	fill-channel final-channel gds-channel views-channel picture-final-channel layout-channel \
+	equivalence-channel signoff-timing-channel picture-channel early-channel
 
 synth-channel:
-	$(call stage,1_synth,$(CHANNEL_RTL) $(CHANNEL_SDC) tools/synth.tcl tools/tools.mk,\
+	$(call stage,1_synth,$(CHANNEL_RTL) $(CHANNEL_FUNC_SDC) tools/synth.tcl tools/tools.mk,\
 	    $(CHANNEL)/1_synth.v,\
-	    THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT) xta_channel $(CHANNEL_SDC) $(CHANNEL)/1_synth.v $(CHANNEL_RTL))
+	    THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT) xta_channel $(CHANNEL_FUNC_SDC) $(CHANNEL)/1_synth.v $(CHANNEL_RTL))
 	@grep -E "FLOW-040|Chip area" $(CHANNEL)/logs/1_synth.log
 
 floorplan-channel: synth-channel
@@ -52,6 +59,65 @@ cts-channel: place-channel
 	$(call stage,4_cts,$(CHANNEL)/3_place.odb $(CHANNEL_SDC) $(FLOW_COMMON) flow/channel/cts.tcl,\
 	    $(CHANNEL)/4_cts.odb $(CHANNEL)/4_cts.def,\
 	    $(CHANNEL_ENV) $(PNR) flow/channel/cts.tcl)
+
+grt-channel: cts-channel
+	$(call stage,5_1_grt,$(CHANNEL)/4_cts.odb $(CHANNEL_SDC) $(FLOW_COMMON) flow/channel/global_route.tcl,\
+	    $(CHANNEL)/5_1_grt.odb $(CHANNEL)/5_1_grt.def,\
+	    $(CHANNEL_ENV) $(PNR) flow/channel/global_route.tcl)
+
+route-channel: grt-channel
+	$(call stage,5_2_route,$(CHANNEL)/5_1_grt.odb $(CHANNEL_SDC) $(FLOW_COMMON) flow/channel/route.tcl,\
+	    $(CHANNEL)/5_2_route.odb $(CHANNEL)/5_2_route.def,\
+	    $(CHANNEL_ENV) $(PNR) flow/channel/route.tcl)
+
+eco-channel: route-channel
+	$(call stage,5_3_eco,$(CHANNEL)/5_2_route.odb $(CHANNEL_SDC) $(FLOW_COMMON) $(CHANNEL_ECO_TCL),\
+	    $(CHANNEL)/5_3_eco.odb $(CHANNEL)/5_3_eco.def,\
+	    $(CHANNEL_ENV) $(PNR) $(CHANNEL_ECO_TCL))
+
+fill-channel: eco-channel
+	$(call stage,5_4_fill,$(CHANNEL)/5_3_eco.odb $(FLOW_COMMON) flow/channel/fill.tcl,\
+	    $(CHANNEL)/5_4_fill.odb $(CHANNEL)/5_4_fill.def,\
+	    $(CHANNEL_ENV) $(PNR) flow/channel/fill.tcl)
+
+final-channel: fill-channel
+	$(call stage,6_final,$(CHANNEL)/5_4_fill.odb $(CHANNEL_SDC) $(FLOW_COMMON) flow/channel/final.tcl,\
+	    $(CHANNEL)/6_final.odb $(CHANNEL)/6_final.def $(CHANNEL)/6_final.v $(CHANNEL)/6_final.spef $(CHANNEL)/6_final.sdc,\
+	    $(CHANNEL_ENV) $(PNR) flow/channel/final.tcl)
+
+gds-channel: final-channel
+	$(call stage,6_gds,$(CHANNEL)/6_final.odb $(CHANNEL_GDS_TCL),\
+	    $(CHANNEL)/6_final.gds,\
+	    OUT=$(CHANNEL) $(PNR) $(CHANNEL_GDS_TCL))
+
+# VIEWS
+# Each corner's timing view is written in a session of its own, since with
+# several corners loaded every view takes the slow clock to output.
+CHANNEL_VIEWS := $(CHANNEL)/views
+CHANNEL_CHECK_LEF := $(CHANNEL_VIEWS)/xta_channel.lef
+CHANNEL_VIEW_INPUTS = $(CHANNEL)/6_final.odb $(CHANNEL_FUNC_SDC) flow/channel/views.tcl
+CHANNEL_VIEW_ENV = OUT=$(CHANNEL) VIEWS=$(CHANNEL_VIEWS) SDC=$(CHANNEL_FUNC_SDC)
+
+views-channel: final-channel
+	$(call stage,6_view_slow,$(CHANNEL_VIEW_INPUTS),$(CHANNEL_VIEWS)/xta_channel_slow_1p08V_125C.lib $(CHANNEL_VIEWS)/xta_channel.lef,\
+	    $(CHANNEL_VIEW_ENV) CORNER=slow $(PNR) flow/channel/views.tcl)
+	$(call stage,6_view_typ,$(CHANNEL_VIEW_INPUTS),$(CHANNEL_VIEWS)/xta_channel_typ_1p20V_25C.lib,\
+	    $(CHANNEL_VIEW_ENV) CORNER=typ $(PNR) flow/channel/views.tcl)
+	$(call stage,6_view_fast,$(CHANNEL_VIEW_INPUTS),$(CHANNEL_VIEWS)/xta_channel_fast_1p32V_m40C.lib,\
+	    $(CHANNEL_VIEW_ENV) CORNER=fast $(PNR) flow/channel/views.tcl)
+
+picture-final-channel: final-channel
+	$(call stage,6_final_picture,$(CHANNEL)/6_final.def flow/picture.tcl,\
+	    $(CHANNEL)/6_final.png,\
+	    DEF=$(CHANNEL)/6_final.def IMAGE=$(CURDIR)/$(CHANNEL)/6_final.png $(PICTURE) flow/picture.tcl)
+
+layout-channel: gds-channel views-channel picture-final-channel
+
+equivalence-channel: final-channel
+	$(CHANNEL_EQUIVALENCE)
+
+signoff-timing-channel: layout-channel
+	$(SIGNOFF) run signoff/xta_channel.toml $(SIGNOFF_JOBS) --only slack,electrical,clocks --out build/signoff_channel_timing
 
 picture-channel: place-channel
 	$(call stage,3_place_picture,$(CHANNEL)/3_place.def flow/picture.tcl,\

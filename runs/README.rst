@@ -56,3 +56,66 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - \-
      - 446,221 um2, 67.1%
+   * - `005 <005-channel-scan-and-outline.rst>`_
+     - channel
+     - scan stitching and detailed placement on the widened outline
+     - 0.229
+     - 0
+     - -0.671 (no hold repair yet)
+     - \-
+     - \-
+     - 478,624 um2, 59.2%
+   * - `006 <006-channel-clock-tree.rst>`_
+     - channel
+     - clock tree with early SRAMs, repair
+     - 0.505
+     - 0
+     - 0.100
+     - \-
+     - \-
+     - 490,302 um2, 60.6%
+   * - `007 <007-channel-first-route.rst>`_
+     - channel
+     - routed, filled, streamed, views
+     - 0.491 (sign-off)
+     - 0
+     - 0.092 (sign-off)
+     - 25 tracks over the cut capacity, none over the tracks
+     - 0
+     - 425,896 um2, 61.6%
+   * - `101 <101-top-first-synthesis.rst>`_
+     - top
+     - synthesis
+     - 0.23 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 369,379 um2, 22,714 cells
+   * - `102 <102-top-outline.rst>`_
+     - top
+     - floorplan and grid
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7.607 mm2 die, 4,081.92 x 1,863.54 um
+   * - `103 <103-top-first-route.rst>`_
+     - top
+     - placement
+     - -0.203 (core_clk), 1.467 (fab_clk)
+     - -0.364
+     - -0.344 (no hold repair yet)
+     - \-
+     - \-
+     - 459,360 um2, 59.7%
+   * - `103 <103-top-first-route.rst>`_
+     - top
+     - routed, filled, streamed
+     - 0.204 (sign-off)
+     - 0
+     - 0.073 (sign-off)
+     - 3,142 tracks over the cut capacity, none over the tracks
+     - 0
+     - 480,244 um2, 62.4%

@@ -53,4 +53,9 @@ against = "mean"
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are stitched after placement, and the RTL ties scan_out low"
+reason = "layout swaps every register for its scan twin after the floorplan and stitches four chains from scan_in to scan_out by placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition's reset comes straight from its port, so in shift mode scan_mode has no reset synchronizer to bypass here; the port keeps the scan interface alike at both levels"

@@ -26,13 +26,27 @@ set twiddle_width [expr {[[$twiddle getMaster] getWidth] / double($dbu)}]
 set twiddle_height [expr {[[$twiddle getMaster] getHeight] / double($dbu)}]
 
 # CELL AREA
+# Utilization counts the layout's cells, so the netlist's area is taken with
+# every register as its scan twin, and grown by 11% for the tie cells, port
+# buffers, clock tree and repairs that layout adds. The first routed layout
+# added 9 to 10%.
+set scan_twin_of {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set layout_growth 1.11
+proc master_area {master} {
+    expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}
+}
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} {
-        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        continue
     }
+    if {[dict exists $scan_twin_of [$master getName]]} {
+        set master [[ord::get_db] findMaster [dict get $scan_twin_of [$master getName]]]
+    }
+    set cell_area [expr {$cell_area + [master_area $master]}]
 }
+set cell_area [expr {$cell_area * $layout_growth}]
 
 # COLUMNS
 # The twiddle table fills the south-west corner with its pins facing north,

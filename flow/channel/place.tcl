@@ -16,12 +16,9 @@ if {[info exists ::env(POST_GLOBAL_PLACE_TCL)] && $::env(POST_GLOBAL_PLACE_TCL) 
 }
 
 # PORT BUFFERS
-# buffer_ports leaves out inputs under case analysis, so the scan controls
-# get theirs by hand.
+# The layout constraints leave the scan controls free, so buffer_ports takes
+# scan_en too, and design repair grows its tree.
 buffer_ports
-foreach port {scan_en scan_mode} {
-    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets $port] -buffer_name ${port}_buffer
-}
 
 # REPAIR
 estimate_parasitics -placement

@@ -1,0 +1,56 @@
+# SCAN FLOPS
+# A scan flop has two more pins than its plain twin, so the master cannot be
+# swapped in place. Each register is made again under its own name, on the
+# same nets, with its test enable on scan_en. Test inputs are joined by the
+# stitching after the first global placement.
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set db [ord::get_db]
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+    error "no net scan_en"
+}
+
+set registers {}
+foreach inst [$block getInsts] {
+    if {[dict exists $scan_twins [[$inst getMaster] getName]]} {
+        lappend registers $inst
+    }
+}
+
+foreach inst $registers {
+    set name [$inst getName]
+    set twin [$db findMaster [dict get $scan_twins [[$inst getMaster] getName]]]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            lappend pins [[$iterm getMTerm] getName] $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $pins {
+        [$scan_inst findITerm $pin] connect $net
+    }
+    [$scan_inst findITerm SCE] connect $scan_enable
+}
+
+# CLOCK GATES
+# Synthesis ties the test enable of the gates that it inferred low.
+set gates_joined 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set enable [$inst findITerm SCE]
+    if {[$enable getNet] ne $scan_enable} {
+        $enable disconnect
+        $enable connect $scan_enable
+        incr gates_joined
+    }
+}
+puts [format "scan: %d registers swapped, test enable of %d clock gates joined to scan_en" \
+    [llength $registers] $gates_joined]
