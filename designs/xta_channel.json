@@ -15,8 +15,18 @@
     "rtl/xta_channel.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 7.8125, "target_ns": 7.8125}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.8125,
+      "target_ns": 7.8125
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "xta_tb",
     "files": [
@@ -37,13 +47,39 @@
     ],
     "inc": [],
     "instance": "dut.u_channel0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=remote",
+      "+test=backpressure",
+      "+test=commands",
+      "+test=limits",
+      "+test=fullscale",
+      "+test=reset_core",
+      "+test=reset_fab",
+      "+test=reset_both",
+      "+test=reset_sweep"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40
   },
   "spec": "doc/plan.rst",
   "model": null,
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/xta_channel.func.sdc"]},
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/xta_channel.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -65,9 +65,10 @@ Converter interface
 ``core_clk`` cycle, lane 0 first in time. The block registers them at its
 pins. In the main role ``pulse_fire[p]`` is high for one cycle per shot and
 ``pulse_phase`` gives the phase of the shot. The window's first word is the
-one that the block's input register takes ``D`` cycles after the cycle in
+one that the block's input register holds ``D`` cycles after the cycle in
 which ``pulse_fire`` is high at the output, that is, the word presented on
-``adc_pairI`` in the ``D``-th cycle after the pulse cycle. Shots follow every
+``adc_pairI`` in the ``(D-1)``-th cycle after the pulse cycle (in the pulse
+cycle itself for ``D = 1``). Shots follow every
 ``max(PRI, D + 268)`` cycles, phase 0 shots first.
 
 In the remote role the block drives ``pulse_fire`` and ``pulse_phase`` low and

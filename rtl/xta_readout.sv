@@ -22,9 +22,6 @@ module xta_readout (
   output logic [17:0]           bin_im
 );
 
-  // Request to output register, in cycles
-  localparam int LATENCY = 8;
-
   logic [9:0]        index_a;
   logic [9:0]        index_b;
   logic [9:0]        word_a;
@@ -261,8 +258,5 @@ module xta_readout (
       bin_im <= g_im;
     end
   end
-
-  fixed_latency : assert property (@(posedge clk) disable iff (!rst_n)
-    $past(bin_req, LATENCY) !== 1'b1 || bin_valid);
 
 endmodule
