@@ -20,6 +20,11 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The bench runs the whole top, whose result and reference memories are
+# not in this partition.
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
 # PORT BUDGETS
 # Shares of the top's port paths, derived in the constraints. The reset is
 # not registered at its pin but fans out to every flop, so it keeps 40% of the
