@@ -1115,6 +1115,51 @@ module xta_tb;
     status_is("remote incomplete end", 0, case_mask, 1, 1, 1, 1, 0, word0, word1);
     check_field("remote incomplete end", "triggers", int'(word0[31:16]), triggers);
     expect_quiet(20.0, "remote incomplete end");
+
+    remote_threshold_edge();
+  endtask
+
+  // The trigger takes a sample strictly above the threshold, on every pair,
+  // down to the least significant bit.
+  task automatic remote_threshold_edge();
+    logic [31:0]  word0;
+    logic [31:0]  word1;
+    logic [191:0] crossing;
+    logic [11:0]  threshold;
+    threshold = 12'h7fe;
+    play_remote = 1'b0;
+    idle_word = '0;
+    for (int pair = 0; pair < 4; pair++) begin
+      reg_write(CONTROL, 32'h0000_0014 | 32'(pair));
+      reg_write(THRESHOLD, {16'd1, 4'd0, threshold});
+      send_command(START);
+      wait_ns(500.0);
+
+      crossing = '0;
+      crossing[48 * pair + 24 +: 12] = threshold;
+      @(posedge core_clk);
+      #1;
+      idle_word = crossing;
+      wait_ns(200.0);
+      #1;
+      idle_word = '0;
+      wait_ns(500.0);
+      get_status(word0, word1);
+      check_field($sformatf("pair %0d at the threshold", pair), "state", int'(word0[2:0]), 1);
+      check_field($sformatf("pair %0d at the threshold", pair), "triggers", int'(word0[31:16]), 0);
+
+      crossing[48 * pair + 24 +: 12] = threshold + 12'd1;
+      @(posedge core_clk);
+      #1;
+      idle_word = crossing;
+      @(posedge core_clk);
+      #1;
+      idle_word = '0;
+      expect_error(INCOMPLETE, 1, 20.0, $sformatf("pair %0d one step above the threshold", pair));
+      get_status(word0, word1);
+      check_field($sformatf("pair %0d after its trigger", pair), "state", int'(word0[2:0]), 0);
+      check_field($sformatf("pair %0d after its trigger", pair), "triggers", int'(word0[31:16]), 1);
+    end
   endtask
 
   task automatic test_backpressure();
