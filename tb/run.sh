@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 TESTS_ALL="workload remote backpressure commands limits fullscale reset_core reset_fab reset_both reset_sweep"
 SIMULATOR=verilator
 case "${1:-}" in
-  verilator|poppy) SIMULATOR=$1; shift ;;
+  verilator|fourstate) SIMULATOR=$1; shift ;;
 esac
 TESTS=${*:-$TESTS_ALL}
 BUILD=build/tb
@@ -46,8 +46,7 @@ for test in $TESTS; do
     $BUILD/obj/Vxta_tb +test=$test +period_ns=7.8125 +verilator+error+limit+1000 \
       +verilator+rand+reset+2 +verilator+seed+7 > $log 2>&1
   else
-    poppy sim -f $BUILD/files.f --top xta_tb --timescale 1ns/1ps -nospecify +test=$test --seed 7 \
-      --threads 2 --build-threads 2 > $log 2>&1
+    tools/sim_run.sh $BUILD/files.f xta_tb +test=$test > $log 2>&1
   fi
   end=$(date +%s.%N)
   verdict=$(grep -E '^BENCH (PASS|FAIL)$' $log | tail -1)
