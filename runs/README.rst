@@ -86,12 +86,12 @@ estimated wires. A dash means the stage that gives the figure was not reached.
    * - `101 <101-top-first-synthesis.rst>`_
      - top
      - synthesis
-     - 0.23 (estimate)
+     - 0.14 (estimate)
      - \-
      - \-
      - \-
      - \-
-     - 369,379 um2, 22,714 cells
+     - 369,027 um2, 22,677 cells
    * - `102 <102-top-outline.rst>`_
      - top
      - floorplan and grid
@@ -100,22 +100,22 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - \-
      - \-
-     - 7.607 mm2 die, 4,081.92 x 1,863.54 um
+     - 7.073 mm2 die, 3,765.12 x 1,878.66 um
    * - `103 <103-top-first-route.rst>`_
      - top
      - placement
-     - -0.203 (core_clk), 1.467 (fab_clk)
-     - -0.364
-     - -0.344 (no hold repair yet)
+     - 0.007 (core_clk), 1.204 (fab_clk)
+     - 0
+     - -0.397 (no hold repair yet)
      - \-
      - \-
-     - 459,360 um2, 59.7%
+     - 458,921 um2, 59.7%
    * - `103 <103-top-first-route.rst>`_
      - top
-     - routed, filled, streamed
-     - 0.204 (sign-off)
+     - routed, repaired on routes, filled, streamed
+     - 0.156 (sign-off)
      - 0
-     - 0.073 (sign-off)
-     - 3,142 tracks over the cut capacity, none over the tracks
+     - 0.107 (sign-off)
+     - 4,469 tracks over the cut capacity, none over the tracks
      - 0
-     - 480,244 um2, 62.4%
+     - 491,196 um2, 63.9%
