@@ -119,3 +119,21 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - 4,469 tracks over the cut capacity, none over the tracks
      - 0
      - 491,196 um2, 63.9%
+   * - `010 <010-butterflies.rst>`_
+     - channel
+     - synthesis at one and two butterflies
+     - 0.04 and 0.01 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 22,498 and 28,228 cells
+   * - `104 <104-top-outline-under-7.rst>`_
+     - top
+     - routed, repaired on routes, filled, streamed
+     - 0.319 (flow)
+     - 0
+     - 0.139 (flow)
+     - \-
+     - 0
+     - 6.965 mm2 die, 64.2%

@@ -134,10 +134,12 @@ $channel setMaxDensity 50
 
 # PINS
 # Ports sit on the south edge east of the twiddle table, in the order in which
-# data crosses the partition, with the clock near the middle.
+# data crosses the partition, with the clock near the middle. The configuration
+# pins come first, so the converter pins stand far enough east for one of the
+# top's SRAMs to fit west of the first converter corridor.
 set pin_order {
-    adc_data[*]
     cfg_valid cfg_table cfg_addr[*] cfg_data[*]
+    adc_data[*]
     core_clk core_rst_n
     ctl_arm ctl_window ctl_lane[*] ctl_phase ctl_first ctl_last ctl_transform ctl_abort
     ctl_busy ctl_exponent[*]

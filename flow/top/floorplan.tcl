@@ -59,7 +59,8 @@ set sram_w [um [$sram_master getWidth]]
 set sram_h [um [$sram_master getHeight]]
 
 set halo $::env(MACRO_HALO)
-set gap [expr {2 * $halo}]
+# Plain channels between the partitions carry only the TopMetal2 straps.
+set gap $::env(CHANNEL_WIDTH)
 set margin $::env(DIE_MARGIN)
 
 # SRAMs fit only between corridors, at most one to a gap. Where the partition's adc_data pins leave

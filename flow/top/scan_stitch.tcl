@@ -51,6 +51,8 @@ proc first_stage {inst} {
   string match {*_sync.meta*} [$inst getName]
 }
 
+source flow/scan_ends.tcl
+
 set domains {}
 foreach clock {core_clk fab_clk} {
   set flops {}
@@ -82,9 +84,7 @@ dict for {clock ports} $chains {
       lappend order {*}[expr {$up ? $part : [lreverse $part]}]
       set up [expr {!$up}]
     }
-    if {[first_stage [lindex $order end]]} {
-      set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
-    }
+    set order [end_on_reset $order]
     set chain [lindex $ports $k]
     set previous [port_net "scan_in\[$chain\]"]
     foreach inst $order {

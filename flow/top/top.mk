@@ -28,7 +28,7 @@ TOP_THREADS := $(THREADS)
 
 # Floorplan: channels between partitions are two halos wide (40 um). The growth allows for port buffers,
 # the clock tree and repair on top of the synthesized cells with their scan flops.
-TOP_FLOORPLAN_SETTINGS := UTILIZATION=0.62 CELL_GROWTH=1.11 MACRO_HALO=20 DIE_MARGIN=5 \
+TOP_FLOORPLAN_SETTINGS := UTILIZATION=0.62 CELL_GROWTH=1.11 MACRO_HALO=20 CHANNEL_WIDTH=30 DIE_MARGIN=5 \
   CORRIDOR_MARGIN=10 PIN_LAYER=Metal4 PIN_DEPTH=1.0 PIN_PITCH_TRACKS=4
 
 # Sign-off's extraction reads long nets slower than the flow's estimates, so design repair keeps a fifth
@@ -62,7 +62,7 @@ $(TOP_BUILD)/floorplan.stamp: top-always | $(TOP_BUILD)/1_synth.v
 	$(call top_stamp,$(TOP_BUILD)/1_synth.v $(TOP_LEFS) $(TOP_LIBS) $(addprefix $(TOP_FLOW)/,load.tcl floorplan.tcl scan_swap.tcl tracks.tcl pdn.tcl),$(TOP_FLOORPLAN_SETTINGS))
 
 $(TOP_BUILD)/place.stamp: top-always | $(TOP_BUILD)/2_floorplan.odb
-	$(call top_stamp,$(TOP_BUILD)/2_floorplan.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(addprefix $(TOP_FLOW)/,load.tcl place.tcl scan_stitch.tcl),$(TOP_PLACE_SETTINGS))
+	$(call top_stamp,$(TOP_BUILD)/2_floorplan.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(addprefix $(TOP_FLOW)/,load.tcl place.tcl scan_stitch.tcl) flow/scan_ends.tcl,$(TOP_PLACE_SETTINGS))
 
 $(TOP_BUILD)/cts.stamp: top-always | $(TOP_BUILD)/3_place.odb
 	$(call top_stamp,$(TOP_BUILD)/3_place.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/cts.tcl,$(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS))
