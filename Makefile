@@ -128,3 +128,50 @@ early-channel: place-channel
 	$(SIGNOFF) run signoff/xta_channel.toml $(SIGNOFF_JOBS) --early $(CHANNEL)/3_place.def --out build/signoff_early_channel
 
 -include flow/top/top.mk
+
+# LANDING CHECKS
+# The bench, coverage and mutants at both levels, the flow at full size
+# through detailed routing, the early sign-off of each placed level, the
+# routed slack and router check against the pending list, the floorplan and
+# scan targets, and the routed partition's equivalence with its RTL.
+CI := build/ci
+SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
+
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-routed ci-floorplan signoff signoff-channel signoff-top project-checks
+
+ci: ci-model ci-function ci-flow ci-early ci-routed ci-floorplan equivalence-channel
+
+ci-model:
+	python3 -m pytest -q model
+
+ci-function:
+	$(SIGNOFF) run signoff/xta_channel.toml $(SIGNOFF_JOBS) --only $(SIGNOFF_CI_CHECKS) --out $(CI)/function_channel
+	$(SIGNOFF) run signoff/xta_top.toml $(SIGNOFF_JOBS) --only $(SIGNOFF_CI_CHECKS) --out $(CI)/function_top
+
+ci-flow: layout-channel final-top
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/xta_channel.toml $(SIGNOFF_JOBS) --early $(CHANNEL)/3_place.def --out $(CI)/early_channel
+	$(SIGNOFF) run signoff/xta_top.toml $(SIGNOFF_JOBS) --early build/xta_top/3_place.def --out $(CI)/early_top
+
+ci-routed: ci-flow
+	$(SIGNOFF) run signoff/xta_channel.toml $(SIGNOFF_JOBS) --only slack,routing --out $(CI)/routed_channel
+	$(SIGNOFF) run signoff/xta_top.toml $(SIGNOFF_JOBS) --only slack,routing --out $(CI)/routed_top
+
+ci-floorplan: ci-flow
+	$(MAKE) check-floorplan-channel check-floorplan-top
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the partition first, then the
+# sign-off command at each level and the project's own scripts.
+signoff: signoff-channel signoff-top project-checks
+
+signoff-channel: layout-channel
+	$(SIGNOFF) run signoff/xta_channel.toml $(SIGNOFF_JOBS) --out build/signoff/xta_channel
+
+signoff-top: signoff-channel final-top
+	$(SIGNOFF) run signoff/xta_top.toml $(SIGNOFF_JOBS) --out build/signoff/xta_top
+
+project-checks: layout-channel final-top
+	$(MAKE) check-floorplan-channel check-floorplan-top check-tm2-top check-scan-channel check-scan-top \
+	    check-fourstate check-fourstate-netlist power-ratios equivalence-channel

@@ -1119,46 +1119,50 @@ module xta_tb;
     remote_threshold_edge();
   endtask
 
-  // The trigger takes a sample strictly above the threshold, on every pair,
-  // down to the least significant bit.
+  // The trigger takes a sample strictly above the threshold, on every pair
+  // and in every lane, down to the least significant bit.
   task automatic remote_threshold_edge();
     logic [31:0]  word0;
     logic [31:0]  word1;
     logic [191:0] crossing;
     logic [11:0]  threshold;
+    string        where;
     threshold = 12'h7fe;
     play_remote = 1'b0;
     idle_word = '0;
     for (int pair = 0; pair < 4; pair++) begin
-      reg_write(CONTROL, 32'h0000_0014 | 32'(pair));
-      reg_write(THRESHOLD, {16'd1, 4'd0, threshold});
-      send_command(START);
-      wait_ns(500.0);
+      for (int lane = 0; lane < 4; lane++) begin
+        where = $sformatf("pair %0d lane %0d", pair, lane);
+        reg_write(CONTROL, 32'h0000_0014 | 32'(pair));
+        reg_write(THRESHOLD, {16'd1, 4'd0, threshold});
+        send_command(START);
+        wait_ns(300.0);
 
-      crossing = '0;
-      crossing[48 * pair + 24 +: 12] = threshold;
-      @(posedge core_clk);
-      #1;
-      idle_word = crossing;
-      wait_ns(200.0);
-      #1;
-      idle_word = '0;
-      wait_ns(500.0);
-      get_status(word0, word1);
-      check_field($sformatf("pair %0d at the threshold", pair), "state", int'(word0[2:0]), 1);
-      check_field($sformatf("pair %0d at the threshold", pair), "triggers", int'(word0[31:16]), 0);
+        crossing = '0;
+        crossing[48 * pair + 12 * lane +: 12] = threshold;
+        @(posedge core_clk);
+        #1;
+        idle_word = crossing;
+        wait_ns(100.0);
+        #1;
+        idle_word = '0;
+        wait_ns(300.0);
+        get_status(word0, word1);
+        check_field({where, " at the threshold"}, "state", int'(word0[2:0]), 1);
+        check_field({where, " at the threshold"}, "triggers", int'(word0[31:16]), 0);
 
-      crossing[48 * pair + 24 +: 12] = threshold + 12'd1;
-      @(posedge core_clk);
-      #1;
-      idle_word = crossing;
-      @(posedge core_clk);
-      #1;
-      idle_word = '0;
-      expect_error(INCOMPLETE, 1, 20.0, $sformatf("pair %0d one step above the threshold", pair));
-      get_status(word0, word1);
-      check_field($sformatf("pair %0d after its trigger", pair), "state", int'(word0[2:0]), 0);
-      check_field($sformatf("pair %0d after its trigger", pair), "triggers", int'(word0[31:16]), 1);
+        crossing[48 * pair + 12 * lane +: 12] = threshold + 12'd1;
+        @(posedge core_clk);
+        #1;
+        idle_word = crossing;
+        @(posedge core_clk);
+        #1;
+        idle_word = '0;
+        expect_error(INCOMPLETE, 1, 20.0, {where, " one step above the threshold"});
+        get_status(word0, word1);
+        check_field({where, " after its trigger"}, "state", int'(word0[2:0]), 0);
+        check_field({where, " after its trigger"}, "triggers", int'(word0[31:16]), 1);
+      end
     end
   endtask
 
