@@ -680,6 +680,101 @@ Top ports
 Both streams use valid/ready: a word moves in a cycle in which valid and ready
 are both high, and a word once offered is held until taken.
 
+Floorplan
+---------
+
+The block is a row of four partitions along the north edge and a strip of
+the top's own cells and memories along the south edge, with every port on
+the south edge because both neighbours sit south.
+
+Utilization is standard-cell area (scan flops, clock tree and repair buffers
+included, fill and decap excluded) over the core area less the macros and
+their halos. Both levels are sized for 62% at the final layout: every
+register counts at the area of its scan twin, and the synthesized area grows
+by 11% for port buffers, the clock tree and repair, which is what layout
+added at both levels.
+
+*Partition.* The four banks are turned 90 degrees and stand in two columns,
+so that all four pin edges (685.49 um each) face a central spine. Banks 0 and
+1 stand in the west column (R90 and MYR90), banks 3 and 2 in the east column
+(MXR90 and R270), and bit ``k`` of a west bank faces bit ``k`` of the east
+bank. The crossbar, the averaging adders, the butterfly and the readout sit
+in the spine, and the read-data flops along the pin edges. The twiddle table
+stands in the south-west corner, mirrored about the x axis (MX) so that its
+pins face north, under an escape channel of 32.4 um (30 um rounded up to
+rows) that opens into the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - core height
+     - 1,534.68 um
+     - twiddle table 118.78 um, escape channel 32.4 um, two banks of 685.49 um, two 5 um halos, rounded to rows
+   * - core width
+     - 890.40 um
+     - cell area at 62% plus the macros and halos, over the core height
+   * - die
+     - 900.00 x 1,542.24 um
+     - core plus 4.80 um and 3.78 um margins
+   * - spine
+     - about 440 um
+     - core width less two bank widths (219.77 um) and halos
+   * - macro halo
+     - 5 um
+     - the banks' pins face the spine, where their flops stand
+   * - ports
+     - 167 on the south edge east of the twiddle table, 2.73 um apart
+     - configuration, converter samples, clock and reset, control, bins, scan
+
+*Top.* The partitions stand in a row, all R0, with plain 30 um channels
+between them that hold no cells. The 192 converter lines are registered at
+their pins and run straight north to each partition's ``adc_data`` pins
+through corridors 10 um wider than those pins, which hold no SRAM. The four
+top SRAMs stand unrotated in the strip, one west of the first corridor and
+one in each gap between corridors, with their pins facing the logic below.
+The clock, pulse, fabric and test pins stand together between pair 1 and
+pair 2, converter interface first, then the fabric bridge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - row of partitions
+     - 3,690 um
+     - four partitions of 900 um and three channels of 30 um
+   * - strip
+     - 332.64 um
+     - top cell area at 62% with the SRAMs and their 20 um halos, over the row's width
+   * - die
+     - 3,699.84 x 1,882.44 um (6.965 mm2, 1.97:1)
+     - under the 7 mm2 of the requirements
+
+Power grid
+----------
+
+*Partition.* Metal1 rails join TopMetal1 straps directly, and the supply pins
+are on TopMetal1. Metal5 carries supply over the twiddle table and in the via
+stacks to the banks' Metal4 pins, which rotation turns horizontal. Metal5
+straps across the spine would run along the rails and leave them no room for
+their vias to TopMetal1, so there are none.
+
+*Top.* TopMetal2 straps 10 um wide at a 60 um pitch cross the whole die, with
+VDD and VSS 10 um apart, so every pair of wide lines keeps the 5 um of the
+kit's TM2.bR. Over the partitions only vias join them to the partitions'
+TopMetal1 pins. In the strip TopMetal1 straps reach the Metal1 rails, and
+Metal5 stripes cross each SRAM's Metal4 supply pins. Six feed points per rail
+on the TopMetal2 straps, spread along the long axis and alternating between
+the strip and the partitions, are given to sign-off as ``power.sources``.
+
+The static drop limit of 2% at 1.25 times the four-transform load is 1.6% at
+the load itself, shared as 0.8% for the top and 0.8% for the partition,
+because the drops of the two levels add.
+
 Clock structure
 ---------------
 

@@ -594,6 +594,13 @@ module xta_tb;
   always @(negedge fab_rst_n)
     fab_reset_between = 1'b1;
 
+  // The reset may fall in the very time step of an edge, where the order of
+  // events is the simulator's, so the port is judged from the edge after.
+  bit fab_low_before = 1'b0;
+
+  always @(negedge fab_clk)
+    fab_low_before <= (fab_rst_n === 1'b0);
+
   always @(posedge fab_clk) begin
     bit reset_between;
     bit held;
@@ -608,7 +615,7 @@ module xta_tb;
       end else begin
         if (res_valid && $isunknown(res_data))
           fail({"res_data unknown while res_valid is high: ", hex(res_data)});
-        if (fab_rst_n === 1'b0 && (cmd_ready || res_valid))
+        if (fab_rst_n === 1'b0 && fab_low_before && (cmd_ready || res_valid))
           fail($sformatf("cmd_ready %b res_valid %b during a fabric reset", cmd_ready, res_valid));
         if (held) begin
           if (!res_valid)
