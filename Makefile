@@ -139,7 +139,7 @@ SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-function ci-flow ci-early ci-routed ci-floorplan signoff signoff-channel signoff-top project-checks
 
-ci: ci-model ci-function ci-flow ci-early ci-routed ci-floorplan equivalence-channel
+ci: ci-model ci-function ci-flow ci-early ci-routed ci-floorplan equivalence-channel equivalence-top
 
 ci-model:
 	python3 -m pytest -q model
@@ -174,4 +174,4 @@ signoff-top: signoff-channel final-top
 
 project-checks: layout-channel final-top
 	$(MAKE) check-floorplan-channel check-floorplan-top check-tm2-top check-scan-channel check-scan-top \
-	    check-fourstate check-fourstate-netlist power-ratios equivalence-channel
+	    check-fourstate check-fourstate-netlist power-ratios equivalence-channel equivalence-top flat-timing

@@ -35,3 +35,22 @@ check-tm2-top:
 # Each check above is seen failing on a faulty copy of the latest placed DEF.
 check-scripts:
 	tests/cases/checks/run_bad_inputs.sh
+
+# FLAT TIMING
+# Each mode and corner is timed in a session of its own, the way sign-off
+# times a level. FLAT_TOP_NETLIST takes a faulty copy of the top's netlist.
+FLAT_TIMING_OUT ?= build/flat
+FLAT_TOP_NETLIST ?= build/xta_top/6_final.v
+FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+FLAT_TIMING := sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl
+
+.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_RUNS))
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
+	@mkdir -p $(FLAT_TIMING_OUT)
+	@MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) OUT=$(FLAT_TIMING_OUT) \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) $(FLAT_TIMING) > $(FLAT_TIMING_OUT)/$*.log 2>&1; \
+	  status=$$?; grep -E '^(func|shift) |^(Error|FAIL):' $(FLAT_TIMING_OUT)/$*.log || tail -20 $(FLAT_TIMING_OUT)/$*.log; \
+	  exit $$status

@@ -141,3 +141,9 @@ $(TOP_BUILD)/3_place.png: $(TOP_BUILD)/3_place.odb
 
 early-top: $(TOP_BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/xta_top.toml $(SIGNOFF_JOBS) --early $(TOP_BUILD)/3_place.def --out $(TOP_BUILD)/signoff_early
+
+# EQUIVALENCE
+.PHONY: equivalence-top
+
+equivalence-top: final-top
+	tools/top_equivalence.sh
