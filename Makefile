@@ -175,3 +175,14 @@ signoff-top: signoff-channel final-top
 project-checks: layout-channel final-top
 	$(MAKE) check-floorplan-channel check-floorplan-top check-tm2-top check-scan-channel check-scan-top \
 	    check-fourstate check-fourstate-netlist power-ratios equivalence-channel equivalence-top flat-timing
+
+# DOCUMENT PICTURES
+# doc/layout_channel.png and doc/layout_top.png are made here from the
+# routed layouts and committed, so the results read without a build.
+.PHONY: doc-pictures
+
+doc-pictures: layout-channel final-top
+	$(TOP_ENV) PICTURE_DEF=$(TOP_BUILD)/6_final.def PICTURE=$(CURDIR)/$(TOP_BUILD)/6_final.png \
+	  $(PICTURE) $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture_final.log 2>&1
+	convert $(CHANNEL)/6_final.png -resize 500x -colors 64 doc/layout_channel.png
+	convert $(TOP_BUILD)/6_final.png -resize 1000x -colors 64 doc/layout_top.png

@@ -137,3 +137,12 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - 0
      - 6.965 mm2 die, 64.2%
+   * - `011 <011-channel-signoff.rst>`_
+     - channel
+     - whole sign-off, SIGNOFF PASS
+     - 0.455 (sign-off)
+     - 0
+     - 0.093 (sign-off)
+     - \-
+     - 0
+     - 424,078 um2, 61.4%

@@ -25,6 +25,12 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 10.0]
 
+# DECKS
+# The top streams about 110,000 cells with its partitions, so the kit's
+# extra rules, which run on one core, are left to a release run.
+[decks]
+extra_rules = false
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

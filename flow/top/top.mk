@@ -26,8 +26,8 @@ TOP_LIBS := $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS)
 # SETTINGS BY STAGE
 TOP_THREADS := $(THREADS)
 
-# Floorplan: channels between partitions are two halos wide (40 um). The growth allows for port buffers,
-# the clock tree and repair on top of the synthesized cells with their scan flops.
+# Floorplan: the growth allows for port buffers, the clock tree and repair on top of the synthesized
+# cells with their scan flops. The channels between partitions carry only the TopMetal2 straps.
 TOP_FLOORPLAN_SETTINGS := UTILIZATION=0.62 CELL_GROWTH=1.11 MACRO_HALO=20 CHANNEL_WIDTH=30 DIE_MARGIN=5 \
   CORRIDOR_MARGIN=10 PIN_LAYER=Metal4 PIN_DEPTH=1.0 PIN_PITCH_TRACKS=4
 
