@@ -11,7 +11,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal2 straps cross the whole die at 10 um, 10 um apart and 60 um pitch, which keeps TM2.bR.
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width 4.0 -spacing 21.0 -pitch 50.0 -offset 10.0
+# The partitions' TopMetal2 straps reach the strip only through TopMetal1 in
+# the channels, so the TopMetal1 pitch divides the partition period and one
+# stripe of each net stands in every channel, 8 um clear of both partitions,
+# since the grid stops a stripe that comes closer to a partition's keep-out.
+set strap_period [expr {$part_w + $gap}]
+set strap_pitch 0.0
+foreach count {20 19 21 18 22 17 23} {
+    set pitch [expr {$strap_period / $count}]
+    if {abs($pitch * 200.0 - round($pitch * 200.0)) < 1e-6} {
+        set strap_pitch $pitch
+        break
+    }
+}
+if {$strap_pitch == 0.0} {
+    error "no TopMetal1 pitch near 45 um on the 5 nm grid divides the partition period of $strap_period um"
+}
+set strap_offset [expr {fmod($part_x + $part_w + 10.0 - $core_lx, $strap_pitch)}]
+add_pdn_stripe -grid top -layer TopMetal1 -width 4.0 -spacing 6.0 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -spacing 10.0 -pitch 60.0 -offset 20.0 -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
