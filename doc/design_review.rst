@@ -35,7 +35,7 @@ row names the test or run that covers it. The fixes are in the specification.
      - Shifting at most one bit per pass lets ``a = 16000(1+j)``, ``b = -a``, ``W = (1-j)/sqrt 2`` reach 45,255, which wraps.
      - serious
      - Each pass shifts 0, 1 or 2 bits from the previous pass's largest component against 11,585 and 23,170, and the load pass normalizes to 4,095.
-     - Model test of the case and the thresholds; transform unit test with full-scale inputs; bench run ``limits`` on the ``fullscale`` record.
+     - Model test of the case and the thresholds; transform unit test with full-scale inputs and components at the thresholds; bench run ``fullscale``.
    * - R5
      - Packet framing in the core domain lets a core reset during a table load turn data into headers, and a fabric reset write later commands into the table.
      - blocking
@@ -85,7 +85,7 @@ row names the test or run that covers it. The fixes are in the specification.
      - Overlapped passes choose their shift before the previous pass's last outputs are known, so a late peak overflows.
      - serious
      - A pass starts only after the previous pass's last write and its largest component are registered. The drain is counted in the budget.
-     - Transform unit test with the peak in the last butterflies of a pass; ``FIGURE transform_cycles``.
+     - Transform unit test, bit-exact against a model that takes each shift from the whole previous pass, with components at the shift thresholds; the schedule issues no read of a pass before the previous pass's last write; ``FIGURE transform_cycles``.
    * - S4
      - A core reset both holds and withdraws an offered result word.
      - serious
