@@ -128,6 +128,7 @@ early-channel: place-channel
 	$(SIGNOFF) run signoff/xta_channel.toml $(SIGNOFF_JOBS) --early $(CHANNEL)/3_place.def --out build/signoff_early_channel
 
 -include flow/top/top.mk
+include scripts/handoff.mk
 
 # LANDING CHECKS
 # The bench, coverage and mutants at both levels, the flow at full size

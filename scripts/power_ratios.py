@@ -18,10 +18,194 @@ def run(command, log, environment=None):
                               env={**os.environ, **(environment or {})}).returncode
 
 
+# NETLIST STRUCTURE
+STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)", re.S)
+DECLARATION = re.compile(r"\b(input|output|inout)\b\s*(?:wire\b|logic\b|reg\b)?\s*(\[[^\]]*\])?"
+                         r"([^;()]*?)(?=;|\)|\binput\b|\boutput\b|\binout\b)")
+BUFFERS = re.compile(r"_(buf|inv|dlygate\w*|clkbuf|clkinv)_\d+$")
+CLOCK_GATES = re.compile(r"_s?lgcp_\d+$")
+FLOPS = re.compile(r"_s?df\w*_\d+$|_dl\w*_\d+$")
+
+
+def net_name(text):
+    return text.strip().lstrip("\\").strip()
+
+
+class Netlist:
+    def __init__(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        match = re.search(r"^module\s+(\w+)", text, re.M)
+        self.name = match.group(1) if match else None
+        self.ports = {}
+        for direction, _, names in DECLARATION.findall(text):
+            for name in names.split(","):
+                if name.strip():
+                    self.ports[net_name(name)] = direction
+        self.cells = {}
+        self.pins = {}
+        for cell, instance, body in STATEMENT.findall(text):
+            if cell in ("module", "input", "output", "inout", "wire", "assign"):
+                continue
+            instance = net_name(instance)
+            self.cells[instance] = cell
+            self.pins[instance] = {pin: [net_name(part) for part in nets.strip("{}").split(",") if part.strip()]
+                                   for pin, nets in CONNECTION.findall(body)}
+
+    def instances_of(self, cell):
+        return [instance for instance, name in self.cells.items() if name == cell]
+
+
+def cell_directions(models, netlists):
+    directions = {}
+    for path in models:
+        with open(os.path.join(ROOT, path)) as handle:
+            text = handle.read()
+        for module, body in re.findall(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, re.M | re.S):
+            directions[module] = {net_name(name): direction for direction, _, names in DECLARATION.findall(body)
+                                  for name in names.split(",") if name.strip()}
+    for netlist in netlists:
+        directions[netlist.name] = netlist.ports
+    return directions
+
+
+class Drivers:
+    """Driving instance and pin of every net in one level."""
+
+    def __init__(self, netlist, directions):
+        self.netlist = netlist
+        self.driver = {}
+        self.loads = {}
+        for instance, pins in netlist.pins.items():
+            cell_pins = directions.get(netlist.cells[instance], {})
+            for pin, nets in pins.items():
+                for net in nets:
+                    if cell_pins.get(pin) == "output":
+                        self.driver[net] = (instance, pin)
+                    else:
+                        self.loads.setdefault(net, []).append((instance, pin))
+
+    def source(self, net):
+        """Walk back through buffers and inverters to a port, a clock gate or other logic."""
+        for _ in range(64):
+            if net not in self.driver:
+                return ("port", net) if net.split("[")[0] in self.netlist.ports else ("open", net)
+            instance, _ = self.driver[net]
+            cell = self.netlist.cells[instance]
+            if CLOCK_GATES.search(cell):
+                return ("gate", instance)
+            if not BUFFERS.search(cell):
+                return ("logic", instance)
+            net = self.netlist.pins[instance]["A"][0]
+        return ("logic", net)
+
+    def reaches_output(self, net):
+        for _ in range(64):
+            if self.netlist.ports.get(net.split("[")[0]) == "output":
+                return True
+            buffers = [instance for instance, pin in self.loads.get(net, [])
+                       if BUFFERS.search(self.netlist.cells[instance])]
+            if not buffers:
+                return False
+            net = self.netlist.pins[buffers[0]].get("X", self.netlist.pins[buffers[0]].get("Y", [""]))[0]
+        return False
+
+
+def classify(netlist, drivers):
+    """Class of every instance of one level: clock tree, clock gate, flops by gating and ports, other."""
+    classes = {}
+    for instance, cell in netlist.cells.items():
+        pins = netlist.pins[instance]
+        if CLOCK_GATES.search(cell):
+            classes[instance] = "clock gates"
+            net = pins.get("CLK", [""])[0]
+        elif FLOPS.search(cell) and "CLK" in pins:
+            kind, _ = drivers.source(pins["CLK"][0])
+            port = "D" in pins and drivers.source(pins["D"][0])[0] == "port"
+            port = port or any(drivers.reaches_output(net) for net in pins.get("Q", []))
+            if kind == "gate":
+                classes[instance] = "flops, gated"
+            elif port:
+                classes[instance] = "flops, ungated port registers"
+            else:
+                classes[instance] = "flops, ungated"
+            net = pins["CLK"][0]
+        else:
+            continue
+        for _ in range(64):
+            if net not in drivers.driver:
+                break
+            driver, _ = drivers.driver[net]
+            if not BUFFERS.search(netlist.cells[driver]):
+                break
+            classes[driver] = "clock tree"
+            net = netlist.pins[driver]["A"][0]
+    for instance, cell in netlist.cells.items():
+        if instance not in classes:
+            classes[instance] = "macros" if cell.startswith("RM_") else "other logic"
+    return classes
+
+
+def breakdown(netlists, directions, out, windows):
+    """Power of every window by level, unit and class, with the register groups that idle the most."""
+    top, levels = netlists[0], {netlist.name: netlist for netlist in netlists[1:]}
+    classes = {top.name: classify(top, Drivers(top, directions))}
+    for name, netlist in levels.items():
+        classes[name] = classify(netlist, Drivers(netlist, directions))
+    partitions = {instance: top.cells[instance] for instance in top.cells if top.cells[instance] in levels}
+
+    table = {}
+    for window in windows:
+        path = os.path.join(out, f"{window}.instances.tsv")
+        with open(path) as handle:
+            for line in handle:
+                name, cell, _, _, _, total = line.rstrip("\n").split("\t")
+                name = name.replace("\\", "")
+                head, _, local = name.partition("/")
+                if local and head in partitions:
+                    level, where = partitions[head], "partitions"
+                else:
+                    level, where, local = top.name, "top", name
+                kind = classes[level].get(local, "other logic")
+                unit = local.split(".")[0] if "." in local else f"({kind})"
+                group = re.sub(r"\[\d+\]|\$_\w+$", "", local)
+                entry = table.setdefault((where, unit, kind, group), {})
+                entry[window] = entry.get(window, 0.0) + float(total)
+                entry["count"] = entry.get("count", 0) + (1 if window == windows[0] else 0)
+    with open(os.path.join(out, "breakdown.tsv"), "w") as handle:
+        handle.write("\t".join(["level", "unit", "class", "group", "cells"] + list(windows)) + "\n")
+        for (where, unit, kind, group), entry in sorted(table.items()):
+            handle.write("\t".join([where, unit, kind, group, str(entry["count"])] +
+                                   [f"{entry.get(window, 0.0):.4e}" for window in windows]) + "\n")
+
+    def summed(key, kinds):
+        sums = {}
+        for fields, entry in table.items():
+            if not kinds(fields[2]):
+                continue
+            total = sums.setdefault(key(fields), {"count": 0})
+            for window in list(windows) + ["count"]:
+                total[window] = total.get(window, 0) + entry.get(window, 0)
+        return sorted(sums.items(), key=lambda item: -item[1][windows[0]])
+
+    header = "".join(f"{window:>11}" for window in windows)
+    cells = lambda kind: kind != "macros"
+    flops = lambda kind: kind.startswith("flops")
+    for title, key, kinds, rows in (("class", lambda fields: (fields[0], fields[2]), cells, 12),
+                                    ("unit", lambda fields: (fields[0], fields[1]), cells, 12),
+                                    ("register group", lambda fields: (fields[0], fields[3]), flops, 15)):
+        print(f"by {title:<46}{'cells':>7}{header}  (mW, standard cells)")
+        for (where, name), entry in summed(key, kinds)[:rows]:
+            print(f"  {where:<10} {name[:38]:<38}{entry['count']:>7}" +
+                  "".join(f"{1000 * entry[window]:11.3f}" for window in windows))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", nargs="+", required=True, help="netlists of every level, top first")
     parser.add_argument("--routed", nargs="*", default=[], help="those of the netlists that are routed")
+    parser.add_argument("--spef", nargs="*", default=[], help="parasitics of the routed netlists, in their order")
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models for the simulator")
     parser.add_argument("--liberty", nargs="+", required=True, help="typical-corner Liberty of cells and macros")
     parser.add_argument("--out", required=True)
@@ -29,9 +213,11 @@ def main():
     args = parser.parse_args()
 
     failures = []
-    for path in args.netlist + args.models + args.liberty:
+    for path in args.netlist + args.models + args.liberty + args.spef:
         if not os.path.exists(os.path.join(ROOT, path)):
             failures.append(f"{path} does not exist")
+    if len(args.spef) != len(args.routed):
+        failures.append(f"{len(args.routed)} routed netlists but {len(args.spef)} SPEF files")
     if failures:
         for failure in failures:
             print(f"FAIL  inputs  {failure}")
@@ -44,6 +230,9 @@ def main():
     if estimate:
         print(f"ESTIMATE  not on routed netlists: {', '.join(estimate)} not routed")
     print(f"netlists  {' '.join(args.netlist)}")
+    print(f"spef      {' '.join(args.spef) or 'none, wires left out'}")
+    netlists = [Netlist(os.path.join(ROOT, path)) for path in args.netlist]
+    directions = cell_directions(args.models, netlists)
 
     # WORKLOAD RUN
     file_list = os.path.join(out, "files.f")
@@ -101,15 +290,27 @@ def main():
     powers = {}
     annotation = {}
     if activities:
+        parasitics = []
+        for netlist_path, spef in zip(args.routed, args.spef):
+            level = netlists[args.netlist.index(netlist_path)]
+            if level is netlists[0]:
+                parasitics += ["-", spef]
+            else:
+                for instance in netlists[0].instances_of(level.name):
+                    parasitics += [instance, spef]
         environment = {"POWER_LIBS": " ".join(args.liberty), "POWER_NETLISTS": " ".join(args.netlist),
-                       "POWER_WINDOWS": " ".join(activities), "POWER_OUT": out}
+                       "POWER_PARASITICS": " ".join(parasitics), "POWER_WINDOWS": " ".join(activities),
+                       "POWER_OUT": out}
         power_log = os.path.join(out, "power.log")
-        status = run(["sta", "-no_init", "-no_splash", "-threads", "2", "-exit",
+        status = run(["sta", "-no_init", "-no_splash", "-threads", "4", "-exit",
                       os.path.join(ROOT, "scripts", "power_ratios.tcl")], power_log, environment)
         with open(power_log) as handle:
             report = handle.read()
         if status != 0:
             failures.append(f"power analysis ended with exit {status}, see {power_log}")
+        read = re.findall(r"^spef ", report, re.M)
+        if len(read) * 2 != len(parasitics):
+            failures.append(f"{len(read)} of {len(parasitics) // 2} SPEF files read, see {power_log}")
         counts = re.findall(r"^saif\s+(\d+)\nunannotated\s+(\d+)", report, re.M)
         for window, (annotated, unannotated) in zip(activities[::2], counts):
             annotation[window] = int(annotated) / max(1, int(annotated) + int(unannotated))
@@ -141,6 +342,14 @@ def main():
             missed = missed or ratio > target
     else:
         failures.append("no full-load power to compare with")
+
+    # CONTRIBUTORS
+    reported = [window for window in ("idle", "single", "full_load") if window in powers]
+    if reported:
+        try:
+            breakdown(netlists, directions, out, reported)
+        except (OSError, KeyError, ValueError) as error:
+            failures.append(f"no breakdown by unit and class: {error}")
 
     for failure in failures:
         print(f"FAIL  {failure}")

@@ -69,9 +69,10 @@ check-fourstate-netlist: $(SIM_CELLS)
 POWER_TOP_NETLIST ?= $(or $(wildcard build/xta_top/6_final.v),build/xta_top/1_synth.v)
 POWER_CHANNEL_NETLIST ?= $(or $(wildcard build/xta_channel/6_final.v),build/xta_channel/1_synth.v)
 POWER_NETLISTS := $(POWER_TOP_NETLIST) $(POWER_CHANNEL_NETLIST)
+POWER_ROUTED := $(filter %/6_final.v,$(POWER_NETLISTS))
 POWER_LIBERTY := $(SIM_STDCELL) $(foreach macro,$(SIM_MACROS),$(SIM_SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
 POWER_CHECK = $(SIM_PYTHON) scripts/power_ratios.py --netlist $(POWER_NETLISTS) \
-  --routed $(filter %/6_final.v,$(POWER_NETLISTS)) --models $(SIM_MODELS) --liberty $(POWER_LIBERTY)
+  --routed $(POWER_ROUTED) --spef $(POWER_ROUTED:.v=.spef) --models $(SIM_MODELS) --liberty $(POWER_LIBERTY)
 
 power-ratios: $(SIM_CELLS)
 	$(POWER_CHECK) --out $(SIM_BUILD)/power
@@ -117,3 +118,28 @@ check-power-cases: $(SIM_CELLS) $(SIM_BUILD)/power/workload.log
 	  $(POWER_CHECK) --out $(SIM_CASES)/power_missing --log $(SIM_CASES)/power_window_missing.log)
 	@$(call expect_failure,power_idle_busy,^FAIL +idle / full load,\
 	  $(POWER_CHECK) --out $(SIM_CASES)/power_busy --log $(SIM_CASES)/power_idle_busy.log)
+
+# IR DROP MAP
+# Each level's grid carries the full-load power of the flat analysis. The
+# partition takes that of its busiest instance and is fed over its supply
+# pins. The top is fed at the sign-off feed points, and each partition
+# abstract draws its own instance's total through its pins, so each level's
+# drop is its own share.
+IR_BUILD := build/ir
+IR_POWER := $(SIM_BUILD)/power/full_load.instances.tsv
+IR_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(SIM_MACROS),$(SIM_SRAM)/lef/$(macro).lef)
+IR_MAP = $(SIM_PYTHON) scripts/ir_map.py --power $(IR_POWER)
+
+.PHONY: ir-map
+
+# The power check fails while a ratio misses its target, and its instance
+# power is still good, so its exit is ignored here.
+$(IR_POWER): $(POWER_NETLISTS) $(POWER_ROUTED:.v=.spef) | $(SIM_CELLS)
+	-$(POWER_CHECK) --out $(SIM_BUILD)/power
+
+ir-map: $(IR_POWER)
+	$(IR_MAP) --name xta_channel --level u_channel --def build/xta_channel/6_final.def --out $(IR_BUILD)/xta_channel \
+	  --lefs $(IR_LEFS)
+	$(IR_MAP) --name xta_top --level top --def build/xta_top/6_final.def --out $(IR_BUILD)/xta_top \
+	  --sources signoff/xta_top.toml --lefs $(IR_LEFS) build/xta_channel/views/xta_channel.lef
