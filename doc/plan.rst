@@ -770,6 +770,11 @@ TopMetal1 pins. In the strip TopMetal1 straps reach the Metal1 rails, and
 Metal5 stripes cross each SRAM's Metal4 supply pins. Six feed points per rail
 on the TopMetal2 straps, spread along the long axis and alternating between
 the strip and the partitions, are given to sign-off as ``power.sources``.
+None of them stands over ``u_channel0``, which is fed along the TopMetal2
+straps from its neighbour and so sees the top's largest drop. The
+partitions' TopMetal2 straps reach the strip only through TopMetal1 stripes
+in the channels, so the TopMetal1 pitch divides the partition period and a
+stripe of each net stands in every channel.
 
 The static drop limit of 2% at 1.25 times the four-transform load is 1.6% at
 the load itself, shared as 0.8% for the top and 0.8% for the partition,

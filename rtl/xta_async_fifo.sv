@@ -5,6 +5,7 @@ module xta_async_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             scan_en,
   input  logic             wr_valid,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_ready,
@@ -95,7 +96,18 @@ module xta_async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
+  // The words are clocked only in a cycle that writes one, since a free
+  // memory clock costs most of the block's idle power.
+  logic memory_clk;
+
+  xta_clock_gate u_memory_gate (
+    .clk     (wr_clk),
+    .enable  (wr_valid & wr_ready),
+    .scan_en (scan_en),
+    .gclk    (memory_clk)
+  );
+
+  always_ff @(posedge memory_clk) begin
     if (wr_valid && wr_ready) begin
       memory[wr_bin[ADDR-1:0]] <= wr_data;
     end

@@ -88,6 +88,7 @@ module xta_top (
   ) u_cmd_fifo (
     .wr_clk    (fab_clk),
     .wr_rst_n  (fab_rst_sync_n),
+    .scan_en   (scan_en),
     .wr_valid  (cmd_wr_valid),
     .wr_data   (cmd_wr_data),
     .wr_ready  (cmd_wr_ready),
@@ -107,6 +108,7 @@ module xta_top (
   ) u_res_fifo (
     .wr_clk    (core_clk),
     .wr_rst_n  (core_rst_sync_n),
+    .scan_en   (scan_en),
     .wr_valid  (res_wr_valid),
     .wr_data   (res_wr_data),
     .wr_ready  (res_wr_ready),

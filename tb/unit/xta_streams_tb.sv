@@ -129,6 +129,7 @@ module xta_streams_tb;
   xta_async_fifo #(.WIDTH(33), .DEPTH(16)) u_cmd_fifo (
     .wr_clk    (fab_clk),
     .wr_rst_n  (fab_rst_n),
+    .scan_en   (1'b0),
     .wr_valid  (cmd_wr_valid),
     .wr_data   (cmd_wr_data),
     .wr_ready  (cmd_wr_ready),
@@ -145,6 +146,7 @@ module xta_streams_tb;
   xta_async_fifo #(.WIDTH(33), .DEPTH(16)) u_res_fifo (
     .wr_clk    (core_clk),
     .wr_rst_n  (core_rst_n),
+    .scan_en   (1'b0),
     .wr_valid  (res_wr_valid),
     .wr_data   (res_wr_data),
     .wr_ready  (res_wr_ready),
