@@ -146,3 +146,12 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - 0
      - 424,078 um2, 61.4%
+   * - `105 <105-idle-power.rst>`_
+     - top
+     - routed, power at the bench's windows
+     - 0.379 (flow)
+     - 0
+     - 0.133 (flow)
+     - \-
+     - 0
+     - idle 14.1%, single pair 27.5% of full load
