@@ -175,15 +175,17 @@ signoff-top: signoff-channel final-top
 
 project-checks: layout-channel final-top
 	$(MAKE) check-floorplan-channel check-floorplan-top check-tm2-top check-scan-channel check-scan-top \
-	    check-fourstate check-fourstate-netlist power-ratios equivalence-channel equivalence-top flat-timing
+	    check-fourstate check-fourstate-netlist power-ratios ir-map equivalence-channel equivalence-top flat-timing
 
 # DOCUMENT PICTURES
-# doc/layout_channel.png and doc/layout_top.png are made here from the
-# routed layouts and committed, so the results read without a build.
+# The layout and IR-drop pictures in doc/ are made here from the routed
+# layouts and committed, so the results read without a build.
 .PHONY: doc-pictures
 
-doc-pictures: layout-channel final-top
+doc-pictures: layout-channel final-top ir-map
 	$(TOP_ENV) PICTURE_DEF=$(TOP_BUILD)/6_final.def PICTURE=$(CURDIR)/$(TOP_BUILD)/6_final.png \
 	  $(PICTURE) $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture_final.log 2>&1
 	convert $(CHANNEL)/6_final.png -resize 500x -colors 64 doc/layout_channel.png
 	convert $(TOP_BUILD)/6_final.png -resize 1000x -colors 64 doc/layout_top.png
+	convert build/ir/xta_top/xta_top.ir.png -resize 800x -colors 64 doc/ir_top.png
+	convert build/ir/xta_channel/xta_channel.ir.png -resize 400x -colors 64 doc/ir_channel.png
