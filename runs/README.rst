@@ -155,3 +155,12 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - 0
      - idle 14.1%, single pair 27.5% of full load
+   * - `106 <106-top-signoff.rst>`_
+     - top
+     - whole sign-off, stopped before its last checks
+     - met (sign-off slack check)
+     - 0
+     - met (sign-off slack check)
+     - \-
+     - 0 router violations; DRC not reached
+     - 6.965 mm2 die
