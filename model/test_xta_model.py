@@ -9,7 +9,7 @@ import xta_model as model
 TABLE = model.twiddle_table()
 
 
-# HELPERS
+# SHARED FUNCTIONS
 
 def twiddle_error():
     """Largest |W_q(k) / 32768 - exp(-j 2 pi k / 2048)| over k = 0 to 1024."""

@@ -56,7 +56,7 @@ Prediction = namedtuple(
     "Prediction", "words error settings windows triggers complete channels")
 
 
-# INTEGER HELPERS
+# INTEGER FUNCTIONS
 
 def to_signed(value, bits):
     value &= (1 << bits) - 1
