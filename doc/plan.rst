@@ -86,7 +86,9 @@ first shot of a phase to its last. ``pulse_phase = 1`` fires the pulse half a
 sample period earlier than ``pulse_phase = 0``, so a sample of phase 1 sees
 the response half a sample later in the response's own time base and is
 stored at the odd point next to the even point of the same sample.
-``pulse_phase`` changes in the cycle after the last pulse of phase 0.
+``pulse_phase`` changes in the cycle after the last pulse of phase 0. The
+first shot fires at most 12 cycles of ``core_clk`` after the START word is
+taken at the command port.
 
 The capture window of a shot opens ``D`` cycles after its pulse (register
 DELAY) and lasts 256 cycles. Its first sample word is the one that the top's

@@ -101,28 +101,51 @@ Surviving mutants
 -----------------
 
 Each survivor was read and, where an input can show it, answered with a
-better test. One survivor of the top's draw (a stuck bit of the lane-0
-threshold comparison of pair 3) is now caught by the threshold check in
-every lane. By our reading of the RTL, which no simulation has confirmed, the
-others change nothing that a port can show:
+better test. Survivors of the top's draw that are now caught:
+
+* a stuck bit of the lane-0 threshold comparison of pair 3, by the threshold
+  check in every lane (``remote``);
+* ``xta_async_fifo``: a stuck bit of the synchronized read pointer on the
+  command FIFO's write side, which moves the full flag by one place. The core
+  clock is now held while the fabric offers commands, in four rounds that
+  start at each read pointer modulo 4; exactly 16 words must be taken, and
+  every word decoded once and in order (``commands``);
+* ``xta_sequencer``: the ABORT term of the channels' abort stuck at 0, by an
+  ABORT during the transforms followed at once by a new START whose results
+  must be whole (``backpressure``);
+* ``xta_sequencer``: the launch of the first shot tied to the wrong state,
+  which delays the first shot by a shot interval, by the bound on the first
+  shot's latency after START (every main-role run).
+
+By our reading of the RTL, which no simulation has confirmed, the others
+change nothing that a port can show:
 
 * ``xta_readout``: a stuck bit in the bank select of a port B read or in the
   same-word test for bins 0, 512 and 1024 adds a read that no output uses or
   reads one word on both ports; the kit's model returns the same data either
   way. The assertion that the two ports never touch one address sees the
   second case, but mutants run without assertions.
-* The read-data enables of the SRAM wrappers stuck at 1: the read-data flop
-  then loads every cycle, and the macro's output holds between reads, so the
-  data is the same.
+* The read-data enables of the SRAM wrappers stuck at 1, or a stuck bit on
+  the hold path of a read-data register: the register then loads or changes
+  only in cycles after which nothing reads it until the next read loads it
+  again, and the macro's output holds between reads.
+* ``xta_capture``: the lost reset of the sample's phase flag; the flag is
+  loaded in every cycle that sets the sample's valid flag, and read only
+  with it.
 * ``xta_average``: the abort term of the write enable stuck at 1 lets one
   more write through after an abort, which the next measurement's first shot
-  overwrites.
+  overwrites. Port A's enable of one bank stuck at 1 adds reads of the
+  address that the speculative read of cycle 0 has already read, with no
+  write to it in between.
 * ``xta_fill``: the inverted condition of the address register loads the same
   address one cycle earlier, since bins arrive in even and odd pairs without
   a pause between them.
-* ``xta_async_fifo``: a stuck bit of the synchronized read pointer on the
-  write side moves the full flag by one place; the core side drains the
-  command FIFO faster than the fabric fills it, so it never comes near full.
+
+Two survivors of the top's control draw are open without such a reading: the
+window's last-shot flag of one channel stuck at 1 (``xta_channel``), which
+would show only with records whose partial sums exceed the final sums, and a
+stuck select bit of the transform's write data (``xta_transform``). Neither
+has a test that catches it yet.
 
 What was not run
 ----------------

@@ -60,11 +60,18 @@ module xta_tb;
   real core_period = 7.8125;
   real fab_period  = 10.0;
 
+  // core_hold stops the core clock low, as when the converters' clock is lost.
+  bit core_hold = 1'b0;
+
   initial begin
     real period;
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
     core_clk = 1'b0;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      if (core_clk || !core_hold)
+        core_clk = ~core_clk;
+    end
   end
 
   // The fabric clock starts 1.7 ns late so that its edges never meet the core's.
@@ -317,6 +324,8 @@ module xta_tb;
     if (fab_rst_n === 1'b0)
       fab_reset_seen <= 1'b1;
 
+  int start_cycle = 0;   // core cycle in which the START word was taken
+
   task automatic on_fire();
     int phase;
     if (!fire_expected || fire_count >= fire_total) begin
@@ -329,6 +338,9 @@ module xta_tb;
     phase = fire_count / fire_per_phase;
     if (pulse_phase !== phase[0])
       fail($sformatf("shot %0d fired with pulse_phase %b, phase %0d expected", fire_count, pulse_phase, phase));
+    if (fire_count == 0 && core_cycle - start_cycle > FIRST_SHOT_CYCLES)
+      fail($sformatf("first shot fired %0d cycles after START was taken, at most %0d expected",
+                     core_cycle - start_cycle, FIRST_SHOT_CYCLES));
     if (fire_count > 0 && core_cycle - fire_cycle[fire_count - 1] != fire_spacing)
       fail($sformatf("shot %0d fired %0d cycles after the previous one, %0d expected",
                      fire_count, core_cycle - fire_cycle[fire_count - 1], fire_spacing));
@@ -914,6 +926,7 @@ module xta_tb;
     expect_shots(0, delay, interval, shots_code, case_pair);
     play_main = 1'b1;
     send_command(START);
+    start_cycle = core_cycle;
   endtask
 
   task automatic start_remote();
@@ -1248,6 +1261,28 @@ module xta_tb;
       fail($sformatf("ABORT run fired %0d shots, %0d expected", fire_count, fire_total));
     status_is("after ABORT", 0, case_mask, 0, 1, 1, 0, 1, word0, word1);
     check_field("after ABORT", "errors", int'(word1[31:16]), 2);
+
+    // ABORT during the transforms, then START at once: the channels drop
+    // their transforms, and the next measurement's results are whole.
+    clear_stream();
+    start_main(case_delay, case_interval, case_n);
+    deadline = $realtime + (shots_time_us(case_shots, spacing) + 100.0) * 1000.0;
+    do begin
+      if ($realtime > deadline)
+        give_up("ABORT in the transform: the transforms never started");
+      get_status(word0, word1);
+    end while (word0[2:0] != 3'd2);
+    wait_ns(5000.0);
+    send_command(ABORT);
+    first_index = pkt_count;
+    start_main(case_delay, case_interval, case_n);
+    collect_results(0, case_packets, shots_time_us(case_shots, spacing) + 100.0,
+                    "restart after ABORT in the transform");
+    if (fire_count != fire_total)
+      fail($sformatf("restart after ABORT fired %0d shots, %0d expected", fire_count, fire_total));
+    expect_quiet(5.0, "after the restart");
+    status_is("after the restart", 0, case_mask, 0, 1, 1, 0, 0, word0, word1);
+    check_field("after the restart", "errors", int'(word1[31:16]), 2);
   endtask
 
   // Error code of each bad command sent while the stream is blocked
@@ -1428,6 +1463,59 @@ module xta_tb;
     expect_quiet(2.0, "after the busy test");
     status_is("after the busy test", 0, case_mask, 0, 1, 1, 0, 0, word0, word1);
     check_field("after the busy test", "errors", int'(word1[31:16]), 64);
+    command_fifo_full();
+  endtask
+
+  // The core clock stops while the fabric keeps offering commands. The command
+  // FIFO fills, cmd_ready falls, and once the clock returns every word taken is
+  // decoded once and in order. Each round of 21 words starts the FIFO at
+  // another read pointer modulo 4. A value word read as a header would be an
+  // unknown type (15), so a lost, doubled or reordered word gives an ERROR.
+  task automatic command_fifo_full();
+    logic [31:0] word0;
+    logic [31:0] word1;
+    logic [31:0] value;
+    int          errors_before;
+    int          taken_before;
+    int          held_taken;
+    get_status(word0, word1);
+    errors_before = int'(word1[31:16]);
+    clear_stream();
+    for (int round = 0; round < 4; round++) begin
+      @(negedge core_clk);
+      core_hold = 1'b1;
+      taken_before = cmd_taken;
+      fork
+        begin
+          for (int unit = 0; unit < 7; unit++) begin
+            value = 32'hF000_0000 | 32'(16 * round + unit);
+            reg_write(THRESHOLD, value);
+            send_command(STATUS);
+          end
+        end
+        begin
+          wait_ns(40.0 * fab_period);
+          held_taken = cmd_taken - taken_before;
+          if (cmd_ready !== 1'b0)
+            fail($sformatf("core clock held, round %0d: cmd_ready high after %0d words", round, held_taken));
+          if (held_taken != 16)
+            fail($sformatf("core clock held, round %0d: %0d words taken, 16 expected", round, held_taken));
+          else if (verbose)
+            note($sformatf("core clock held, round %0d: %0d words taken", round, held_taken));
+          core_hold = 1'b0;
+        end
+      join
+      wait_ns(1000.0);
+    end
+    if (error_list.size() > 0)
+      fail($sformatf("core clock held: %0d ERROR packets, first code %0d count %0d", error_list.size(),
+                     pkt_header[error_list[0]][23:16], rx_payload[pkt_first[error_list[0]]][15:0]));
+    if (status_list.size() == 0)
+      fail("core clock held: no STATUS reply");
+    clear_stream();
+    get_status(word0, word1);
+    check_field("after the held core clock", "errors", int'(word1[31:16]), errors_before);
+    check_status("after the held core clock", word0, 0, case_mask, 0, 1, 1, -1, -1);
   endtask
 
   task automatic test_limits();
