@@ -64,13 +64,13 @@ Every RESULT packet is compared word by word with the model's.
    * - ``remote``
      - remote role with crossings in every lane and both halves and skipped shots for a full half; a run that ends INCOMPLETE; the threshold at and one step above, in every lane of every pair
    * - ``backpressure``
-     - ``res_ready`` held low through results, then STATUS and ABORT
+     - ``res_ready`` held low through results, then STATUS and ABORT; ABORT during the transforms and a new START at once
    * - ``commands``
-     - unknown, short and over-long commands, unknown registers, commands during a measurement, START when not ready, error merging, status contents
+     - unknown, short and over-long commands, unknown registers, commands during a measurement, START when not ready, error merging, status contents; the core clock held while the fabric offers commands
    * - ``limits``
      - minimum pulse interval, one shot, 256 shots, the interleaving direction, packet length and bins 0, 1 and 1024
    * - ``fullscale``
-     - full-scale and alternating-sign records
+     - full-scale and alternating-sign records; analytic pulse and tones; partial sums above the final sums
    * - ``reset_core``, ``reset_fab``, ``reset_both``, ``reset_sweep``
      - each reset alone mid-command, mid-table-load, mid-result, mid-window and mid-transform; both together from a random start; minimum-length resets swept over the cycles of a command word's crossing; the first access after each reset
 
@@ -115,7 +115,11 @@ better test. Survivors of the top's draw that are now caught:
   must be whole (``backpressure``);
 * ``xta_sequencer``: the launch of the first shot tied to the wrong state,
   which delays the first shot by a shot interval, by the bound on the first
-  shot's latency after START (every main-role run).
+  shot's latency after START (every main-role run);
+* ``xta_channel``: the window's last-shot flag of one channel stuck at 1,
+  which lets every shot's sums set the largest magnitude, by the ``cancel``
+  case (shots of +A, +A, +A and -A), whose partial sums need one more bit
+  than its final sums (``fullscale``).
 
 By our reading of the RTL, which no simulation has confirmed, the others
 change nothing that a port can show:
@@ -141,11 +145,11 @@ change nothing that a port can show:
   address one cycle earlier, since bins arrive in even and odd pairs without
   a pause between them.
 
-Two survivors of the top's control draw are open without such a reading: the
-window's last-shot flag of one channel stuck at 1 (``xta_channel``), which
-would show only with records whose partial sums exceed the final sums, and a
-stuck select bit of the transform's write data (``xta_transform``). Neither
-has a test that catches it yet.
+One survivor of the top's control draw has no test and no complete reading:
+a stuck select bit of the transform's write data (``xta_transform``). By our
+reading it forces one bit of bank 3's write data to the value of one slot of
+the write crossbar, which a later slot overrides whenever bank 3 is written;
+whether some slot order of the schedule exposes it has not been shown.
 
 What was not run
 ----------------

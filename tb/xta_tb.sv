@@ -1563,6 +1563,14 @@ module xta_tb;
     start_main(case_delay, case_interval, case_n);
     collect_results(0, case_packets, shots_time_us(case_shots, spacing) + 100.0, "pulse");
     expect_quiet(2.0, "pulse end");
+
+    // Partial sums above the final ones: only the last shots set the normalization
+    load_case("cancel", 1'b1);
+    send_config(1'b0);
+    spacing = max_int(case_interval, case_delay + WINDOW_GUARD);
+    start_main(case_delay, case_interval, case_n);
+    collect_results(0, case_packets, shots_time_us(case_shots, spacing) + 100.0, "cancel");
+    expect_quiet(2.0, "cancel end");
   endtask
 
   // Offers words from the first, carries on across resets, and records when each was taken.

@@ -319,6 +319,28 @@ def pulse():
     return commands(0, 0, 0xF, shots_code, [2048] * 4, unity_reference()), shots
 
 
+def cancel():
+    """Partial sums larger than the final ones: shots of +A, +A, +A, -A.
+
+    The largest magnitude that sets the normalization is taken from the sums
+    of the last shot of each phase only; the sums after the third shot, 3A,
+    would need one more bit than the final 2A.
+    """
+    shots_code = 2
+    count = 2 << shots_code
+    per_phase = count // 2
+    shots = np.zeros((count, model.SHOT_LINES, model.PAIRS, model.LANES), dtype=np.int64)
+    for shot in range(count):
+        time = shot_times(shot // per_phase)
+        sign = -1.0 if shot % per_phase == per_phase - 1 else 1.0
+        for pair in range(model.PAIRS):
+            values = (2048.0 + sign * 1800.0 * gaussian(time - (40.0 + 90.0 * pair), 2.5)
+                      + 60.0 * gaussian_slope(time - 600.0, 6.0))
+            shots[shot, :, pair, :] = quantize(values)
+    shots = quiet_lines(shots, [2048] * 4)
+    return commands(0, 0, 0xF, shots_code, [2048] * 4, unity_reference()), shots
+
+
 # REMOTE ROLE SCENARIOS
 
 THRESHOLD = 2600
@@ -434,6 +456,13 @@ def check_maxshots(command_words, shots, prediction):
     assert result.transform.normalization == 8
 
 
+def check_cancel(command_words, shots, prediction):
+    for result in prediction.channels.values():
+        final = int(np.abs(result.record).max())
+        assert 3000 < final <= model.NORMALIZED_PEAK and result.transform.normalization == 0
+        assert model.normalization_exponent(final * 3 // 2) == 1
+
+
 def check_pulse(command_words, shots, prediction):
     for channel, k in ((1, 256), (2, 511), (3, 512)):
         result = prediction.channels[channel]
@@ -450,6 +479,7 @@ SCENARIOS = {
     "distinct": (distinct, check_distinct),
     "maxshots": (maxshots, check_maxshots),
     "pulse": (pulse, check_pulse),
+    "cancel": (cancel, check_cancel),
 }
 
 
