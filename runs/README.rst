@@ -146,6 +146,15 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - 0
      - 424,078 um2, 61.4%
+   * - `012 <012-channel-signoff-bench.rst>`_
+     - channel
+     - whole sign-off with the extended bench, SIGNOFF PASS
+     - 0.455 (sign-off)
+     - 0
+     - 0.093 (sign-off)
+     - \-
+     - 0
+     - 424,078 um2, 61.4%
    * - `105 <105-idle-power.rst>`_
      - top
      - routed, power at the bench's windows
