@@ -175,7 +175,8 @@ signoff-top: signoff-channel final-top
 
 project-checks: layout-channel final-top
 	$(MAKE) check-floorplan-channel check-floorplan-top check-tm2-top check-scan-channel check-scan-top \
-	    check-fourstate check-fourstate-netlist power-ratios ir-map equivalence-channel equivalence-top flat-timing
+	    check-fourstate check-fourstate-netlist power-ratios ir-map equivalence-channel equivalence-top flat-timing \
+	    drc-top
 
 # DOCUMENT PICTURES
 # The layout and IR-drop pictures in doc/ are made here from the routed

@@ -32,6 +32,32 @@ check-floorplan-top:
 check-tm2-top:
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py --expect-shapes --cell xta_top $(TOP_CHECK_GDS)
 
+# KIT DRC AT THE TOP
+# Stands in for sign-off's DRC at the top, whose comparison of the partition
+# copies had not ended after hours (see the README). The kit's deck runs on a
+# copy of the final GDS with the kit's SRAM cells emptied, as sign-off takes
+# them as the kit's black boxes; its extra rules and density are left out.
+# DRC_GDS and DRC_TOPCELL take a faulty layout; DRC_TABLES is the number of
+# rule tables (one log each) that a whole run of the deck goes through.
+DRC_GDS ?= $(TOP_CHECK_GDS)
+DRC_TOPCELL ?= xta_top
+DRC_OUT ?= build/drc_top
+DRC_JOBS ?= 6
+DRC_TABLES ?= 37
+DRC_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+.PHONY: drc-top
+drc-top:
+	@mkdir -p $(DRC_OUT)
+	$(PYTHON_EXE) scripts/drc_blackbox.py $(DRC_GDS) $(DRC_OUT)/checked.gds $(DRC_TOPCELL) \
+	  $(if $(filter xta_top,$(DRC_TOPCELL)),$(CHECK_SRAMS))
+	rm -rf $(DRC_OUT)/run
+	@$(PYTHON_EXE) $(DRC_DECK) --path=$(DRC_OUT)/checked.gds --topcell=$(DRC_TOPCELL) --run_dir=$(DRC_OUT)/run \
+	  --mp=$(DRC_JOBS) --disable_extra_rules --no_density > $(DRC_OUT)/drc.log 2>&1; deck=$$?; \
+	  python3 scripts/drc_count.py $(DRC_OUT)/run $(DRC_TABLES); count=$$?; \
+	  if [ $$deck -ne 0 ]; then echo "FAIL drc: the deck exited with $$deck, see $(DRC_OUT)/drc.log"; fi; \
+	  test $$deck -eq 0 -a $$count -eq 0
+
 # Each check above is seen failing on a faulty copy of the latest placed DEF.
 check-scripts:
 	tests/cases/checks/run_bad_inputs.sh

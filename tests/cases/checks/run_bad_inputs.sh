@@ -158,6 +158,26 @@ else
     failures=$((failures + 1))
 fi
 
+# KIT DRC AT THE TOP
+"$PYTHON_EXE" tests/cases/checks/make_drc_case.py "$out"
+drc_case() {
+    make -s -f scripts/checks.mk drc-top DRC_GDS="$out/$1.gds" DRC_TOPCELL=drc_case \
+        DRC_OUT="$out/$1" DRC_JOBS=2 > "$out/logs/$1.log" 2>&1
+}
+set +e
+drc_case drc_good
+before=$?
+drc_case drc_bad
+after=$?
+set -e
+line=$(grep -E "^marker M1.b " "$out/logs/drc_bad.log" | head -1 || true)
+if [ "$before" -eq 0 ] && [ "$after" -ne 0 ] && [ -n "$line" ]; then
+    printf '%-22s %-12s source PASS, case FAIL\n%24s%s\n' drc_metal1_close drc "" "$line"
+else
+    printf '%-22s %-12s NOT SHOWN (good exit %d, bad exit %d), see %s\n' drc_metal1_close drc "$before" "$after" "$out/logs/drc_bad.log"
+    failures=$((failures + 1))
+fi
+
 if [ "$failures" -ne 0 ]; then
     echo "$failures cases did not show their check failing"
     exit 1
