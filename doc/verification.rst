@@ -78,24 +78,37 @@ Sign-off's checks
 -----------------
 
 Both levels' configurations run the testbench, coverage and mutants. The
-figures below come from the partition's whole sign-off run (run 011), which
-passed.
+partition's figures come from its whole sign-off run (run 012), which passed;
+the top's from CI's run of the same checks at commit ``81adb87`` and from the
+top's run of the remaining checks (run 107).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Partition
+     - Top
    * - lines covered
      - 98.8% (682 of 690)
+     - 99.2% (1,715 of 1,729)
    * - branches covered
      - 97.8% (225 of 230)
+     - 97.5% (662 of 679)
    * - mutants caught, all
      - 93.3% (28 of 30)
+     - 86.7% (26 of 30)
    * - mutants caught, control logic
      - 85.0% (17 of 20)
+     - 95.0% (19 of 20)
    * - gate simulation, synthesized and final netlists
      - 20 of 20
+     - 20 of 20
+
+The top's RTL comparison passes with the three window-flag registers that it
+registers for each partition listed under ``[[retimed]]`` (run 107): with
+every other register free, sign-off finds combinational counterexamples for
+them, which its random runs do not reproduce, while the equivalence tool
+proves the routed netlist sequentially equal to the RTL.
 
 Surviving mutants
 -----------------

@@ -173,3 +173,12 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - 0 router violations; DRC not reached
      - 6.965 mm2 die
+   * - `107 <107-top-signoff-stalled.rst>`_
+     - top
+     - whole sign-off, stalled in the DRC check's partition comparison; other checks run on their own
+     - 0.370 (sign-off)
+     - 0
+     - 0.123 (sign-off)
+     - \-
+     - 0 router violations; 0 kit DRC markers (stand-in); LVS not run
+     - 6.965 mm2 die
