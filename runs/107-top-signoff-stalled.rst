@@ -32,8 +32,14 @@ Within 26 minutes it passed every check that needs no partition comparison:
    PASS  exceptions   3 of 3 items passed
    PASS  sdc          21 of 21 items passed
 
-Then it printed nothing more for over two and a half hours. The run's process
-spent that time on one core in the DRC check, which compares the shapes of
+Then it printed only one more verdict, after 4 hours 5 minutes:
+
+.. code-block:: text
+
+   PASS  gatesim      20 of 20 items passed, 14674 s
+
+The run was stopped after 4 hours 28 minutes, still in the DRC check. Its
+process spent those hours on one core in the DRC check, which compares the shapes of
 each partition copy in the top's GDS with the partition's own GDS before it
 runs the deck; the partition cell holds 281,655 instances. While that
 comparison ran, the run's other checks made almost no progress, and the LVS
