@@ -20,7 +20,6 @@ SIGNOFF := signoff
 SIGNOFF_JOBS := -j $(THREADS)
 
 # ROUTED LAYOUT AND EQUIVALENCE
-# The ECO and the stream use the router's own commands.
+# The ECO uses the router's own commands.
 CHANNEL_ECO_TCL := tools/channel_eco.tcl
-CHANNEL_GDS_TCL := tools/channel_gds.tcl
 CHANNEL_EQUIVALENCE := tools/channel_equivalence.sh
