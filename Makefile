@@ -85,10 +85,24 @@ final-channel: fill-channel
 	    $(CHANNEL)/6_final.odb $(CHANNEL)/6_final.def $(CHANNEL)/6_final.v $(CHANNEL)/6_final.spef $(CHANNEL)/6_final.sdc,\
 	    $(CHANNEL_ENV) $(PNR) flow/channel/final.tcl)
 
+# GDS
+# KLayout streams the routed DEF and takes each cell's layout from its own
+# GDS file. Equally named cells of different files are kept apart, not
+# merged (see scripts/gds_merge.py).
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+GDS_MERGE := scripts/gds_merge.py
+GDS_MERGE_CMD := $(PYTHON_EXE) $(GDS_MERGE) --lyt $(KIT_PLATFORM)/sg13g2.lyt --map $(KIT_PLATFORM)/sg13g2.map
+CHANNEL_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+CHANNEL_GDS_LEFS := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(foreach m,$(CHANNEL_SRAMS),$(KIT_SRAM)/lef/$(m).lef)
+CHANNEL_GDS_CELLS := $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(CHANNEL_SRAMS),$(KIT_SRAM)/gds/$(m).gds)
+
 gds-channel: final-channel
-	$(call stage,6_gds,$(CHANNEL)/6_final.odb $(CHANNEL_GDS_TCL),\
+	$(call stage,6_gds,$(CHANNEL)/6_final.def $(CHANNEL_GDS_LEFS) $(CHANNEL_GDS_CELLS) $(GDS_MERGE),\
 	    $(CHANNEL)/6_final.gds,\
-	    OUT=$(CHANNEL) $(PNR) $(CHANNEL_GDS_TCL))
+	    $(GDS_MERGE_CMD) --def $(CHANNEL)/6_final.def $(addprefix --lef ,$(CHANNEL_GDS_LEFS)) \
+	    $(addprefix --gds ,$(CHANNEL_GDS_CELLS)) --out $(CHANNEL)/6_final.gds)
 
 # VIEWS
 # Each corner's timing view is written in a session of its own, since with

@@ -77,7 +77,13 @@ $(TOP_BUILD)/eco.stamp: top-always | $(TOP_BUILD)/5_2_route.odb
 	$(call top_stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(TOP_FLOW)/load.tcl tools/top_eco.tcl,$(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS))
 
 $(TOP_BUILD)/final.stamp: top-always | $(TOP_BUILD)/5_3_eco.odb
-	$(call top_stamp,$(TOP_BUILD)/5_3_eco.odb $(TOP_SDC_FUNC) $(TOP_LIBS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/final.tcl tools/top_gds.tcl $(CHANNEL_GDS),)
+	$(call top_stamp,$(TOP_BUILD)/5_3_eco.odb $(TOP_SDC_FUNC) $(TOP_LIBS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/final.tcl,)
+
+# The partition's GDS comes first, so that its cells keep their names in the top's.
+TOP_GDS_CELLS := $(CHANNEL_GDS) $(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(TOP_SRAM_DIR)/gds/$(TOP_SRAM).gds
+
+$(TOP_BUILD)/gds.stamp: top-always | $(TOP_BUILD)/6_final.def
+	$(call top_stamp,$(TOP_BUILD)/6_final.def $(TOP_LEFS) $(TOP_GDS_CELLS) $(GDS_MERGE),$(GDS_MERGE_CMD))
 
 # SYNTHESIS
 synth-top: $(TOP_BUILD)/1_synth.v
@@ -127,10 +133,13 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/eco.stamp
 # FINAL DATABASE AND GDS
 final-top: $(TOP_BUILD)/6_final.gds
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/final.stamp
+$(TOP_BUILD)/6_final.def: $(TOP_BUILD)/final.stamp
 	@mkdir -p $(TOP_BUILD)/logs
 	$(TOP_ENV) $(PNR) $(TOP_FLOW)/final.tcl > $(TOP_BUILD)/logs/6_final.log 2>&1
-	$(TOP_ENV) CHANNEL_GDS=$(CHANNEL_GDS) $(PNR) tools/top_gds.tcl > $(TOP_BUILD)/logs/6_gds.log 2>&1
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/gds.stamp
+	$(GDS_MERGE_CMD) --def $(TOP_BUILD)/6_final.def $(addprefix --lef ,$(TOP_LEFS)) \
+	  $(addprefix --gds ,$(TOP_GDS_CELLS)) --out $@ > $(TOP_BUILD)/logs/6_gds.log 2>&1
 
 # PICTURE AND EARLY SIGN-OFF
 picture-top: $(TOP_BUILD)/3_place.png
