@@ -147,27 +147,74 @@ def classify(netlist, drivers):
     return classes
 
 
+def clock_domains(netlist, drivers, classes):
+    """Clock port behind every clock tree cell, clock gate and flop of one level."""
+    def root(net):
+        for _ in range(256):
+            if net not in drivers.driver:
+                port = net.split("[")[0]
+                return port if port in netlist.ports else "no clock port"
+            instance, _ = drivers.driver[net]
+            cell = netlist.cells[instance]
+            if CLOCK_GATES.search(cell):
+                net = netlist.pins[instance]["CLK"][0]
+            elif BUFFERS.search(cell):
+                net = netlist.pins[instance]["A"][0]
+            else:
+                return "no clock port"
+        return "no clock port"
+
+    domains = {}
+    for instance, kind in classes.items():
+        pins = netlist.pins[instance]
+        if kind == "clock tree":
+            domains[instance] = root(pins["A"][0])
+        elif kind == "clock gates" or kind.startswith("flops"):
+            domains[instance] = root(pins["CLK"][0])
+    return domains
+
+
+def group_of(kind, domain):
+    if kind in ("clock tree", "clock gates"):
+        return f"clock network, {domain}"
+    if kind.startswith("flops"):
+        return f"registers, {domain}"
+    if kind == "macros":
+        return "SRAMs"
+    return "combinational logic"
+
+
 def breakdown(netlists, directions, out, windows):
     """Power of every window by level, unit and class, with the register groups that idle the most."""
     top, levels = netlists[0], {netlist.name: netlist for netlist in netlists[1:]}
-    classes = {top.name: classify(top, Drivers(top, directions))}
-    for name, netlist in levels.items():
-        classes[name] = classify(netlist, Drivers(netlist, directions))
+    classes = {}
+    domains = {}
+    for netlist in netlists:
+        drivers = Drivers(netlist, directions)
+        classes[netlist.name] = classify(netlist, drivers)
+        domains[netlist.name] = clock_domains(netlist, drivers, classes[netlist.name])
     partitions = {instance: top.cells[instance] for instance in top.cells if top.cells[instance] in levels}
 
+    # Dynamic power (internal and switching) by group, with leakage apart.
     table = {}
+    grouped = {}
     for window in windows:
         path = os.path.join(out, f"{window}.instances.tsv")
         with open(path) as handle:
             for line in handle:
-                name, cell, _, _, _, total = line.rstrip("\n").split("\t")
+                name, cell, internal, switching, leakage, total = line.rstrip("\n").split("\t")
                 name = name.replace("\\", "")
                 head, _, local = name.partition("/")
                 if local and head in partitions:
                     level, where = partitions[head], "partitions"
                 else:
-                    level, where, local = top.name, "top", name
+                    level, where, local, head = top.name, "top", name, top.name
                 kind = classes[level].get(local, "other logic")
+                part = group_of(kind, domains[level].get(local, ""))
+                for key, value in ((part, float(internal) + float(switching)),
+                                   ("SRAM leakage" if kind == "macros" else "leakage", float(leakage))):
+                    entry = grouped.setdefault((head, key), {})
+                    entry[window] = entry.get(window, 0.0) + value
                 unit = local.split(".")[0] if "." in local else f"({kind})"
                 group = re.sub(r"\[\d+\]|\$_\w+$", "", local)
                 entry = table.setdefault((where, unit, kind, group), {})
@@ -178,6 +225,30 @@ def breakdown(netlists, directions, out, windows):
         for (where, unit, kind, group), entry in sorted(table.items()):
             handle.write("\t".join([where, unit, kind, group, str(entry["count"])] +
                                    [f"{entry.get(window, 0.0):.4e}" for window in windows]) + "\n")
+
+    order = ["clock network, core_clk", "clock network, fab_clk", "registers, core_clk", "registers, fab_clk",
+             "combinational logic", "leakage", "SRAMs", "SRAM leakage"]
+    order += sorted({key for _, key in grouped} - set(order))
+    heads = [top.name] + sorted(partitions)
+    with open(os.path.join(out, "groups.tsv"), "w") as handle:
+        handle.write("\t".join(["instance", "group"] + list(windows)) + "\n")
+        for head in heads:
+            for key in order:
+                if (head, key) in grouped:
+                    handle.write("\t".join([head, key] + [f"{grouped[(head, key)].get(window, 0.0):.6e}"
+                                                         for window in windows]) + "\n")
+    header = "".join(f"{window:>11}" for window in windows)
+    print(f"by group, top's own cells, one partition (the first) and the block{'':9}{header}  (mW)")
+    for key in order:
+        for label, members in ((top.name, [top.name]), (heads[1] if len(heads) > 1 else "-", heads[1:2]),
+                               ("block", heads)):
+            values = [sum(grouped.get((head, key), {}).get(window, 0.0) for head in members) for window in windows]
+            print(f"  {key:<26} {label:<14}{'':15}" + "".join(f"{1000 * value:11.3f}" for value in values))
+    print(f"by instance, standard cells{'':32}{header}  (mW)")
+    for head in heads:
+        values = [sum(entry.get(window, 0.0) for (name, key), entry in grouped.items()
+                      if name == head and not key.startswith("SRAM")) for window in windows]
+        print(f"  {head:<56}" + "".join(f"{1000 * value:11.3f}" for value in values))
 
     def summed(key, kinds):
         sums = {}
@@ -210,6 +281,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="typical-corner Liberty of cells and macros")
     parser.add_argument("--out", required=True)
     parser.add_argument("--log", help="a workload log to take the windows from instead of a fresh run")
+    parser.add_argument("--threads", type=int, default=4, help="threads of the power analysis")
     args = parser.parse_args()
 
     failures = []
@@ -302,7 +374,7 @@ def main():
                        "POWER_PARASITICS": " ".join(parasitics), "POWER_WINDOWS": " ".join(activities),
                        "POWER_OUT": out}
         power_log = os.path.join(out, "power.log")
-        status = run(["sta", "-no_init", "-no_splash", "-threads", "4", "-exit",
+        status = run(["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
                       os.path.join(ROOT, "scripts", "power_ratios.tcl")], power_log, environment)
         with open(power_log) as handle:
             report = handle.read()
