@@ -17,11 +17,12 @@ read_db $results/6_final.odb
 
 # CONSTRAINTS
 # The functional constraints without the input drivers, which the model
-# would count into every arc from a port.
+# would count into every arc from a port. Each corner writes its own copy,
+# since the sessions may run side by side.
 set source [open $::env(SDC_FUNC)]
 set lines [split [read $source] "\n"]
 close $source
-set sdc $views/xta_top.views.sdc
+set sdc $views/xta_top_$::env(CORNER_NAME).views.sdc
 set sink [open $sdc w]
 puts $sink [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
 close $sink
@@ -30,7 +31,8 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-read_spef $results/6_final.spef
+# The corner's own extraction, which is also handed over.
+read_spef $::env(SPEF)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

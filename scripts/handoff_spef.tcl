@@ -1,0 +1,5 @@
+read_db $::env(DB)
+
+# PARASITICS
+extract_parasitics -ext_model_file $::env(RULES)
+write_spef $::env(SPEF)
