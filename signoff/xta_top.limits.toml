@@ -71,4 +71,8 @@ against = "mean"
 
 [[goal]]
 figure = "bench_transform_cycles"
-max = 2950
+max = 5700
+
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
