@@ -180,13 +180,17 @@ ci-floorplan: ci-flow
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the partition first, then the
 # sign-off command at each level and the project's own scripts.
+# SIGNOFF_FLAGS=--release runs the release bars, --record renews runs/signoff.csv.
+SIGNOFF_WHOLE_JOBS ?= -j 8
+SIGNOFF_FLAGS ?=
+
 signoff: signoff-channel signoff-top project-checks
 
 signoff-channel: layout-channel
-	$(SIGNOFF) run signoff/xta_channel.toml $(SIGNOFF_JOBS) --out build/signoff/xta_channel
+	$(SIGNOFF) run signoff/xta_channel.toml $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/xta_channel
 
 signoff-top: signoff-channel final-top
-	$(SIGNOFF) run signoff/xta_top.toml $(SIGNOFF_JOBS) --out build/signoff/xta_top
+	$(SIGNOFF) run signoff/xta_top.toml $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/xta_top
 
 project-checks: layout-channel final-top
 	$(MAKE) check-floorplan-channel check-floorplan-top check-tm2-top check-scan-channel check-scan-top \

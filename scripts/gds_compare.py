@@ -1,6 +1,7 @@
 """Compare one cell of a merged GDS with the same cell in its own GDS.
 
 Usage: python3 scripts/gds_compare.py MERGED.gds OWN.gds CELL [--all]
+       python3 scripts/gds_compare.py --common A.gds B.gds
 
 Prints, for CELL and every cell below it: the child cells and their
 reference counts, arrays against single references, the shape count on each
@@ -8,6 +9,9 @@ layer, and the cell names that exist in one file and not in the other
 (a merge that renames a clashing cell gives it a suffix such as "$1").
 Exits 1 if the two copies differ in any of these, and 2 if a file or the
 cell cannot be read, so a missing input is never a pass.
+
+With --common it lists the cells that two files both define and which of
+them differ, the cells that a merge by name would add together.
 """
 import sys
 import collections
@@ -62,7 +66,45 @@ def differences(name, one, other):
     return lines
 
 
+def common(argv):
+    paths = [word for word in argv if not word.startswith("--")]
+    if len(paths) != 2:
+        print(__doc__, file=sys.stderr)
+        return 2
+    layouts = []
+    for path in paths:
+        layout = db.Layout()
+        try:
+            layout.read(path)
+        except RuntimeError as error:
+            print(f"ERROR: {path} is not readable: {error}", file=sys.stderr)
+            return 2
+        layouts.append(layout)
+    names = sorted({cell.name for cell in layouts[0].each_cell()} & {cell.name for cell in layouts[1].each_cell()})
+    differing = [name for name in names if summary(layouts[0], name) != summary(layouts[1], name)]
+    drawn = [name for name in differing if not same_drawing(layouts, name)]
+    for name in differing:
+        print(f"differs: {name}{' (in its drawing, flattened)' if name in drawn else ' (in structure only)'}")
+    print(f"{len(names)} cells in both files, {len(differing)} of them differ, {len(drawn)} in their drawing")
+    return 1 if differing else 0
+
+
+def same_drawing(layouts, name):
+    """Whether the cell, flattened, draws the same shapes on every layer in both layouts."""
+    infos = {(info.layer, info.datatype) for layout in layouts for info in layout.layer_infos()}
+    for number, purpose in infos:
+        regions = []
+        for layout in layouts:
+            index = layout.find_layer(number, purpose)
+            regions.append(db.Region() if index is None else db.Region(layout.cell(name).begin_shapes_rec(index)))
+        if not (regions[0] ^ regions[1]).is_empty():
+            return False
+    return True
+
+
 def main(argv):
+    if "--common" in argv:
+        return common(argv)
     args = [word for word in argv if not word.startswith("--")]
     if len(args) != 3:
         print(__doc__, file=sys.stderr)
