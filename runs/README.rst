@@ -182,3 +182,30 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - 0 router violations; 0 kit DRC markers (stand-in); LVS not run
      - 6.965 mm2 die
+   * - `108 <108-top-drc-alone.rst>`_
+     - top
+     - DRC check alone on the router-streamed GDS, stopped after 38 minutes in its view of the GDS
+     - \-
+     - \-
+     - \-
+     - \-
+     - not reached
+     - 6.965 mm2 die
+   * - `109 <109-top-gds-structure.rst>`_
+     - top
+     - partition cell of the top's GDS against the partition's GDS: every shared kit cell merged two or three times
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 412 million flattened references
+   * - `110 <110-top-klayout-stream.rst>`_
+     - both
+     - both levels streamed by KLayout; partition's whole run SIGNOFF PASS, top's DRC and LVS PASS in 7 minutes
+     - 0.455 (sign-off, partition)
+     - 0
+     - 0.093 (sign-off, partition)
+     - \-
+     - DRC and LVS PASS at both levels
+     - 7.0 million flattened references at the top
