@@ -20,7 +20,7 @@ mkdir -p "$work/in"
 # Each partition is proved at its own level, so xta_channel stays a box here
 # and is compared at its pins. The top ties scan_out low in RTL while the
 # netlist carries the chains on it, so it leaves both designs.
-gatesyn ref --threads "$threads" --top xta_top $(printf -- '--lib %s ' "${libs[@]}") \
+gatesyn ref --threads "$threads" --top xta_top --names slang $(printf -- '--lib %s ' "${libs[@]}") \
     --blackbox xta_channel --remove-port scan_out \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" $rtl
 
