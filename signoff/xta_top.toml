@@ -75,18 +75,6 @@ from = ["core_rst_n", "fab_rst_n"]
 modes = ["shift"]
 reason = "with scan_mode high the resets bypass their synchronizers and reach every flop, and the tester holds them inactive while the chains shift"
 
-# RTL COMPARISON
-# Sign-off's register-by-register comparison finds counterexamples for the
-# window flags that the top registers for each partition, and for the
-# partition inputs that they drive, under register states that it takes as
-# free. The routed netlist is proved sequentially equal to the RTL by the
-# project's equivalence check (make equivalence-top), and gate simulation
-# passes every bench run from random starts; these registers and what they
-# feed rest on sign-off's random runs.
-[[retimed]]
-registers = ["first_q", "phase_q", "abort_q"]
-reason = "combinational counterexamples only under free register states; the routed netlist is proved sequentially equal to the RTL, and the points rest on random runs"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
