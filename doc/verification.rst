@@ -104,11 +104,13 @@ top's run of the remaining checks (run 107).
      - 20 of 20
      - 20 of 20
 
-The top's RTL comparison passes with the three window-flag registers that it
-registers for each partition listed under ``[[retimed]]`` (run 107): with
-every other register free, sign-off finds combinational counterexamples for
-them, which its random runs do not reproduce, while the equivalence tool
-proves the routed netlist sequentially equal to the RTL.
+The top's RTL comparison pairs every register with the RTL. It once found
+counterexamples for the window flags that the top registers for each
+partition (``first_q``, ``phase_q``, ``abort_q``), because synthesis numbered
+the four copies of each unpacked array from the other end than sign-off's
+RTL reader, so copy k met copy 3-k. Synthesis now reads arrays as bits named
+the way the reader names them, and the comparison passes with no register
+set aside (run 112).
 
 Surviving mutants
 -----------------

@@ -209,3 +209,21 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - DRC and LVS PASS at both levels
      - 7.0 million flattened references at the top
+   * - `111 <111-top-signoff-12-minutes.rst>`_
+     - top
+     - whole sign-off on the KLayout stream, every check passed but the record (no row yet)
+     - 0.370 (sign-off)
+     - 0
+     - 0.123 (sign-off)
+     - \-
+     - 0 router violations; DRC and LVS PASS
+     - 483,880 um2 cells, 6.965 mm2 die
+   * - `112 <112-top-array-naming.rst>`_
+     - top
+     - array bits named as the RTL reader names them, laid out again; whole sign-off with --record, SIGNOFF PASS
+     - 0.299 (sign-off)
+     - 0
+     - 0.082 (sign-off)
+     - \-
+     - 0 router violations; DRC and LVS PASS
+     - 485,778 um2 cells, 6.965 mm2 die

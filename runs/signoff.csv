@@ -20,3 +20,25 @@ xta_channel,setup_slack_ns,0.454536
 xta_channel,synth_cells,22493
 xta_channel,timed_endpoints,14004
 xta_channel,wire_length_um,1.46149e+06
+xta_top,bench_cycles,12540
+xta_top,bench_full_load_end_ns,97461
+xta_top,bench_full_load_start_ns,57453
+xta_top,bench_idle_end_ns,36397
+xta_top,bench_idle_start_ns,14397
+xta_top,bench_result_words_per_us,70.4
+xta_top,bench_single_end_ns,155291
+xta_top,bench_single_start_ns,135761
+xta_top,bench_transform_cycles,5201
+xta_top,cell_area_um2,485778
+xta_top,core_area_um2,1.14383e+06
+xta_top,die_area_um2,6.96473e+06
+xta_top,excepted_endpoints,3080
+xta_top,exceptions,26
+xta_top,hold_slack_ns,0.081938
+xta_top,max_delays_ns,7.8
+xta_top,period_ns,7.8125
+xta_top,power_mw,179.31
+xta_top,setup_slack_ns,0.299329
+xta_top,synth_cells,22825
+xta_top,timed_endpoints,19844
+xta_top,wire_length_um,2.03126e+06
