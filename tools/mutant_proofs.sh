@@ -1,0 +1,204 @@
+#!/bin/bash
+# tools/mutant_proofs.sh OUT NAME...
+# Each NAME is a patch under tests/cases/mutants, proved to change no port of
+# its unit from a start of zeros, with the reset free in every cycle. Where
+# eqcheck gives no answer, Yosys's induction stands in. MUTANT_EQCHECK=0 runs
+# the induction alone, to see it fail on the bad input.
+set -uo pipefail
+
+out=$(realpath -m "$1")
+shift
+root=$PWD
+cases=$root/tests/cases/mutants
+budget=${EQCHECK_BUDGET:-120}
+threads=${THREADS:-3}
+rounds=${PROOF_ROUNDS:-12}
+export TMPDIR=/tmp
+platform=$FLOW_HOME/platforms/ihp-sg13g2
+cell_lib=$platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+failed=()
+
+unit_files() {
+  case $1 in
+    xta_transform_view)
+      echo rtl/xta_twiddle_address.sv rtl/xta_twiddle_map.sv rtl/xta_butterfly.sv rtl/xta_transform.sv \
+        "$cases/transform_view.sv"
+      ;;
+    xta_capture_average_view)
+      echo rtl/xta_capture.sv rtl/xta_average.sv "$cases/capture_average_view.sv"
+      ;;
+    xta_channel_view)
+      python3 -c 'import json; print(" ".join(json.load(open("designs/xta_channel.json"))["files"]))'
+      echo "$cases/memory_models.sv" "$cases/channel_view.sv"
+      ;;
+    *)
+      return 1
+      ;;
+  esac
+}
+
+# Reads one design, flattened, with the memory boxes turned into ports. The
+# partition's gated clocks become logic on a clock that toggles at every step,
+# so that no step of the induction can hold the clock still.
+read_design() {
+  local dir=$1 top=$2 name=$3 files=$4
+  local clocking="async2sync"
+  if [ "$top" = xta_channel_view ]; then
+    files="$files $cases/channel_clocked.sv"
+    top=xta_channel_clocked
+    clocking="delete xta_proof_clock
+read_rtlil $cases/proof_clock.il
+flatten
+clk2fflogic"
+  fi
+  cat <<EOF
+read_verilog -sv -lib $cases/proof_boxes.v
+read_slang --top $top --ignore-assertions --single-unit $(cd "$dir" && echo $(realpath $files)) $cases/clock_gate_model.sv
+proc
+flatten
+memory_map
+opt_clean
+expose -evert t:xta_proof_array
+$clocking
+setundef -zero
+setundef -init -zero
+opt_clean
+rename $top $name
+design -stash $name
+EOF
+}
+
+for name in "$@"; do
+  patch_file=$cases/$name.patch
+  echo "== $name"
+  if [ ! -f "$patch_file" ]; then
+    echo "$name: no patch $patch_file"
+    failed+=("$name")
+    continue
+  fi
+  unit=$(sed -n 's/^Unit: //p' "$patch_file")
+  steps=$(sed -n 's/^Steps: //p' "$patch_file")
+  files=$(unit_files "$unit") || { echo "$name: unknown unit '$unit'"; failed+=("$name"); continue; }
+  work=$out/$name
+  rm -rf "$work"
+  mkdir -p "$work/gold" "$work/gate" "$work/in"
+  cp -r rtl "$work/gold/"
+  cp -r rtl "$work/gate/"
+  if ! patch -s -d "$work/gate" -p1 < "$patch_file"; then
+    echo "$name: the patch does not apply"
+    failed+=("$name")
+    continue
+  fi
+
+  # EQUIVALENCE TOOL
+  # The mutated design is mapped to Yosys's gate cells, the candidate form
+  # that eqcheck reads, with its x bits set to 0.
+  (cd "$work/gold" && gatesyn ref --threads "$threads" --top "$unit" --lib "$cell_lib" \
+      --blackbox xta_proof_array -o "$work/in/gold.v" $files "$cases/proof_boxes.v") \
+      > "$work/ref_gold.log" 2>&1 \
+    && (cd "$work/gate" && gatesyn ref --threads "$threads" --top "$unit" --lib "$cell_lib" \
+      --blackbox xta_proof_array -o "$work/in/gate_words.v" $files "$cases/proof_boxes.v") > "$work/ref_gate.log" 2>&1 \
+    && yosys -q -l "$work/candidate.log" -p "read_liberty -lib $cell_lib; read_verilog -lib $cases/proof_boxes.v;
+        read_verilog -icells $work/in/gate_words.v; hierarchy -top $unit; techmap; setundef -zero; opt_clean;
+        write_verilog -noattr -noexpr $work/in/gate.v" > /dev/null 2>&1
+  ref_rc=$?
+  eq_rc=5
+  if [ "${MUTANT_EQCHECK:-1}" = 0 ]; then
+    eq_rc=2
+  elif [ $ref_rc -eq 0 ]; then
+    # The reset leaves its synchronizer on a clock edge and is timed by
+    # recovery and removal checks, so a reset that ends at an edge is taken as
+    # ended after it (race: hold). The mutants have no clock or clear of their
+    # own, and pulses are left to timing (control_rule: off).
+    cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['in/gold.v', 'in/gold.v.boxes']
+  - ['in/gate.v', 'in/gold.v.boxes']
+verilog_design1_top: '$unit'
+verilog_design2_top: '$unit'
+liberty_files: ['$cell_lib']
+coarse_cells: true
+fine_cells: both
+mode: reset
+reset: {$( [ "$unit" = xta_channel_view ] && echo core_rst_n || echo rst_n ): 0}
+reset_cycles: 2
+race: hold
+control_rule: off
+clock: ['$( [ "$unit" = xta_channel_view ] && echo core_clk || echo clk )']
+threads: $threads
+budget_wall_s: $budget
+report_json: 'report.json'
+log_file: 'equivalence.log'
+EOF
+    (cd "$work" && eqcheck --config job.yaml > eqcheck.out 2>&1)
+    eq_rc=$?
+  fi
+  if [ "${MUTANT_EQCHECK:-1}" = 0 ]; then
+    echo "$name: eqcheck not run (MUTANT_EQCHECK=0)"
+  else
+    echo "$name: eqcheck exit $eq_rc ($(grep -o 'Verdict: .*' "$work/eqcheck.out" 2>/dev/null | cut -c1-160))"
+  fi
+  if [ $eq_rc -eq 0 ]; then
+    continue
+  elif [ $eq_rc -ne 2 ]; then
+    failed+=("$name")
+    continue
+  fi
+
+  # INDUCTION ON MATCHED SIGNALS
+  # Signals that one round cannot prove equal are left unmatched in the next,
+  # so that no round rests on an unproven match. A port is never left out.
+  {
+    read_design "$work/gold" "$unit" gold "$files"
+    read_design "$work/gate" "$unit" gate "$files"
+  } > "$work/designs.ys"
+  : > "$work/unmatched.txt"
+  verdict=undecided
+  for round in $(seq 1 "$rounds"); do
+    cat > "$work/equiv.ys" <<EOF
+script $work/designs.ys
+design -copy-from gold -as gold gold
+design -copy-from gate -as gate gate
+select -module gold
+tee -q -o $work/ports.txt select -list x:*
+select -clear
+equiv_make -blacklist $work/unmatched.txt gold gate equiv
+hierarchy -top equiv
+opt_clean
+equiv_simple -seq $steps
+equiv_induct -seq $steps
+tee -o $work/status.txt equiv_status
+EOF
+    if ! (cd "$work" && yosys -q -l "equiv_$round.log" equiv.ys > /dev/null 2>&1); then
+      verdict=crashed
+      break
+    fi
+    unproven=$(sed -nE 's/^ *Unproven \$equiv .*: \\(.*)_gold( \[[0-9]+\])? \\.*/\1/p' "$work/status.txt" | sort -u)
+    if grep -q 'Equivalence successfully proven' "$work/status.txt"; then
+      verdict=proved
+      break
+    fi
+    if [ -z "$unproven" ]; then
+      verdict=unread
+      break
+    fi
+    ports=$(sed 's#^gold/##' "$work/ports.txt")
+    port_hit=$(comm -12 <(echo "$unproven") <(echo "$ports" | sort -u))
+    if [ -n "$port_hit" ]; then
+      verdict="differs at $(echo $port_hit)"
+      break
+    fi
+    echo "$unproven" >> "$work/unmatched.txt"
+    echo "$name: round $round leaves unmatched: $(echo $unproven)"
+  done
+  echo "$name: induction $verdict after $round rounds, $(wc -l < "$work/unmatched.txt") signals unmatched"
+  if [ "$verdict" != proved ]; then
+    failed+=("$name")
+  fi
+done
+
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "MUTANT PROOFS FAIL: ${failed[*]}"
+  exit 1
+fi
+echo "MUTANT PROOFS PASS: $*"
