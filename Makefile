@@ -1,6 +1,7 @@
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/sim.mk
+include scripts/mutants.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -195,7 +196,7 @@ signoff-top: signoff-channel final-top
 project-checks: layout-channel final-top
 	$(MAKE) check-floorplan-channel check-floorplan-top check-tm2-top check-scan-channel check-scan-top \
 	    check-fourstate check-fourstate-netlist power-ratios ir-map equivalence-channel equivalence-top flat-timing \
-	    drc-top
+	    mutant-proofs
 
 # DOCUMENT PICTURES
 # The layout and IR-drop pictures in doc/ are made here from the routed

@@ -115,56 +115,132 @@ set aside (run 112).
 Surviving mutants
 -----------------
 
-Each survivor was read and, where an input can show it, answered with a
-better test. Survivors of the top's draw that are now caught:
+Sign-off's mutants check passes at both levels, with five survivors of the
+top's draw (run 112) and five of the partition's (runs 012 and 110). We answer a
+survivor with a testbench check where a port of the top can show it, and
+otherwise with a proof that no port of its unit can. By our reading none of
+the ten can be shown at the top's ports, so the testbench is unchanged. Two
+are proved and eight stay open.
 
-* a stuck bit of the lane-0 threshold comparison of pair 3, by the threshold
-  check in every lane (``remote``);
-* ``xta_async_fifo``: a stuck bit of the synchronized read pointer on the
-  command FIFO's write side, which moves the full flag by one place. The core
-  clock is now held while the fabric offers commands, in four rounds that
-  start at each read pointer modulo 4; exactly 16 words must be taken, and
-  every word decoded once and in order (``commands``);
-* ``xta_sequencer``: the ABORT term of the channels' abort stuck at 0, by an
-  ABORT during the transforms followed at once by a new START whose results
-  must be whole (``backpressure``);
-* ``xta_sequencer``: the launch of the first shot tied to the wrong state,
-  which delays the first shot by a shot interval, by the bound on the first
-  shot's latency after START (every main-role run);
-* ``xta_channel``: the window's last-shot flag of one channel stuck at 1,
-  which lets every shot's sums set the largest magnitude, by the ``cancel``
-  case (shots of +A, +A, +A and -A), whose partial sums need one more bit
-  than its final sums (``fullscale``).
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 22 40
 
-By our reading of the RTL, which no simulation has confirmed, the others
-change nothing that a port can show:
+   * - Mutant
+     - Change
+     - Answer
+     - Result
+   * - top 13
+     - ``xta_capture``: ``sample_phase`` never reset
+     - proof ``capture_phase_reset``
+     - equivalent at the ports of capture and averaging together
+   * - top 106
+     - ``xta_transform``: bit 15 of bank 3's write data taken from slot 0 whenever slot 0 writes
+     - proof ``transform_write_select``
+     - equivalent at the transform's ports as the banks see them
+   * - top 16
+     - ``xta_sram_1p256x32``: bit 21 of ``rdata`` set in every cycle that holds it
+     - proof ``twiddle_hold_bit``
+     - open, stopped undecided
+   * - partition 102
+     - ``xta_sram_1p256x32``: ``rdata`` loaded in every cycle
+     - proof ``twiddle_load_always``
+     - differs at ``bin_im`` with inputs that the partition interface rules out
+   * - partition 109
+     - ``xta_sram_2p512x32`` of bank 1: ``a_rdata`` loaded in every cycle
+     - proof ``bank1_load_always``
+     - open, stopped undecided
+   * - top 18
+     - ``xta_fill``: load condition of ``fill_wr_addr`` inverted
+     - none
+     - open
+   * - top 28, partition 23 and 26
+     - extra reads of a bank (``xta_average`` port A enable, ``xta_readout`` bank select and same-word test)
+     - none
+     - open
+   * - partition 111
+     - ``xta_average``: abort term of ``write_valid`` stuck at 1
+     - none
+     - open, can be shown at the partition's ports
 
-* ``xta_readout``: a stuck bit in the bank select of a port B read or in the
-  same-word test for bins 0, 512 and 1024 adds a read that no output uses or
-  reads one word on both ports; the kit's model returns the same data either
-  way. The assertion that the two ports never touch one address sees the
-  second case, but mutants run without assertions.
-* The read-data enables of the SRAM wrappers stuck at 1, or a stuck bit on
-  the hold path of a read-data register: the register then loads or changes
-  only in cycles after which nothing reads it until the next read loads it
-  again, and the macro's output holds between reads.
-* ``xta_capture``: the lost reset of the sample's phase flag; the flag is
-  loaded in every cycle that sets the sample's valid flag, and read only
-  with it.
-* ``xta_average``: the abort term of the write enable stuck at 1 lets one
-  more write through after an abort, which the next measurement's first shot
-  overwrites. Port A's enable of one bank stuck at 1 adds reads of the
-  address that the speculative read of cycle 0 has already read, with no
-  write to it in between.
-* ``xta_fill``: the inverted condition of the address register loads the same
-  address one cycle earlier, since bins arrive in even and odd pairs without
-  a pause between them.
+Proofs
+~~~~~~
 
-One survivor of the top's control draw has no test and no complete reading:
-a stuck select bit of the transform's write data (``xta_transform``). By our
-reading it forces one bit of bank 3's write data to the value of one slot of
-the write crossbar, which a later slot overrides whenever bank 3 is written;
-whether some slot order of the schedule exposes it has not been shown.
+``make mutant-proofs`` applies each patch under ``tests/cases/mutants`` to a
+copy of the RTL and compares the copy with the original at the ports of a
+unit, from a start of zeros with the reset free in every cycle. The units are
+the transform, with a word on the data pins counted only with a write, and the
+capture front end with the averaging engine, which share one clock. The
+equivalence tool runs first. Where it gives no answer within its budget,
+Yosys's induction on signals matched by name stands in. A signal that a round
+cannot prove equal is left unmatched in the next round, so no round rests on
+an unproven match, and a port is never left out. ``MUTANT_PROOFS=bad_write_data``
+runs a patch that changes a written word. The equivalence tool reports a
+difference, and the induction alone (``MUTANT_EQCHECK=0``) ends with a
+difference at ``a_wdata``, so the target fails either way.
+
+The equivalence tool takes the reset as ending after the clock edge at which it
+is released (``race: hold``), because the reset leaves its synchronizer on an
+edge and is timed by recovery and removal checks. Without that setting it
+reports a difference for mutant 13 in which the reset ends exactly at an edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Proof
+     - Result of ``make mutant-proofs MUTANT_PROOF_DIR=build/mutant_work/proofs``
+   * - ``capture_phase_reset``
+     - the equivalence tool proves it in mode reset with registers free, and its checker accepts the certificate
+   * - ``transform_write_select``
+     - the equivalence tool gives no answer within its 120 s budget (nor within 600 s in a run by hand); the induction proves it in 3 rounds with ``write_data_next`` and ``write_data`` unmatched
+   * - ``bad_write_data``
+     - the equivalence tool reports a difference, and the target fails
+
+With one butterfly the transform's slots 0 and 1 always write together and
+into different banks, so whenever bank 3 is written its word comes from the
+slot that targets it. The mutant changes bank 3's data pins only in cycles
+without a write, which the proof confirms for every schedule.
+
+For the read-data mutants the SRAM macros are replaced by a model in which a
+port's output holds between accesses, a write puts the written word on it and
+a read a stored word. The stored word comes from a box that the proofs cut
+out, so it is free in every cycle and the same in both designs, and the box's
+inputs are compared, so both designs must make the same accesses. The kit's
+clock gate is modelled by its latch, and the partition runs on a clock that
+toggles at every step of the induction.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* Mutants 16, 102 and 109 were compared at the partition's ports with every
+  input free. For 102 the equivalence tool finds a difference at ``bin_im``
+  in a run that requests bins while ``ctl_busy`` is high and strobes
+  ``ctl_transform`` and ``ctl_abort`` during the readout, which the top never
+  does. With the inputs held to the interface's rules it still finds one, in a
+  run with ``ctl_abort`` strobes around a bin request, which we have not
+  analysed. For 16 and 109 the equivalence tool had a budget of one second
+  only. The induction left the twiddle consumers' registers unmatched after
+  four rounds for 16, and the averaging write data and the transform and
+  readout operands after two rounds for 109, and both were stopped undecided.
+* The partition interface does not forbid ``ctl_transform`` or ``ctl_abort``
+  while bin requests are in flight. The partition then returns bins built from
+  stale read data. The interface should state it.
+* Mutants 28, 23 and 26 add bank reads that no output uses. Because the memory
+  model requires both designs to make the same accesses, the proofs cannot
+  take them. They rest on the reading that a read changes no stored word.
+* Mutant 18 loads ``fill_wr_addr`` from the even bin of a pair, one cycle
+  early. It shows only if a gap falls between the bins of a pair. The
+  sequencer requests bins 0 to 1024 in consecutive cycles and the
+  deconvolution and dB pipelines have a fixed latency, so no gap reaches the
+  fill. A proof would need the top, which was not attempted.
+* Mutant 111 lets one more averaging write through after ABORT, and with the
+  capture clock stopped keeps it on the bank pins until the channel is armed
+  again. That breaks the specification's rule that window writes in flight
+  reach the bank pins for two more cycles, and a readout of the aborted record
+  at the partition's ports would show it. The top never reads the bins of an
+  aborted measurement, and the next measurement's first shot of each phase
+  rewrites every sum, so no test at the top can show it.
 
 What was not run
 ----------------

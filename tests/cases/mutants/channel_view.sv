@@ -1,0 +1,58 @@
+// Partition with scan held off, as the mutant proofs compare it.
+module xta_channel_view (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic [47:0] adc_data,
+  input  logic        cfg_valid,
+  input  logic        cfg_table,
+  input  logic [7:0]  cfg_addr,
+  input  logic [31:0] cfg_data,
+  input  logic        ctl_arm,
+  input  logic        ctl_window,
+  input  logic [1:0]  ctl_lane,
+  input  logic        ctl_phase,
+  input  logic        ctl_first,
+  input  logic        ctl_last,
+  input  logic        ctl_transform,
+  input  logic        ctl_abort,
+  output logic        ctl_busy,
+  output logic [5:0]  ctl_exponent,
+  input  logic        bin_req,
+  input  logic [10:0] bin_index,
+  output logic        bin_valid,
+  output logic [17:0] bin_re,
+  output logic [17:0] bin_im
+);
+
+  logic [3:0] scan_out;
+
+  xta_channel u_channel (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (4'd0),
+    .scan_out      (scan_out),
+    .adc_data      (adc_data),
+    .cfg_valid     (cfg_valid),
+    .cfg_table     (cfg_table),
+    .cfg_addr      (cfg_addr),
+    .cfg_data      (cfg_data),
+    .ctl_arm       (ctl_arm),
+    .ctl_window    (ctl_window),
+    .ctl_lane      (ctl_lane),
+    .ctl_phase     (ctl_phase),
+    .ctl_first     (ctl_first),
+    .ctl_last      (ctl_last),
+    .ctl_transform (ctl_transform),
+    .ctl_abort     (ctl_abort),
+    .ctl_busy      (ctl_busy),
+    .ctl_exponent  (ctl_exponent),
+    .bin_req       (bin_req),
+    .bin_index     (bin_index),
+    .bin_valid     (bin_valid),
+    .bin_re        (bin_re),
+    .bin_im        (bin_im)
+  );
+
+endmodule
