@@ -26,10 +26,10 @@ modes = ["func"]
 output_ns = [0.0, 10.0]
 
 # DECKS
-# The top streams about 110,000 cells with its partitions, so the kit's
-# extra rules, which run on one core, are left to a release run.
+# The kit's extra rules run on one core for about half an hour at the top,
+# with the partitions taken from their own runs.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # MACROS
 [[macro]]
