@@ -227,3 +227,12 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - 0 router violations; DRC and LVS PASS
      - 485,778 um2 cells, 6.965 mm2 die
+   * - `113 <113-release-bars.rst>`_
+     - both
+     - whole runs with the release bars, SIGNOFF PASS at both levels
+     - 0.299 (sign-off, top)
+     - 0
+     - 0.082 (sign-off, top)
+     - \-
+     - DRC and LVS PASS at both levels
+     - as run 112
