@@ -32,11 +32,11 @@ check-floorplan-top:
 check-tm2-top:
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py --expect-shapes --cell xta_top $(TOP_CHECK_GDS)
 
-# KIT DRC AT THE TOP
-# Stands in for sign-off's DRC at the top, whose comparison of the partition
-# copies had not ended after hours (see the README). The kit's deck runs on a
-# copy of the final GDS with the kit's SRAM cells emptied, as sign-off takes
-# them as the kit's black boxes; its extra rules and density are left out.
+# KIT DRC AT THE TOP, FLAT
+# Sign-off's DRC at the top takes each partition as checked in its own run.
+# This runs the kit's deck through the partitions as well, on a copy of the
+# final GDS with the kit's SRAM cells emptied (sign-off takes them as the
+# kit's black boxes); its extra rules and density are left out.
 # DRC_GDS and DRC_TOPCELL take a faulty layout; DRC_TABLES is the number of
 # rule tables (one log each) that a whole run of the deck goes through.
 DRC_GDS ?= $(TOP_CHECK_GDS)
