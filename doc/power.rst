@@ -42,16 +42,16 @@ Power by window
      - Whole block
    * - idle
      - 1.962
-     - 4.858
-     - 12.704
+     - 4.847
+     - 12.693
    * - single pair
      - 10.308
-     - 8.547
-     - 24.741
+     - 8.808
+     - 25.003
    * - full load
      - 20.829
-     - 7.022
-     - 89.950
+     - 7.303
+     - 90.236
    * - idle / full load (at most 15% for the block)
      - 9.4%
      - \-
@@ -59,21 +59,21 @@ Power by window
    * - single pair / full load (at most 35% for the block)
      - 49.5%
      - \-
-     - 27.5%
+     - 27.7%
 
 Both targets of the requirements hold for the whole block. The partition's
 ratios are given for the chip's own budgets. Its single-pair ratio compares
 the channel that averages with its own transform and is not a target.
 
-With the SRAMs the block draws 14.19 mW at idle, 67.50 mW with a single pair
-and 178.64 mW at full load (SRAMs 1.48, 42.76 and 88.69 mW). Sign-off's power
-check gives 178.99 mW for the full-load window of its own bench run (run 107).
+With the SRAMs the block draws 14.18 mW at idle, 67.77 mW with a single pair
+and 178.93 mW at full load (SRAMs 1.48, 42.76 and 88.69 mW). Sign-off's power
+check gives 179.31 mW for the full-load window of its own bench run (run 112).
 
 Idle power
 ----------
 
-The idle ratio is 14.1% against 15%, which leaves 0.79 mW. Idle would reach
-the target at 13.49 mW, or if the full load fell by 5.26 mW. The idle window
+The idle ratio is 14.1% against 15%, which leaves 0.84 mW. Idle would reach
+the target at 13.54 mW, or if the full load fell by 5.62 mW. The idle window
 breaks down as follows, with each register, clock gate and clock buffer
 assigned to the clock port that its tree comes from. Clock network means the
 buffers and inverters of the tree, their wires and the clock pins of the
@@ -89,15 +89,15 @@ power of the flops.
      - Whole block
      - Share of idle
    * - clock network, ``core_clk``
-     - 1.713
+     - 1.791
      - 5.470
-     - 7.183
-     - 56.5%
+     - 7.261
+     - 57.2%
    * - clock network, ``fab_clk``
-     - 0.445
+     - 0.427
      - 0
-     - 0.445
-     - 3.5%
+     - 0.427
+     - 3.4%
    * - registers, ``core_clk``
      - 1.923
      - 2.178
@@ -109,19 +109,19 @@ power of the flops.
      - 0.622
      - 4.9%
    * - combinational logic
-     - 0.150
+     - 0.078
      - 0.178
-     - 0.328
-     - 2.6%
+     - 0.256
+     - 2.0%
    * - leakage
      - 0.006
      - 0.020
      - 0.026
      - 0.2%
    * - standard cells
-     - 4.858
+     - 4.847
      - 7.846
-     - 12.704
+     - 12.693
      - 100%
    * - SRAMs (not counted)
      - 0
@@ -135,24 +135,24 @@ Two things hold the figure:
   so below the gates nothing toggles, but the tree from each clock pin down
   to the gates runs every cycle. In the four partitions that is 4.40 mW of
   tree buffers and wires and 1.08 mW in the clock pins of 1,952 clock gates.
-  The top's ``core_clk`` tree takes 1.71 mW.
+  The top's ``core_clk`` tree takes 1.79 mW.
 * Registers without a clock gate load every cycle. The largest group is the
   configuration and bin-request registers on both sides of the partition
   ports (``cfg_data_q``, ``cfg_addr_q`` and ``bin_index_q``, 0.72, 0.18 and
   0.25 mW on each side), about 2.3 mW or 18% of idle. The rest are other
   port and configuration registers, and in the fabric domain the FIFO
   pointers, their synchronizers and the framing counters, which with the
-  ``fab_clk`` tree take 1.07 mW.
+  ``fab_clk`` tree take 1.05 mW.
 
-Little data toggles at idle. Combinational logic takes 2.6% of the figure
+Little data toggles at idle. Combinational logic takes 2.0% of the figure
 and leakage, at 25 C, 0.2%.
 
 What the figure leaves out:
 
 * Glitch power, since the activity comes from a simulation without cell
   delays. Most of it would fall in the full-load window, where the
-  butterflies' multipliers switch (25.5 mW of combinational logic against
-  0.33 mW at idle).
+  butterflies' multipliers switch (25.4 mW of combinational logic against
+  0.26 mW at idle).
 * Converter noise at idle. The testbench holds the converter words constant
   in the idle window, while real converters keep delivering samples. The
   top's sample registers and the partitions' sample registers are gated at
@@ -205,7 +205,7 @@ lies in the spine beside the pin edge of ``u_bank1``. The top's lies over
 
 Sign-off's IR check runs at the full load only. It gives 0.061% for the
 partition (run 012) and 0.425% (``VDD``) and 0.492% (``VSS``) for the top
-(run 107), which at 1.25 times the load become 0.076%, 0.531% and 0.615%.
+(run 112), which at 1.25 times the load become 0.076%, 0.532% and 0.615%.
 Taking the higher figure of the two methods at each level, 0.615% in the
 top (sign-off, ``VSS``) and 0.077% in the partition (the project's map,
 ``VDD``), the block itself uses 0.69% of the 2%, and 1.31% is left to the
@@ -221,7 +221,11 @@ chip on each rail.
 
 The pictures show ``VDD`` above ``VSS``, each coloured from blue (no drop) to
 red (its own worst drop), at the full-load window. They were made by ``make
-doc-pictures`` from ``make ir-map`` (``build/ir``), and the maps of
-``build/power_work/ir_1``, reduced in the same way, match them pixel for
-pixel. At 1.25 times the load the pictures are the same, with every drop
+doc-pictures`` from ``make ir-map`` (``build/ir``) on the previous layout of
+the top, and were not made again for the final one. The final layout's maps
+in ``build/power_work/ir_1``, reduced in the same way, have the same worst
+drops and the same shading over the partitions. The top's picture differs in
+76,585 of its 637,600 pixels, nearly all in the strip, where the top's own
+cells moved, and in the colour scale. The partition's picture differs in 39
+pixels. At 1.25 times the load the pictures are the same, with every drop
 1.25 times larger.
