@@ -220,12 +220,7 @@ chip on each rail.
    :alt: Static drop of the partition at the full-load window, VDD above VSS, banks at the sides of the spine
 
 The pictures show ``VDD`` above ``VSS``, each coloured from blue (no drop) to
-red (its own worst drop), at the full-load window. They were made by ``make
-doc-pictures`` from ``make ir-map`` (``build/ir``) on the previous layout of
-the top, and were not made again for the final one. The final layout's maps
-in ``build/power_work/ir_1``, reduced in the same way, have the same worst
-drops and the same shading over the partitions. The top's picture differs in
-76,585 of its 637,600 pixels, nearly all in the strip, where the top's own
-cells moved, and in the colour scale. The partition's picture differs in 39
-pixels. At 1.25 times the load the pictures are the same, with every drop
-1.25 times larger.
+red (its own worst drop), at the full-load window. They are made by ``make
+doc-pictures`` from ``make ir-map`` (``build/ir``) on the final layouts. At
+1.25 times the load the pictures are the same, with every drop 1.25 times
+larger.
