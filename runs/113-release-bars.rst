@@ -20,7 +20,15 @@ The record check compared the top's figures with the row that run 112
 entered and found all 24 within their bounds.
 
 At a release the command leaves the kit's extra DRC rules out for designs
-of over 10,000 cells. They passed on the top in a run of their own before
-the array-naming rebuild (``--only drc`` with ``extra_rules = true``,
-36 minutes, 33 of them in the extra rules on one core), and the top's
-configuration now runs them in every whole run.
+of over 10,000 cells. The top's configuration now runs them in every whole
+run, and they passed on the final layout in a run of their own::
+
+    signoff run signoff/xta_top.toml -j 2 --only drc --out build/signoff_top_extra_final
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2172 s
+         note: black boxes, not checked inside: xta_channel (passed in build/signoff/xta_channel/report.json)
+         note: density was not checked
+
+The extra rules took about 33 of its 36 minutes, on one core.
