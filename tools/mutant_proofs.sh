@@ -1,9 +1,4 @@
 #!/bin/bash
-# tools/mutant_proofs.sh OUT NAME...
-# Each NAME is a patch under tests/cases/mutants, proved to change no port of
-# its unit from a start of zeros, with the reset free in every cycle. Where
-# eqcheck gives no answer, Yosys's induction stands in. MUTANT_EQCHECK=0 runs
-# the induction alone, to see it fail on the bad input.
 set -uo pipefail
 
 out=$(realpath -m "$1")
@@ -13,6 +8,7 @@ cases=$root/tests/cases/mutants
 budget=${EQCHECK_BUDGET:-120}
 threads=${THREADS:-3}
 rounds=${PROOF_ROUNDS:-12}
+check_timeout=${CHECK_TIMEOUT:-900}
 export TMPDIR=/tmp
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 cell_lib=$platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -39,10 +35,11 @@ unit_files() {
 
 # Reads one design, flattened, with the memory boxes turned into ports. The
 # partition's gated clocks become logic on a clock that toggles at every step,
-# so that no step of the induction can hold the clock still.
+# so that no step of a proof can hold the clock still.
 read_design() {
-  local dir=$1 top=$2 name=$3 files=$4
+  local dir=$1 top=$2 name=$3 files=$4 extra=${5:-}
   local clocking="async2sync"
+  local formal="--ignore-assertions"
   if [ "$top" = xta_channel_view ]; then
     files="$files $cases/channel_clocked.sv"
     top=xta_channel_clocked
@@ -51,9 +48,12 @@ read_rtlil $cases/proof_clock.il
 flatten
 clk2fflogic"
   fi
+  if [ -n "$extra" ]; then
+    formal=""
+  fi
   cat <<EOF
 read_verilog -sv -lib $cases/proof_boxes.v
-read_slang --top $top --ignore-assertions --single-unit $(cd "$dir" && echo $(realpath $files)) $cases/clock_gate_model.sv
+read_slang --top $top $formal --single-unit $(cd "$dir" && echo $(realpath $files)) $cases/clock_gate_model.sv $extra
 proc
 flatten
 memory_map
@@ -68,6 +68,72 @@ design -stash $name
 EOF
 }
 
+# READ CHECK
+# The original partition carries a copy of the mutated wrapper beside the
+# real one, on the same pins and the same macro output, and a checker that
+# every reader of the wrapper takes the same word from both. The inputs are
+# held to the sequences that the top drives. Until a reader takes a word that
+# differs, the two designs cannot part, so a proof covers every port.
+read_check() {
+  local name=$1 work=$2 unit=$3 files=$4 check=$5 copy=$6
+  local copy_file=$work/gate/rtl/$copy.sv
+  if [ ! -f "$cases/$check" ] || [ ! -f "$copy_file" ]; then
+    echo "$name: no check $check or no module $copy to copy"
+    return 1
+  fi
+  sed -e "s/^module $copy\b/module ${copy/xta_/xta_mutant_}/" -e 's/RM_IHPSG13_/xta_replay_RM_IHPSG13_/' \
+    "$copy_file" > "$work/mutant_copy.sv"
+  {
+    read_design "$work/gold" "$unit" checked "$files" \
+      "$cases/channel_rules.sv $cases/$check $work/mutant_copy.sv"
+    echo "design -load checked"
+    echo "opt -full"
+    echo "techmap"
+    echo "opt -fast"
+    echo "setundef -anyseq"
+    echo "setundef -init -zero"
+    echo "delete t:\$assert a:src=*/rtl/* %i"
+    echo "delete t:\$assume a:src=*/rtl/* %i"
+    echo "tee -o $work/formal_cells.txt select -count t:\$assert"
+    echo "tee -a $work/formal_cells.txt select -count t:\$assume"
+    echo "write_rtlil $work/checked.il"
+  } > "$work/checked.ys"
+  if ! (cd "$work" && yosys -q -l checked.log checked.ys > /dev/null 2>&1); then
+    echo "$name: the checked design does not build (checked.log)"
+    return 1
+  fi
+  local asserts assumes
+  asserts=$(sed -n '1s/.*\b\([0-9][0-9]*\) objects.*/\1/p' "$work/formal_cells.txt")
+  assumes=$(sed -n '2s/.*\b\([0-9][0-9]*\) objects.*/\1/p' "$work/formal_cells.txt")
+  if [ "${asserts:-0}" -lt 1 ] || [ "${assumes:-0}" -lt 1 ]; then
+    echo "$name: the checker or the input rules are missing ($(tr '\n' ' ' < "$work/formal_cells.txt"))"
+    return 1
+  fi
+  cat > "$work/check.sby" <<EOF
+[options]
+mode prove
+multiclock on
+aigsmt z3
+timeout $check_timeout
+
+[engines]
+abc pdr
+
+[script]
+read_rtlil checked.il
+hierarchy -top checked
+
+[files]
+$work/checked.il
+EOF
+  (cd "$work" && sby -f check.sby > check.out 2>&1)
+  local rc=$?
+  local status
+  status=$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' "$work/check.out" | tail -1)
+  echo "$name: read check ${status:-not finished} ($asserts assertions, $assumes input rules)"
+  [ $rc -eq 0 ] && [ "$status" = PASS ]
+}
+
 for name in "$@"; do
   patch_file=$cases/$name.patch
   echo "== $name"
@@ -78,6 +144,8 @@ for name in "$@"; do
   fi
   unit=$(sed -n 's/^Unit: //p' "$patch_file")
   steps=$(sed -n 's/^Steps: //p' "$patch_file")
+  check=$(sed -n 's/^Check: //p' "$patch_file")
+  copy=$(sed -n 's/^Copy: //p' "$patch_file")
   files=$(unit_files "$unit") || { echo "$name: unknown unit '$unit'"; failed+=("$name"); continue; }
   work=$out/$name
   rm -rf "$work"
@@ -87,6 +155,16 @@ for name in "$@"; do
   if ! patch -s -d "$work/gate" -p1 < "$patch_file"; then
     echo "$name: the patch does not apply"
     failed+=("$name")
+    continue
+  fi
+
+  if [ -n "$check" ]; then
+    if [ "$unit" != xta_channel_view ] || [ -z "$copy" ]; then
+      echo "$name: a read check needs Unit: xta_channel_view and a Copy: line"
+      failed+=("$name")
+    elif ! read_check "$name" "$work" "$unit" "$files" "$check" "$copy"; then
+      failed+=("$name")
+    fi
     continue
   fi
 
