@@ -1,9 +1,9 @@
 # MUTANT PROOFS
-# Each name is a patch under tests/cases/mutants. bad_write_data changes a
-# written word and must fail: make mutant-proofs MUTANT_PROOFS=bad_write_data
+# Each name is a patch under tests/cases/mutants. bad_write_data and
+# bad_twiddle_read change a word that a reader takes and must fail.
 MUTANT_PROOF_SCRIPT ?= tools/mutant_proofs.sh
 MUTANT_PROOF_DIR ?= build/mutant_proofs
-MUTANT_PROOFS ?= capture_phase_reset transform_write_select
+MUTANT_PROOFS ?= capture_phase_reset transform_write_select twiddle_hold_bit twiddle_load_always
 
 .PHONY: mutant-proofs
 
