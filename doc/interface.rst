@@ -98,7 +98,14 @@ output. Cycle numbers below are at the partition ports.
   while ``ctl_busy`` is low.
 - ``bin_req`` with ``bin_index`` asks for one bin. ``bin_valid`` with
   ``bin_re`` and ``bin_im`` follows after a fixed number of cycles, one bin
-  per cycle at most. Requests are only made while ``ctl_busy`` is low.
+  per cycle at most. Bins are requested only after the transform has ended,
+  once ``ctl_busy`` has been seen low at least 10 cycles after
+  ``ctl_transform``, and not again after ``ctl_abort`` until the next
+  transform has ended. ``ctl_abort`` may come in any cycle, also while
+  requests are in flight, and does not stop them.
+- ``ctl_transform`` is high for one cycle, the cycle in which ``ctl_arm``
+  falls, after ``ctl_busy`` has been low for three cycles and at least 16
+  cycles after the last ``bin_req``.
 - ``cfg_valid`` writes one word. The top makes no configuration write while
   the channel is armed or busy.
 

@@ -119,8 +119,8 @@ Sign-off's mutants check passes at both levels, with five survivors of the
 top's draw (run 112) and five of the partition's (runs 012 and 110). We answer a
 survivor with a testbench check where a port of the top can show it, and
 otherwise with a proof that no port of its unit can. By our reading none of
-the ten can be shown at the top's ports, so the testbench is unchanged. Two
-are proved and eight stay open.
+the ten can be shown at the top's ports, so the testbench is unchanged. Four
+are proved and six stay open.
 
 .. list-table::
    :header-rows: 1
@@ -140,16 +140,16 @@ are proved and eight stay open.
      - equivalent at the transform's ports as the banks see them
    * - top 16
      - ``xta_sram_1p256x32``: bit 21 of ``rdata`` set in every cycle that holds it
-     - proof ``twiddle_hold_bit``
-     - open, stopped undecided
+     - read check ``twiddle_hold_bit``
+     - no reader takes a different word with the partition's inputs held to what the top drives; differs at ``bin_im`` with free inputs
    * - partition 102
      - ``xta_sram_1p256x32``: ``rdata`` loaded in every cycle
-     - proof ``twiddle_load_always``
-     - differs at ``bin_im`` with inputs that the partition interface rules out
+     - read check ``twiddle_load_always``
+     - no reader takes a different word under the partition interface's rules; differs at ``bin_im`` with free inputs
    * - partition 109
      - ``xta_sram_2p512x32`` of bank 1: ``a_rdata`` loaded in every cycle
-     - proof ``bank1_load_always``
-     - open, stopped undecided
+     - read check ``bank1_load_always``
+     - open, no answer within 15 minutes with the window spacing as a rule
    * - top 18
      - ``xta_fill``: load condition of ``fill_wr_addr`` inverted
      - none
@@ -189,13 +189,19 @@ reports a difference for mutant 13 in which the reset ends exactly at an edge.
    :widths: 25 75
 
    * - Proof
-     - Result of ``make mutant-proofs MUTANT_PROOF_DIR=build/mutant_work/proofs``
+     - Result of ``make mutant-proofs MUTANT_PROOF_DIR=build/mutant_work2/proofs``
    * - ``capture_phase_reset``
      - the equivalence tool proves it in mode reset with registers free, and its checker accepts the certificate
    * - ``transform_write_select``
      - the equivalence tool gives no answer within its 120 s budget (nor within 600 s in a run by hand); the induction proves it in 3 rounds with ``write_data_next`` and ``write_data`` unmatched
+   * - ``twiddle_hold_bit``
+     - the read check is proved by PDR in 4 s
+   * - ``twiddle_load_always``
+     - the read check is proved by PDR in 11 s
    * - ``bad_write_data``
      - the equivalence tool reports a difference, and the target fails
+   * - ``bad_twiddle_read``
+     - the read check fails, and the target fails
 
 With one butterfly the transform's slots 0 and 1 always write together and
 into different banks, so whenever bank 3 is written its word comes from the
@@ -210,25 +216,37 @@ inputs are compared, so both designs must make the same accesses. The kit's
 clock gate is modelled by its latch, and the partition runs on a clock that
 toggles at every step of the induction.
 
+Where the mutant sits in a memory wrapper, a read check replaces the
+comparison at the ports. A copy of the mutated wrapper stands beside the
+original on the same pins and the same macro, and a bounded model checker
+(sby with PDR) proves that every register that reads the wrapper's output
+takes the same word from both. Until a reader takes a different word the
+two designs hold the same state, so the check covers every port of the
+partition. The partition's inputs are held to what the top's sequencer can
+drive (``tests/cases/mutants/channel_rules.sv``): strobes low in reset,
+configuration writes only between measurements, windows only while armed,
+``ctl_transform`` only after ``ctl_busy`` has been low for three cycles and
+16 cycles after the last ``bin_req``, ``bin_req`` only once ``ctl_busy`` has
+been seen low 10 cycles after ``ctl_transform``, and ``ctl_abort`` in any
+cycle. These rules allow more than the top does. They are read from the
+top's RTL and not proved against it.
+
 What stays open
 ~~~~~~~~~~~~~~~
 
-* Mutants 16, 102 and 109 were compared at the partition's ports with every
-  input free. For 102 the equivalence tool finds a difference at ``bin_im``
-  in a run that requests bins while ``ctl_busy`` is high and strobes
-  ``ctl_transform`` and ``ctl_abort`` during the readout, which the top never
-  does. With the inputs held to the interface's rules it still finds one, in a
-  run with ``ctl_abort`` strobes around a bin request, which we have not
-  analysed. For 16 and 109 the equivalence tool had a budget of one second
-  only. The induction left the twiddle consumers' registers unmatched after
-  four rounds for 16, and the averaging write data and the transform and
-  readout operands after two rounds for 109, and both were stopped undecided.
-* The partition interface does not forbid ``ctl_transform`` or ``ctl_abort``
-  while bin requests are in flight. The partition then returns bins built from
-  stale read data. The interface should state it.
-* Mutants 28, 23 and 26 add bank reads that no output uses. Because the memory
-  model requires both designs to make the same accesses, the proofs cannot
-  take them. They rest on the reading that a read changes no stored word.
+* Mutant 109 changes bank 1's port A read-data register after a write. Its
+  read check fails only when windows come closer together than the top's 268
+  cycles. With that spacing as a rule, and also with only the transform and
+  readout as readers, no answer came within 5 to 15 minutes. The proof needs
+  the transform's port A schedule, which only simulation checks, and the
+  window spacing against the 256-cycle window.
+* With every input free, mutants 16 and 102 differ at ``bin_im``: a
+  ``bin_req`` in the cycle of ``ctl_transform`` with ``ctl_abort`` two cycles
+  later lets the readout take a stale twiddle word. The top never drives this.
+* Mutants 28, 23 and 26 add bank reads that no output uses. An extra read
+  also reloads the port's read-data register, so a proof must show that no
+  reader takes it before the next read. A read check with the stored words
+  as arrays shared by both copies could take them, and was not tried.
 * Mutant 18 loads ``fill_wr_addr`` from the even bin of a pair, one cycle
   early. It shows only if a gap falls between the bins of a pair. The
   sequencer requests bins 0 to 1024 in consecutive cycles and the
