@@ -236,3 +236,12 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - DRC and LVS PASS at both levels
      - as run 112
+   * - `114 <114-closing-run.rst>`_
+     - both
+     - make signoff from a clean checkout: both levels rebuilt, SIGNOFF PASS at both, project scripts passed
+     - 0.299 (sign-off, top); 0.224 (flat)
+     - 0
+     - 0.082 (sign-off, top)
+     - \-
+     - DRC (extra rules included) and LVS PASS at both levels
+     - 485,778 um2 cells at the top, 63.7%
