@@ -49,7 +49,8 @@
       "+test=reset_core",
       "+test=reset_fab",
       "+test=reset_both",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=abort_restart"
     ]
   },
   "spec": "doc/plan.rst",

@@ -127,7 +127,7 @@ Where requests meet
    * - TWIDDLE_LOAD during a transform
      - Refused as above, so the single-port table is never written while the transform or the readout reads it.
    * - A command after ABORT
-     - ABORT ends the measurement in the cycle after it is decoded. A command behind it in the stream is decoded after that and is taken as at idle.
+     - ABORT ends the measurement in the cycle after it is decoded. The partitions then finish the bin requests in flight, reading their banks and twiddle tables for up to 13 more cycles, so the decoder takes the next word 17 cycles later than it otherwise would. A command behind the ABORT is decoded after that and is taken as at idle, a table load or a START included.
    * - ABORT while a RESULT packet is being sent
      - The packet is completed. No further RESULT packet is sent.
    * - ABORT at idle

@@ -88,7 +88,9 @@ the response half a sample later in the response's own time base and is
 stored at the odd point next to the even point of the same sample.
 ``pulse_phase`` changes in the cycle after the last pulse of phase 0. The
 first shot fires at most 12 cycles of ``core_clk`` after the START word is
-taken at the command port.
+taken at the command port. A START taken fewer than 17 cycles after an ABORT
+waits for the ABORT's hold (see the interface document) and fires its first
+shot at most 12 cycles after the 17th cycle after the ABORT was taken.
 
 The capture window of a shot opens ``D`` cycles after its pulse (register
 DELAY) and lasts 256 cycles. Its first sample word is the one that the top's

@@ -340,7 +340,7 @@ def test_result_packet_layout():
 
 CASES = pathlib.Path(__file__).resolve().parents[1] / "tests" / "cases"
 SCENARIOS = ["workload", "remote", "remote_incomplete", "fullscale", "distinct", "maxshots",
-             "pulse"]
+             "pulse", "cancel", "restart"]
 
 
 def read_words(path):

@@ -84,6 +84,8 @@ module xta_cmd_decode (
   logic        start_wait;      // START sent, sequencer not yet seen active
   logic        abort_wait;      // ABORT sent, sequencer not yet seen idle
   logic [3:0]  wait_count;
+  logic        abort_hold;      // ABORT decoded, partitions still reading their memories
+  logic [3:0]  hold_count;
   logic        busy;
 
   logic [32:0] word;            // command word taken from the FIFO
@@ -120,7 +122,8 @@ module xta_cmd_decode (
               | meas_start
               | meas_abort
               | start_wait
-              | abort_wait;
+              | abort_wait
+              | abort_hold;
 
   xta_clock_gate u_clock_gate (
     .clk     (clk),
@@ -130,17 +133,35 @@ module xta_cmd_decode (
   );
 
   // INPUT REGISTER
-  // Every word is taken at once, so the decoder never waits on anything.
-  assign cmd_ready = 1'b1;
+  // After an ABORT the partitions finish the bin requests in flight, reading
+  // their banks and twiddle table for up to 13 more cycles. The next word is
+  // taken 16 cycles later, so that a table load or a first shot right behind
+  // the ABORT meets idle partitions.
+  assign cmd_ready = ~abort_hold & ~(header_in & accept_abort);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
       word       <= '0;
     end else begin
-      word_valid <= cmd_valid & cmd_active;
-      if (cmd_valid) begin
+      word_valid <= cmd_valid & cmd_ready & cmd_active;
+      if (cmd_valid && cmd_ready) begin
         word <= cmd_word;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_hold <= 1'b0;
+      hold_count <= '0;
+    end else if (header_in && accept_abort) begin
+      abort_hold <= 1'b1;
+      hold_count <= '0;
+    end else if (abort_hold) begin
+      hold_count <= hold_count + 4'd1;
+      if (hold_count == 4'd15) begin
+        abort_hold <= 1'b0;
       end
     end
   end

@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-TESTS_ALL="workload remote backpressure commands limits fullscale reset_core reset_fab reset_both reset_sweep"
+TESTS_ALL="workload remote backpressure commands limits fullscale reset_core reset_fab reset_both reset_sweep abort_restart"
 SIMULATOR=verilator
 case "${1:-}" in
   verilator|fourstate) SIMULATOR=$1; shift ;;

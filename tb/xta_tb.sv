@@ -324,10 +324,12 @@ module xta_tb;
     if (fab_rst_n === 1'b0)
       fab_reset_seen <= 1'b1;
 
-  int start_cycle = 0;   // core cycle in which the START word was taken
+  int start_cycle = 0;       // core cycle in which the START word was taken
+  int abort_cycle = -1000;   // core cycle in which the last ABORT word was taken
 
   task automatic on_fire();
     int phase;
+    int first_from;
     if (!fire_expected || fire_count >= fire_total) begin
       fail($sformatf("pulse_fire %b outside the shots of a measurement (fire %0d of %0d)",
                      pulse_fire, fire_count, fire_total));
@@ -338,9 +340,12 @@ module xta_tb;
     phase = fire_count / fire_per_phase;
     if (pulse_phase !== phase[0])
       fail($sformatf("shot %0d fired with pulse_phase %b, phase %0d expected", fire_count, pulse_phase, phase));
-    if (fire_count == 0 && core_cycle - start_cycle > FIRST_SHOT_CYCLES)
-      fail($sformatf("first shot fired %0d cycles after START was taken, at most %0d expected",
-                     core_cycle - start_cycle, FIRST_SHOT_CYCLES));
+    // A START right behind an ABORT is decoded only once the ABORT's hold has passed.
+    first_from = (abort_cycle + ABORT_HOLD_CYCLES > start_cycle) ? abort_cycle + ABORT_HOLD_CYCLES : start_cycle;
+    if (fire_count == 0 && core_cycle - first_from > FIRST_SHOT_CYCLES)
+      fail($sformatf("first shot fired %0d cycles after START was taken (%0d after ABORT), at most %0d after %s expected",
+                     core_cycle - start_cycle, core_cycle - abort_cycle, FIRST_SHOT_CYCLES,
+                     first_from == start_cycle ? "START" : "the ABORT's hold"));
     if (fire_count > 0 && core_cycle - fire_cycle[fire_count - 1] != fire_spacing)
       fail($sformatf("shot %0d fired %0d cycles after the previous one, %0d expected",
                      fire_count, core_cycle - fire_cycle[fire_count - 1], fire_spacing));
@@ -411,6 +416,8 @@ module xta_tb;
     end
     cmd_taken++;
     cmd_taken_time = $realtime;
+    if (word == header(ABORT, 8'd0, 16'd0))
+      abort_cycle = core_cycle;
     taken = 1'b1;
     #1;
     cmd_valid = 1'b0;
@@ -2066,6 +2073,156 @@ module xta_tb;
     note($sformatf("reply sweep: %0d replies whole, %0d padded, %0d lost", outcomes[0], outcomes[1], outcomes[2]));
   endtask
 
+  // ABORT DURING THE READOUT
+  logic [31:0] stored_twiddle [2][TWIDDLE_WORDS];
+  logic [31:0] stored_reference [2][REFERENCE_WORDS];
+  logic [31:0] burst [$];   // ABORT and the words right behind it
+  int          burst_start = -1;
+
+  task automatic store_tables(input int slot);
+    for (int i = 0; i < TWIDDLE_WORDS; i++)
+      stored_twiddle[slot][i] = table_word(TWIDDLE_LOAD, i);
+    for (int i = 0; i < REFERENCE_WORDS; i++)
+      stored_reference[slot][i] = table_word(REF_LOAD, i);
+  endtask
+
+  task automatic queue_table(input logic [3:0] kind, input int slot);
+    int words;
+    words = (kind == TWIDDLE_LOAD) ? TWIDDLE_WORDS : REFERENCE_WORDS;
+    burst.push_back(header(kind, 8'd0, 16'(words)));
+    for (int i = 0; i < words; i++)
+      burst.push_back((kind == TWIDDLE_LOAD) ? stored_twiddle[slot][i] : stored_reference[slot][i]);
+  endtask
+
+  // Back to back, the core clock stops until the command FIFO holds the first 16
+  // words of the burst, so that the decoder meets them in consecutive cycles
+  // and not at the fabric's slower word rate.
+  task automatic send_burst(input bit back_to_back);
+    int taken_before;
+    int held;
+    taken_before = cmd_taken;
+    held = (burst.size() < 16) ? burst.size() : 16;
+    if (back_to_back) begin
+      @(negedge core_clk);
+      core_hold = 1'b1;
+    end
+    fork
+      begin
+        foreach (burst[i]) begin
+          cmd_put(burst[i]);
+          if (i == burst_start)
+            start_cycle = core_cycle;
+        end
+      end
+      begin
+        while (cmd_taken < taken_before + held)
+          @(posedge fab_clk);
+        core_hold = 1'b0;
+      end
+    join
+  endtask
+
+  // kind 0 puts a twiddle load right behind ABORT, kind 1 a reference load and
+  // kind 2 START. A load is followed by the other table, the registers and
+  // START of the other case.
+  task automatic abort_schedule(input int kind, input bit back_to_back, input int packet, input int word,
+                                inout int current);
+    logic [31:0] word0;
+    logic [31:0] word1;
+    string       cases [2];
+    string       kinds [3];
+    string       spacing_name;
+    string       where;
+    int          next;
+    int          index;
+    int          first_index;
+    int          spacing;
+
+    cases = '{"workload", "restart"};
+    kinds = '{"TWIDDLE_LOAD", "REF_LOAD", "START"};
+    spacing_name = back_to_back ? "back to back" : "streamed";
+    where = $sformatf("%s behind ABORT (%s) at packet %0d word %0d", kinds[kind], spacing_name, packet, word);
+    spacing = max_int(case_interval, 1 + WINDOW_GUARD);
+    clear_stream();
+    start_main(1, case_interval, case_n);
+    wait_words(packet, word, shots_time_us(case_shots, spacing) + 100.0, where);
+
+    // Burst
+    next = (kind == 2) ? current : 1 - current;
+    burst.delete();
+    burst_start = -1;
+    burst.push_back(header(ABORT, 8'd0, 16'd0));
+    case (kind)
+      0: begin
+        queue_table(TWIDDLE_LOAD, next);
+        queue_table(REF_LOAD, next);
+      end
+      1: begin
+        queue_table(REF_LOAD, next);
+        queue_table(TWIDDLE_LOAD, next);
+      end
+      default: begin
+        burst_start = burst.size();
+        burst.push_back(header(START, 8'd0, 16'd0));
+        expect_shots(0, 1, case_interval, case_n, case_pair);
+        play_main = 1'b1;
+      end
+    endcase
+
+    // The packets sent before ABORT and the one in progress are whole.
+    fork
+      send_burst(back_to_back);
+      for (int k = 0; k <= packet; k++) begin
+        next_packet(RESULT_PACKET, 40.0, index);
+        if (index < 0)
+          fail($sformatf("%s: RESULT packet %0d of the ended measurement not completed", where, k));
+        else
+          compare_result(index, k, {where, ", ended measurement"});
+      end
+    join
+    if (result_list.size() > 0)
+      fail($sformatf("%s: RESULT packet %s sent after the one in progress at ABORT", where,
+                     hex(pkt_header[result_list[0]])));
+
+    // New measurement
+    if (kind != 2) begin
+      current = next;
+      load_case(cases[current], 1'b1);
+      send_registers();
+      reg_write(DELAY, 32'd1);
+      start_main(1, case_interval, case_n);
+    end
+    first_index = pkt_count;
+    collect_results(0, case_packets, shots_time_us(case_shots, spacing) + 100.0, where);
+    if (fire_count != fire_total)
+      fail($sformatf("%s: %0d shots fired, %0d expected", where, fire_count, fire_total));
+    if (pkt_count > first_index && pkt_start[first_index] < last_window_time)
+      fail($sformatf("%s: first RESULT packet began before the last window", where));
+    expect_quiet(2.0, where);
+    status_is(where, 0, case_mask, 0, 1, 1, 0, 0, word0, word1);
+    check_field(where, "errors", int'(word1[31:16]), 0);
+  endtask
+
+  task automatic test_abort_restart();
+    int current;
+    int points [3][2];
+
+    load_case("restart", 1'b0);
+    store_tables(1);
+    load_case("workload", 1'b1);
+    store_tables(0);
+    start_up();
+    send_config(1'b0);
+    reg_write(DELAY, 32'd1);
+    current = 0;
+
+    points = '{'{0, 1}, '{1, 256}, '{2, 500}};
+    for (int kind = 0; kind < 3; kind++)
+      for (int stacked = 0; stacked < 2; stacked++)
+        for (int point = 0; point < 3; point++)
+          abort_schedule(kind, stacked[0], points[point][0], points[point][1], current);
+  endtask
+
   // MAIN
   initial begin
     cmd_valid = 1'b0;
@@ -2092,6 +2249,7 @@ module xta_tb;
       "reset_fab":    test_reset_fab();
       "reset_both":   test_reset_both();
       "reset_sweep":  test_reset_sweep();
+      "abort_restart": test_abort_restart();
       default:        fail({"unknown test ", test_name});
     endcase
     finish_run();
@@ -2101,7 +2259,7 @@ module xta_tb;
   initial begin
     real limit_us;
     if (!$value$plusargs("watchdog_us=%f", limit_us))
-      limit_us = 3000.0;
+      limit_us = $test$plusargs("test=abort_restart") ? 6000.0 : 3000.0;
     #(limit_us * 1000.0);
     give_up($sformatf("watchdog: test %s still running after %0.0f us", test_name, limit_us));
   end

@@ -44,6 +44,7 @@ package xta_tb_pkg;
   localparam int LAST_LINE      = FIRST_LINE + WINDOW_CYCLES - 1;
   localparam int REMOTE_GAP     = 16;
   localparam int FIRST_SHOT_CYCLES = 12;          // START taken to the first shot, main role
+  localparam int ABORT_HOLD_CYCLES = 17;          // ABORT taken to the earliest decode of the next word
   localparam int XFORM_FLOOR    = 512 + 8 * 256;  // load pass and passes 3 to 10 at two butterflies
 
   function automatic logic [31:0] header(input logic [3:0] kind, input logic [7:0] field,

@@ -150,6 +150,17 @@ def random_reference(rng):
     return reference_words(real + 1j * imaginary)
 
 
+def scaled_twiddles(scale):
+    """Twiddle table of a smaller magnitude, different from the standard one in every word."""
+    words = []
+    for k in range(256):
+        angle = 2 * math.pi * k / 2048
+        cosine = model.round_half_up(scale * math.cos(angle))
+        sine = model.round_half_up(scale * math.sin(angle))
+        words.append(pack(cosine, sine))
+    return words
+
+
 def extreme_reference():
     choices = [complex(-32768, -32768), complex(32767, 32767), complex(-32768, 32767)]
     return reference_words(np.array([choices[k % 3] for k in range(1025)]))
@@ -157,15 +168,16 @@ def extreme_reference():
 
 # COMMANDS
 
-def commands(pair, role, mask, shots_code, offsets, reference, threshold=0, limit=0):
+def commands(pair, role, mask, shots_code, offsets, reference, threshold=0, limit=0, delay=DELAY,
+             twiddles=None):
     control = pair | (role << 2) | (mask << 4) | (shots_code << 8)
     words = model.register_write(model.CONTROL, control)
-    words += model.register_write(model.DELAY, DELAY)
+    words += model.register_write(model.DELAY, delay)
     words += model.register_write(model.INTERVAL, INTERVAL)
     words += model.register_write(model.THRESHOLD, (limit << 16) | threshold)
     for channel, offset in enumerate(offsets):
         words += model.register_write(model.OFFSET0 + channel, offset)
-    words += model.table_load(model.TWIDDLE_LOAD, model.twiddle_table())
+    words += model.table_load(model.TWIDDLE_LOAD, twiddles or model.twiddle_table())
     words += model.table_load(model.REF_LOAD, reference)
     words += [model.header(model.START, 0, 0, 0)]
     return words
@@ -341,6 +353,27 @@ def cancel():
     return commands(0, 0, 0xF, shots_code, [2048] * 4, unity_reference()), shots
 
 
+def restart():
+    """Other tables, pair, offsets and shots than the workload, at the smallest delay."""
+    rng = generator(1007)
+    pair, shots_code = 3, 1
+    baselines = [2047, 2058, 2041, 2050]
+    offsets = [2045, 2060, 2040, 2052]
+    waveforms = []
+    for channel in range(model.PAIRS):
+        if channel == pair:
+            pulses = reflections(35.0, 1100.0)
+            waveforms.append(lambda t, p=pulses: response(t, pulses=p))
+        else:
+            slopes = coupling(rng, 35.0, 280.0, 190.0 + 25 * channel, 12)
+            waveforms.append(lambda t, s=slopes: response(t, slopes=s))
+    count = 2 << shots_code
+    shots = main_shots(count, count // 2, waveforms, baselines, 2.0, rng)
+    reference = inverse_reference(1.5, 24000)
+    return commands(pair, 0, 0xF, shots_code, offsets, reference, delay=1,
+                    twiddles=scaled_twiddles(28672)), shots
+
+
 # REMOTE ROLE SCENARIOS
 
 THRESHOLD = 2600
@@ -463,6 +496,23 @@ def check_cancel(command_words, shots, prediction):
         assert model.normalization_exponent(final * 3 // 2) == 1
 
 
+def check_restart(command_words, shots, prediction):
+    """Every table word differs from the workload's, and each of the first 16 words of
+    either table, left at the workload's value, changes the result stream."""
+    tables = model.decode_commands(command_words)
+    previous = model.decode_commands(workload()[0])
+    for kind, name in ((model.TWIDDLE_LOAD, "twiddle"), (model.REF_LOAD, "reference")):
+        new, old = tables[name], previous[name]
+        assert all(a != b for a, b in zip(new, old))
+        for word in range(16):
+            mixed = list(new)
+            mixed[word] = old[word]
+            changed = list(command_words)
+            start = changed.index(model.header(kind, 0, 0, len(new))) + 1
+            changed[start:start + len(new)] = mixed
+            assert model.predict(changed, shots).words != prediction.words, (name, word)
+
+
 def check_pulse(command_words, shots, prediction):
     for channel, k in ((1, 256), (2, 511), (3, 512)):
         result = prediction.channels[channel]
@@ -480,6 +530,7 @@ SCENARIOS = {
     "maxshots": (maxshots, check_maxshots),
     "pulse": (pulse, check_pulse),
     "cancel": (cancel, check_cancel),
+    "restart": (restart, check_restart),
 }
 
 
