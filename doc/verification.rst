@@ -14,7 +14,7 @@ Reference model
 by stage (capture and averaging, normalization, load pass, passes 3 to 10,
 readout split, deconvolution, dB code, packets) and predicts the result
 stream of a scenario from its commands and converter words. Its own tests
-(``python3 -m pytest model``, 28 tests) hold it to:
+(``python3 -m pytest model``, 30 tests) hold it to:
 
 * a floating-point real FFT of the record, within a bound derived from the
   rounding of every stage, and bins 0, 1 and 1024;
@@ -28,7 +28,7 @@ stream of a scenario from its commands and converter words. Its own tests
   +1.1 codes), and the committed vectors.
 
 Each test was run once against a deliberately broken copy of the model and
-failed. ``tests/cases/gen_vectors.py`` writes the seven scenarios that the
+failed. ``tests/cases/gen_vectors.py`` writes the nine scenarios that the
 testbench replays (see ``tests/cases/README.rst``).
 
 Unit benches
@@ -51,7 +51,7 @@ Unit benches
 Top-level testbench
 -------------------
 
-``tb/xta_tb.sv`` has ten runs, which take about 30 s together in Verilator.
+``tb/xta_tb.sv`` has eleven runs, which take about 35 s together in Verilator.
 Every RESULT packet is compared word by word with the model's.
 
 .. list-table::
@@ -71,6 +71,8 @@ Every RESULT packet is compared word by word with the model's.
      - minimum pulse interval, one shot, 256 shots, the interleaving direction, packet length and bins 0, 1 and 1024
    * - ``fullscale``
      - full-scale and alternating-sign records; analytic pulse and tones; partial sums above the final sums
+   * - ``abort_restart``
+     - ABORT while results stream, at three points of the readout, with a twiddle load, a reference load or a START directly behind it, streamed and back to back; the new tables and the new measurement's results must be whole
    * - ``reset_core``, ``reset_fab``, ``reset_both``, ``reset_sweep``
      - each reset alone mid-command, mid-table-load, mid-result, mid-window and mid-transform; both together from a random start; minimum-length resets swept over the cycles of a command word's crossing; the first access after each reset
 
@@ -119,8 +121,8 @@ Sign-off's mutants check passes at both levels, with five survivors of the
 top's draw (run 112) and five of the partition's (runs 012 and 110). We answer a
 survivor with a testbench check where a port of the top can show it, and
 otherwise with a proof that no port of its unit can. By our reading none of
-the ten can be shown at the top's ports, so the testbench is unchanged. Four
-are proved and six stay open.
+the ten can be shown at the top's ports, so no testbench check was added for
+them. Four are proved and six stay open.
 
 .. list-table::
    :header-rows: 1

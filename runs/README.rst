@@ -245,3 +245,12 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - DRC (extra rules included) and LVS PASS at both levels
      - 485,778 um2 cells at the top, 63.7%
+   * - `115 <115-abort-restart.rst>`_
+     - top
+     - abort_restart fails on the frozen RTL; decoder hold after ABORT; whole runs with --record, SIGNOFF PASS at both levels
+     - 0.391 (sign-off)
+     - 0
+     - 0.115 (sign-off)
+     - \-
+     - DRC (extra rules included) and LVS PASS at both levels
+     - 484,334 um2 cells, 6.979 mm2 die
