@@ -254,3 +254,12 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - DRC (extra rules included) and LVS PASS at both levels
      - 484,334 um2 cells, 6.979 mm2 die
+   * - `116 <116-release.rst>`_
+     - both
+     - make signoff with the release bars from a clean checkout of 6f90e25, make handoff: SIGNOFF PASS at both levels, project scripts and hand-off passed
+     - 0.391 (sign-off, top); 0.394 (flat)
+     - 0
+     - 0.115 (sign-off, top)
+     - \-
+     - DRC and LVS PASS at both levels
+     - 484,334 um2 cells at the top, 62.4%
