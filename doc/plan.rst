@@ -794,26 +794,100 @@ partition's timing views give, so that flops on both sides of a partition port
 see the same mean arrival.
 
 Every unit's clock is gated at its root by its own busy state through
-``xta_clock_gate`` (``sg13g2_slgcp_1``, test enable on ``scan_en``).
+``xta_clock_gate`` (``sg13g2_slgcp_1``, test enable on ``scan_en``). A gate
+opens for the edge at which the first register beneath it loads, so no gate
+adds a cycle to any path. Synthesis gates registers with an enable further,
+and its gates hang below the gate of the clock that the register takes in the
+RTL.
+
+*Partition.* An idle channel clocks only the registers at its control ports
+and the channel controller's own state. The SRAMs and every register at their
+pins are gated together, because all three units share them.
 
 .. list-table::
    :header-rows: 1
 
    * - Gate
+     - Clocks
      - Enabled while
-   * - capture and averaging
-     - ``ctl_arm`` or ``ctl_busy`` of a window
-   * - transform
-     - a transform runs
-   * - readout
+   * - ``u_gate_capture``
+     - sample register, capture front end, averaging
+     - the channel is armed or the averaging pipeline holds a sample
+   * - ``u_gate_transform``
+     - transform and butterfly
+     - a transform runs, or ABORT is seen
+   * - ``u_gate_readout``
+     - readout
      - a bin request is in flight
-   * - sequencer, deconvolution and dB
-     - a measurement is active
-   * - configuration registers, command decode, stream framing
-     - always (ungated)
+   * - ``u_gate_memory``
+     - the four banks and the twiddle table (clock pins), the bank and table
+       pin registers, the read-data registers
+     - a bank or table access is requested for the next cycle, an access is
+       held at the pins, or read data is due in its register
+   * - ``u_gate_config``
+     - ``cfg_table_q``, ``cfg_addr_q``, ``cfg_data_q``
+     - ``cfg_valid`` is high at the port
+   * - ``u_gate_bin``
+     - ``bin_index_q``
+     - ``bin_req`` is high at the port
+   * - none
+     - the other port registers, ``xta_channel_ctrl``, ``bin_valid``
+     - always
 
-An idle channel clocks only its configuration registers. Registers with an
-enable may be gated further by synthesis.
+The memory gate's enable is the OR of the eight bank port enables and the
+table enable that the crossbar selects for the pin registers, the enables
+already held in those registers, and each wrapper's read-done flag. Every
+register beneath the gate loads a new value only when one of these is high:
+a pin register takes the crossbar's enable, or its address and data under
+that enable, and a read-data register loads under its read-done flag, which
+follows a held read enable by one cycle. So the gate is open at every edge at
+which a register beneath it would change, and the function is that of an
+ungated clock. The SRAMs see a clock edge only while an access is held at
+their pins.
+
+*Top.* The top's core registers at the partition ports that carry a
+configuration word, a bin index or a window's lane, phase and shot flags load
+only with their strobe. Each partition has three gates for them, opened by the
+strobe itself. The strobes, ``busy``, ``exponent`` and bin-valid registers at
+the partition ports stay on the ungated tree, and so do the FIFO pointers,
+their synchronizers and the reset synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+     - Enabled while
+   * - ``g_channel[i].u_config_gate``
+     - ``cfg_table_q[i]``, ``cfg_addr_q[i]``, ``cfg_data_q[i]``
+     - the command decoder writes partition ``i`` (``chan_cfg_valid[i]``)
+   * - ``g_channel[i].u_bin_gate``
+     - ``bin_index_q[i]``
+     - the sequencer requests a bin of partition ``i``
+   * - ``g_channel[i].u_window_gate``
+     - ``lane_q[i]``, ``phase_q[i]``, ``first_q[i]``, ``last_q[i]``
+     - the sequencer opens a window in partition ``i``
+   * - sequencer, deconvolution, dB, fill, result, command decode, pair front ends, result FIFO memory
+     - their units
+     - as before: a measurement is active, or the unit has work
+   * - none
+     - partition port strobes and returns, FIFO pointers and synchronizers, reset synchronizers
+     - always
+
+*Wake-up latency.* Each gate's enable is formed in the cycle before the edge
+that it lets through, from the same signals that the registers beneath it
+load from, and the gate's latch passes it while the clock is low. The
+latency from a strobe to the first gated edge is therefore zero cycles at
+both levels. A sample still reaches its bank's write port five cycles after
+the top's input register, and averaging never stalls in a window, since the
+capture gate is unchanged and the memory gate is open in every cycle that
+the averaging engine writes or reads a bank. The enables have a full cycle
+less the gate's setup to settle, and the configuration and bin gates take
+their enable straight from the partition's port, inside the 25% of the period
+that the partition keeps for its inputs.
+
+At idle the core tree of each level reaches only the ungated registers, the
+gates themselves, the partitions' clock pins and the top's SRAMs.
 
 Every SRAM is clocked about 0.5 ns ahead of its read-data flops. The slow
 corner clock-to-output is about 6.6 ns for the two-port macro, 6.4 ns for the
