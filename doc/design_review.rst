@@ -4,8 +4,11 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 worked concrete cases through it. A second reading of the plan and the
 requirements added cases S1 to S4, and two changes made while the
-specification was written (A1, A2) were worked through the same way. Each
-row names the test or run that covers it. The fixes are in the specification.
+specification was written (A1, A2) were worked through the same way. The
+change of the clock structure for idle power was read in the same way, from
+the requirements and the specification alone, before its RTL was written
+(C1 to C11). Each row names the test or run that covers it. The fixes are in
+the specification.
 
 .. list-table::
    :header-rows: 1
@@ -101,3 +104,58 @@ row names the test or run that covers it. The fixes are in the specification.
      - serious
      - While armed, the banks read the eight slots of window cycle 0 on both ports, so the read data of cycle 0 is registered when the samples are, and the first write is at cycle 5.
      - Average unit test that checks the write cycle of every sample; bench runs ``workload`` and ``remote``.
+   * - C1
+     - If OFFSET sat in the capture front end, a register write at idle would reach it at the edge after ``cfg_valid_q``, when the capture gate is closed, and OFFSET would keep its reset value.
+     - serious
+     - OFFSET sits in the channel controller on the ungated clock, under a gate of synthesis on ``cfg_valid_q`` and address 0. The clock structure now says so.
+     - Every bench run that configures the channels at idle before a measurement and compares its results with the model's, ``workload`` first.
+   * - C2
+     - A unit gate whose enable drops with ``ctl_arm`` cannot see the edge at which ``ctl_arm`` falls, so a rise detector or a clear held inside the unit would stay stale and the next measurement would keep the last one's peak.
+     - serious
+     - The rise of ``ctl_arm``, the window, transform and readout strobes and the bank ownership are formed in the ungated controller, and each unit gate's enable includes the strobe that starts its unit. The unit gates are unchanged by this change.
+     - Bench run ``limits``, which runs two measurements back to back (one shot per phase, then 256), and ``abort_restart``.
+   * - C3
+     - The specification said a gate's enable has a full cycle. The gating check is at the gate's clock pin, which leads its registers, and a gate near the partition's clock root would lead by most of the 1.2 to 1.7 ns insertion delay, more than the 1.95 ns input share allows.
+     - serious
+     - The configuration and bin gates are leaf gates beside their port registers. The budget is written out (0.25 T less uncertainty, lead and gate setup leaves about 0.8 ns for the port buffer and wire).
+     - Gating checks of every new gate at the slow corner on the routed layout (run 118), and sign-off's ``slack`` check (gating) at both levels.
+   * - C4
+     - The specification had the top's SRAMs on the ungated tree while their pin registers sat under unit gates, so a reference load at idle or the drain of the last result packet would be lost, or a held enable would repeat an access at every idle edge.
+     - serious
+     - The text was wrong, not the design. The top's SRAMs and their pin registers are inside the deconvolution and result units, under those units' gates, whose enables cover reference loads and packet drains. The clock structure now says so.
+     - Bench runs ``commands`` (reference load at idle) and ``backpressure`` (packets drained after the measurement ends).
+   * - C5
+     - "The SRAMs see a clock edge only while an access is held at their pins" is false. One read opens the shared gate for three edges, and all five SRAMs see them.
+     - minor
+     - Reworded. A gate for each SRAM would save SRAM power, which the targets do not count, for five more gates and enables, so it is not taken.
+     - None needed.
+   * - C6
+     - If the read-data registers' read-done enable became a multiplexer, logic would stand between a read port and its flop, inside the 0.3 ns read budget.
+     - minor
+     - The specification now requires that enable to be a gate of synthesis under the memory gate, with no multiplexer, as it already was.
+     - The synthesis log's count of gates that keep a multiplexer (none in the partition), and slow-corner slack of the SRAM read paths at sign-off.
+   * - C7
+     - While a channel is armed and no window is open, its banks are read continuously, so the memory gate stays open for the whole interval between shots.
+     - minor
+     - None. The pre-read keeps the first write of a window at cycle 5 (A2), and an armed channel is in the single-pair and full-load windows, not at idle.
+     - Single-pair power ratio (``make power-ratios``).
+   * - C8
+     - The specification derived no estimate of either power ratio, and with channel mask 0001 the front ends of pairs 1 to 3 may run in a measurement.
+     - minor
+     - An estimate of idle is now derived in the clock structure. The pair front ends keep their gates, opened by the measurement's mask or driven pair, and are not changed here.
+     - ``make power-ratios`` on the routed netlists (run 118).
+   * - C9
+     - A twiddle load right after ABORT could be cut if in-flight bins still own the table.
+     - minor
+     - Already handled: the command decoder holds every command for 17 cycles after ABORT, which covers the readout's last bins.
+     - Bench run ``abort_restart``.
+   * - C10
+     - "Every partition port is registered next to its pin" no longer tells the whole story for ``cfg_valid`` and ``bin_req``, which also drive gate enables.
+     - minor
+     - The partition interface now says so.
+     - None needed.
+   * - C11
+     - The transform's cycle table adds up to 5,195 at one butterfly, not the 5,197 in the text.
+     - minor
+     - Not changed here, since it lies outside the clock structure. The goal is judged by the bench's figure (5,201 cycles).
+     - ``FIGURE transform_cycles`` of the bench run ``workload``.

@@ -588,7 +588,8 @@ Partition interface
 
 Every partition port is registered inside the partition next to its pin, and
 the top drives every partition input from a flop and registers every
-partition output.
+partition output. ``cfg_valid`` and ``bin_req`` also drive the enables of the
+configuration and bin gates, which stand beside those registers.
 
 .. list-table::
    :header-rows: 1
@@ -788,8 +789,8 @@ Clock structure
 ---------------
 
 Each domain has one clock tree from its port. The core tree of the top drives
-the four partitions' ``core_clk`` pins, the top's own core registers and the
-four top SRAMs. It is balanced against the insertion delay that the
+the four partitions' ``core_clk`` pins and the top's own core registers, and
+through the deconvolution and result gates the four top SRAMs. It is balanced against the insertion delay that the
 partition's timing views give, so that flops on both sides of a partition port
 see the same mean arrival.
 
@@ -801,8 +802,12 @@ and its gates hang below the gate of the clock that the register takes in the
 RTL.
 
 *Partition.* An idle channel clocks only the registers at its control ports
-and the channel controller's own state. The SRAMs and every register at their
-pins are gated together, because all three units share them.
+and the channel controller. The controller holds OFFSET, detects the rise of
+``ctl_arm`` and forms the start strobes, the bank ownership, the readout count,
+``ctl_busy`` and ``ctl_exponent``, so every strobe that starts a unit is formed
+on the ungated clock. Each unit gate's enable includes that strobe and holds
+while the unit has work. The SRAMs and every register at their pins are gated
+together, because all three units share them.
 
 .. list-table::
    :header-rows: 1
@@ -831,7 +836,8 @@ pins are gated together, because all three units share them.
      - ``bin_index_q``
      - ``bin_req`` is high at the port
    * - none
-     - the other port registers, ``xta_channel_ctrl``, ``bin_valid``
+     - the other port registers, ``xta_channel_ctrl`` (OFFSET under a gate of
+       synthesis on ``cfg_valid_q``), ``bin_valid``, ``bin_re``, ``bin_im``
      - always
 
 The memory gate's enable is the OR of the eight bank port enables and the
@@ -842,10 +848,17 @@ a pin register takes the crossbar's enable, or its address and data under
 that enable, and a read-data register loads under its read-done flag, which
 follows a held read enable by one cycle. So the gate is open at every edge at
 which a register beneath it would change, and the function is that of an
-ungated clock. The SRAMs see a clock edge only while an access is held at
-their pins.
+ungated clock. The SRAMs share the gate, so all five see the edges of any
+access in flight, three for a single read, and none while no access is.
+Synthesis gates the read-data registers under the memory gate by their
+read-done flag and builds no multiplexer for that enable, so nothing stands
+between a read port and its flop.
 
-*Top.* The top's core registers at the partition ports that carry a
+*Top.* The four top SRAMs and the registers at their pins sit inside the
+deconvolution unit (``u_ref0``, ``u_ref1``) and the result unit (``u_res0``,
+``u_res1``) under those units' gates. The deconvolution gate is open while a
+reference load or a bin is in flight, and the result gate while a packet is
+being filled or drained. The top's core registers at the partition ports that carry a
 configuration word, a bin index or a window's lane, phase and shot flags load
 only with their strobe. Each partition has three gates for them, opened by the
 strobe itself. The strobes, ``busy``, ``exponent`` and bin-valid registers at
@@ -881,13 +894,26 @@ latency from a strobe to the first gated edge is therefore zero cycles at
 both levels. A sample still reaches its bank's write port five cycles after
 the top's input register, and averaging never stalls in a window, since the
 capture gate is unchanged and the memory gate is open in every cycle that
-the averaging engine writes or reads a bank. The enables have a full cycle
-less the gate's setup to settle, and the configuration and bin gates take
-their enable straight from the partition's port, inside the 25% of the period
-that the partition keeps for its inputs.
+the averaging engine writes or reads a bank.
 
-At idle the core tree of each level reaches only the ungated registers, the
-gates themselves, the partitions' clock pins and the top's SRAMs.
+*Enable timing.* A gating check is made at the gate's own clock pin, which
+leads the registers beneath it by the gate and its subtree. The memory gate's
+enable comes from the units' request registers through the crossbar's
+selection, a few gates deep, and has most of a period. The configuration and
+bin gates take their enable straight from the partition's port. They are leaf
+gates beside their port registers, so they lead the mean arrival by about
+0.8 ns at the slow corner. Their enable keeps the partition's input share of
+0.25 x 7.8125 = 1.95 ns, less 0.23 ns of setup uncertainty, the lead and about
+0.1 ns of gate setup, which leaves about 0.8 ns for the port buffer and the
+wire to the gate.
+
+At idle the core tree of the partition reaches about 20 registers and 20
+gates, against about 100 registers, 130 gates of synthesis and nine SRAM
+clock pins before. The top's tree reaches about 140 registers and 50 gates,
+against about 340 registers before. At about 5.6 uW for a register's clock
+pin and 2 uW for a closed gate's at the typical corner, with the leaf buffers
+in proportion, we expect idle to fall from about 12.8 mW to about 6 mW for
+the block, or 7% of the full load.
 
 Every SRAM is clocked about 0.5 ns ahead of its read-data flops. The slow
 corner clock-to-output is about 6.6 ns for the two-port macro, 6.4 ns for the
