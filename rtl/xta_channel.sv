@@ -36,6 +36,9 @@ module xta_channel #(
   logic capture_clk;
   logic transform_clk;
   logic readout_clk;
+  logic memory_clk;
+  logic config_clk;
+  logic bin_clk;
 
   // Port registers
   logic [47:0] adc_word;
@@ -142,6 +145,10 @@ module xta_channel #(
   logic [17:0] readout_re;
   logic [17:0] readout_im;
 
+  logic [3:0]  bank_read_due;
+  logic        table_read_due;
+  logic        memory_enable;
+
   // Scan chains are stitched after synthesis
   assign scan_out = 4'd0;
 
@@ -177,10 +184,28 @@ module xta_channel #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Configuration and bin-index words load only with their strobe
+  xta_clock_gate u_gate_config (
+    .clk     (core_clk),
+    .enable  (cfg_valid),
+    .scan_en (scan_en),
+    .gclk    (config_clk)
+  );
+
+  xta_clock_gate u_gate_bin (
+    .clk     (core_clk),
+    .enable  (bin_req),
+    .scan_en (scan_en),
+    .gclk    (bin_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     cfg_table_q <= cfg_table;
     cfg_addr_q  <= cfg_addr;
     cfg_data_q  <= cfg_data;
+  end
+
+  always_ff @(posedge bin_clk) begin
     bin_index_q <= bin_index;
   end
 
@@ -370,9 +395,25 @@ module xta_channel #(
     end
   end
 
+  // MEMORY CLOCK
+  // The SRAMs, their pin registers and their read-data registers share one
+  // gate. It opens at every edge at which one of them would take a new value:
+  // a pin register under the crossbar's enable, an SRAM under an enable held
+  // at its pins, a read-data register under its read-done flag.
+  assign memory_enable = (|next_a_en) | (|next_b_en) | next_tw_en
+                       | (|bank_a_en) | (|bank_b_en) | table_en
+                       | (|bank_read_due) | table_read_due;
+
+  xta_clock_gate u_gate_memory (
+    .clk     (core_clk),
+    .enable  (memory_enable),
+    .scan_en (scan_en),
+    .gclk    (memory_clk)
+  );
+
   // BANK PIN REGISTERS
   // No unit writes on port B, so its write pins are tied off
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge memory_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       bank_a_en <= '0;
       bank_a_we <= '0;
@@ -384,7 +425,7 @@ module xta_channel #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge memory_clk) begin
     for (int b = 0; b < 4; b++) begin
       if (next_a_en[b]) begin
         bank_a_addr[b]  <= next_a_addr[b];
@@ -398,59 +439,63 @@ module xta_channel #(
 
   // BANKS
   xta_sram_2p512x32 u_bank0 (
-    .clk     (core_clk),
-    .a_en    (bank_a_en[0]),
-    .a_we    (bank_a_we[0]),
-    .a_addr  (bank_a_addr[0]),
-    .a_wdata (bank_a_wdata[0]),
-    .a_rdata (bank_a_rdata[0]),
-    .b_en    (bank_b_en[0]),
-    .b_we    (1'b0),
-    .b_addr  (bank_b_addr[0]),
-    .b_wdata (32'd0),
-    .b_rdata (bank_b_rdata[0])
+    .clk      (memory_clk),
+    .a_en     (bank_a_en[0]),
+    .a_we     (bank_a_we[0]),
+    .a_addr   (bank_a_addr[0]),
+    .a_wdata  (bank_a_wdata[0]),
+    .a_rdata  (bank_a_rdata[0]),
+    .b_en     (bank_b_en[0]),
+    .b_we     (1'b0),
+    .b_addr   (bank_b_addr[0]),
+    .b_wdata  (32'd0),
+    .b_rdata  (bank_b_rdata[0]),
+    .read_due (bank_read_due[0])
   );
 
   xta_sram_2p512x32 u_bank1 (
-    .clk     (core_clk),
-    .a_en    (bank_a_en[1]),
-    .a_we    (bank_a_we[1]),
-    .a_addr  (bank_a_addr[1]),
-    .a_wdata (bank_a_wdata[1]),
-    .a_rdata (bank_a_rdata[1]),
-    .b_en    (bank_b_en[1]),
-    .b_we    (1'b0),
-    .b_addr  (bank_b_addr[1]),
-    .b_wdata (32'd0),
-    .b_rdata (bank_b_rdata[1])
+    .clk      (memory_clk),
+    .a_en     (bank_a_en[1]),
+    .a_we     (bank_a_we[1]),
+    .a_addr   (bank_a_addr[1]),
+    .a_wdata  (bank_a_wdata[1]),
+    .a_rdata  (bank_a_rdata[1]),
+    .b_en     (bank_b_en[1]),
+    .b_we     (1'b0),
+    .b_addr   (bank_b_addr[1]),
+    .b_wdata  (32'd0),
+    .b_rdata  (bank_b_rdata[1]),
+    .read_due (bank_read_due[1])
   );
 
   xta_sram_2p512x32 u_bank2 (
-    .clk     (core_clk),
-    .a_en    (bank_a_en[2]),
-    .a_we    (bank_a_we[2]),
-    .a_addr  (bank_a_addr[2]),
-    .a_wdata (bank_a_wdata[2]),
-    .a_rdata (bank_a_rdata[2]),
-    .b_en    (bank_b_en[2]),
-    .b_we    (1'b0),
-    .b_addr  (bank_b_addr[2]),
-    .b_wdata (32'd0),
-    .b_rdata (bank_b_rdata[2])
+    .clk      (memory_clk),
+    .a_en     (bank_a_en[2]),
+    .a_we     (bank_a_we[2]),
+    .a_addr   (bank_a_addr[2]),
+    .a_wdata  (bank_a_wdata[2]),
+    .a_rdata  (bank_a_rdata[2]),
+    .b_en     (bank_b_en[2]),
+    .b_we     (1'b0),
+    .b_addr   (bank_b_addr[2]),
+    .b_wdata  (32'd0),
+    .b_rdata  (bank_b_rdata[2]),
+    .read_due (bank_read_due[2])
   );
 
   xta_sram_2p512x32 u_bank3 (
-    .clk     (core_clk),
-    .a_en    (bank_a_en[3]),
-    .a_we    (bank_a_we[3]),
-    .a_addr  (bank_a_addr[3]),
-    .a_wdata (bank_a_wdata[3]),
-    .a_rdata (bank_a_rdata[3]),
-    .b_en    (bank_b_en[3]),
-    .b_we    (1'b0),
-    .b_addr  (bank_b_addr[3]),
-    .b_wdata (32'd0),
-    .b_rdata (bank_b_rdata[3])
+    .clk      (memory_clk),
+    .a_en     (bank_a_en[3]),
+    .a_we     (bank_a_we[3]),
+    .a_addr   (bank_a_addr[3]),
+    .a_wdata  (bank_a_wdata[3]),
+    .a_rdata  (bank_a_rdata[3]),
+    .b_en     (bank_b_en[3]),
+    .b_we     (1'b0),
+    .b_addr   (bank_b_addr[3]),
+    .b_wdata  (32'd0),
+    .b_rdata  (bank_b_rdata[3]),
+    .read_due (bank_read_due[3])
   );
 
   // TWIDDLE TABLE
@@ -474,7 +519,7 @@ module xta_channel #(
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge memory_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       table_en <= 1'b0;
       table_we <= 1'b0;
@@ -484,7 +529,7 @@ module xta_channel #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge memory_clk) begin
     if (next_tw_en) begin
       table_addr <= next_tw_addr;
     end
@@ -494,12 +539,13 @@ module xta_channel #(
   end
 
   xta_sram_1p256x32 u_twiddle (
-    .clk   (core_clk),
-    .en    (table_en),
-    .we    (table_we),
-    .addr  (table_addr),
-    .wdata (table_wdata),
-    .rdata (table_rdata)
+    .clk      (memory_clk),
+    .en       (table_en),
+    .we       (table_we),
+    .addr     (table_addr),
+    .wdata    (table_wdata),
+    .rdata    (table_rdata),
+    .read_due (table_read_due)
   );
 
   // PORT OUTPUT REGISTERS

@@ -5,7 +5,8 @@ module xta_sram_1p256x32 (
   input  logic        we,
   input  logic [7:0]  addr,
   input  logic [31:0] wdata,
-  output logic [31:0] rdata
+  output logic [31:0] rdata,
+  output logic        read_due  // the read-data register loads at the next edge
 );
 
   logic [31:0] dout;
@@ -32,6 +33,8 @@ module xta_sram_1p256x32 (
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0)
   );
+
+  assign read_due = read_done;
 
   // READ DATA REGISTER
   always_ff @(posedge clk) begin

@@ -10,7 +10,8 @@ module xta_sram_2p512x32 (
   input  logic        b_we,
   input  logic [8:0]  b_addr,
   input  logic [31:0] b_wdata,
-  output logic [31:0] b_rdata
+  output logic [31:0] b_rdata,
+  output logic        read_due  // a read-data register loads at the next edge
 );
 
   logic [31:0] a_dout;
@@ -56,6 +57,8 @@ module xta_sram_2p512x32 (
     .B_BIST_DIN  (32'd0),
     .B_BIST_BM   (32'd0)
   );
+
+  assign read_due = a_read_done | b_read_done;
 
   // READ DATA REGISTERS
   always_ff @(posedge clk) begin

@@ -384,6 +384,9 @@ module xta_top (
   logic [17:0]  bin_im_in [4];
   logic [3:0]   channel_scan_out [4];
   logic         bin_select [4];
+  logic [3:0]   config_clk;
+  logic [3:0]   window_clk;
+  logic [3:0]   bin_clk;
 
   for (genvar i = 0; i < 4; i++) begin : g_channel
     assign bin_select[i] = bin_req && (bin_channel == 2'(i));
@@ -391,18 +394,11 @@ module xta_top (
     always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
       if (!core_rst_sync_n) begin
         cfg_valid_q[i]    <= 1'b0;
-        cfg_table_q[i]    <= 1'b0;
-        cfg_addr_q[i]     <= '0;
         arm_q[i]          <= 1'b0;
         window_q[i]       <= 1'b0;
-        lane_q[i]         <= '0;
-        phase_q[i]        <= 1'b0;
-        first_q[i]        <= 1'b0;
-        last_q[i]         <= 1'b0;
         transform_q[i]    <= 1'b0;
         abort_q[i]        <= 1'b0;
         bin_req_q[i]      <= 1'b0;
-        bin_index_q[i]    <= '0;
         busy_in[i]        <= 1'b0;
         exponent_in[i]    <= '0;
         bin_valid_in[i]   <= 1'b0;
@@ -416,26 +412,68 @@ module xta_top (
         busy_in[i]        <= busy[i];
         exponent_in[i]    <= exponent[i];
         bin_valid_in[i]   <= bin_valid[i];
-        if (chan_cfg_valid[i]) begin
-          cfg_table_q[i] <= chan_cfg_table;
-          cfg_addr_q[i]  <= chan_cfg_addr;
-        end
-        if (win_valid[i]) begin
-          lane_q[i]  <= win_lane;
-          phase_q[i] <= win_phase;
-          first_q[i] <= win_first;
-          last_q[i]  <= win_last;
-        end
-        if (bin_select[i]) begin
-          bin_index_q[i] <= bin_index;
-        end
+      end
+    end
+
+    // Words to the partition load only with their strobe
+    xta_clock_gate u_config_gate (
+      .clk     (core_clk),
+      .enable  (chan_cfg_valid[i]),
+      .scan_en (scan_en),
+      .gclk    (config_clk[i])
+    );
+
+    xta_clock_gate u_window_gate (
+      .clk     (core_clk),
+      .enable  (win_valid[i]),
+      .scan_en (scan_en),
+      .gclk    (window_clk[i])
+    );
+
+    xta_clock_gate u_bin_gate (
+      .clk     (core_clk),
+      .enable  (bin_select[i]),
+      .scan_en (scan_en),
+      .gclk    (bin_clk[i])
+    );
+
+    always_ff @(posedge config_clk[i] or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        cfg_table_q[i] <= 1'b0;
+        cfg_addr_q[i]  <= '0;
+      end else begin
+        cfg_table_q[i] <= chan_cfg_table;
+        cfg_addr_q[i]  <= chan_cfg_addr;
+      end
+    end
+
+    always_ff @(posedge config_clk[i]) begin
+      cfg_data_q[i] <= chan_cfg_data;
+    end
+
+    always_ff @(posedge window_clk[i] or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        lane_q[i]  <= '0;
+        phase_q[i] <= 1'b0;
+        first_q[i] <= 1'b0;
+        last_q[i]  <= 1'b0;
+      end else begin
+        lane_q[i]  <= win_lane;
+        phase_q[i] <= win_phase;
+        first_q[i] <= win_first;
+        last_q[i]  <= win_last;
+      end
+    end
+
+    always_ff @(posedge bin_clk[i] or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        bin_index_q[i] <= '0;
+      end else begin
+        bin_index_q[i] <= bin_index;
       end
     end
 
     always_ff @(posedge core_clk) begin
-      if (chan_cfg_valid[i]) begin
-        cfg_data_q[i] <= chan_cfg_data;
-      end
       if (bin_valid[i]) begin
         bin_re_in[i] <= bin_re[i];
         bin_im_in[i] <= bin_im[i];
