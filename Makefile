@@ -16,7 +16,7 @@ POST_FLOORPLAN_TCL := flow/channel/scan_swap.tcl
 POST_GLOBAL_PLACE_TCL := flow/channel/scan_stitch.tcl
 CHANNEL_ENV = OUT=$(CHANNEL) NETLIST=$(CHANNEL)/1_synth.v SDC=$(firstword $(CHANNEL_SDC)) \
 	POST_TRACKS_TCL=$(POST_TRACKS_TCL) POST_FLOORPLAN_TCL=$(POST_FLOORPLAN_TCL) POST_GLOBAL_PLACE_TCL=$(POST_GLOBAL_PLACE_TCL)
-FLOW_COMMON := flow/common.tcl tools/tools.mk
+FLOW_COMMON := flow/common.tcl flow/unloaded.tcl tools/tools.mk
 
 # A stage runs when the hash of its inputs and command differs from the one
 # stamped beside its outputs, or an output is missing. Dates are not used, so

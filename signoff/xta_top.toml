@@ -83,7 +83,9 @@ stage = "layout"
 reason = "scan flops and chains are put in by the layout flow after synthesis, and the RTL ties scan_out low"
 
 # POWER
-# Six feed points a rail, alternately on the strip and over the partitions, as the floorplan prints them.
+# Six feed points a rail, one in each sixth of the die's length, alternately on the TopMetal2 strap
+# nearest the middle of the strip and the one nearest the middle of the partitions. The top's floorplan
+# reads them from here and stops when a point leaves its sixth or misses a strap of its own rail.
 [power]
-sources.VDD = [["TopMetal2", 313.76, 163.78], ["TopMetal2", 941.28, 1123.78], ["TopMetal2", 1568.80, 163.78], ["TopMetal2", 2196.32, 1123.78], ["TopMetal2", 2823.84, 163.78], ["TopMetal2", 3451.36, 1123.78]]
-sources.VSS = [["TopMetal2", 313.76, 143.78], ["TopMetal2", 941.28, 1103.78], ["TopMetal2", 1568.80, 143.78], ["TopMetal2", 2196.32, 1103.78], ["TopMetal2", 2823.84, 143.78], ["TopMetal2", 3451.36, 1103.78]]
+sources.VDD = [["TopMetal2", 308.32, 163.78], ["TopMetal2", 924.96, 1123.78], ["TopMetal2", 1541.60, 163.78], ["TopMetal2", 2158.24, 1123.78], ["TopMetal2", 2774.88, 163.78], ["TopMetal2", 3391.52, 1123.78]]
+sources.VSS = [["TopMetal2", 308.32, 143.78], ["TopMetal2", 924.96, 1103.78], ["TopMetal2", 1541.60, 143.78], ["TopMetal2", 2158.24, 1103.78], ["TopMetal2", 2774.88, 143.78], ["TopMetal2", 3391.52, 1103.78]]

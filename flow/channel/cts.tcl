@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/unloaded.tcl
 set out $::env(OUT)
 
 read_db $out/3_place.odb
@@ -80,5 +81,6 @@ report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+check_unloaded_drivers "clock tree"
 write_db $out/4_cts.odb
 write_def $out/4_cts.def

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/unloaded.tcl
 set out $::env(OUT)
 
 read_db $out/2_floorplan.odb
@@ -24,6 +25,12 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 
+# UNLOADED CELLS
+# Timing-driven placement keeps a buffer tree on the tie net that feeds the
+# scan_out buffers, and stitching moves those buffers onto the chains. Repair
+# leaves the branch that lost them in place, so it is swept here.
+remove_unloaded_buffers
+
 # DETAILED PLACEMENT
 detailed_placement
 improve_placement
@@ -38,5 +45,6 @@ report_worst_slack -min -digits 3
 report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+check_unloaded_drivers placement
 write_db $out/3_place.odb
 write_def $out/3_place.def

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
+source flow/unloaded.tcl
 read_db $::env(RESULTS)/3_place.odb
 read_sdc $::env(SDC_FLOW)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -55,5 +56,6 @@ report_worst_slack -min -digits 3
 report_clock_skew -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+check_unloaded_drivers "clock tree"
 write_db $::env(RESULTS)/4_cts.odb
 write_def $::env(RESULTS)/4_cts.def

@@ -255,25 +255,95 @@ foreach bterm [$block getBTerms] {
 source $::env(FLOW_DIR)/pdn.tcl
 
 # FEED POINTS
-# The strip and the partitions meet only through the TopMetal1 straps in the channels, so the six
-# points a rail alternate, one in each sixth of the die's length, between the TopMetal2 strap nearest
-# the middle of the strip and the one nearest the middle of the partitions.
+# Sign-off's configuration holds the points, and the floorplan checks them against the grid it has
+# just built. Only power.sources is read, as one array of [layer, x, y] a rail.
+set feed_config [expr {[info exists ::env(SIGNOFF_CONFIG)] ? $::env(SIGNOFF_CONFIG) : "signoff/xta_top.toml"}]
+set point_pattern {\[\s*"([^"]*)"\s*,\s*([^],\s]+)\s*,\s*([^],\s]+)\s*\]}
+set sources {}
+set table ""
+set rail ""
+set config_file [open $feed_config]
+while {[gets $config_file line] >= 0} {
+  regsub {^((?:[^"#]|"[^"]*")*)#.*$} $line {\1} line
+  if {$rail ne ""} {
+    append value " $line"
+  } elseif {[regexp {^\s*\[+([^][]+)\]+\s*$} $line -> table]} {
+    set table [string trim $table]
+    continue
+  } elseif {!($table eq "power" && [regexp {^\s*sources\.(\w+)\s*=(.*)$} $line -> rail value]
+      || $table eq "power.sources" && [regexp {^\s*(\w+)\s*=(.*)$} $line -> rail value])} {
+    continue
+  }
+  if {[regexp -all {\[} $value] == [regexp -all {\]} $value]} {
+    if {![regexp {^\s*\[(.*)\]\s*$} $value -> inner] || [regsub -all "$point_pattern|\[\\s,\]" $inner {}] ne ""} {
+      error "$feed_config: power.sources.$rail is not an array of \[layer, x, y\]: $value"
+    }
+    dict set sources $rail [lmap {match layer x y} [regexp -all -inline $point_pattern $inner] {list $layer $x $y}]
+    set rail ""
+  }
+}
+close $config_file
+if {$rail ne ""} {
+  error "$feed_config: power.sources.$rail has no closing bracket"
+}
+
+# Each rail needs six points on TopMetal2, one in each sixth of the die's length, each on a strap of
+# its own net.
+set die [$block getDieArea]
+set sixth [expr {[um [$die dx]] / 6.0}]
+set misses 0
 foreach name {VDD VSS} {
+  if {![dict exists $sources $name]} {
+    error "$feed_config gives no power.sources.$name"
+  }
+  set points [dict get $sources $name]
+  if {[llength $points] != 6} {
+    error "$feed_config gives [llength $points] feed points for $name, not six"
+  }
   set straps {}
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
-      lappend straps [list [um [expr {([$box yMin] + [$box yMax]) / 2}]] [um [$box xMin]] [um [$box xMax]]]
+      lappend straps [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
     }
   }
-  set points {}
-  for {set k 0} {$k < 6} {incr k} {
-    set target [expr {$k % 2 ? $part_y + $part_h / 2.0 : ($core_ly + $part_y) / 2.0}]
-    set best [lindex [lsort -real -index 0 [lmap strap $straps {list [expr {abs([lindex $strap 0] - $target)}] {*}$strap}]] 0]
-    lassign $best distance y low high
-    lappend points [format {["TopMetal2", %.2f, %.2f]} [expr {$low + ($k + 0.5) * ($high - $low) / 6.0}] $y]
+  set k 0
+  foreach point $points {
+    lassign $point layer x y
+    if {![string is double -strict $x] || ![string is double -strict $y]} {
+      error "$feed_config: feed point [expr {$k + 1}] of $name has no numeric position: $point"
+    }
+    set on_strap 0
+    foreach strap $straps {
+      lassign $strap low_x low_y high_x high_y
+      if {$x >= $low_x && $x <= $high_x && $y >= $low_y && $y <= $high_y} {
+        set on_strap 1
+        break
+      }
+    }
+    set low [expr {[um [$die xMin]] + $k * $sixth}]
+    set high [expr {$low + $sixth}]
+    set errors {}
+    if {$layer ne "TopMetal2"} {
+      lappend errors "is on $layer, not TopMetal2"
+    } elseif {!$on_strap} {
+      lappend errors "lies on no TopMetal2 strap of $name"
+    }
+    if {$x < $low || $x > $high} {
+      lappend errors [format "lies outside its sixth of the die, %.2f to %.2f um" $low $high]
+    }
+    foreach message $errors {
+      puts "FEED ERROR $name point [expr {$k + 1}] ($x, $y) $message"
+    }
+    if {[llength $errors] > 0} {
+      incr misses
+    }
+    incr k
   }
-  puts "FEED $name = \[[join $points {, }]\]"
+  puts "FEED $name = \[[join [lmap point $points {format {["%s", %.2f, %.2f]} {*}$point}] {, }]\]"
+}
+if {$misses > 0} {
+  error "feed points off the grid in $feed_config: $misses"
 }
 
 # UTILIZATION

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
+source flow/unloaded.tcl
 read_db $::env(RESULTS)/2_floorplan.odb
 read_sdc $::env(SDC_FLOW)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -19,6 +20,7 @@ set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_output
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+remove_unloaded_buffers
 detailed_placement
 improve_placement
 check_placement -verbose
@@ -35,5 +37,6 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+check_unloaded_drivers placement
 write_db $::env(RESULTS)/3_place.odb
 write_def $::env(RESULTS)/3_place.def

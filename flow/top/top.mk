@@ -59,13 +59,13 @@ $(TOP_BUILD)/synth.stamp: top-always
 	$(call top_stamp,$(TOP_RTL) $(TOP_SDC_FUNC) tools/synth.tcl tools/top_synth.tcl $(CHANNEL_LIB_SLOW),$(TOP_THREADS))
 
 $(TOP_BUILD)/floorplan.stamp: top-always | $(TOP_BUILD)/1_synth.v
-	$(call top_stamp,$(TOP_BUILD)/1_synth.v $(TOP_LEFS) $(TOP_LIBS) $(addprefix $(TOP_FLOW)/,load.tcl floorplan.tcl scan_swap.tcl tracks.tcl pdn.tcl),$(TOP_FLOORPLAN_SETTINGS))
+	$(call top_stamp,$(TOP_BUILD)/1_synth.v $(TOP_LEFS) $(TOP_LIBS) $(addprefix $(TOP_FLOW)/,load.tcl floorplan.tcl scan_swap.tcl tracks.tcl pdn.tcl) signoff/xta_top.toml,$(TOP_FLOORPLAN_SETTINGS))
 
 $(TOP_BUILD)/place.stamp: top-always | $(TOP_BUILD)/2_floorplan.odb
-	$(call top_stamp,$(TOP_BUILD)/2_floorplan.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(addprefix $(TOP_FLOW)/,load.tcl place.tcl scan_stitch.tcl) flow/scan_ends.tcl,$(TOP_PLACE_SETTINGS))
+	$(call top_stamp,$(TOP_BUILD)/2_floorplan.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(addprefix $(TOP_FLOW)/,load.tcl place.tcl scan_stitch.tcl) flow/scan_ends.tcl flow/unloaded.tcl,$(TOP_PLACE_SETTINGS))
 
 $(TOP_BUILD)/cts.stamp: top-always | $(TOP_BUILD)/3_place.odb
-	$(call top_stamp,$(TOP_BUILD)/3_place.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/cts.tcl,$(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS))
+	$(call top_stamp,$(TOP_BUILD)/3_place.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/cts.tcl flow/unloaded.tcl,$(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS))
 
 $(TOP_BUILD)/grt.stamp: top-always | $(TOP_BUILD)/4_cts.odb
 	$(call top_stamp,$(TOP_BUILD)/4_cts.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/global_route.tcl,$(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS))
@@ -74,7 +74,7 @@ $(TOP_BUILD)/route.stamp: top-always | $(TOP_BUILD)/5_1_grt.odb
 	$(call top_stamp,$(TOP_BUILD)/5_1_grt.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/route.tcl,$(TOP_PLACE_SETTINGS))
 
 $(TOP_BUILD)/eco.stamp: top-always | $(TOP_BUILD)/5_2_route.odb
-	$(call top_stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(TOP_FLOW)/load.tcl tools/top_eco.tcl,$(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS))
+	$(call top_stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(TOP_FLOW)/load.tcl tools/top_eco.tcl flow/unloaded.tcl,$(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS))
 
 $(TOP_BUILD)/final.stamp: top-always | $(TOP_BUILD)/5_3_eco.odb
 	$(call top_stamp,$(TOP_BUILD)/5_3_eco.odb $(TOP_SDC_FUNC) $(TOP_LIBS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/final.tcl,)

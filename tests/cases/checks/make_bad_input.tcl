@@ -198,6 +198,17 @@ switch $case {
             $last rename "u_ctrl.u_arm_sync.meta"
         }
     }
+    unloaded_inverter {
+        foreach inst [standard_cells] {
+            if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} break
+        }
+        set copy [odb::dbInst_create $block [$inst getMaster] unloaded_case]
+        [$copy findITerm A] connect [[$inst findITerm A] getNet]
+        [$copy findITerm Y] connect [odb::dbNet_create $block unloaded_case_y]
+        lassign [$inst getLocation] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+    }
     top_pair_misplaced {
         set box [[macro_of u_channel1*] getBBox]
         move_pin "adc_pair0\[0\]" [expr {([$box xMin] + [$box xMax]) / 2}] [[pin_box "adc_pair0\[0\]"] yMin]

@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
-out=build/checks
+out=${CHECKS_OUT:-build/checks}
 mkdir -p "$out/logs" "$out/settings"
 lef_dir=$FLOW_HOME/platforms/ihp-sg13g2/lef
 sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef
@@ -107,6 +107,28 @@ expect_failure scan_required scan "$stitched" "$out/channel_scan_unstitched.def"
 head -c 2000000 "$out/channel_source.def" > "$out/channel_truncated.def"
 expect_failure truncated utilization "$out/channel_source.def" "$out/channel_truncated.def"
 expect_failure missing utilization "$out/channel_source.def" "$out/channel_missing.def"
+
+# UNLOADED DRIVERS
+# The flow's own check, on a copy with one more inverter whose output is left open.
+generate unloaded_inverter "$out/channel_source.def" "$out/channel_unloaded_inverter.def"
+unloaded() {
+    LEFS="$lefs" DEF=$1 openroad -exit -no_init -no_splash -threads 1 tests/cases/checks/check_unloaded.tcl \
+        > "$out/logs/$2.log" 2>&1
+}
+set +e
+unloaded "$out/channel_source.def" unloaded_source
+before=$?
+unloaded "$out/channel_unloaded_inverter.def" unloaded_inverter
+after=$?
+set -e
+line=$(grep -E "^FAIL  unloaded " "$out/logs/unloaded_inverter.log" | head -1 || true)
+if [ "$before" -eq 0 ] && [ "$after" -ne 0 ] && [ -n "$line" ]; then
+    printf '%-22s %-12s source PASS, case FAIL\n%24s%s\n' unloaded_inverter unloaded "" "$line"
+else
+    printf '%-22s %-12s NOT SHOWN (source exit %d, case exit %d), see %s\n' \
+        unloaded_inverter unloaded "$before" "$after" "$out/logs/unloaded_inverter.log"
+    failures=$((failures + 1))
+fi
 
 # TOP
 # Until the top flow places its own, the top cases start from a sample top
