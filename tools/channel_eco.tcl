@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/unloaded.tcl
 set out $::env(OUT)
 set rules $platform/rcx_patterns.rules
 
@@ -38,6 +39,7 @@ if {$setup < 0 || $hold < 0.1 || $slew + $capacitance + $fanout > 0} {
 check_antennas -report_file $out/reports/5_3_antennas.rpt
 detailed_route -check_only -output_drc $out/reports/5_3_eco_drc.rpt
 check_wiring
+check_unloaded_drivers "repair on routes"
 
 # REPORT
 report_design_area

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
+source flow/unloaded.tcl
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 read_db $::env(RESULTS)/5_2_route.odb
 set ::clock_tree_built 1
@@ -34,6 +35,7 @@ check_placement -verbose
 check_antennas -report_file $::env(RESULTS)/reports/5_3_antennas.rpt
 detailed_route -check_only -output_drc $::env(RESULTS)/reports/5_3_eco_drc.rpt
 check_wiring
+check_unloaded_drivers "repair on routes"
 
 write_db $::env(RESULTS)/5_3_eco.odb
 write_def $::env(RESULTS)/5_3_eco.def
