@@ -90,7 +90,7 @@ expect_failure = log=$(SIM_CASES)/$(strip $(1)).check.log; \
 	  echo "$(strip $(1)): check failed as expected"; grep -E '$(strip $(2))' $$log | head -2; \
 	fi
 
-check-sim-cases: check-scan-cases check-fourstate-cases check-power-cases
+check-sim-cases: check-scan-cases check-fourstate-cases check-power-cases check-power-inputs-cases
 
 check-scan-cases: $(SIM_CELLS) $(CHANNEL_SCAN_NETLIST)
 	@mkdir -p $(SIM_CASES)
@@ -143,3 +143,28 @@ ir-map: $(IR_POWER)
 	  --lefs $(IR_LEFS)
 	$(IR_MAP) --name xta_top --level top --def build/xta_top/6_final.def --out $(IR_BUILD)/xta_top \
 	  --sources signoff/xta_top.toml --lefs $(IR_LEFS) build/xta_channel/views/xta_channel.lef
+
+# IDLE POWER WITH CONVERTER INPUTS
+# The idle window of a power run is analysed again with the converter inputs
+# switching. Uncorrelated full-scale noise on every bit bounds it, and noise
+# on the four low bits of each lane is what a quiet converter delivers.
+POWER_INPUTS_BUILD := build/power_inputs
+POWER_INPUTS_RUN ?= $(SIM_BUILD)/power
+POWER_INPUTS_PORTS ?= adc_pair*
+POWER_INPUTS_ACTIVITY ?= 0.5:0-11 0.5:0-3
+POWER_INPUTS = $(SIM_PYTHON) scripts/power_inputs.py --netlist $(POWER_NETLISTS) --routed $(POWER_ROUTED) \
+  --spef $(POWER_ROUTED:.v=.spef) --liberty $(POWER_LIBERTY) --run $(POWER_INPUTS_RUN) \
+  $(addprefix --activity ,$(POWER_INPUTS_ACTIVITY))
+
+.PHONY: power-idle-inputs check-power-inputs-cases
+
+# In the default folder the power run is made, or made again after a new
+# layout, by the rule of the IR map above.
+power-idle-inputs: $(POWER_INPUTS_RUN)/full_load.instances.tsv
+	$(POWER_INPUTS) --ports '$(POWER_INPUTS_PORTS)' --out $(POWER_INPUTS_BUILD)
+
+check-power-inputs-cases: SIM_CASES := $(POWER_INPUTS_BUILD)/cases
+check-power-inputs-cases: $(POWER_INPUTS_RUN)/full_load.instances.tsv
+	@mkdir -p $(SIM_CASES)
+	@$(call expect_failure,power_inputs_no_port,^FAIL +ports,\
+	  $(POWER_INPUTS) --ports "$$(cat tests/cases/checks/power_inputs_no_port.txt)" --out $(SIM_CASES)/power_inputs_no_port)
