@@ -42,6 +42,7 @@ switch $role {
     default { puts "Error: CORNER must be slow, typ or fast"; exit 1 }
 }
 
+set gating {}
 if {[catch {
 
     # INPUTS
@@ -84,11 +85,41 @@ if {[catch {
     # delay.
     set ::clock_tree_built 1
     read_sdc [need constraints/xta_top.func.sdc]
-    unset_timing_derate
     foreach clock [all_clocks] { set_propagated_clock $clock }
     read_spef $top_scaled
     foreach instance $instances { read_spef -path $instance $channel_scaled }
     report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+
+    # GATING CHECKS
+    # Every gate written in the RTL, flat through the partitions, with the
+    # derates of the constraints: setup at this corner's latest arrival, hold
+    # at its earliest. The gates of synthesis are left to sign-off's slack.
+    set gating {}
+    set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+    set gates [lsearch -all -inline -not [lmap gate $gates {get_full_name $gate}] *clockgate*]
+    if {[llength $gates] == 0} {
+        error "no clock gate of the RTL found"
+    }
+    foreach gate [lsort $gates] {
+        set pin [get_pins $gate/GATE]
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        if {![string is double -strict $setup] || ![string is double -strict $hold] || abs($setup) > 1e6} {
+            puts "Error: the enable of $gate has no gating check"
+            set failed_gating 1
+            continue
+        }
+        lappend gating [format "%-5s gating %-44s setup %6.3f  hold %6.3f" $role $gate $setup $hold]
+        if {$setup < 0 || $hold < 0} {
+            puts "Error: the enable of $gate misses its gating check"
+            set failed_gating 1
+        }
+    }
+    report_checks -to [get_pins [lmap gate $gates {string cat $gate /GATE}]] -path_delay max \
+        -format full_clock_expanded -digits 3 -group_path_count [llength $gates] > $out/gating_setup.rpt
+    report_checks -to [get_pins [lmap gate $gates {string cat $gate /GATE}]] -path_delay min \
+        -format full_clock_expanded -digits 3 -group_path_count [llength $gates] > $out/gating_hold.rpt
+    unset_timing_derate
 
     # SINKS
     # Flops and SRAM clock pins are kept apart, because the tree clocks
@@ -139,12 +170,12 @@ if {[catch {
 }
 
 set summary [open $out/summary.txt w]
-foreach row $rows {
+foreach row [concat $rows $gating] {
     puts $row
     puts $summary $row
 }
 close $summary
-if {$failed || [llength $rows] == 0} {
+if {$failed || [info exists failed_gating] || [llength $rows] == 0 || [llength $gating] == 0} {
     puts "FAIL: $corner clock report is incomplete (see $out)"
     exit 1
 }
