@@ -37,6 +37,18 @@ $(addprefix clock-report-,$(CLOCK_CORNERS)): clock-report-%:
 	  grep -E '^$* |^(Error|FAIL)' $(INTEGRATION_OUT)/clocks/$*.log || tail -20 $(INTEGRATION_OUT)/clocks/$*.log; \
 	  exit $$status
 
+# The clock report fails on a gate of the RTL whose enable has no gating
+# check, here the first partition's configuration gate with its enable tied.
+.PHONY: check-clock-report-case
+check-clock-report-case:
+	@mkdir -p $(INTEGRATION_OUT)/cases/gating
+	python3 tests/cases/checks/make_gating_case.py build/xta_top/6_final.v $(INTEGRATION_OUT)/cases/gating/xta_top.v
+	@if CORNER=slow OUT=$(INTEGRATION_OUT)/cases/gating TOP_NETLIST=$(INTEGRATION_OUT)/cases/gating/xta_top.v \
+	  sta -no_init -no_splash -threads 1 -exit scripts/clock_report.tcl > $(INTEGRATION_OUT)/cases/gating/slow.log 2>&1; then \
+	  echo "gating case: the clock report passed a gate with no check"; exit 1; fi
+	@grep -E '^Error: the enable of .* has no gating check' $(INTEGRATION_OUT)/cases/gating/slow.log
+	@echo "gating case: failed as expected"
+
 # SCAN
 # The chain lengths in the integration notes come from the shift simulation
 # of the routed netlists.
