@@ -37,8 +37,9 @@ TOP_PLACE_SETTINGS := SLEW_MARGIN=20 CAP_MARGIN=20 PLACE_DENSITY=0.70 MIN_ROUTIN
   DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2"
 
 # Sign-off's extraction read the routed setup slack up to 0.25 ns worse than the flow's estimate, so
-# repair aims that far above zero.
-TOP_CTS_SETTINGS := SETUP_MARGIN=0.25 HOLD_MARGIN=0.1 TOP_SRAM=$(TOP_SRAM)
+# repair aims that far above zero. The repair on routes aims higher, because the slow corner's
+# extraction read the deconvolution's multiplier paths over 0.2 ns slower than the flow's (run 118).
+TOP_CTS_SETTINGS := SETUP_MARGIN=0.25 HOLD_MARGIN=0.1 ECO_SETUP_MARGIN=0.5 TOP_SRAM=$(TOP_SRAM)
 
 TOP_ENV := THREADS=$(TOP_THREADS) FLOW_DIR=$(TOP_FLOW) RESULTS=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) \
   TECH_LEF=$(word 1,$(TOP_LEFS)) SC_LEF=$(word 2,$(TOP_LEFS)) MACRO_LEFS="$(wordlist 3,9,$(TOP_LEFS))" \
