@@ -1,6 +1,7 @@
 // Port A words of bank 1 as its readers take them, from the bank and from its mutated copy.
 module xta_bank1_read_check (
   input logic        clk,
+  input logic        memory_clk,
   input logic        a_en,
   input logic        a_we,
   input logic [8:0]  a_addr,
@@ -19,22 +20,24 @@ module xta_bank1_read_check (
 
   logic [31:0] mutant_a_rdata;
   logic [31:0] mutant_b_rdata;
+  logic        mutant_read_due;
   logic        missed;
 
   xta_mutant_sram_2p512x32 #(
     .A_LOAD_ALWAYS (1'b1)
   ) u_mutant (
-    .clk     (clk),
-    .a_en    (a_en),
-    .a_we    (a_we),
-    .a_addr  (a_addr),
-    .a_wdata (a_wdata),
-    .a_rdata (mutant_a_rdata),
-    .b_en    (b_en),
-    .b_we    (b_we),
-    .b_addr  (b_addr),
-    .b_wdata (b_wdata),
-    .b_rdata (mutant_b_rdata)
+    .clk      (memory_clk),
+    .a_en     (a_en),
+    .a_we     (a_we),
+    .a_addr   (a_addr),
+    .a_wdata  (a_wdata),
+    .a_rdata  (mutant_a_rdata),
+    .b_en     (b_en),
+    .b_we     (b_we),
+    .b_addr   (b_addr),
+    .b_wdata  (b_wdata),
+    .b_rdata  (mutant_b_rdata),
+    .read_due (mutant_read_due)
   );
 
   // The averaging sum goes to the bank pins on the core clock, the other
@@ -100,6 +103,7 @@ endmodule
 // bank, and to the second word of a readout pair from the bank it selects.
 bind xta_channel xta_bank1_read_check u_bank1_check (
   .clk              (core_clk),
+  .memory_clk       (memory_clk),
   .a_en             (bank_a_en[1]),
   .a_we             (bank_a_we[1]),
   .a_addr           (bank_a_addr[1]),

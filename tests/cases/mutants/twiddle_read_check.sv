@@ -1,6 +1,7 @@
 // Twiddle words as the consumers take them, from the table and from its mutated copy.
 module xta_twiddle_read_check (
   input logic        clk,
+  input logic        memory_clk,
   input logic        en,
   input logic        we,
   input logic [7:0]  addr,
@@ -13,15 +14,17 @@ module xta_twiddle_read_check (
 );
 
   logic [31:0] mutant_rdata;
+  logic        mutant_read_due;
   logic        missed;
 
   xta_mutant_sram_1p256x32 u_mutant (
-    .clk   (clk),
-    .en    (en),
-    .we    (we),
-    .addr  (addr),
-    .wdata (wdata),
-    .rdata (mutant_rdata)
+    .clk      (memory_clk),
+    .en       (en),
+    .we       (we),
+    .addr     (addr),
+    .wdata    (wdata),
+    .rdata    (mutant_rdata),
+    .read_due (mutant_read_due)
   );
 
   // A consumer register takes the word only at an edge of its gated clock
@@ -67,6 +70,7 @@ endmodule
 // into w_lane and w_second) and of the readout (loaded into v_re and v_im).
 bind xta_channel xta_twiddle_read_check u_twiddle_check (
   .clk              (core_clk),
+  .memory_clk       (memory_clk),
   .en               (u_twiddle.en),
   .we               (u_twiddle.we),
   .addr             (u_twiddle.addr),
