@@ -437,19 +437,25 @@ module xta_top (
       .gclk    (bin_clk[i])
     );
 
-    // The word has a reset too, so that the four copies stay flops with a
-    // clock each rather than one array written on four clocks.
     always_ff @(posedge config_clk[i] or negedge core_rst_sync_n) begin
       if (!core_rst_sync_n) begin
         cfg_table_q[i] <= 1'b0;
         cfg_addr_q[i]  <= '0;
-        cfg_data_q[i]  <= '0;
       end else begin
         cfg_table_q[i] <= chan_cfg_table;
         cfg_addr_q[i]  <= chan_cfg_addr;
-        cfg_data_q[i]  <= chan_cfg_data;
       end
     end
+
+    // Each copy of the word is a register of its own partition's block, so
+    // that the four copies are not read as one array written on four clocks.
+    logic [31:0] config_word;
+
+    always_ff @(posedge config_clk[i]) begin
+      config_word <= chan_cfg_data;
+    end
+
+    assign cfg_data_q[i] = config_word;
 
     always_ff @(posedge window_clk[i] or negedge core_rst_sync_n) begin
       if (!core_rst_sync_n) begin
