@@ -8,18 +8,18 @@ xta_channel,bench_result_words_per_us,70.4
 xta_channel,bench_single_end_ns,155291
 xta_channel,bench_single_start_ns,135761
 xta_channel,bench_transform_cycles,5201
-xta_channel,cell_area_um2,424078
+xta_channel,cell_area_um2,432604
 xta_channel,core_area_um2,1.36648e+06
 xta_channel,die_area_um2,1.38802e+06
 xta_channel,excepted_endpoints,4
 xta_channel,exceptions,5
-xta_channel,hold_slack_ns,0.092885
+xta_channel,hold_slack_ns,0.092643
 xta_channel,period_ns,7.8125
-xta_channel,power_mw,43.0629
-xta_channel,setup_slack_ns,0.454536
-xta_channel,synth_cells,22493
-xta_channel,timed_endpoints,14004
-xta_channel,wire_length_um,1.46149e+06
+xta_channel,power_mw,43.2908
+xta_channel,setup_slack_ns,0.407693
+xta_channel,synth_cells,22495
+xta_channel,timed_endpoints,14010
+xta_channel,wire_length_um,1.48309e+06
 xta_top,bench_cycles,12540
 xta_top,bench_full_load_end_ns,97461
 xta_top,bench_full_load_start_ns,57453
