@@ -29,16 +29,16 @@ xta_top,bench_result_words_per_us,70.4
 xta_top,bench_single_end_ns,155291
 xta_top,bench_single_start_ns,135761
 xta_top,bench_transform_cycles,5201
-xta_top,cell_area_um2,484334
-xta_top,core_area_um2,1.15778e+06
-xta_top,die_area_um2,6.97871e+06
+xta_top,cell_area_um2,477619
+xta_top,core_area_um2,1.14383e+06
+xta_top,die_area_um2,6.96473e+06
 xta_top,excepted_endpoints,3090
 xta_top,exceptions,26
-xta_top,hold_slack_ns,0.114841
+xta_top,hold_slack_ns,0.090388
 xta_top,max_delays_ns,7.8
 xta_top,period_ns,7.8125
-xta_top,power_mw,179.26
-xta_top,setup_slack_ns,0.390974
-xta_top,synth_cells,23188
-xta_top,timed_endpoints,19874
-xta_top,wire_length_um,2.0613e+06
+xta_top,power_mw,178.561
+xta_top,setup_slack_ns,0.408919
+xta_top,synth_cells,22589
+xta_top,timed_endpoints,19890
+xta_top,wire_length_um,2.04866e+06
