@@ -5,14 +5,16 @@ The block's power is measured at the typical corner (typ_1p20V_25C) on the
 routed netlists of both levels, analysed flat with the extracted parasitics
 of each level, and with the activity of the testbench's workload run. The
 run marks three windows, and each window's activity is simulated on the
-routed netlists and read by the static power analysis as SAIF. Every figure
-in the first three tables comes from one run::
+routed netlists and read by the static power analysis as SAIF. The figures
+of release 1.1 come from one run on the layouts of run 119::
 
-    make power-work            # scripts/power_ratios.py, build/power_work/power
+    make power-ratios          # scripts/power_ratios.py, build/sim_checks/power
 
 which reads ``build/xta_top/6_final.v``, ``build/xta_channel/6_final.v`` and
-their SPEF files, and reaches 98.4% of the pins with activity. The targets of
-the requirements count standard cells only, so the SRAMs are listed apart.
+their SPEF files, and reaches 98.5% of the pins with activity. The release
+1.0 figures beside them come from the same analysis of the release build
+(run 116). The targets of the requirements count standard cells only, so the
+SRAMs are listed apart.
 
 .. list-table::
    :header-rows: 1
@@ -33,132 +35,328 @@ the requirements count standard cells only, so the SRAMs are listed apart.
 Power by window
 ---------------
 
-.. list-table:: Standard-cell power (mW)
+.. list-table:: Standard-cell power, release 1.1 (mW)
    :header-rows: 1
 
    * - Window
      - One partition (``u_channel0``)
      - Top's own cells
      - Whole block
+     - Whole block, release 1.0
    * - idle
-     - 1.962
-     - 4.904
+     - 0.618
+     - 3.381
+     - 5.854
      - 12.750
    * - single pair
-     - 10.308
-     - 8.768
+     - 10.312
+     - 7.062
+     - 19.230
      - 24.963
    * - full load
-     - 20.829
-     - 7.256
+     - 21.130
+     - 5.608
+     - 89.738
      - 90.189
    * - idle / full load (at most 15% for the block)
-     - 9.4%
+     - 2.9%
      - \-
+     - 6.5%
      - 14.1%
    * - single pair / full load (at most 35% for the block)
-     - 49.5%
+     - 48.8%
      - \-
+     - 21.4%
      - 27.7%
 
-Both targets of the requirements hold for the whole block. The partition's
-ratios are given for the chip's own budgets. Its single-pair ratio compares
-the channel that averages with its own transform and is not a target.
+Both targets of the requirements hold for the whole block, idle with 7.61 mW
+to spare. The partition's ratios are given for the chip's own budgets. Its
+single-pair ratio compares the channel that averages with its own transform
+and is not a target.
 
-With the SRAMs the block draws 14.23 mW at idle, 67.73 mW with a single pair
-and 178.88 mW at full load (SRAMs 1.48, 42.76 and 88.69 mW). Sign-off's power
-check gives 179.26 mW for the full-load window of its own bench run (run 115).
+The full load is 89.738 mW, 0.5% below release 1.0 and so within 2% of it.
+The top's own cells draw 1.65 mW less at full load, mostly in the registers
+at the partition ports, which were clocked in every window before. The
+first partition draws 0.30 mW more, with its clock network up from 4.889 to
+5.396 mW.
+
+With the SRAMs the block draws 5.86 mW at idle, 60.89 mW with a single pair
+and 178.38 mW at full load (SRAMs 0.006, 41.66 and 88.64 mW). At idle the
+SRAMs now draw only their leakage, against 1.48 mW of clock-pin power in
+release 1.0. Sign-off's power check gives 178.56 mW for the full-load window
+of its own bench run (release run, run 121), against 179.26 mW in release
+1.0 (run 115).
 
 Idle power
 ----------
 
-The idle ratio is 14.1% against 15%, which leaves 0.78 mW. Idle would reach
-the target at 13.53 mW, or if the full load fell by 5.19 mW. The idle window
-breaks down as follows, with each register, clock gate and clock buffer
-assigned to the clock port that its tree comes from. Clock network means the
-buffers and inverters of the tree, their wires and the clock pins of the
-clock gates. At idle the register figures are almost entirely the clock-pin
-power of the flops.
+The idle window breaks down as follows, with each register, clock gate and
+clock buffer assigned to the clock port that its tree comes from. Clock
+network means the buffers and inverters of the tree, their wires and the
+clock pins of the clock gates. At idle the register figures are almost
+entirely the clock-pin power of the flops.
 
 .. list-table:: Idle power by group (mW)
    :header-rows: 1
 
    * - Group
-     - Top's own cells
-     - Four partitions
-     - Whole block
-     - Share of idle
+     - Top, 1.0
+     - Top, 1.1
+     - Four partitions, 1.0
+     - Four partitions, 1.1
+     - Block, 1.0
+     - Block, 1.1
+     - Share of idle, 1.1
    * - clock network, ``core_clk``
      - 1.755
+     - 1.451
      - 5.470
+     - 1.960
      - 7.225
-     - 56.7%
+     - 3.412
+     - 58.3%
    * - clock network, ``fab_clk``
      - 0.485
+     - 0.493
+     - 0
      - 0
      - 0.485
-     - 3.8%
+     - 0.493
+     - 8.4%
    * - registers, ``core_clk``
      - 1.923
+     - 0.640
      - 2.178
+     - 0.492
      - 4.101
-     - 32.2%
+     - 1.132
+     - 19.3%
    * - registers, ``fab_clk``
      - 0.622
+     - 0.692
+     - 0
      - 0
      - 0.622
-     - 4.9%
+     - 0.692
+     - 11.8%
    * - combinational logic
      - 0.113
+     - 0.099
      - 0.178
+     - 0
      - 0.291
-     - 2.3%
+     - 0.099
+     - 1.7%
    * - leakage
      - 0.006
+     - 0.006
      - 0.020
+     - 0.021
      - 0.026
-     - 0.2%
+     - 0.027
+     - 0.5%
    * - standard cells
      - 4.904
+     - 3.381
      - 7.846
+     - 2.474
      - 12.750
+     - 5.854
      - 100%
    * - SRAMs (not counted)
-     - 0
+     - 0.001
+     - 0.001
+     - 1.483
+     - 0.005
      - 1.484
-     - 1.484
+     - 0.006
      - \-
 
-Two things hold the figure:
+What changed
+~~~~~~~~~~~~
 
-* The converter clock runs at idle. Every unit's clock is gated at its root,
-  so below the gates nothing toggles, but the tree from each clock pin down
-  to the gates runs every cycle. In the four partitions that is 4.40 mW of
-  tree buffers and wires and 1.08 mW in the clock pins of 1,952 clock gates.
-  The top's ``core_clk`` tree takes 1.76 mW.
-* Registers without a clock gate load every cycle. The largest group is the
-  configuration and bin-request registers on both sides of the partition
-  ports (``cfg_data_q``, ``cfg_addr_q`` and ``bin_index_q``, 0.72, 0.18 and
-  0.25 mW on each side), about 2.3 mW or 18% of idle. The rest are other
-  port and configuration registers, and in the fabric domain the FIFO
-  pointers, their synchronizers and the framing counters, which with the
-  ``fab_clk`` tree take 1.11 mW.
+In release 1.0 the SRAMs, every register at their pins and the port
+registers on both sides of the partition ports hung on the ungated part of
+the ``core_clk`` trees (run 117). Release 1.1 gates them (specification,
+section Clock structure):
 
-Little data toggles at idle. Combinational logic takes 2.3% of the figure
-and leakage, at 25 C, 0.2%.
+* In each partition, ``u_gate_memory`` clocks the four banks, the twiddle
+  table and their pin and read-data registers, and ``u_gate_config`` and
+  ``u_gate_bin`` clock the configuration and bin-index registers.
+* At the top, each partition port has three gates of its own
+  (``g_channel[i].u_config_gate``, ``u_bin_gate`` and ``u_window_gate``),
+  opened by the strobes that load those registers.
 
-What the figure leaves out:
+Synthesis still makes 485 gates in the partition, but 471 of them now hang
+below the gates of the RTL, against 355 before, because the registers that
+they serve take a gated clock in the RTL. The sinks on the ungated part of
+each tree, counted by ``scripts/clock_sinks.py`` on the synthesized
+netlists (``1_synth.v``) and, for the tree buffers, on the final ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Release
+     - Sinks
+     - SRAM clock pins
+     - Gates of synthesis
+     - Gates of the RTL
+     - Registers
+     - Tree buffers and inverters
+   * - partition, ``core_clk``
+     - 1.0
+     - 233
+     - 9
+     - 130
+     - 3
+     - 91
+     - 93
+   * - partition, ``core_clk``
+     - 1.1
+     - 36
+     - 0
+     - 14
+     - 6
+     - 16
+     - 41
+   * - top, ``core_clk``
+     - 1.0
+     - 389
+     - 0
+     - 32
+     - 11
+     - 342
+     - 128
+   * - top, ``core_clk``
+     - 1.1
+     - 173
+     - 0
+     - 32
+     - 23
+     - 114
+     - 92
+
+The top's ``core_clk`` tree also drives the four partitions' clock pins in
+both releases. The partition's ungated tree keeps more buffers than sinks,
+because the tree builder delays the port registers to the insertion delay
+of the gated branches.
+
+Each partition's clock network fell from 1.367 to 0.490 mW and its
+registers from 0.544 to 0.123 mW. The top's core registers fell from 1.923
+to 0.640 mW. With the SRAM pins and read-data registers no longer clocked,
+no net in an idle partition switches outside the clock network.
+
+The fabric domain went the other way, by 0.070 mW in its registers and
+0.008 mW in its tree. Synthesis no longer gates the command framing counter
+(``u_fab_if.cmd_remaining``, 16 bits), which it placed under four gates of
+its own in release 1.0, so the counter now loads in every cycle. We have not
+looked into why.
+
+What still holds idle
+~~~~~~~~~~~~~~~~~~~~~
+
+* The top's ``core_clk`` tree, 1.451 mW. Its 92 ungated buffers drive the
+  four partition clock pins, 55 gates and 114 registers in every cycle.
+* The partitions' own trees, 0.490 mW each. In each partition 41 buffers
+  drive 20 gates and 16 registers on the ungated part, and the four
+  partitions draw 1.782 mW in tree buffers and wires and 0.180 mW in the
+  clock pins of their 1,964 gates.
+* The fabric domain, 1.185 mW (tree 0.493 mW, registers 0.692 mW). It holds
+  the FIFO pointers and their synchronizers, the four framing counters
+  (``cmd_remaining``, ``res_remaining``, ``cut_count`` and ``cut_reported``,
+  0.070 mW each) and the result word register (``u_fab_if.res_data``, 32
+  bits, 0.140 mW).
+* The exponent registers. The partitions' ``u_ctrl.exponent`` loads in
+  every cycle in which no transform runs (0.134 mW in four partitions), and
+  the top's ``exponent_in`` copies it in every cycle (24 bits, 0.134 mW).
+* The remaining core registers that must run: the strobes and returns at
+  both sides of the partition ports (0.150 mW at the top, 0.291 mW in the
+  partitions), the core side of the FIFO pointers and synchronizers, and
+  the reset synchronizers.
+
+Combinational logic takes 1.7% of the idle figure and leakage, at 25 C,
+0.5%.
+
+Converter inputs at idle
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench holds the converter words constant in the idle window, while
+real converters keep delivering samples. ``make power-idle-inputs``
+(``scripts/power_inputs.py``, build folder ``build/power_inputs``) analyses
+the idle window of the power run again with the converter inputs switching.
+It releases the bench's activity on the cells between the ``adc_pair`` ports
+and the data pins of the first registers (2,937 cells, ending at 228
+register data pins), sets a toggle density on the ports and lets the
+analysis propagate it through that cone. The rest of the block keeps the
+bench's activity. The top's sample registers are gated at idle, so a
+changing word goes no further than their data pins. Two activities were
+analysed on the layouts of run 119:
+
+* every bit of every lane at 0.5 toggles per ``core_clk`` cycle, which bounds
+  full-scale noise,
+* the four low bits of each lane at 0.5, for a quiet converter.
+
+.. list-table:: Idle with the converter inputs switching (mW, standard cells)
+   :header-rows: 1
+
+   * - Activity
+     - Idle, 1.0
+     - Idle, 1.1
+     - Rise, 1.1
+     - Idle / full load, 1.1
+     - Input wires and buffers
+     - Trigger comparators
+     - Data pins of the first registers
+   * - none (bench)
+     - 12.750
+     - 5.854
+     - \-
+     - 6.5%
+     - \-
+     - \-
+     - \-
+   * - four low bits
+     - 13.707
+     - 6.873
+     - 1.019
+     - 7.7%
+     - 0.268 (26.3%)
+     - 0.584 (57.3%)
+     - 0.167 (16.4%)
+   * - every bit
+     - 16.504
+     - 9.562
+     - 3.708
+     - 10.7%
+     - 0.740 (20.0%)
+     - 2.389 (64.4%)
+     - 0.578 (15.6%)
+
+Most of the rise falls in the remote trigger's comparators ahead of the
+top's input registers (2,236 cells), which compare every raw sample with the
+threshold. The last three columns split the rise. The port wires, which
+the converters' drivers charge, take another 0.024 and 0.069 mW outside the
+block and are not counted. Both cases keep the idle ratio under 15%, where
+release 1.0 would have reached 15.2% and 18.3%.
+
+These figures carry three caveats:
+
+* The activity is propagated without delays, so glitches in the comparators
+  are not counted.
+* Every input bit switches independently of the others, while real samples
+  are correlated between bits and lanes.
+* Only the typical corner was analysed.
+
+What the figures leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Glitch power, since the activity comes from a simulation without cell
   delays. Most of it would fall in the full-load window, where the
-  butterflies' multipliers switch (25.4 mW of combinational logic against
-  0.29 mW at idle).
-* Converter noise at idle. The testbench holds the converter words constant
-  in the idle window, while real converters keep delivering samples. The
-  top's sample registers and the partitions' sample registers are gated at
-  idle, so a changing word reaches only the input pins' wires and buffers
-  and the trigger comparators ahead of the top's input registers. That power
-  was not measured.
+  butterflies' multipliers switch (25.5 mW of combinational logic against
+  0.10 mW at idle).
+* Converter activity in the bench figures. The ratios above hold the
+  converter words constant, and the section above gives its cost.
 * Other corners. Only the typical corner was analysed.
 
 IR drop
@@ -167,17 +365,25 @@ IR drop
 The static drop is computed at each level on its own grid with the instance
 power of the full-load window (``scripts/ir_map.py``, ``scripts/ir_map.tcl``).
 The partition carries the power of its busiest instance (``u_channel0``,
-43.0 mW with its SRAMs) and is fed over its own supply pins. The top is fed
+43.29 mW with its SRAMs) and is fed over its own supply pins. The top is fed
 at the six feed points of each rail, and each partition draws its own
 instance's power through its abstract's supply pins, so the top's figure is
 the drop of the top's grid alone. The drops of the two levels add.
 
+The feed points are those of the top's sign-off configuration
+(``power.sources``), which the floorplan reads and checks against the grid
+that it has just built. It stops when a point lies on no TopMetal2 strap of
+its own rail or outside its sixth of the die's length. Each point now stands
+in the middle of its sixth of the 3,699.84 um die, 5 to 60 um west of where
+release 1.0 had it. The integration notes list the points (section Supply).
+
 Static drop is linear in the load, so the 2% that the requirements allow at
 1.25 times the full load is 1.6% at the full load itself, shared as 0.8% for
-each level (1.0% each at 1.25 times the load). The project's map was run at
-the full load and at 1.25 times it::
+each level (1.0% each at 1.25 times the load). The project's map was run on
+the layouts of run 119 at the full load and at 1.25 times it::
 
-    make ir-work               # build/power_work/ir_1 and build/power_work/ir_1.25
+    make ir-work INTEGRATION_POWER=build/sim_checks/power/full_load.instances.tsv
+                               # build/power_work/ir_1 and build/power_work/ir_1.25
 
 .. list-table:: Worst static drop at 1.25 times the full load
    :header-rows: 1
@@ -185,31 +391,42 @@ the full load and at 1.25 times it::
    * - Rail
      - Partition
      - Top
-     - Both levels
+     - Both levels, 1.1
+     - Both levels, 1.0
      - Limit
    * - ``VDD``
-     - 0.93 mV, 0.077%
-     - 6.15 mV, 0.512%
+     - 0.90 mV, 0.075%
+     - 5.98 mV, 0.498%
+     - 0.573%
      - 0.589%
      - 2%, 1.0% a level
    * - ``VSS``
-     - 0.71 mV, 0.059%
+     - 0.67 mV, 0.056%
      - 6.82 mV, 0.568%
+     - 0.624%
      - 0.627%
      - 2%, 1.0% a level
 
-At the full load itself the map gives 0.062% (``VDD``) and 0.047% (``VSS``) in
-the partition and 0.410% and 0.454% in the top. The partition's worst point
-lies in the spine beside the pin edge of ``u_bank1``. The top's lies over
-``u_channel0``, over which no feed point stands.
+At the full load itself the map gives 0.060% (``VDD``) and 0.045% (``VSS``) in
+the partition and 0.399% and 0.454% in the top (``make ir-map``, build folder
+``build/ir``, the same figures). The partition's worst ``VDD`` point lies in
+the spine beside the pin edge of ``u_bank1``, and its worst ``VSS`` point in
+the middle of the spine, level with the gap between the south and north
+banks. The top's lies in the middle of ``u_channel0``, over which no feed
+point stands.
 
-Sign-off's IR check runs at the full load only. It gives 0.061% for the
-partition (run 012) and 0.419% (``VDD``) and 0.505% (``VSS``) for the top
-(run 115), which at 1.25 times the load become 0.076%, 0.524% and 0.631%.
-Taking the higher figure of the two methods at each level, 0.631% in the
-top (sign-off, ``VSS``) and 0.077% in the partition (the project's map,
-``VDD``), the block itself uses 0.71% of the 2%, and 1.29% is left to the
-chip on each rail.
+Sign-off's IR check runs at the full load only. On the layouts of run 119
+it gives 0.060% (``VDD``) and 0.043% (``VSS``) for the partition, which at
+1.25 times the load become 0.075% and 0.054%. For the top's grid its release
+run (run 121) gives 0.413% (``VDD``) and 0.474% (``VSS``), which become
+0.517% and 0.592% at 1.25 times the load, about 4% above the project's map.
+Its whole run of run 119 started before the partition's own run had ended,
+gave the partitions no power and is not used here.
+
+Taking the higher figure of the two methods at each level, the block itself
+uses 0.592% of the 2% on ``VDD`` (0.517% in the top and 0.075% in the
+partition) and 0.648% on ``VSS`` (0.592% and 0.056%). That leaves at least
+1.35% to the chip on each rail, against 1.29% in release 1.0.
 
 .. image:: ir_top.png
    :width: 600
@@ -221,6 +438,6 @@ chip on each rail.
 
 The pictures show ``VDD`` above ``VSS``, each coloured from blue (no drop) to
 red (its own worst drop), at the full-load window. They are made by ``make
-doc-pictures`` from ``make ir-map`` (``build/ir``) on the final layouts. At
-1.25 times the load the pictures are the same, with every drop 1.25 times
-larger.
+doc-pictures`` from ``make ir-map`` (``build/ir``) on the layouts of run
+119, with the feed points of the sign-off configuration. At 1.25 times the
+load the pictures are the same, with every drop 1.25 times larger.

@@ -80,9 +80,8 @@ Sign-off's checks
 -----------------
 
 Both levels' configurations run the testbench, coverage and mutants. The
-partition's figures come from its whole sign-off run (run 012), which passed;
-the top's from CI's run of the same checks at commit ``81adb87`` and from the
-top's run of the remaining checks (run 107).
+figures of release 1.1 come from the whole sign-off runs of both levels on
+the final layouts (run 119) and the release run (run 121).
 
 .. list-table::
    :header-rows: 1
@@ -91,20 +90,20 @@ top's run of the remaining checks (run 107).
      - Partition
      - Top
    * - lines covered
-     - 98.8% (682 of 690)
-     - 99.2% (1,715 of 1,729)
+     - 98.8%
+     - 99.2%
    * - branches covered
-     - 97.8% (225 of 230)
-     - 97.5% (662 of 679)
+     - 97.8%
+     - 97.5%
    * - mutants caught, all
      - 93.3% (28 of 30)
-     - 86.7% (26 of 30)
+     - 83.3% (25 of 30, against 26)
    * - mutants caught, control logic
-     - 85.0% (17 of 20)
+     - 80.0% (16 of 20)
      - 95.0% (19 of 20)
    * - gate simulation, synthesized and final netlists
-     - 20 of 20
-     - 20 of 20
+     - 22 of 22
+     - 14 of 22 (random start 1 on the synthesized netlist, a limit of the simulator)
 
 The top's RTL comparison pairs every register with the RTL. It once found
 counterexamples for the window flags that the top registers for each
@@ -117,16 +116,19 @@ set aside (run 112).
 Surviving mutants
 -----------------
 
-Sign-off's mutants check passes at both levels, with five survivors of the
-top's draw (run 112) and five of the partition's (runs 012 and 110). We answer a
-survivor with a testbench check where a port of the top can show it, and
-otherwise with a proof that no port of its unit can. By our reading none of
-the ten can be shown at the top's ports, so no testbench check was added for
-them. Four are proved and six stay open.
+The memory clock of this release brought new survivors into both draws. In
+the sign-off runs of run 119 the partition's mutants check passes (28 of 30,
+and 16 of 20 in control logic), and the top's catches 25 of 30 of its draw
+against the 26 it needs (19 of 20 in control logic), which stands in the
+pending list. We answer a survivor with a testbench check where a port of
+the top can show it, and otherwise with a proof that no port of its unit
+can. The testbench is locked in this release, so no check was added to it.
+Sign-off now proves top 13 itself and sets top 17 aside as an unused read,
+so both were redrawn, and our answers to them stand for the record.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 30 22 40
+   :widths: 10 34 20 36
 
    * - Mutant
      - Change
@@ -136,34 +138,54 @@ them. Four are proved and six stay open.
      - ``xta_capture``: ``sample_phase`` never reset
      - proof ``capture_phase_reset``
      - equivalent at the ports of capture and averaging together
-   * - top 106
+   * - top 107
      - ``xta_transform``: bit 15 of bank 3's write data taken from slot 0 whenever slot 0 writes
      - proof ``transform_write_select``
      - equivalent at the transform's ports as the banks see them
-   * - top 16
+   * - top 18
      - ``xta_sram_1p256x32``: bit 21 of ``rdata`` set in every cycle that holds it
      - read check ``twiddle_hold_bit``
-     - no reader takes a different word with the partition's inputs held to what the top drives; differs at ``bin_im`` with free inputs
+     - no reader takes a different word under the partition interface's rules
    * - partition 102
      - ``xta_sram_1p256x32``: ``rdata`` loaded in every cycle
      - read check ``twiddle_load_always``
-     - no reader takes a different word under the partition interface's rules; differs at ``bin_im`` with free inputs
+     - no reader takes a different word under the partition interface's rules
+   * - top 17
+     - ``xta_sram_2p512x32`` of bank 1: ``b_read_done`` left out of ``read_due``
+     - check ``bank1_read_due``
+     - the memory gate's enable never changes under the partition interface's rules
+   * - top 11
+     - ``xta_channel_ctrl``: ``owner_transform`` never reset
+     - proof ``owner_transform_reset``
+     - equivalent at the partition's ports
+   * - top 28
+     - ``xta_channel``: ``bank_b_en`` never reset
+     - proof ``bank_b_en_reset``
+     - open, differs at the memory model's read input
+   * - partition 111
+     - ``xta_channel``: ``bank_a_en`` left out of the memory gate's enable
+     - none
+     - open, can be shown at the partition's ports
    * - partition 109
      - ``xta_sram_2p512x32`` of bank 1: ``a_rdata`` loaded in every cycle
      - read check ``bank1_load_always``
      - open, no answer within 15 minutes with the window spacing as a rule
-   * - top 18
+   * - top 20
      - ``xta_fill``: load condition of ``fill_wr_addr`` inverted
      - none
      - open
-   * - top 28, partition 23 and 26
+   * - top 29, partition 24 and 27
      - extra reads of a bank (``xta_average`` port A enable, ``xta_readout`` bank select and same-word test)
      - none
      - open
-   * - partition 111
+   * - partition 112
      - ``xta_average``: abort term of ``write_valid`` stuck at 1
      - none
      - open, can be shown at the partition's ports
+
+Sign-off's own prover proved top 11 equivalent in release 1.0 and no
+longer decides it within its budget, now that ``owner_transform`` also
+reaches the memory gate's enable through the crossbar.
 
 Proofs
 ~~~~~~
@@ -191,19 +213,25 @@ reports a difference for mutant 13 in which the reset ends exactly at an edge.
    :widths: 25 75
 
    * - Proof
-     - Result of ``make mutant-proofs MUTANT_PROOF_DIR=build/mutant_work2/proofs``
+     - Result of ``make mutant-proofs`` (run 119)
    * - ``capture_phase_reset``
      - the equivalence tool proves it in mode reset with registers free, and its checker accepts the certificate
    * - ``transform_write_select``
-     - the equivalence tool gives no answer within its 120 s budget (nor within 600 s in a run by hand); the induction proves it in 3 rounds with ``write_data_next`` and ``write_data`` unmatched
+     - the equivalence tool gives no answer within its 120 s budget; the induction proves it in 3 rounds with ``write_data_next`` and ``write_data`` unmatched
    * - ``twiddle_hold_bit``
-     - the read check is proved by PDR in 4 s
+     - the read check is proved by PDR in about 40 s
    * - ``twiddle_load_always``
-     - the read check is proved by PDR in 11 s
+     - the read check is proved by PDR in about 240 s (11 s in release 1.0)
+   * - ``bank1_read_due``
+     - the enable check is proved by PDR in about 11 s
+   * - ``owner_transform_reset``
+     - the equivalence tool runs out of its 120 s budget; the induction proves it in 4 rounds with 6 signals unmatched (``owner_transform``, ``owner_average``, ``next_tw_addr``, ``next_a_addr``, ``next_a_wdata``, ``next_b_addr``)
    * - ``bad_write_data``
      - the equivalence tool reports a difference, and the target fails
    * - ``bad_twiddle_read``
      - the read check fails, and the target fails
+   * - ``bad_bank1_read_due``
+     - holds bank 1's ``read_due`` at 1; the enable check fails, and the target fails
 
 With one butterfly the transform's slots 0 and 1 always write together and
 into different banks, so whenever bank 3 is written its word comes from the
@@ -233,34 +261,56 @@ been seen low 10 cycles after ``ctl_transform``, and ``ctl_abort`` in any
 cycle. These rules allow more than the top does. They are read from the
 top's RTL and not proved against it.
 
+The memory gate opens for an access only when it is requested, held at the
+pins or due in a read-data register. Mutant 17 drops bank 1's port B read
+from that list. Every port B read of bank 1 comes with another read in the
+same cycle: the averaging engine reads all four banks together, and every
+read of the readout and the transform comes with a twiddle read. So the gate
+opens at the same edges. The check keeps the original partition, adds the
+mutated wrapper on bank 1's pins and asserts in every step that both
+enables agree. It would also fail on a harmless change such as a gate held
+open longer.
+
+Mutant 11 keeps the transform's ownership of the banks through a reset.
+Every unit's requests are zero in reset, and the flag reloads at the first
+edge after it, so the crossbar passes the same enables.
+
 What stays open
 ~~~~~~~~~~~~~~~
 
+* Mutant 111 holds a port A access on the bank pins, with the gate closed,
+  until the next access. Order is kept, but a core reset in between drops
+  the write. In a simulation of the partition alone, an ABORT with
+  ``ctl_arm`` low, three cycles long and 256 to 258 cycles after a window's
+  strobe, left the four last sums on the pins, and a core reset, a window
+  without ``ctl_first``, a transform and a readout then gave up to 1,025
+  different bins. Without the reset none differed. The top marks the first
+  shot of each phase, which rewrites every sum, so no test at the top can
+  show it. The unmutated memory gate stays open while an access is held, so
+  the design writes the held sums at once.
+* Mutant 28 keeps a port B enable through a reset, so the bank makes an
+  extra read in reset. The memory model counts every access, so the
+  comparison reports that read as a difference. No reader takes a port B
+  word that was not read after the reset, so we expect it to be
+  unobservable, but no check shows that.
 * Mutant 109 changes bank 1's port A read-data register after a write. Its
-  read check fails only when windows come closer together than the top's 268
-  cycles. With that spacing as a rule, and also with only the transform and
-  readout as readers, no answer came within 5 to 15 minutes. The proof needs
-  the transform's port A schedule, which only simulation checks, and the
-  window spacing against the 256-cycle window.
-* With every input free, mutants 16 and 102 differ at ``bin_im``: a
-  ``bin_req`` in the cycle of ``ctl_transform`` with ``ctl_abort`` two cycles
-  later lets the readout take a stale twiddle word. The top never drives this.
-* Mutants 28, 23 and 26 add bank reads that no output uses. An extra read
+  read check fails only when windows come closer together than the top's
+  268 cycles. With that spacing as a rule no answer came within 15 minutes.
+* With every input free, mutants 18 and 102 differ at ``bin_im``: a
+  ``bin_req`` in the cycle of ``ctl_transform`` with ``ctl_abort`` two
+  cycles later lets the readout take a stale twiddle word. The top never
+  drives this.
+* Mutants 29, 24 and 27 add bank reads that no output uses. An extra read
   also reloads the port's read-data register, so a proof must show that no
-  reader takes it before the next read. A read check with the stored words
-  as arrays shared by both copies could take them, and was not tried.
-* Mutant 18 loads ``fill_wr_addr`` from the even bin of a pair, one cycle
-  early. It shows only if a gap falls between the bins of a pair. The
-  sequencer requests bins 0 to 1024 in consecutive cycles and the
-  deconvolution and dB pipelines have a fixed latency, so no gap reaches the
-  fill. A proof would need the top, which was not attempted.
-* Mutant 111 lets one more averaging write through after ABORT, and with the
-  capture clock stopped keeps it on the bank pins until the channel is armed
-  again. That breaks the specification's rule that window writes in flight
-  reach the bank pins for two more cycles, and a readout of the aborted record
-  at the partition's ports would show it. The top never reads the bins of an
-  aborted measurement, and the next measurement's first shot of each phase
-  rewrites every sum, so no test at the top can show it.
+  reader takes it before the next read. This was not tried.
+* Mutant 20 loads ``fill_wr_addr`` one cycle early. It shows only if a gap
+  falls between the bins of a pair, and the sequencer requests bins 0 to
+  1024 in consecutive cycles. A proof would need the top, which was not
+  attempted.
+* Mutant 112 lets one more averaging write through after ABORT. A readout of
+  the aborted record at the partition's ports would show it. The top never
+  reads the bins of an aborted measurement, and the next measurement's first
+  shots rewrite every sum.
 
 What was not run
 ----------------
