@@ -263,3 +263,48 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - DRC and LVS PASS at both levels
      - 484,334 um2 cells at the top, 62.4%
+   * - `117 <117-idle-clock-sinks.rst>`_
+     - both
+     - release 1.0's netlists read for the sinks of the ungated clock trees; no layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `118 <118-gated-memories.rst>`_
+     - both
+     - gated memories and port registers laid out at both levels; power, clock report; idle 6.6% of the full load
+     - 0.408 (sign-off, partition); 0.223 (flat)
+     - 0
+     - 0.093 (sign-off, partition)
+     - \-
+     - not run
+     - 432,604 um2 cells in the partition
+   * - `119 <119-final-layouts.rst>`_
+     - both
+     - final layouts of release 1.1: whole runs with --record, project scripts, hand-off; partition SIGNOFF PASS, top FAIL (gate simulation, and checks started before the partition's run ended), mutants open; idle 6.5%
+     - 0.408 (sign-off, partition); 0.409 (sign-off, top); 0.413 (flat)
+     - 0
+     - 0.093 (sign-off, partition); 0.090 (sign-off, top)
+     - \-
+     - partition DRC and LVS PASS; top not judged (see record)
+     - 477,619 um2 cells at the top, 62.7%
+   * - `120 <120-top-reset-net.rst>`_
+     - top
+     - core reset net held out of timing-driven placement: shift-mode setup worse, not taken
+     - 0.451 (router's repair); 0.353 (flat)
+     - 0
+     - 0.119 (router's repair)
+     - \-
+     - not run
+     - \-
+   * - `121 <121-release.rst>`_
+     - both
+     - make -k signoff with the release bars from a clean checkout of 4448bbf, make handoff: partition SIGNOFF PASS, top FAIL on mutants, gate simulation and record
+     - 0.409 (sign-off, top); 0.413 (flat)
+     - 0
+     - 0.090 (sign-off, top)
+     - \-
+     - DRC and LVS PASS at both levels
+     - 477,619 um2 cells at the top, 62.7%
