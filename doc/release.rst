@@ -4,7 +4,8 @@ Sandomierz-XTA releases
 Release 1.1
 -----------
 
-Release 1.1 recovers idle power. Release 1.0 (commit ``5d5c3b9``) held idle
+Release 1.1 (commit ``4bd8e95``) recovers idle power. Release 1.0 (commit
+``5d5c3b9``) held idle
 at 14.1% of the full load against the 15% of the requirements, because an
 idle channel still clocked its SRAMs, every register at their pins and its
 configuration and bin-index registers, and the top clocked its own registers
