@@ -27,10 +27,10 @@ Levels and units
      - ``xta_fab_if``, ``xta_async_fifo`` (command and result), ``xta_cmd_decode``,
        ``xta_sequencer``, ``xta_deconv``, ``xta_db``, ``xta_result``,
        ``u_ref0``, ``u_ref1``, ``u_res0``, ``u_res1`` (``xta_sram_1p512x32``),
-       ``xta_reset_sync``, ``xta_sync``, ``xta_clock_gate``
+       ``xta_reset_sync``, ``xta_reset_stage``, ``xta_sync``, ``xta_clock_gate``
    * - partition
      - ``xta_channel``
-     - ``xta_capture``, ``xta_average``, ``xta_transform`` with ``BUTTERFLIES``
+     - ``xta_reset_stage``, ``xta_capture``, ``xta_average``, ``xta_transform`` with ``BUTTERFLIES``
        instances of ``xta_butterfly``, ``xta_readout``, ``xta_channel_ctrl``,
        ``u_bank0`` to ``u_bank3`` (``xta_sram_2p512x32``), ``u_twiddle``
        (``xta_sram_1p256x32``)
@@ -554,11 +554,46 @@ Resets
 
 ``core_rst_n`` and ``fab_rst_n`` are active low, asserted asynchronously and
 released through a two-stage synchronizer in their own domain. The top
-distributes the synchronized core reset to the partitions, so all four
-channels leave reset in the same cycle. Each reset must be held low for at
-least 16 cycles of ``core_clk`` and 16 cycles of ``fab_clk`` (160 ns), which
-covers both synchronizers, the reset status synchronizers of the other domain
-and the FIFO pointers on both sides.
+distributes the synchronized core reset to the partitions, and each
+partition and the top's own core logic release it through a stage of their
+own (``xta_reset_stage``): one flop, cleared asynchronously by the
+synchronized reset and set on the next edge of ``core_clk``. So every core
+register, in all four channels and the top, leaves reset on the same edge,
+the third after ``core_rst_n`` rises. The fabric domain has no partition and
+no stage.
+
+The stages split the core reset's distribution at the partition boundary.
+The synchronizer drives five flops (the four partitions' stages and the
+top's), and each stage drives its own level's registers with a whole period
+to spare, so the net of about 16,000 clears (3,000 in each partition, 4,000 in
+the top) is no longer one net across the die that repair builds into a chain of buffers. In ``shift`` mode
+``scan_mode`` bypasses the synchronizer and every stage, so the port reaches
+every register through two multiplexers and the buffer trees. That path is
+bounded at one functional period (7.8 ns). We expect about 0.5 ns for the
+port buffer and the synchronizer's multiplexer, 1.2 ns of buffered wire to
+the farthest partition pin (1.9 mm), 0.3 ns for the stage's multiplexer and
+about 2 ns for a partition's tree of 3,000 clears, which leaves about 3.5 ns
+against 2.5 ns in release 1.0.
+
+Each reset must be held low for at least 16 cycles of ``core_clk`` and 16
+cycles of ``fab_clk`` (160 ns). Assertion reaches every register at once,
+through the synchronizer's and the stages' asynchronous clears, so the length
+is set by what must see the reset and clear in response:
+
+* the other domain sees a reset through the status synchronizer of its FIFO
+  sides, within three of its own cycles, and clears its FIFO pointers in the
+  next, four cycles in all (40 ns for the fabric side, 31 ns for the core
+  side);
+* the core side's status stays low until its stage releases, three
+  ``core_clk`` edges after the port, so a core reset of any length is seen
+  for at least three more cycles;
+* in a simulation from a random register state, a reset that settles low at
+  time zero clears the synchronizer on the first clock edge and each stage
+  with it, and every clock gate is then open for the next edge (Clock
+  structure), so every register is clear by the second edge.
+
+The longest of these is four cycles of the slower clock, so 16 cycles of
+each leave four times that.
 
 A reset of either domain alone clears both sides of both FIFOs. While a
 domain, or the FIFO behind a port, is in reset, ``cmd_ready`` is low and no
@@ -601,7 +636,7 @@ configuration and bin gates, which stand beside those registers.
    * - ``core_clk``, ``core_rst_n``
      - in
      - 1
-     - clock, synchronized reset from the top
+     - clock, synchronized reset from the top, released through the partition's own stage
    * - ``scan_en``, ``scan_mode``
      - in
      - 1
@@ -800,6 +835,24 @@ opens for the edge at which the first register beneath it loads, so no gate
 adds a cycle to any path. Synthesis gates registers with an enable further,
 and its gates hang below the gate of the clock that the register takes in the
 RTL.
+
+*Gates in reset.* Every ``xta_clock_gate`` is also open while its domain's
+reset is asserted: the cell's test enable is the OR of ``scan_en`` and the
+inverted reset of the registers beneath it (the partition's or the top's
+stage output, a FIFO side's own reset). The silicon clears a register by
+level, so the open gate changes nothing there. An event-driven gate-level
+simulation from a random register state evaluates a clear only on the
+reset's falling edge or on a clock edge, and a reset that settles low at
+time zero has no falling edge. With the gate closed through the reset, the
+transform's registers in one partition kept their random start (run 121's
+gate simulation). With every gate open, each register sees a clock edge
+while its clear is held. The reset term goes to the test enable and not to
+the functional enable, so the enable paths keep their timing. The
+configuration and bin gates have only about 0.8 ns to spare there. Synthesis's own
+gates keep a multiplexer beside a gate that the reset holds open wherever
+their enable is unknown in reset. The release of the reset closes the gates
+on the following edge, a whole period after the stage's clock, so the
+gating check has a full cycle.
 
 *Partition.* An idle channel clocks only the registers at its control ports
 and the channel controller. The controller holds OFFSET, detects the rise of
