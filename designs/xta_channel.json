@@ -2,6 +2,7 @@
   "top": "xta_channel",
   "files": [
     "rtl/xta_clock_gate.sv",
+    "rtl/xta_reset_stage.sv",
     "rtl/xta_sram_2p512x32.sv",
     "rtl/xta_sram_1p256x32.sv",
     "rtl/xta_twiddle_address.sv",

@@ -102,6 +102,7 @@ module xta_async_fifo #(
 
   xta_clock_gate u_memory_gate (
     .clk     (wr_clk),
+    .rst_n   (wr_rst_n),
     .enable  (wr_valid & wr_ready),
     .scan_en (scan_en),
     .gclk    (memory_clk)

@@ -127,6 +127,7 @@ module xta_cmd_decode (
 
   xta_clock_gate u_clock_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (wake),
     .scan_en (scan_en),
     .gclk    (gclk)

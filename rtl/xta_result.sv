@@ -107,6 +107,7 @@ module xta_result (
 
   xta_clock_gate u_clock_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (wake),
     .scan_en (scan_en),
     .gclk    (gclk)

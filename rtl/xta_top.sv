@@ -24,6 +24,7 @@ module xta_top (
 
   // RESETS
   logic core_rst_sync_n;
+  logic core_rst_top_n;
   logic fab_rst_sync_n;
 
   xta_reset_sync u_core_reset_sync (
@@ -38,6 +39,15 @@ module xta_top (
     .rst_n_in  (fab_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (fab_rst_sync_n)
+  );
+
+  // The top's core logic and each partition release one stage after the synchronizer, in the same
+  // cycle, each from a stage of its own.
+  xta_reset_stage u_core_reset_stage (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_sync_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_rst_top_n)
   );
 
   // Scan chains are stitched after placement
@@ -95,7 +105,7 @@ module xta_top (
     .wr_active (cmd_wr_active),
     .wr_empty  (cmd_wr_empty),
     .rd_clk    (core_clk),
-    .rd_rst_n  (core_rst_sync_n),
+    .rd_rst_n  (core_rst_top_n),
     .rd_valid  (cmd_rd_valid),
     .rd_data   (cmd_rd_data),
     .rd_ready  (cmd_rd_ready),
@@ -107,7 +117,7 @@ module xta_top (
     .DEPTH (16)
   ) u_res_fifo (
     .wr_clk    (core_clk),
-    .wr_rst_n  (core_rst_sync_n),
+    .wr_rst_n  (core_rst_top_n),
     .scan_en   (scan_en),
     .wr_valid  (res_wr_valid),
     .wr_data   (res_wr_data),
@@ -159,7 +169,7 @@ module xta_top (
 
   xta_cmd_decode u_cmd_decode (
     .clk                 (core_clk),
-    .rst_n               (core_rst_sync_n),
+    .rst_n               (core_rst_top_n),
     .scan_en             (scan_en),
     .cmd_word            (cmd_rd_data),
     .cmd_valid           (cmd_rd_valid),
@@ -229,6 +239,7 @@ module xta_top (
 
     xta_clock_gate u_clock_gate (
       .clk     (core_clk),
+      .rst_n   (core_rst_top_n),
       .enable  (pair_enable[i]),
       .scan_en (scan_en),
       .gclk    (pair_clk)
@@ -250,8 +261,8 @@ module xta_top (
       word <= adc_pin[i];
     end
 
-    always_ff @(posedge pair_clk or negedge core_rst_sync_n) begin
-      if (!core_rst_sync_n) begin
+    always_ff @(posedge pair_clk or negedge core_rst_top_n) begin
+      if (!core_rst_top_n) begin
         crossing_q <= '0;
         half_q     <= '0;
         above_last <= 1'b0;
@@ -296,6 +307,7 @@ module xta_top (
 
   xta_clock_gate u_sequencer_gate (
     .clk     (core_clk),
+    .rst_n   (core_rst_top_n),
     .enable  (sequencer_busy | meas_start | meas_abort),
     .scan_en (scan_en),
     .gclk    (sequencer_clk)
@@ -303,7 +315,7 @@ module xta_top (
 
   xta_sequencer u_sequencer (
     .clk                 (sequencer_clk),
-    .rst_n               (core_rst_sync_n),
+    .rst_n               (core_rst_top_n),
     .reg_pair            (reg_pair),
     .reg_role            (reg_role),
     .reg_mask            (reg_mask),
@@ -391,8 +403,8 @@ module xta_top (
   for (genvar i = 0; i < 4; i++) begin : g_channel
     assign bin_select[i] = bin_req && (bin_channel == 2'(i));
 
-    always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-      if (!core_rst_sync_n) begin
+    always_ff @(posedge core_clk or negedge core_rst_top_n) begin
+      if (!core_rst_top_n) begin
         cfg_valid_q[i]    <= 1'b0;
         arm_q[i]          <= 1'b0;
         window_q[i]       <= 1'b0;
@@ -418,6 +430,7 @@ module xta_top (
     // Words to the partition load only with their strobe
     xta_clock_gate u_config_gate (
       .clk     (core_clk),
+      .rst_n   (core_rst_top_n),
       .enable  (chan_cfg_valid[i]),
       .scan_en (scan_en),
       .gclk    (config_clk[i])
@@ -425,6 +438,7 @@ module xta_top (
 
     xta_clock_gate u_window_gate (
       .clk     (core_clk),
+      .rst_n   (core_rst_top_n),
       .enable  (win_valid[i]),
       .scan_en (scan_en),
       .gclk    (window_clk[i])
@@ -432,13 +446,14 @@ module xta_top (
 
     xta_clock_gate u_bin_gate (
       .clk     (core_clk),
+      .rst_n   (core_rst_top_n),
       .enable  (bin_select[i]),
       .scan_en (scan_en),
       .gclk    (bin_clk[i])
     );
 
-    always_ff @(posedge config_clk[i] or negedge core_rst_sync_n) begin
-      if (!core_rst_sync_n) begin
+    always_ff @(posedge config_clk[i] or negedge core_rst_top_n) begin
+      if (!core_rst_top_n) begin
         cfg_table_q[i] <= 1'b0;
         cfg_addr_q[i]  <= '0;
       end else begin
@@ -457,8 +472,8 @@ module xta_top (
 
     assign cfg_data_q[i] = config_word;
 
-    always_ff @(posedge window_clk[i] or negedge core_rst_sync_n) begin
-      if (!core_rst_sync_n) begin
+    always_ff @(posedge window_clk[i] or negedge core_rst_top_n) begin
+      if (!core_rst_top_n) begin
         lane_q[i]  <= '0;
         phase_q[i] <= 1'b0;
         first_q[i] <= 1'b0;
@@ -471,8 +486,8 @@ module xta_top (
       end
     end
 
-    always_ff @(posedge bin_clk[i] or negedge core_rst_sync_n) begin
-      if (!core_rst_sync_n) begin
+    always_ff @(posedge bin_clk[i] or negedge core_rst_top_n) begin
+      if (!core_rst_top_n) begin
         bin_index_q[i] <= '0;
       end else begin
         bin_index_q[i] <= bin_index;
@@ -645,6 +660,7 @@ module xta_top (
 
   xta_clock_gate u_deconv_gate (
     .clk     (core_clk),
+    .rst_n   (core_rst_top_n),
     .enable  (deconv_busy | bin_in_valid | ref_wr_valid | meas_abort),
     .scan_en (scan_en),
     .gclk    (deconv_clk)
@@ -654,7 +670,7 @@ module xta_top (
     .TAG_WIDTH (2)
   ) u_deconv (
     .clk          (deconv_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (core_rst_top_n),
     .flush        (meas_abort),
     .ref_wr_valid (ref_wr_valid),
     .ref_wr_addr  (ref_wr_addr),
@@ -684,6 +700,7 @@ module xta_top (
 
   xta_clock_gate u_db_gate (
     .clk     (core_clk),
+    .rst_n   (core_rst_top_n),
     .enable  (db_busy | product_valid | meas_abort),
     .scan_en (scan_en),
     .gclk    (db_clk)
@@ -693,7 +710,7 @@ module xta_top (
     .TAG_WIDTH (13)
   ) u_db (
     .clk         (db_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (core_rst_top_n),
     .flush       (meas_abort),
     .in_valid    (product_valid),
     .in_re       (product_re),
@@ -718,6 +735,7 @@ module xta_top (
 
   xta_clock_gate u_fill_gate (
     .clk     (core_clk),
+    .rst_n   (core_rst_top_n),
     .enable  (fill_busy | code_valid | meas_abort),
     .scan_en (scan_en),
     .gclk    (fill_clk)
@@ -725,7 +743,7 @@ module xta_top (
 
   xta_fill u_fill (
     .clk           (fill_clk),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (core_rst_top_n),
     .flush         (meas_abort),
     .in_valid      (code_valid),
     .in_code       (code),
@@ -748,7 +766,7 @@ module xta_top (
   // RESULT PACKETS
   xta_result u_result (
     .clk            (core_clk),
-    .rst_n          (core_rst_sync_n),
+    .rst_n          (core_rst_top_n),
     .scan_en        (scan_en),
     .res_word       (res_wr_data),
     .res_valid      (res_wr_valid),
