@@ -718,6 +718,7 @@ module xta_tb;
     for (int i = 0; i < 256; i++)
       shadow[i] = 32'd0;
     repeat (20) @(posedge fab_clk);
+    $asserton;
     #1;
     core_rst_n = 1'b1;
     #3;
@@ -2224,7 +2225,10 @@ module xta_tb;
   endtask
 
   // MAIN
+  // The design's assertions wait until the first reset has acted, since from a random start a
+  // register and the reset that clears it may both start wrong without an edge between them.
   initial begin
+    $assertoff;
     cmd_valid = 1'b0;
     cmd_data = 32'd0;
     res_ready = 1'b1;
