@@ -12,10 +12,3 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set scan_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}[at_mean_arrival core_clk] -max 0.0 $scan_controls
 set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 $scan_controls
-
-# RESET
-# With scan_mode free the port also reaches every register through the
-# stage's multiplexer, as it does in shift mode. That path keeps 40% of the
-# period (3.1 ns) for the partition's reset tree, so that repair builds a tree
-# and not a chain. The top's share of the shift bound is about 2 ns.
-set_input_delay {*}[at_mean_arrival core_clk] -max [expr {0.6 * $period}] [get_ports core_rst_n]

@@ -29,7 +29,7 @@ set_load 0.020 [all_outputs]
 # output buffer, about 1 ns. We give each side about twice its need, so the
 # top gets 75% of the period and the partition 25% (1.95 ns) each way.
 set outside_share 0.75
-set core_inputs [get_ports {core_rst_n adc_data* cfg_* ctl_arm ctl_window ctl_lane* ctl_phase ctl_first ctl_last ctl_transform ctl_abort bin_req bin_index* scan_in*}]
+set core_inputs [get_ports {adc_data* cfg_* ctl_arm ctl_window ctl_lane* ctl_phase ctl_first ctl_last ctl_transform ctl_abort bin_req bin_index* scan_in*}]
 set core_outputs [get_ports {ctl_busy ctl_exponent[*] bin_valid bin_re[*] bin_im[*] scan_out[*]}]
 
 source /opt/signoff/sdc.tcl
@@ -38,6 +38,14 @@ set_input_delay {*}$outside -max [expr {$outside_share * $period}] $core_inputs
 set_input_delay {*}$outside -min 0.0 $core_inputs
 set_output_delay {*}$outside -max [expr {$outside_share * $period}] $core_outputs
 set_output_delay {*}$outside -min 0.0 $core_outputs
+
+# RESET
+# The reset has no flop at its pin and reaches every register through its
+# own buffer tree (about 2 ns at the slow corner), so it keeps 40% of the
+# period (3.1 ns) inside the partition and the top's side gets 60%.
+set reset_share 0.6
+set_input_delay {*}$outside -max [expr {$reset_share * $period}] [get_ports core_rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]
 
 # SCAN
 # The chains end at scan_out, which only shift mode uses.
