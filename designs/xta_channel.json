@@ -2,7 +2,6 @@
   "top": "xta_channel",
   "files": [
     "rtl/xta_clock_gate.sv",
-    "rtl/xta_reset_stage.sv",
     "rtl/xta_sram_2p512x32.sv",
     "rtl/xta_sram_1p256x32.sv",
     "rtl/xta_twiddle_address.sv",
@@ -33,6 +32,7 @@
     "files": [
       "rtl/xta_sync.sv",
       "rtl/xta_reset_sync.sv",
+      "rtl/xta_reset_stage.sv",
       "rtl/xta_sram_1p512x32.sv",
       "rtl/xta_async_fifo.sv",
       "rtl/xta_fab_if.sv",

@@ -152,26 +152,14 @@ module xta_channel #(
   // Scan chains are stitched after synthesis
   assign scan_out = 4'd0;
 
-  // RESET
-  // The partition releases one stage after the top's synchronizer, in the same cycle as the top's
-  // core logic and the other partitions.
-  logic rst_n;
-
-  xta_reset_stage u_reset_stage (
-    .clk       (core_clk),
-    .rst_n_in  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (rst_n)
-  );
-
   // PORT INPUT REGISTERS
   // The sample word is taken on the capture clock, so an idle channel does not clock it
   always_ff @(posedge capture_clk) begin
     adc_word <= adc_data;
   end
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       cfg_valid_q <= 1'b0;
       arm_q       <= 1'b0;
       window_q    <= 1'b0;
@@ -199,7 +187,7 @@ module xta_channel #(
   // Configuration and bin-index words load only with their strobe
   xta_clock_gate u_gate_config (
     .clk     (core_clk),
-    .rst_n   (rst_n),
+    .rst_n   (core_rst_n),
     .enable  (cfg_valid),
     .scan_en (scan_en),
     .gclk    (config_clk)
@@ -207,7 +195,7 @@ module xta_channel #(
 
   xta_clock_gate u_gate_bin (
     .clk     (core_clk),
-    .rst_n   (rst_n),
+    .rst_n   (core_rst_n),
     .enable  (bin_req),
     .scan_en (scan_en),
     .gclk    (bin_clk)
@@ -228,7 +216,7 @@ module xta_channel #(
     .READOUT_CYCLES (READOUT_LATENCY + 1)
   ) u_ctrl (
     .clk                (core_clk),
-    .rst_n              (rst_n),
+    .rst_n              (core_rst_n),
     .cfg_valid          (cfg_valid_q),
     .cfg_table          (cfg_table_q),
     .cfg_addr           (cfg_addr_q),
@@ -259,7 +247,7 @@ module xta_channel #(
   // UNIT CLOCKS
   xta_clock_gate u_gate_capture (
     .clk     (core_clk),
-    .rst_n   (rst_n),
+    .rst_n   (core_rst_n),
     .enable  (capture_enable),
     .scan_en (scan_en),
     .gclk    (capture_clk)
@@ -267,7 +255,7 @@ module xta_channel #(
 
   xta_clock_gate u_gate_transform (
     .clk     (core_clk),
-    .rst_n   (rst_n),
+    .rst_n   (core_rst_n),
     .enable  (transform_enable),
     .scan_en (scan_en),
     .gclk    (transform_clk)
@@ -275,7 +263,7 @@ module xta_channel #(
 
   xta_clock_gate u_gate_readout (
     .clk     (core_clk),
-    .rst_n   (rst_n),
+    .rst_n   (core_rst_n),
     .enable  (readout_enable),
     .scan_en (scan_en),
     .gclk    (readout_clk)
@@ -284,7 +272,7 @@ module xta_channel #(
   // CAPTURE AND AVERAGING
   xta_capture u_capture (
     .clk          (capture_clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n),
     .adc_word     (adc_word),
     .window_start (window_start),
     .window_lane  (lane_q),
@@ -303,7 +291,7 @@ module xta_channel #(
 
   xta_average u_average (
     .clk          (capture_clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n),
     .arm          (arm_q),
     .clear        (arm_rise),
     .abort        (abort_q),
@@ -335,7 +323,7 @@ module xta_channel #(
     .BUTTERFLIES (BUTTERFLIES)
   ) u_transform (
     .clk      (transform_clk),
-    .rst_n    (rst_n),
+    .rst_n    (core_rst_n),
     .start    (transform_start),
     .abort    (abort_q),
     .max_mag  (max_mag),
@@ -359,7 +347,7 @@ module xta_channel #(
   // READOUT
   xta_readout u_readout (
     .clk       (readout_clk),
-    .rst_n     (rst_n),
+    .rst_n     (core_rst_n),
     .bin_req   (bin_req_q),
     .bin_index (bin_index_q),
     .a_en      (rdo_a_en),
@@ -423,7 +411,7 @@ module xta_channel #(
 
   xta_clock_gate u_gate_memory (
     .clk     (core_clk),
-    .rst_n   (rst_n),
+    .rst_n   (core_rst_n),
     .enable  (memory_enable),
     .scan_en (scan_en),
     .gclk    (memory_clk)
@@ -431,8 +419,8 @@ module xta_channel #(
 
   // BANK PIN REGISTERS
   // No unit writes on port B, so its write pins are tied off
-  always_ff @(posedge memory_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge memory_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       bank_a_en <= '0;
       bank_a_we <= '0;
       bank_b_en <= '0;
@@ -537,8 +525,8 @@ module xta_channel #(
     end
   end
 
-  always_ff @(posedge memory_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge memory_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       table_en <= 1'b0;
       table_we <= 1'b0;
     end else begin
@@ -567,8 +555,8 @@ module xta_channel #(
   );
 
   // PORT OUTPUT REGISTERS
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       bin_valid <= 1'b0;
       bin_re    <= '0;
       bin_im    <= '0;
@@ -583,9 +571,9 @@ module xta_channel #(
 
   // BANK CHECKS
   for (genvar b = 0; b < 4; b++) begin : g_bank_check
-    ports_apart : assert property (@(posedge core_clk) disable iff (!rst_n)
+    ports_apart : assert property (@(posedge core_clk) disable iff (!core_rst_n)
       !(bank_a_en[b] && bank_b_en[b] && bank_a_addr[b] == bank_b_addr[b]));
-    port_b_reads : assert property (@(posedge core_clk) disable iff (!rst_n)
+    port_b_reads : assert property (@(posedge core_clk) disable iff (!core_rst_n)
       !(next_b_en[b] && next_b_we[b]));
   end
 

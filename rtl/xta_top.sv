@@ -25,6 +25,7 @@ module xta_top (
   // RESETS
   logic core_rst_sync_n;
   logic core_rst_top_n;
+  logic [3:0] channel_rst_n;
   logic fab_rst_sync_n;
 
   xta_reset_sync u_core_reset_sync (
@@ -42,7 +43,7 @@ module xta_top (
   );
 
   // The top's core logic and each partition release one stage after the synchronizer, in the same
-  // cycle, each from a stage of its own.
+  // cycle, each from a stage of its own. The partitions' stages stand in g_channel.
   xta_reset_stage u_core_reset_stage (
     .clk       (core_clk),
     .rst_n_in  (core_rst_sync_n),
@@ -403,6 +404,13 @@ module xta_top (
   for (genvar i = 0; i < 4; i++) begin : g_channel
     assign bin_select[i] = bin_req && (bin_channel == 2'(i));
 
+    xta_reset_stage u_reset_stage (
+      .clk       (core_clk),
+      .rst_n_in  (core_rst_sync_n),
+      .scan_mode (scan_mode),
+      .rst_n_out (channel_rst_n[i])
+    );
+
     always_ff @(posedge core_clk or negedge core_rst_top_n) begin
       if (!core_rst_top_n) begin
         cfg_valid_q[i]    <= 1'b0;
@@ -511,7 +519,7 @@ module xta_top (
   // PARTITIONS
   xta_channel u_channel0 (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_sync_n),
+    .core_rst_n    (channel_rst_n[0]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[3:0]),
@@ -540,7 +548,7 @@ module xta_top (
 
   xta_channel u_channel1 (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_sync_n),
+    .core_rst_n    (channel_rst_n[1]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[7:4]),
@@ -569,7 +577,7 @@ module xta_top (
 
   xta_channel u_channel2 (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_sync_n),
+    .core_rst_n    (channel_rst_n[2]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[11:8]),
@@ -598,7 +606,7 @@ module xta_top (
 
   xta_channel u_channel3 (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_sync_n),
+    .core_rst_n    (channel_rst_n[3]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[15:12]),

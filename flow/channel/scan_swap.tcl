@@ -39,18 +39,41 @@ foreach inst $registers {
 }
 
 # CLOCK GATES
-# Synthesis ties the test enable of the gates that it inferred low.
+# Synthesis ties the test enable of the gates that it inferred low, and
+# those join scan_en. The gates of the RTL (u_cell) keep their own test
+# enable, which also holds them open in reset.
+proc tied_low {net} {
+    if {$net eq "NULL"} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && ![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set gates_joined 0
+set gates_kept 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
         continue
     }
     set enable [$inst findITerm SCE]
-    if {[$enable getNet] ne $scan_enable} {
+    set own [string match *u_cell [$inst getName]]
+    if {[tied_low [$enable getNet]]} {
+        if {$own} {
+            error "clock gate [$inst getName] has no test enable of its own"
+        }
         $enable disconnect
         $enable connect $scan_enable
         incr gates_joined
+    } elseif {$own} {
+        incr gates_kept
+    } else {
+        error "clock gate [$inst getName] of synthesis has a test enable of its own"
     }
 }
-puts [format "scan: %d registers swapped, test enable of %d clock gates joined to scan_en" \
-    [llength $registers] $gates_joined]
+puts [format "scan: %d registers swapped, test enable of %d clock gates joined to scan_en, %d kept" \
+    [llength $registers] $gates_joined $gates_kept]

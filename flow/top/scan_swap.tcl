@@ -24,17 +24,39 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK GATES
-# Synthesis ties the test enable of the gates that it inferred low.
+# Synthesis ties the test enable of the gates that it inferred low, and those join scan_en. The gates
+# of the RTL (u_cell) keep their own test enable, which also holds them open in reset.
+proc tied_low {net} {
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set joined 0
+set kept 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
   set enable [$inst findITerm SCE]
-  if {[$enable getNet] ne $scan_enable} {
+  set own [string match *u_cell [$inst getName]]
+  if {[tied_low [$enable getNet]]} {
+    if {$own} {
+      error "clock gate [$inst getName] has no test enable of its own"
+    }
     $enable disconnect
     $enable connect $scan_enable
     incr joined
+  } elseif {$own} {
+    incr kept
+  } else {
+    error "clock gate [$inst getName] of synthesis has a test enable of its own"
   }
 }
 
 remove_idle_ties
-puts "SCAN $swapped registers swapped, test enable of $joined clock gates joined to scan_en"
+puts "SCAN $swapped registers swapped, test enable of $joined clock gates joined to scan_en, $kept kept"

@@ -9,8 +9,7 @@ MODELS="-DFUNCTIONAL tb/models/sg13g2_slgcp_1.v
   $SRAM/RM_IHPSG13_1P_256x32_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 CHANNEL="rtl/xta_channel.sv rtl/xta_channel_ctrl.sv rtl/xta_capture.sv rtl/xta_average.sv
   rtl/xta_readout.sv rtl/xta_transform.sv rtl/xta_butterfly.sv rtl/xta_twiddle_map.sv
-  rtl/xta_twiddle_address.sv rtl/xta_clock_gate.sv rtl/xta_reset_stage.sv rtl/xta_sram_2p512x32.sv
-  rtl/xta_sram_1p256x32.sv"
+  rtl/xta_twiddle_address.sv rtl/xta_clock_gate.sv rtl/xta_sram_2p512x32.sv rtl/xta_sram_1p256x32.sv"
 THREADS=2
 
 bench() {
