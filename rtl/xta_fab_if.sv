@@ -2,6 +2,7 @@
 module xta_fab_if (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Command port
   input  logic [31:0] cmd_data,
@@ -63,7 +64,18 @@ module xta_fab_if (
   assign cut_new = ~cmd_fifo_active & ~cmd_header & ~cmd_dropping;
   assign cut_sent = out_free & offer & (offer_source == SOURCE_CUT) & (res_remaining == 16'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The framing counter loads only while a word is offered
+  logic count_clk;
+
+  xta_clock_gate u_count_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (cmd_valid),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_remaining <= '0;
     end else if (cmd_take) begin

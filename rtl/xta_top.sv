@@ -77,6 +77,7 @@ module xta_top (
   xta_fab_if u_fab_if (
     .clk             (fab_clk),
     .rst_n           (fab_rst_sync_n),
+    .scan_en         (scan_en),
     .cmd_data        (cmd_data),
     .cmd_valid       (cmd_valid),
     .cmd_ready       (cmd_ready),

@@ -110,6 +110,7 @@ module xta_streams_tb;
   xta_fab_if u_fab_if (
     .clk             (fab_clk),
     .rst_n           (fab_rst_n),
+    .scan_en         (1'b0),
     .cmd_data        (cmd_data),
     .cmd_valid       (cmd_valid),
     .cmd_ready       (cmd_ready),
