@@ -7,8 +7,11 @@ requirements added cases S1 to S4, and two changes made while the
 specification was written (A1, A2) were worked through the same way. The
 change of the clock structure for idle power was read in the same way, from
 the requirements and the specification alone, before its RTL was written
-(C1 to C11). Each row names the test or run that covers it. The fixes are in
-the specification.
+(C1 to C11). For release 1.2 the clock gates held open in reset and the
+reset release stages were read the same way, from the requirements and the
+specification alone, before the layout (G1 to G13). Each row names the test
+or run that covers it. The fixes are in the specification unless the row
+says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +162,68 @@ the specification.
      - minor
      - Not changed here, since it lies outside the clock structure. The goal is judged by the bench's figure (5,201 cycles).
      - ``FIGURE transform_cycles`` of the bench run ``workload``.
+   * - G1
+     - A register beneath a gate of synthesis whose enable is low in reset (OFFSET under ``cfg_valid_q``, for example) sees no clock edge through the reset. In an event-driven simulation from a random start whose reset settles without an edge it keeps its start value.
+     - serious
+     - Open. Only the gates of the RTL are held open. Tying the test enables of synthesis's gates to the reset term in layout would make the routed netlist differ from the synthesized one in reset, which the equivalence check forbids. The specification states the limit.
+     - Sign-off's gate simulation from three random starts and all ones at both levels; the release's open items.
+   * - G2
+     - A side's pointers clear at once on its reset, and the other side could take the jump of that pointer through its synchronizer before it sees the reset status, and read a stale word.
+     - serious
+     - None needed in the design. Each side takes the other's pointer through one register more than the status (``rd_gray_seen``, ``wr_gray_seen``, cleared while the other side is not seen alive), so the status arrives no later than the jump. The specification now says so.
+     - Bench runs ``reset_core``, ``reset_fab`` and ``reset_sweep``, which sweep minimum-length resets over the cycles of a command word's crossing.
+   * - G3
+     - A stage inside the partition would make its reset pin a synchronous input, with a recovery check at one flop and a one-flop synchronizer in the partition's crossing check.
+     - moderate
+     - The stages stand at the top, so the partition's pin clears every register as before, within its 40% share of the period.
+     - Partition sign-off timing and crossing check; flat timing of both modes.
+   * - G4
+     - A strobe in the first cycle after a partition's reset pin rises is not taken, and the partition interface does not say so.
+     - moderate
+     - The specification now says that the port registers take a strobe from the second edge after the pin rises, and that the top's first strobe comes later.
+     - Bench runs with an access in the first cycle after each reset.
+   * - G5
+     - With both resets released together, the extra core stage makes the fabric side usually leave reset first, and the outcome of a joint or overlapping reset is not given.
+     - moderate
+     - Each side's framing reacts to the other side's status as specified for a reset alone. Joint resets are tested with both release orders.
+     - Bench runs ``reset_both`` and the release-order runs of this release.
+   * - G6
+     - Until the fabric side sees a core reset, ``cmd_ready`` stays high, so a command completed in those cycles is lost, and an error that arises before the core side sees a fabric reset is lost with the waiting reply.
+     - moderate
+     - The specification now bounds the window (three cycles) and says that such an error is dropped.
+     - Bench reset runs in each cycle around a command's last word.
+   * - G7
+     - The release edges of the FIFO sides and the status synchronizers were not given, so a resent result packet could lose its header in a one-cycle skew.
+     - moderate
+     - The specification now lists every reset net with its clear, its release and the gates it holds open. A FIFO side stays clear while it does not see the other alive (a synchronous clear).
+     - Bench run ``reset_fab`` with a result packet cut in each of its cycles.
+   * - G8
+     - Reset assertion reaches every gate's test enable asynchronously, so a short clock pulse can pass at assertion, and the path to the gating checks needs a bound.
+     - moderate
+     - None in the design. Nothing beneath a gate survives its own domain's reset. The functional constraints bound every path from the reset ports at one period, gating checks included.
+     - Sign-off's timing of both modes.
+   * - G9
+     - Scan insertion that joins every gate's test enable to ``scan_en`` drops the reset term, and a FIFO side's derived clear could act during shift.
+     - serious
+     - The layout's scan step now keeps the test enable of the RTL's gates and stops on one that has none. The FIFO sides' clear on the other side's status is synchronous, so shift is safe.
+     - The scan step's count (6 gates kept in the partition, 24 at the top) and its stop; ``make check-scan-channel check-scan-top``.
+   * - G10
+     - A random-start test of one reset alone is undefined, and the banks see random accesses while the gates are open in reset.
+     - minor
+     - The bench starts both resets from time zero and applies each alone later, from the state that traffic leaves. Memory contents are undefined after a reset.
+     - Bench reset runs from a random start.
+   * - G11
+     - Release is on the third or the fourth edge after the port rises, not exactly the third.
+     - minor
+     - Wording corrected.
+     - Bench reset sweeps over the clock phase.
+   * - G12
+     - The minimum length was derived from the time to see a reset, where the condition is the order of clearing and release, and the shift-path sum was off by 0.3 ns and left out the top's own tree.
+     - minor
+     - The derivation now gives the order (at least about 25 ns for a core reset and 21 ns for a fabric reset against 160 ns) and the corrected sum.
+     - Bench runs at the minimum length; flat timing in shift mode.
+   * - G13
+     - Some wording lagged the change (SRAM clock edges in reset, the domain of the result FIFO's memory gate), and a block held in reset now clocks every gate.
+     - minor
+     - Wording corrected. The integration notes give the power while the block is held in reset.
+     - None needed.

@@ -554,26 +554,38 @@ Resets
 
 ``core_rst_n`` and ``fab_rst_n`` are active low, asserted asynchronously and
 released through a two-stage synchronizer in their own domain. The top
-distributes the synchronized core reset to the partitions, and each
-partition and the top's own core logic release it through a stage of their
-own (``xta_reset_stage``): one flop, cleared asynchronously by the
+releases the synchronized core reset through five stages of
+``xta_reset_stage``, one for each partition (``g_channel[i].u_reset_stage``,
+driving ``u_channelI.core_rst_n``) and one for its own core logic
+(``u_core_reset_stage``). A stage is one flop, cleared asynchronously by the
 synchronized reset and set on the next edge of ``core_clk``. So every core
 register, in all four channels and the top, leaves reset on the same edge,
-the third after ``core_rst_n`` rises. The fabric domain has no partition and
-no stage.
+the third after the synchronizer's first flop takes the rising
+``core_rst_n`` (the third or the fourth after the port rises, since the port
+is asynchronous). The fabric domain has no partition and no stage. A
+partition's port registers take a strobe from the second edge after their
+reset pin rises, and the top's first strobe comes later than that, because
+the top's drivers leave reset on the same edge.
 
-The stages split the core reset's distribution at the partition boundary.
-The synchronizer drives five flops (the four partitions' stages and the
-top's), and each stage drives its own level's registers with a whole period
-to spare, so the net of about 16,000 clears (3,000 in each partition, 4,000 in
-the top) is no longer one net across the die that repair builds into a chain of buffers. In ``shift`` mode
-``scan_mode`` bypasses the synchronizer and every stage, so the port reaches
-every register through two multiplexers and the buffer trees. That path is
-bounded at one functional period (7.8 ns). We expect about 0.5 ns for the
-port buffer and the synchronizer's multiplexer, 1.2 ns of buffered wire to
-the farthest partition pin (1.9 mm), 0.3 ns for the stage's multiplexer and
-about 2 ns for a partition's tree of 3,000 clears, which leaves about 3.5 ns
-against 2.5 ns in release 1.0.
+The stages split the core reset's distribution by partition. The
+synchronizer drives five flops, and each stage drives one partition pin or
+the top's own registers with a whole period to spare, so the net of about
+16,000 clears (3,000 in each partition, 4,000 in the top) is no longer one
+net across the die that repair builds into a chain of buffers. The stages
+stand at the top and not inside the partitions, so that a partition's
+registers keep their clear from the partition's reset pin, which synthesis
+takes as a reset when it infers clock gates. In ``shift`` mode ``scan_mode``
+bypasses the synchronizer and every stage, so the port reaches every
+register through two multiplexers and the buffer trees. That path is
+bounded at one functional period (7.8 ns) by the shift constraints'
+``set_max_delay`` on both reset ports, the same bound as in ``func``, so that
+layout builds the reset one tree for both modes. We expect about 0.5 ns for
+the port buffer and the synchronizer's multiplexer, 0.3 ns for the stage's
+multiplexer, 1.2 ns of buffered wire to the farthest partition pin (1.9 mm)
+and about 2 ns for a partition's tree of 3,000 clears, 4.0 ns in all, which
+leaves about 3.5 ns after the clear's recovery time, against 2.5 ns in
+release 1.0. The top's own 4,000 clears lie along the 3.7 mm strip and are
+reached from its middle, so they need about as much.
 
 Each reset must be held low for at least 16 cycles of ``core_clk`` and 16
 cycles of ``fab_clk`` (160 ns). Assertion reaches every register at once,
@@ -583,7 +595,9 @@ is set by what must see the reset and clear in response:
 * the other domain sees a reset through the status synchronizer of its FIFO
   sides, within three of its own cycles, and clears its FIFO pointers in the
   next, four cycles in all (40 ns for the fabric side, 31 ns for the core
-  side);
+  side). The pointer that the other side clears crosses through one stage
+  more than the status, so the status arrives no later than the pointer's
+  jump to zero and no stale word is taken;
 * the core side's status stays low until its stage releases, three
   ``core_clk`` edges after the port, so a core reset of any length is seen
   for at least three more cycles;
@@ -592,12 +606,45 @@ is set by what must see the reset and clear in response:
   with it, and every clock gate is then open for the next edge (Clock
   structure), so every register is clear by the second edge.
 
-The longest of these is four cycles of the slower clock, so 16 cycles of
-each leave four times that.
+The condition that sets a minimum is an order: the other side must have
+cleared its pointers before this side leaves reset, or this side would take
+the other's stale pointer. A core reset releases two or three core cycles
+after the port and the fabric side has cleared within 40 ns, so the core
+reset must last at least about 25 ns. A fabric reset releases one or two
+fabric cycles after the port and the core side has cleared within 31 ns, so
+it must last at least about 21 ns. The longest of these needs is four cycles
+of the slower clock, so 16 cycles of each leave four times that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset net
+     - Cleared by
+     - Released
+     - Gates held open
+   * - synchronizer outputs, each domain
+     - its port
+     - second edge of its clock after the port rises
+     - none
+   * - ``u_core_reset_stage``, ``g_channel[i].u_reset_stage``
+     - the core synchronizer
+     - third core edge
+     - every core gate of the top and of partition ``i``
+   * - fabric registers
+     - the fabric synchronizer
+     - second fabric edge
+     - the fabric gates, the command FIFO's memory gate
+   * - a FIFO side's pointers and status flag
+     - its own domain's reset
+     - with that domain, then held clear while the other side's status is low (a synchronous clear)
+     - the FIFO memory gate of the writing side
 
 A reset of either domain alone clears both sides of both FIFOs. While a
 domain, or the FIFO behind a port, is in reset, ``cmd_ready`` is low and no
-new word is offered on ``res_data``.
+new word is offered on ``res_data``. The fabric side learns of a core reset
+within three ``fab_clk`` cycles, so ``cmd_ready`` falls within three cycles of
+the assertion, and an error that arises in the core side before it sees a
+fabric reset is dropped with the reply that waits.
 
 *Core reset alone.* The fabric side keeps the framing of both streams. It
 sees a core reset within three ``fab_clk`` cycles of its assertion. It drops
@@ -636,7 +683,7 @@ configuration and bin gates, which stand beside those registers.
    * - ``core_clk``, ``core_rst_n``
      - in
      - 1
-     - clock, synchronized reset from the top, released through the partition's own stage
+     - clock, synchronized reset from the top, released through the partition's own stage at the top
    * - ``scan_en``, ``scan_mode``
      - in
      - 1
@@ -902,7 +949,8 @@ that enable, and a read-data register loads under its read-done flag, which
 follows a held read enable by one cycle. So the gate is open at every edge at
 which a register beneath it would change, and the function is that of an
 ungated clock. The SRAMs share the gate, so all five see the edges of any
-access in flight, three for a single read, and none while no access is.
+access in flight, three for a single read, and none while no access is,
+except in reset, when the gate is open.
 Synthesis gates the read-data registers under the memory gate by their
 read-done flag and builds no multiplexer for that enable, so nothing stands
 between a read port and its flop.
