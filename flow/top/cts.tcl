@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source flow/unloaded.tcl
+source flow/clock_roots.tcl
 read_db $::env(RESULTS)/3_place.odb
 read_sdc $::env(SDC_FLOW)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -9,7 +10,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too. Useful skew is held to 0.5 ns, which the SRAM read
 # paths need, so that the flops at the ports stay near the mean arrival that their budgets count from.
-clock_tree_synthesis -sink_clustering_size 8 -useful_skew 0.5 -max_skew 0.5
+clock_tree_synthesis -sink_clustering_size 8 -useful_skew 0.5 -max_skew 0.5 -root_buf sg13g2_inv_4
+
+# CLOCK ROOTS AT THE PINS
+# Left to itself the tree builder took an sg13g2_inv_8 (21 fF) for each root and set that of fab_clk
+# 150 um from its pin, which loaded the chip's tree with 45 fF. An sg13g2_inv_4 (11 fF) at each pin
+# keeps the load near 12 fF. A buffer root would cost the inverting trunk a stage (0.16 ns on core_clk).
+set clock_ports {core_clk fab_clk}
+place_clock_roots $clock_ports
+detailed_placement
+check_clock_roots $clock_ports 15
 estimate_parasitics -placement
 
 # SRAM CLOCK LEAD
@@ -54,8 +64,13 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 report_clock_skew -digits 3
+foreach port $clock_ports {
+  report_net -digits 4 -corner slow $port
+  report_net -digits 4 -corner fast $port
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 check_unloaded_drivers "clock tree"
+check_clock_roots $clock_ports 15
 write_db $::env(RESULTS)/4_cts.odb
 write_def $::env(RESULTS)/4_cts.def
