@@ -308,3 +308,12 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - DRC and LVS PASS at both levels
      - 477,619 um2 cells at the top, 62.7%
+   * - `122 <122-clock-roots.rst>`_
+     - top
+     - clock tree: roots of both clock trees at their pins, load of each clock pin 11 to 13 fF
+     - 0.434 (clock tree)
+     - 0
+     - 0.096 (clock tree)
+     - \-
+     - not run
+     - \-
