@@ -28,8 +28,8 @@ to 65% full. The wire to it adds 18 fF in the placement estimate and 24 fF
 in the routed SPEF. Release 1.0's figures fit an ``sg13g2_buf_8`` (8.0 to
 9.2 fF) at each pin. The builder was run again on the same placement with
 other roots. Inverting roots it places away from the pin (an ``inv_8``
-forced as root stood 41 um and 223 um off, and without timing 46 and
-154 um), buffers right at it. Why it chose the inverter in this release and
+forced as root stood 41 um and 225 um off, and without timing 114 and
+169 um), buffers right at it. Why it chose the inverter in this release and
 not in release 1.0 was not found, since no database of release 1.0 is left.
 
 The tree is now built with an ``sg13g2_inv_4`` root (``-root_buf``), which
