@@ -6,6 +6,11 @@ read_db $out/2_floorplan.odb
 read_sdc $::env(SDC)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# RESET NET
+# Found before placement's repair splits it, and built as a tree once the clears stand.
+source flow/reset_tree.tcl
+set reset_nets [reset_nets 64]
+
 # GLOBAL PLACEMENT
 # The core is 62% full by design, so the density target leaves the placer
 # some room to spread around the busy pin edges of the banks.
@@ -15,6 +20,12 @@ global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
 if {[info exists ::env(POST_GLOBAL_PLACE_TCL)] && $::env(POST_GLOBAL_PLACE_TCL) ne ""} {
     source $::env(POST_GLOBAL_PLACE_TCL)
 }
+
+# RESET TREE
+foreach net $reset_nets {
+    build_reset_tree $net sg13g2_buf_4 sg13g2_buf_8 8
+}
+global_connect
 
 # PORT BUFFERS
 # The layout constraints leave the scan controls free, so buffer_ports takes

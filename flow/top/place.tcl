@@ -6,10 +6,21 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# RESET NETS
+# Found before placement's repair splits them, and built as trees once the clears stand.
+source flow/reset_tree.tcl
+set reset_nets [reset_nets 64]
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# RESET TREES
+foreach net $reset_nets {
+  build_reset_tree $net sg13g2_buf_4 sg13g2_buf_8 8
+}
+global_connect
 
 # PORT BUFFERS
 # Later repair must keep a buffer between every port and its logic, so the nets at the ports stay as
