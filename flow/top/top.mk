@@ -39,7 +39,10 @@ TOP_PLACE_SETTINGS := SLEW_MARGIN=20 CAP_MARGIN=20 PLACE_DENSITY=0.70 MIN_ROUTIN
 # Sign-off's extraction read the routed setup slack up to 0.25 ns worse than the flow's estimate, so
 # repair aims that far above zero. The repair on routes aims higher, because the slow corner's
 # extraction read the deconvolution's multiplier paths over 0.2 ns slower than the flow's (run 118).
-TOP_CTS_SETTINGS := SETUP_MARGIN=0.25 HOLD_MARGIN=0.1 ECO_SETUP_MARGIN=0.5 TOP_SRAM=$(TOP_SRAM)
+TOP_CTS_SETTINGS := SETUP_MARGIN=0.25 HOLD_MARGIN=0.1 TOP_SRAM=$(TOP_SRAM)
+# Sign-off times the slow corner with 12% more capacitance than the flow's nominal extraction, which
+# took up to 0.26 ns from the top's command decode paths, so the repair on routes aims that much higher.
+TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=0.75
 
 TOP_ENV := THREADS=$(TOP_THREADS) FLOW_DIR=$(TOP_FLOW) RESULTS=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) \
   TECH_LEF=$(word 1,$(TOP_LEFS)) SC_LEF=$(word 2,$(TOP_LEFS)) MACRO_LEFS="$(wordlist 3,9,$(TOP_LEFS))" \
@@ -63,7 +66,7 @@ $(TOP_BUILD)/floorplan.stamp: top-always | $(TOP_BUILD)/1_synth.v
 	$(call top_stamp,$(TOP_BUILD)/1_synth.v $(TOP_LEFS) $(TOP_LIBS) $(addprefix $(TOP_FLOW)/,load.tcl floorplan.tcl scan_swap.tcl tracks.tcl pdn.tcl) signoff/xta_top.toml,$(TOP_FLOORPLAN_SETTINGS))
 
 $(TOP_BUILD)/place.stamp: top-always | $(TOP_BUILD)/2_floorplan.odb
-	$(call top_stamp,$(TOP_BUILD)/2_floorplan.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(addprefix $(TOP_FLOW)/,load.tcl place.tcl scan_stitch.tcl) flow/scan_ends.tcl flow/unloaded.tcl,$(TOP_PLACE_SETTINGS))
+	$(call top_stamp,$(TOP_BUILD)/2_floorplan.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(addprefix $(TOP_FLOW)/,load.tcl place.tcl scan_stitch.tcl) flow/scan_ends.tcl flow/unloaded.tcl flow/reset_tree.tcl,$(TOP_PLACE_SETTINGS))
 
 $(TOP_BUILD)/cts.stamp: top-always | $(TOP_BUILD)/3_place.odb
 	$(call top_stamp,$(TOP_BUILD)/3_place.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/cts.tcl flow/unloaded.tcl flow/clock_roots.tcl,$(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS))
@@ -75,7 +78,7 @@ $(TOP_BUILD)/route.stamp: top-always | $(TOP_BUILD)/5_1_grt.odb
 	$(call top_stamp,$(TOP_BUILD)/5_1_grt.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/route.tcl,$(TOP_PLACE_SETTINGS))
 
 $(TOP_BUILD)/eco.stamp: top-always | $(TOP_BUILD)/5_2_route.odb
-	$(call top_stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(TOP_FLOW)/load.tcl tools/top_eco.tcl flow/unloaded.tcl,$(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS))
+	$(call top_stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(TOP_FLOW)/load.tcl tools/top_eco.tcl flow/unloaded.tcl,$(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS) $(TOP_ECO_SETTINGS))
 
 $(TOP_BUILD)/final.stamp: top-always | $(TOP_BUILD)/5_3_eco.odb
 	$(call top_stamp,$(TOP_BUILD)/5_3_eco.odb $(TOP_SDC_FUNC) $(TOP_LIBS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/final.tcl,)
@@ -129,7 +132,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/route.stamp
 # REPAIR ON ROUTES AND FILL
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/eco.stamp
 	@mkdir -p $(TOP_BUILD)/logs
-	$(TOP_ENV) $(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS) $(PNR) tools/top_eco.tcl > $(TOP_BUILD)/logs/5_3_eco.log 2>&1
+	$(TOP_ENV) $(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS) $(TOP_ECO_SETTINGS) $(PNR) tools/top_eco.tcl > $(TOP_BUILD)/logs/5_3_eco.log 2>&1
 
 # FINAL DATABASE AND GDS
 final-top: $(TOP_BUILD)/6_final.gds
