@@ -20,6 +20,8 @@ report_violations "routed"
 # REPAIR ON ROUTES
 # Sign-off's extraction reads some long paths slower than this one, so the repair aims above the
 # margins of the earlier steps. Each round reroutes the nets that it touched and is taken back if it loses.
+# The top has half its area free, so repair may spend area on the period.
+set_opt_config -area_per_period 20
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
   -extract_args [list -ext_model_file $rules] \
   -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
