@@ -896,8 +896,13 @@ gate simulation). With every gate open, each register sees a clock edge
 while its clear is held. The reset term goes to the test enable and not to
 the functional enable, so the enable paths keep their timing. The
 configuration and bin gates have only about 0.8 ns to spare there. Synthesis's own
-gates keep a multiplexer beside a gate that the reset holds open wherever
-their enable is unknown in reset. The release of the reset closes the gates
+gates take ``scan_en`` alone as their test enable (layout joins them to it).
+Where a gate's enable is unknown in reset, synthesis keeps a multiplexer
+beside a gate that the reset holds open. Where the enable is low in reset,
+the registers beneath see no edge through the reset, so in an event-driven
+simulation from a random start without a reset edge they keep their start
+until the enable first rises. Holding those gates open too would make the
+routed netlist differ from the synthesized one in reset. The release of the reset closes the gates
 on the following edge, a whole period after the stage's clock, so the
 gating check has a full cycle.
 
