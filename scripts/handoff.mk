@@ -13,6 +13,30 @@ HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist
 HANDOFF_DB_xta_channel := $(CHANNEL)/6_final.odb
 HANDOFF_DB_xta_top := $(TOP_BUILD)/6_final.odb
+HANDOFF_NETLIST_xta_channel := $(CHANNEL)/6_final.v
+HANDOFF_NETLIST_xta_top := $(TOP_BUILD)/6_final.v
+HANDOFF_STA := sta -no_init -no_splash -threads 1 -exit
+
+# LIBRARIES
+# The kit's views of each level at a corner, and with them for the top the
+# partition's view of the mode. The SRAM's fast view is characterised at -55 C.
+HANDOFF_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+HANDOFF_SRAMS_xta_channel := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+HANDOFF_SRAMS_xta_top := RM_IHPSG13_1P_512x32_c2_bm_bist
+HANDOFF_SRAM_CORNER_slow_1p08V_125C := slow_1p08V_125C
+HANDOFF_SRAM_CORNER_typ_1p20V_25C := typ_1p20V_25C
+HANDOFF_SRAM_CORNER_fast_1p32V_m40C := fast_1p32V_m55C
+HANDOFF_PARTITION_VIEW_func = $(CHANNEL)/views/xta_channel_$(1).lib
+HANDOFF_PARTITION_VIEW_shift = $(HANDOFF_WORK)/xta_channel/xta_channel_shift_$(1).lib
+
+# $(call handoff_libs,LEVEL,CORNER,MODE)
+handoff_libs = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$(2).lib \
+  $(foreach sram,$(HANDOFF_SRAMS_$(1)),$(HANDOFF_KIT)/lib/$(sram)_$(HANDOFF_SRAM_CORNER_$(2)).lib) \
+  $(if $(filter xta_top,$(1)),$(call HANDOFF_PARTITION_VIEW_$(3),$(2)))
+HANDOFF_LEFS_xta_channel := $(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef $(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach sram,$(HANDOFF_SRAMS_xta_channel),$(HANDOFF_KIT)/lef/$(sram).lef)
+HANDOFF_LEFS_xta_top := $(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef $(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach sram,$(HANDOFF_SRAMS_xta_top),$(HANDOFF_KIT)/lef/$(sram).lef) $(CHANNEL)/views/xta_channel.lef
 
 .PHONY: handoff handoff-check views-top handoff-cases
 
@@ -67,17 +91,63 @@ define top_view
 	  > $(HANDOFF_TOP_VIEWS)/6_view_$(HANDOFF_ROLE_$(1)).log 2>&1 || { tail -20 $(HANDOFF_TOP_VIEWS)/6_view_$(HANDOFF_ROLE_$(1)).log; exit 1; }
 endef
 
+# SHIFT MODELS
+# Each level's timing model of the shift mode, one corner a session, from the
+# shift constraints without the input drivers, as the functional views are
+# written. The top's model takes the partition's shift model.
+HANDOFF_MODELS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(level)/$(level)_shift_$(corner).lib))
+
+define handoff_model
+$(HANDOFF_WORK)/$(1)/shift_$(2).model.stamp: $(HANDOFF_WORK)/$(1)/$(1)_$(2).spef $(if $(filter xta_top,$(1)),$(call HANDOFF_PARTITION_VIEW_shift,$(2))) top-always
+	$$(call top_stamp,$(HANDOFF_DB_$(1)) $(HANDOFF_WORK)/$(1)/$(1)_$(2).spef constraints/$(1).shift.sdc scripts/handoff_model.tcl \
+	  $(HANDOFF_LEFS_$(1)) $(call handoff_libs,$(1),$(2),shift),$(1)_shift_$(2))
+
+$(HANDOFF_WORK)/$(1)/$(1)_shift_$(2).lib: $(HANDOFF_WORK)/$(1)/shift_$(2).model.stamp
+	LIBRARY=$(1)_shift_$(2) MODEL=$$@ DB=$(HANDOFF_DB_$(1)) SDC=constraints/$(1).shift.sdc SPEF=$(HANDOFF_WORK)/$(1)/$(1)_$(2).spef \
+	  LEFS="$(HANDOFF_LEFS_$(1))" LIBS="$(strip $(call handoff_libs,$(1),$(2),shift))" $$(PNR) scripts/handoff_model.tcl \
+	  > $(HANDOFF_WORK)/$(1)/6_shift_view_$(HANDOFF_ROLE_$(2)).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/6_shift_view_$(HANDOFF_ROLE_$(2)).log; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(level),$(corner)))))
+
+# STANDALONE CONSTRAINTS
+# Each level's SDC of each mode with every port budget counted from the clock
+# pin of one register, the one nearest the mean clock arrival at all three
+# corners, written from the final netlist and its parasitics in one session.
+# The session also keeps the timer's own account of the constraints and the
+# slack of every endpoint, which the read-back compares.
+HANDOFF_MODES := func shift
+HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level)/$(level).$(mode).sdc))
+
+# $(call handoff_sdc_inputs,LEVEL,MODE)
+handoff_sdc_inputs = $(HANDOFF_NETLIST_$(1)) constraints/$(1).$(2).sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/$(1)_$(corner).spef $(call handoff_libs,$(1),$(corner),$(2)))
+
+define handoff_sdc
+$(HANDOFF_WORK)/$(1)/$(2).sdc.stamp: $(call handoff_sdc_inputs,$(1),$(2)) top-always
+	$$(call top_stamp,$(call handoff_sdc_inputs,$(1),$(2)) scripts/handoff_sdc.tcl /opt/signoff/sdc.tcl,$(1).$(2))
+
+$(HANDOFF_WORK)/$(1)/$(1).$(2).sdc: $(HANDOFF_WORK)/$(1)/$(2).sdc.stamp
+	LEVEL=$(1) SDC=constraints/$(1).$(2).sdc NETLIST=$(HANDOFF_NETLIST_$(1)) TARGET=$$@ REFERENCE=$(HANDOFF_WORK)/$(1)/reference_$(2) \
+	  $(foreach corner,$(HANDOFF_CORNERS),SPEF_$(HANDOFF_ROLE_$(corner))=$(HANDOFF_WORK)/$(1)/$(1)_$(corner).spef \
+	  LIBS_$(HANDOFF_ROLE_$(corner))="$(strip $(call handoff_libs,$(1),$(corner),$(2)))") \
+	  $(HANDOFF_STA) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/sdc_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/sdc_$(2).log; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+.SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(level)/shift_$(corner).model.stamp) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level)/$(mode).sdc.stamp))
+
 # COPIES
-# Every level hands over its layout, abstract, timing views, netlist,
-# parasitics and both modes' constraints. The constraints are the project's
-# own, which source the sign-off helper for their port budgets.
+# Every level hands over its layout, abstract, timing views of both modes,
+# netlist, parasitics and both modes' standalone constraints.
 handoff_files = $(2)/6_final.gds:$(1).gds $(3)/$(1).lef:$(1).lef $(2)/6_final.v:$(1).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(3)/$(1)_$(corner).lib:$(1)_$(corner).lib \
+    $(HANDOFF_WORK)/$(1)/$(1)_shift_$(corner).lib:$(1)_shift_$(corner).lib \
     $(HANDOFF_WORK)/$(1)/$(1)_$(corner).spef:$(1)_$(corner).spef) \
-  constraints/$(1).func.sdc:$(1).func.sdc constraints/$(1).shift.sdc:$(1).shift.sdc
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)/$(1).$(mode).sdc:$(1).$(mode).sdc)
 HANDOFF_FILES_xta_channel := $(call handoff_files,xta_channel,$(CHANNEL),$(CHANNEL)/views)
 HANDOFF_FILES_xta_top := $(call handoff_files,xta_top,$(TOP_BUILD),$(HANDOFF_TOP_VIEWS))
-HANDOFF_MADE := views-top $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(level)/$(level)_$(corner).spef))
+HANDOFF_MADE := views-top $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(level)/$(level)_$(corner).spef)) \
+  $(HANDOFF_MODELS) $(HANDOFF_SDCS)
 
 handoff: $(HANDOFF_MADE) | $(HANDOFF_LAYOUTS)
 	@for level in $(HANDOFF_LEVELS); do rm -rf $(HANDOFF)/$$level; mkdir -p $(HANDOFF)/$$level; done
@@ -89,13 +159,17 @@ handoff: $(HANDOFF_MADE) | $(HANDOFF_LAYOUTS)
 
 # READ-BACK
 # Every view is read once by the tool that will use it: LEF, Liberty, netlist,
-# SPEF and SDC by the timer, the GDS by KLayout. HANDOFF and the log folders
-# take a faulty copy (tests/cases/handoff).
+# SPEF and SDC by the timer, the GDS by KLayout. Each SDC is also read in a
+# plain timer session with the hand-off folders and the kit alone, and timed
+# against the project's SDC. HANDOFF and the log folders take a faulty copy
+# (tests/cases/handoff).
 HANDOFF_CHANNEL_VIEW_LOGS ?= $(CHANNEL)/logs
 HANDOFF_TOP_VIEW_LOGS ?= $(HANDOFF_TOP_VIEWS)
-HANDOFF_READS := $(foreach role,slow typ fast,$(foreach level,$(HANDOFF_LEVELS),netlist.$(level).$(role).func abstract.$(level).$(role).func)) \
-  $(foreach role,slow fast,$(foreach level,$(HANDOFF_LEVELS),netlist.$(level).$(role).shift))
-HANDOFF_CHECKS ?= files netlist views gds $(addprefix read.,$(HANDOFF_READS))
+HANDOFF_SHIFT_VIEW_LOGS ?= $(HANDOFF_WORK)
+HANDOFF_READS := $(foreach mode,$(HANDOFF_MODES),$(foreach role,slow typ fast,$(foreach level,$(HANDOFF_LEVELS),\
+  netlist.$(level).$(role).$(mode) abstract.$(level).$(role).$(mode))))
+HANDOFF_SDC_READS := $(foreach mode,$(HANDOFF_MODES),$(foreach role,slow typ fast,$(foreach level,$(HANDOFF_LEVELS),$(level).$(role).$(mode))))
+HANDOFF_CHECKS ?= files netlist views gds $(addprefix read.,$(HANDOFF_READS)) $(addprefix sdc.,$(HANDOFF_SDC_READS))
 HANDOFF_READ := openroad -no_init -no_splash -threads 1 -exit scripts/handoff_read.tcl
 HANDOFF_LOGS := $(HANDOFF_WORK)/check
 
@@ -107,7 +181,8 @@ handoff-check:
 	if [ $$failed -ne 0 ]; then echo "HANDOFF FAIL: $$failed of $(words $(HANDOFF_CHECKS)) checks failed"; exit 1; fi; \
 	echo "HANDOFF PASS: $(words $(HANDOFF_CHECKS)) checks"
 
-.PHONY: handoff-check-files handoff-check-netlist handoff-check-views handoff-check-gds $(addprefix handoff-check-read.,$(HANDOFF_READS))
+.PHONY: handoff-check-files handoff-check-netlist handoff-check-views handoff-check-gds $(addprefix handoff-check-read.,$(HANDOFF_READS)) \
+  $(addprefix handoff-check-sdc.,$(HANDOFF_SDC_READS))
 
 handoff-check-files:
 	@missing=0; \
@@ -126,9 +201,13 @@ handoff-check-views:
 	@for corner in $(HANDOFF_CORNERS); do \
 	  role=$$(echo $$corner | cut -d_ -f1); \
 	  tclsh scripts/handoff_views.tcl $(HANDOFF)/xta_channel/xta_channel_$$corner.lib \
-	    $(HANDOFF_CHANNEL_VIEW_LOGS)/6_view_$$role.log $$role || exit 1; \
+	    $(HANDOFF_CHANNEL_VIEW_LOGS)/6_view_$$role.log $$role func || exit 1; \
 	  tclsh scripts/handoff_views.tcl $(HANDOFF)/xta_top/xta_top_$$corner.lib \
-	    $(HANDOFF_TOP_VIEW_LOGS)/6_view_$$role.log $$role || exit 1; \
+	    $(HANDOFF_TOP_VIEW_LOGS)/6_view_$$role.log $$role func || exit 1; \
+	  for level in $(HANDOFF_LEVELS); do \
+	    tclsh scripts/handoff_views.tcl $(HANDOFF)/$$level/$${level}_shift_$$corner.lib \
+	      $(HANDOFF_SHIFT_VIEW_LOGS)/$$level/6_shift_view_$$role.log $$role shift || exit 1; \
+	  done; \
 	done
 
 handoff-check-gds:
@@ -145,6 +224,17 @@ $(addprefix handoff-check-read.,$(HANDOFF_READS)): handoff-check-read.%:
 	  grep -E '^(read|FAIL) |^\[ERROR' $(HANDOFF_LOGS)/$*.log; \
 	  if ! grep -q '^read ' $(HANDOFF_LOGS)/$*.log; then \
 	    grep -q '^FAIL ' $(HANDOFF_LOGS)/$*.log || echo "FAIL  read  $*: no result, see $(HANDOFF_LOGS)/$*.log"; status=1; \
+	  fi; \
+	  exit $$status
+
+$(addprefix handoff-check-sdc.,$(HANDOFF_SDC_READS)): handoff-check-sdc.%:
+	@mkdir -p $(HANDOFF_LOGS)/sdc.$*
+	@LEVEL=$(word 1,$(subst ., ,$*)) CORNER=$(word 2,$(subst ., ,$*)) MODE=$(word 3,$(subst ., ,$*)) \
+	  HANDOFF=$(HANDOFF) REFERENCE=$(HANDOFF_WORK)/$(word 1,$(subst ., ,$*))/reference_$(word 3,$(subst ., ,$*)) \
+	  OUT=$(HANDOFF_LOGS)/sdc.$* $(HANDOFF_STA) scripts/handoff_sdc_read.tcl > $(HANDOFF_LOGS)/sdc.$*.log 2>&1; status=$$?; \
+	  grep -E '^(sdc|FAIL) |^Error' $(HANDOFF_LOGS)/sdc.$*.log; \
+	  if ! grep -q '^sdc ' $(HANDOFF_LOGS)/sdc.$*.log; then \
+	    grep -q '^FAIL ' $(HANDOFF_LOGS)/sdc.$*.log || echo "FAIL  sdc  $*: no result, see $(HANDOFF_LOGS)/sdc.$*.log"; status=1; \
 	  fi; \
 	  exit $$status
 

@@ -72,6 +72,8 @@ set srams [dict get {
     xta_top {RM_IHPSG13_1P_512x32_c2_bm_bist}
 } $level]
 set netlist [view $folder/$level.v]
+set model [expr {$mode eq "shift" ? "${level}_shift_$corner" : "${level}_$corner"}]
+set partition_model [expr {$mode eq "shift" ? "xta_channel_shift_$corner" : "xta_channel_$corner"}]
 
 if {[catch {
 
@@ -84,14 +86,14 @@ if {[catch {
 
         # NETLIST
         # The level as chip integration links it, with the partition by its
-        # own abstract and timing view.
+        # own abstract and timing view of the mode.
         foreach sram $srams {
             read_lef $sram_dir/lef/$sram.lef
             read_liberty $sram_dir/lib/${sram}_$sram_corner.lib
         }
         if {$level eq "xta_top"} {
             read_lef [view $partition/xta_channel.lef]
-            read_liberty [view $partition/xta_channel_$corner.lib]
+            read_liberty [view $partition/$partition_model.lib]
         }
         read_verilog $netlist
         link_design $level
@@ -102,8 +104,8 @@ if {[catch {
                     fail "u_channel$index is not an instance of xta_channel"
                 }
                 set library [get_full_name [get_property $cell liberty_cell]]
-                if {$library ne "xta_channel_$corner/xta_channel"} {
-                    fail "u_channel$index is timed by '$library', not by the partition's $corner view"
+                if {$library ne "$partition_model/xta_channel"} {
+                    fail "u_channel$index is timed by '$library', not by the partition's $mode view at $corner"
                 }
             }
         }
@@ -140,7 +142,7 @@ if {[catch {
         # The level's own LEF and Liberty under a one-instance wrapper, with
         # the ports taken from its netlist.
         read_lef [view $folder/$level.lef]
-        read_liberty [view $folder/${level}_$corner.lib]
+        read_liberty [view $folder/$model.lib]
         set master [[ord::get_db] findMaster $level]
         if {$master eq "NULL"} { fail "$level.lef holds no macro $level" }
         if {[$master getType] ne "BLOCK"} { fail "macro $level is of class [$master getType], not BLOCK" }
@@ -168,7 +170,7 @@ if {[catch {
         link_design handoff_wrapper
 
         set library [get_full_name [get_property [get_cells u_block] liberty_cell]]
-        if {$library ne "${level}_$corner/$level"} { fail "u_block is timed by '$library', not by ${level}_$corner" }
+        if {$library ne "$model/$level"} { fail "u_block is timed by '$library', not by $model" }
         set lib_pins [lsort [lmap pin [get_pins u_block/*] { get_property $pin lib_pin_name }]]
         set ports [bits $ports]
         foreach {what first second} [list \
