@@ -76,10 +76,14 @@ if {[catch {link_design $level} message]} { fail "link: $message" }
 # CONSTRAINTS
 # Any message of the SDC reader fails, since the timer skips a command that
 # matches nothing with a warning only.
-if {[catch {read_sdc $sdc > $out/read_sdc.log} message]} { fail "not loaded: $message" }
+set status [catch {read_sdc $sdc > $out/read_sdc.log} message]
 set channel [open $out/read_sdc.log]
 set messages [regexp -all -inline -line {^(?:Warning|Error).*$} [read $channel]]
 close $channel
+if {$status} {
+    if {[llength $messages]} { append message ", after [lindex $messages 0]" }
+    fail "not loaded: $message"
+}
 if {[llength $messages]} { fail "[llength $messages] messages reading $sdc, first: [lindex $messages 0]" }
 if {![llength [all_clocks]]} { fail "$sdc creates no clock" }
 foreach clock [all_clocks] {
@@ -111,26 +115,30 @@ foreach side {max min} {
         set clock [get_property $end endpoint_clock]
         set clock [expr {$clock eq "" || $clock eq "NULL" ? "none" : [get_name $clock]}]
         set key "$side [get_full_name [get_property $end endpoint]] $clock"
-        set slack [get_property $end slack]
+        set slack [format %.6f [get_property $end slack]]
         if {![dict exists $found $key] || $slack < [dict get $found $key]} { dict set found $key $slack }
     }
 }
 set worst {max 1e30 min 1e30}
 set largest 0.0
+set moved 0
 dict for {key slack} $expected {
     if {![dict exists $found $key]} { fail "[lrange $key 1 end] ([lindex $key 0]) is timed by the project's SDC only" }
     set difference [expr {abs([dict get $found $key] - $slack)}]
-    if {$difference > 0.0005} {
-        fail "[lrange $key 1 end] ([lindex $key 0]) has slack [format %.4f [dict get $found $key]] against [format %.4f $slack] ns"
+    if {$difference > $largest} {
+        set largest $difference
+        set farthest "[lrange $key 1 end] ([lindex $key 0]) at [format %.6f [dict get $found $key]] against [format %.6f $slack] ns"
     }
-    set largest [expr {max($largest, $difference)}]
+    # Both lists round to 1 fs, so the slack must agree to that.
+    if {$difference > 2e-6} { incr moved }
     dict set worst [lindex $key 0] [expr {min([dict get $worst [lindex $key 0]], [dict get $found $key])}]
 }
+if {$moved} { fail "$moved endpoints have a slack other than with the project's SDC, the farthest [string trim $farthest]" }
 dict for {key slack} $found {
     if {![dict exists $expected $key]} { fail "[lrange $key 1 end] ([lindex $key 0]) is timed by the hand-off SDC only" }
 }
 
-set line [format "sdc   %-11s %-15s %-5s setup %7.3f hold %7.3f  %d endpoints as the project's SDC, within %.4f ns, no source" \
+set line [format "sdc   %-11s %-15s %-5s setup %7.3f hold %7.3f  %d endpoints as with the project's SDC, within %.6f ns, no source line" \
     $level $corner $mode [dict get $worst max] [dict get $worst min] [dict size $found] $largest]
 puts $line
 set channel [open $out/summary.txt w]

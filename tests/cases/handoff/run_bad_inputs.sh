@@ -8,7 +8,8 @@ good=build/handoff
 out=build/handoff_work/cases
 rm -rf "$out"
 mkdir -p "$out/logs"
-top_logs=build/handoff_work/xta_top
+work=build/handoff_work
+top_logs=$work/xta_top
 failures=0
 
 if [ ! -s "$good/xta_top/xta_top.v" ]; then
@@ -22,6 +23,10 @@ copy() {
     cp -al "$good/xta_channel" "$good/xta_top" "$out/$case/"
     mkdir -p "$out/$case/logs"
     cp "$top_logs"/6_view_*.log "$out/$case/logs/"
+    for level in xta_channel xta_top; do
+        mkdir -p "$out/$case/shift_logs/$level"
+        cp "$work/$level"/6_shift_view_*.log "$out/$case/shift_logs/$level/"
+    done
 }
 
 # A view is replaced, never written through its link.
@@ -34,7 +39,7 @@ run_check() {
     local name=$1 folder=$2 check=$3
     set +e
     make -s --no-print-directory handoff-check-"$check" HANDOFF="$folder" HANDOFF_TOP_VIEW_LOGS="${logs:-$top_logs}" \
-        HANDOFF_LOGS="$out/logs/$name" > "$out/logs/$name.log" 2>&1
+        HANDOFF_SHIFT_VIEW_LOGS="${shift_logs:-$work}" HANDOFF_LOGS="$out/logs/$name" > "$out/logs/$name.log" 2>&1
     status=$?
     set -e
 }
@@ -44,9 +49,11 @@ run_check() {
 expect_failure() {
     local case=$1 check=$2 pattern=$3
     logs=
+    shift_logs=
     run_check "${case}_good" "$good" "$check"
     local before=$status
     logs=$out/$case/logs
+    shift_logs=$out/$case/shift_logs
     run_check "$case" "$out/$case" "$check"
     local after=$status
     local line
@@ -129,6 +136,66 @@ copy view_two_corners
 sed 's|^\(read \S*\)slow_1p08V_125C\(\.lib .*\)$|&\n\1fast_1p32V_m40C\2|' "$top_logs/6_view_slow.log" \
     | replace "$out/view_two_corners/logs/6_view_slow.log"
 expect_failure view_two_corners views "also read .*fast_1p32V_m40C.lib, not of slow"
+
+# CONSTRAINTS THAT DO NOT STAND ALONE
+# The project's own SDC sources the sign-off helper. A copy can also load
+# the helper without a source line.
+copy sdc_project
+replace "$out/sdc_project/xta_channel/xta_channel.func.sdc" < constraints/xta_channel.func.sdc
+expect_failure sdc_project sdc.xta_channel.slow.func "line [0-9]+ sources a file: source /opt/signoff/sdc.tcl"
+
+copy sdc_helper_eval
+{ echo 'eval [read [open /opt/signoff/sdc.tcl]]'; cat "$good/xta_top/xta_top.shift.sdc"; } \
+    | replace "$out/sdc_helper_eval/xta_top/xta_top.shift.sdc"
+expect_failure sdc_helper_eval sdc.xta_top.fast.shift "line 1 names /opt/signoff"
+
+# CONSTRAINTS THAT DO NOT LOAD
+copy sdc_truncated
+head -c 3000 "$good/xta_top/xta_top.func.sdc" | replace "$out/sdc_truncated/xta_top/xta_top.func.sdc"
+expect_failure sdc_truncated sdc.xta_top.slow.func "not loaded: .*incomplete command"
+
+copy sdc_pin_renamed
+sed 's|-reference_pin \[get_pins {[^}]*}\]|-reference_pin [get_pins {u_renamed/CLK}]|' "$good/xta_channel/xta_channel.shift.sdc" \
+    | replace "$out/sdc_pin_renamed/xta_channel/xta_channel.shift.sdc"
+expect_failure sdc_pin_renamed sdc.xta_channel.typ.shift "(messages reading|not loaded).*u_renamed/CLK"
+
+# CONSTRAINTS THAT LOAD BUT DIFFER
+copy sdc_budget_changed
+sed 's/-max 3.5 /-max 3.0 /' "$good/xta_top/xta_top.func.sdc" | replace "$out/sdc_budget_changed/xta_top/xta_top.func.sdc"
+expect_failure sdc_budget_changed sdc.xta_top.slow.func "constraints differ from the project's"
+
+copy sdc_ideal_clock
+grep -v '^set_propagated_clock' "$good/xta_channel/xta_channel.func.sdc" | replace "$out/sdc_ideal_clock/xta_channel/xta_channel.func.sdc"
+expect_failure sdc_ideal_clock sdc.xta_channel.fast.func "leaves core_clk ideal"
+
+# The partition's slow shift model under the name of its functional view
+# leaves the top's constraints as they are and moves the slack.
+copy view_of_shift_mode
+sed 's/xta_channel_shift_slow_1p08V_125C/xta_channel_slow_1p08V_125C/' "$good/xta_channel/xta_channel_shift_slow_1p08V_125C.lib" \
+    | replace "$out/view_of_shift_mode/xta_channel/xta_channel_slow_1p08V_125C.lib"
+expect_failure view_of_shift_mode sdc.xta_top.slow.func "endpoints have a slack other than with the project's SDC"
+
+# SHIFT MODELS
+copy shift_model_missing
+rm "$out/shift_model_missing/xta_channel/xta_channel_shift_slow_1p08V_125C.lib"
+expect_failure shift_model_missing files "xta_channel_shift_slow_1p08V_125C.lib is missing"
+expect_failure shift_model_missing read.netlist.xta_top.slow.shift "xta_channel_shift_slow_1p08V_125C.lib is missing"
+
+copy shift_model_functional
+replace "$out/shift_model_functional/xta_channel/xta_channel_shift_typ_1p20V_25C.lib" < "$good/xta_channel/xta_channel_typ_1p20V_25C.lib"
+expect_failure shift_model_functional read.abstract.xta_channel.typ.shift "not by xta_channel_shift_typ_1p20V_25C"
+expect_failure shift_model_functional views "library xta_channel_typ_1p20V_25C, not of mode shift"
+
+copy shift_model_truncated
+head -c 300000 "$good/xta_top/xta_top_shift_fast_1p32V_m40C.lib" | replace "$out/shift_model_truncated/xta_top/xta_top_shift_fast_1p32V_m40C.lib"
+expect_failure shift_model_truncated read.abstract.xta_top.fast.shift "read  xta_top abstract fast shift"
+
+# The log of the partition's slow shift model is edited as if the model had
+# been written from the functional constraints.
+copy shift_view_func_sdc
+sed 's|^read \S*xta_channel_shift_slow_1p08V_125C\.views\.sdc |read build/xta_channel/views/xta_channel.views.sdc |' \
+    "$work/xta_channel/6_shift_view_slow.log" | replace "$out/shift_view_func_sdc/shift_logs/xta_channel/6_shift_view_slow.log"
+expect_failure shift_view_func_sdc views "holds scan_en at '0', not at 1"
 
 if [ "$failures" -ne 0 ]; then
     echo "$failures cases did not show their check failing"
