@@ -569,9 +569,12 @@ the top's drivers leave reset on the same edge.
 
 The stages split the core reset's distribution by partition. The
 synchronizer drives five flops, and each stage drives one partition pin or
-the top's own registers with a whole period to spare, so the net of about
-16,000 clears (3,000 in each partition, 4,000 in the top) is no longer one
-net across the die that repair builds into a chain of buffers. The stages
+the top's own registers with a whole period to spare, so the core reset's
+2,030 clears (241 in each partition, 1,066 in the top) no longer hang on one
+net across the die that repair builds into a chain of buffers. Layout builds
+every net of 64 clears or more (each partition's reset pin, the top's stage
+and the fabric reset's 157 clears) as a tree of groups of eight, each driven
+from its centre. The stages
 stand at the top and not inside the partitions, so that a partition's
 registers keep their clear from the partition's reset pin, which synthesis
 takes as a reset when it infers clock gates. In ``shift`` mode ``scan_mode``
@@ -582,10 +585,10 @@ bounded at one functional period (7.8 ns) by the shift constraints'
 layout builds the reset one tree for both modes. We expect about 0.5 ns for
 the port buffer and the synchronizer's multiplexer, 0.3 ns for the stage's
 multiplexer, 1.2 ns of buffered wire to the farthest partition pin (1.9 mm)
-and about 2 ns for a partition's tree of 3,000 clears, 4.0 ns in all, which
-leaves about 3.5 ns after the clear's recovery time, against 2.5 ns in
-release 1.0. The top's own 4,000 clears lie along the 3.7 mm strip and are
-reached from its middle, so they need about as much.
+and about 2 ns for a partition's reset tree, 4.0 ns in all, which leaves
+about 3.5 ns after the clear's recovery time, against 2.5 ns in release
+1.0. The top's own 1,066 clears lie along the 3.7 mm strip and are reached
+from its middle, so they need about as much.
 
 Each reset must be held low for at least 16 cycles of ``core_clk`` and 16
 cycles of ``fab_clk`` (160 ns). Assertion reaches every register at once,

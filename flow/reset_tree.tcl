@@ -100,7 +100,7 @@ proc build_reset_tree {net leaf_master trunk_master fanout} {
     foreach group [split_sinks $sinks $fanout] {
       set name "reset_tree_${level}_${index}_[regsub -all {[^A-Za-z0-9]} $driver_name _]"
       set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block ${name}_net]
       set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
       $buffer setLocation $x $y
