@@ -97,7 +97,9 @@ module xta_deconv #(
   logic [17:0]          delay_re [3];
   logic [17:0]          delay_im [3];
   logic [10:0]          delay_bin [3];
-  logic [TAG_WIDTH-1:0] delay_tag [3];
+  logic [TAG_WIDTH-1:0] delay_tag0;
+  logic [TAG_WIDTH-1:0] delay_tag1;
+  logic [TAG_WIDTH-1:0] delay_tag2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,12 +115,13 @@ module xta_deconv #(
     delay_re[0]  <= in_re;
     delay_im[0]  <= in_im;
     delay_bin[0] <= bin;
-    delay_tag[0] <= in_tag;
+    delay_tag0 <= in_tag;
+    delay_tag1 <= delay_tag0;
+    delay_tag2 <= delay_tag1;
     for (int i = 1; i < 3; i++) begin
       delay_re[i]  <= delay_re[i-1];
       delay_im[i]  <= delay_im[i-1];
       delay_bin[i] <= delay_bin[i-1];
-      delay_tag[i] <= delay_tag[i-1];
     end
   end
 
@@ -138,7 +141,7 @@ module xta_deconv #(
     a_gre <= delay_re[2];
     a_gim <= delay_im[2];
     a_bin <= delay_bin[2];
-    a_tag <= delay_tag[2];
+    a_tag <= delay_tag2;
     if (delay_bin[2][10]) begin
       a_rre <= ref_word[15:0];
       a_rim <= '0;
