@@ -36,10 +36,12 @@ TOP_FLOORPLAN_SETTINGS := UTILIZATION=0.62 CELL_GROWTH=1.11 MACRO_HALO=20 CHANNE
 TOP_PLACE_SETTINGS := SLEW_MARGIN=20 CAP_MARGIN=20 PLACE_DENSITY=0.70 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
   DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2"
 
-# Sign-off's extraction read the routed setup slack up to 0.25 ns worse than the flow's estimate, so
-# repair aims that far above zero. The repair on routes aims higher, because the slow corner's
-# extraction read the deconvolution's multiplier paths over 0.2 ns slower than the flow's (run 118).
-TOP_CTS_SETTINGS := SETUP_MARGIN=0.25 HOLD_MARGIN=0.1 TOP_SRAM=$(TOP_SRAM)
+# Sign-off's extraction read the routed setup slack up to 0.25 ns worse than the flow's estimate, and
+# the remote trigger's comparator paths from the converter inputs lost up to 0.1 ns more from one
+# placement to the next (run 125), so repair aims 0.5 ns above zero. The repair on routes aims higher,
+# because the slow corner's extraction read the deconvolution's multiplier paths over 0.2 ns slower
+# than the flow's (run 118).
+TOP_CTS_SETTINGS := SETUP_MARGIN=0.5 HOLD_MARGIN=0.15 TOP_SRAM=$(TOP_SRAM)
 # Sign-off times the slow corner with 12% more capacitance than the flow's nominal extraction, which
 # took up to 0.26 ns from the top's command decode paths, so the repair on routes aims that much higher.
 TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=0.75
