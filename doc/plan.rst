@@ -1056,9 +1056,14 @@ the first global placement. Chains follow the clock domains.
 Every chain holds fewer than 1,200 flops, and ``scan_in[19]`` to
 ``scan_out[19]`` is the top's fabric chain. In ``shift`` mode ``scan_mode`` makes every
 reset come from its port, the clock gates open on ``scan_en``, and no chain ends
-on a synchronizer's first stage. ``scan_en`` is distributed by a buffer tree
+on a synchronizer's first stage. The scan step joins to ``scan_en`` only the
+test enables that synthesis tied low, so the gates of the RTL keep the reset
+term of their own test enable. ``scan_en`` is distributed by a buffer tree
 that settles within one ``core_clk`` period of the mean clock arrival.
 
-The partition's timing views are written from the ``func`` constraints, so
-they carry no shift-mode arcs. Shift paths across the partition boundary are
-timed flat, with the partitions' netlists and parasitics.
+The partition's timing views for the top's layout and sign-off are written
+from the ``func`` constraints, so they carry no shift-mode arcs. The hand-off
+adds shift-mode models of both levels at the three corners. Both kinds net
+out the partition's clock insertion delay on the reset's bound, so shift
+paths across the partition boundary are timed flat, with the partitions'
+netlists and parasitics.

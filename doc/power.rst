@@ -6,7 +6,8 @@ routed netlists of both levels, analysed flat with the extracted parasitics
 of each level, and with the activity of the testbench's workload run. The
 run marks three windows, and each window's activity is simulated on the
 routed netlists and read by the static power analysis as SAIF. The figures
-of release 1.1 come from one run on the layouts of run 119::
+of release 1.2 come from one run on the layouts of run 125, and those of
+release 1.1 from the layouts of run 119::
 
     make power-ratios          # scripts/power_ratios.py, build/sim_checks/power
 
@@ -35,57 +36,60 @@ SRAMs are listed apart.
 Power by window
 ---------------
 
-.. list-table:: Standard-cell power, release 1.1 (mW)
+.. list-table:: Standard-cell power, release 1.2 (mW)
    :header-rows: 1
 
    * - Window
      - One partition (``u_channel0``)
      - Top's own cells
      - Whole block
-     - Whole block, release 1.0
+     - Whole block, release 1.1
    * - idle
-     - 0.618
-     - 3.381
+     - 0.514
+     - 3.306
+     - 5.362
      - 5.854
-     - 12.750
    * - single pair
-     - 10.312
-     - 7.062
+     - 10.159
+     - 7.090
+     - 18.792
      - 19.230
-     - 24.963
    * - full load
-     - 21.130
-     - 5.608
+     - 20.848
+     - 5.473
+     - 88.489
      - 89.738
-     - 90.189
    * - idle / full load (at most 15% for the block)
-     - 2.9%
+     - 2.5%
      - \-
+     - 6.1%
      - 6.5%
-     - 14.1%
    * - single pair / full load (at most 35% for the block)
-     - 48.8%
+     - 48.7%
      - \-
+     - 21.2%
      - 21.4%
-     - 27.7%
 
-Both targets of the requirements hold for the whole block, idle with 7.61 mW
+The release 1.2 figures come from ``make power-ratios`` on the final layouts
+of run 125, with the same windows and script as release 1.1 (run 119).
+Both targets of the requirements hold for the whole block, idle with 7.91 mW
 to spare. The partition's ratios are given for the chip's own budgets. Its
 single-pair ratio compares the channel that averages with its own transform
 and is not a target.
 
-The full load is 89.738 mW, 0.5% below release 1.0 and so within 2% of it.
-The top's own cells draw 1.65 mW less at full load, mostly in the registers
-at the partition ports, which were clocked in every window before. The
-first partition draws 0.30 mW more, with its clock network up from 4.889 to
-5.396 mW.
+Against release 1.1 the full load is 1.4% lower, the single pair 2.3% lower
+and idle 8.4% lower. At idle the core clock network of the block draws
+0.503 mW less (2.909 against 3.412 mW, of which 0.104 mW in each partition
+and 0.084 mW at the top), the fabric registers 0.070 mW less now that the
+command framing counter has its own gate, and the combinational logic
+0.065 mW more. The causes of the clock network's fall were not analysed
+beyond this breakdown. The clock gates are held open only while a reset is
+asserted, which none of the windows contains.
 
-With the SRAMs the block draws 5.86 mW at idle, 60.89 mW with a single pair
-and 178.38 mW at full load (SRAMs 0.006, 41.66 and 88.64 mW). At idle the
-SRAMs now draw only their leakage, against 1.48 mW of clock-pin power in
-release 1.0. Sign-off's power check gives 178.56 mW for the full-load window
-of its own bench run (release run, run 121), against 179.26 mW in release
-1.0 (run 115).
+With the SRAMs the block draws 5.37 mW at idle, 60.45 mW with a single pair
+and 177.13 mW at full load (SRAMs 0.006, 41.66 and 88.64 mW). Sign-off's
+power check gives 177.54 mW for the full-load window of its own bench run
+(run 125), against 178.56 mW in release 1.1 (run 121).
 
 Idle power
 ----------
