@@ -50,7 +50,8 @@
       "+test=reset_fab",
       "+test=reset_both",
       "+test=reset_sweep",
-      "+test=abort_restart"
+      "+test=abort_restart",
+      "+test=reset_release"
     ]
   },
   "spec": "doc/plan.rst",

@@ -59,7 +59,8 @@
       "+test=reset_fab",
       "+test=reset_both",
       "+test=reset_sweep",
-      "+test=abort_restart"
+      "+test=abort_restart",
+      "+test=reset_release"
     ],
     "data": [
       "tests/cases"

@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-TESTS_ALL="workload remote backpressure commands limits fullscale reset_core reset_fab reset_both reset_sweep abort_restart"
+TESTS_ALL="workload remote backpressure commands limits fullscale reset_core reset_fab reset_both reset_sweep abort_restart reset_release"
 SIMULATOR=verilator
 case "${1:-}" in
   verilator|fourstate) SIMULATOR=$1; shift ;;
@@ -23,7 +23,11 @@ mkdir -p $BUILD
   ls rtl/*_pkg.sv 2>/dev/null
   ls rtl/*.sv | grep -v '_pkg\.sv$'
   echo tb/xta_tb_pkg.sv
+  echo tb/xta_channel_check.sv
   echo tb/xta_tb.sv
+  # The partition port rules reach inside the design, which sign-off's own
+  # runs of the bench do not allow, so only this script turns them on.
+  echo +define+XTA_PORT_CHECKS
 } > $BUILD/files.f
 
 # BUILD

@@ -56,6 +56,39 @@ module xta_tb;
     .scan_out    (scan_out)
   );
 
+`ifdef XTA_PORT_CHECKS
+  // PARTITION PORT RULES
+  // The top must drive every partition as the partition's interface rules
+  // allow, since the proofs of the partition's mutants take those rules as given.
+  int port_violations [4];
+
+`define XTA_CHANNEL_CHECK(index) \
+  xta_channel_check u_channel_check``index ( \
+    .core_clk      (core_clk), \
+    .channel       (2'd``index), \
+    .core_rst_n    (dut.u_channel``index.core_rst_n), \
+    .cfg_valid     (dut.u_channel``index.cfg_valid), \
+    .cfg_table     (dut.u_channel``index.cfg_table), \
+    .ctl_arm       (dut.u_channel``index.ctl_arm), \
+    .ctl_window    (dut.u_channel``index.ctl_window), \
+    .ctl_phase     (dut.u_channel``index.ctl_phase), \
+    .ctl_first     (dut.u_channel``index.ctl_first), \
+    .ctl_last      (dut.u_channel``index.ctl_last), \
+    .ctl_transform (dut.u_channel``index.ctl_transform), \
+    .ctl_abort     (dut.u_channel``index.ctl_abort), \
+    .ctl_busy      (dut.u_channel``index.ctl_busy), \
+    .bin_req       (dut.u_channel``index.bin_req), \
+    .bin_index     (dut.u_channel``index.bin_index), \
+    .bin_valid     (dut.u_channel``index.bin_valid), \
+    .violations    (port_violations[index]) \
+  );
+
+  `XTA_CHANNEL_CHECK(0)
+  `XTA_CHANNEL_CHECK(1)
+  `XTA_CHANNEL_CHECK(2)
+  `XTA_CHANNEL_CHECK(3)
+`endif
+
   // CLOCKS
   real core_period = 7.8125;
   real fab_period  = 10.0;
@@ -105,6 +138,10 @@ module xta_tb;
     if (finished)
       return;
     finished = 1'b1;
+`ifdef XTA_PORT_CHECKS
+    foreach (port_violations[i])
+      error_count += port_violations[i];
+`endif
     if (error_count == 0) begin
       $display("test %s: all checks passed", test_name);
       $display("BENCH PASS");
@@ -590,15 +627,22 @@ module xta_tb;
     end
   end
 
-  // res_ready: 0 always high, 1 held low, 2 random at ready_percent, 3 random inputs
+  // res_ready: 0 always high, 1 held low, 2 random at ready_percent, 3 random inputs,
+  // 4 high for ready_credit cycles and then low
   int ready_mode = 0;
   int ready_percent = 50;
+  int ready_credit = 0;
 
   always @(negedge fab_clk) begin
     case (ready_mode)
       0: res_ready = 1'b1;
       1: res_ready = 1'b0;
       2: res_ready = ($urandom_range(99) < ready_percent);
+      4: begin
+        res_ready = (ready_credit > 0);
+        if (ready_credit > 0)
+          ready_credit--;
+      end
       default: res_ready = 1'($urandom_range(1));
     endcase
   end
@@ -620,6 +664,17 @@ module xta_tb;
   always @(negedge fab_clk)
     fab_low_before <= (fab_rst_n === 1'b0);
 
+  // The core logic leaves reset at the third core_clk edge after core_rst_n
+  // rises, the fabric logic at the second fab_clk edge after fab_rst_n rises.
+  // Each count holds the edges since the release, up to the present time.
+  int core_release_edges = 1000;
+  int fab_release_edges = 1000;
+  bit core_reset_acted = 1'b0;
+  bit fab_reset_acted = 1'b0;
+
+  always @(posedge core_clk)
+    core_release_edges = (core_rst_n !== 1'b1) ? 0 : ((core_release_edges < 1000) ? core_release_edges + 1 : 1000);
+
   always @(posedge fab_clk) begin
     bit reset_between;
     bit held;
@@ -627,6 +682,14 @@ module xta_tb;
     fab_reset_between = 1'b0;
     core_low_edges = (core_rst_n === 1'b0) ? core_low_edges + 1 : 0;
     held = offer_held && !reset_between;
+    if (core_low_edges > CORE_RESET_EDGES)
+      core_reset_acted = 1'b1;
+    else if (core_release_edges >= 3)
+      core_reset_acted = 1'b0;
+    if (fab_low_before)
+      fab_reset_acted = 1'b1;
+    else if (fab_release_edges >= 2)
+      fab_reset_acted = 1'b0;
 
     if (core_reset_seen && fab_reset_seen && !finished) begin
       if ($isunknown(cmd_ready) || $isunknown(res_valid)) begin
@@ -648,11 +711,23 @@ module xta_tb;
           if (res_valid && !held)
             fail({"new result word ", hex(res_data), " offered during a core reset"});
         end
+        if (core_reset_acted && core_rst_n === 1'b1 && core_release_edges < 3 && fab_rst_n === 1'b1) begin
+          if (cmd_ready)
+            fail($sformatf("cmd_ready high %0d core edges after core_rst_n rose, before the core logic left reset",
+                           core_release_edges));
+          if (res_valid && !held)
+            fail($sformatf("new result word %s offered %0d core edges after core_rst_n rose", hex(res_data),
+                           core_release_edges));
+        end
+        if (fab_reset_acted && fab_rst_n === 1'b1 && fab_release_edges < 2 && (cmd_ready || res_valid))
+          fail($sformatf("cmd_ready %b res_valid %b %0d fabric edges after fab_rst_n rose, before the fabric logic left reset",
+                         cmd_ready, res_valid, fab_release_edges));
       end
     end
 
     offer_held = res_valid === 1'b1 && res_ready === 1'b0 && fab_rst_n === 1'b1;
     offer_word = res_data;
+    fab_release_edges = (fab_rst_n !== 1'b1) ? 0 : ((fab_release_edges < 1000) ? fab_release_edges + 1 : 1000);
   end
 
   // RANDOM INPUTS
@@ -2224,6 +2299,315 @@ module xta_tb;
           abort_schedule(kind, stacked[0], points[point][0], points[point][1], current);
   endtask
 
+  // RESET RELEASE
+  // Offers one word until the port takes it, through a fabric reset as well,
+  // and gives the time at which it was taken.
+  task automatic cmd_offer_through(input logic [31:0] word, output realtime taken_time);
+    @(negedge fab_clk);
+    cmd_data = word;
+    cmd_valid = 1'b1;
+    forever begin
+      @(posedge fab_clk);
+      if (cmd_ready === 1'b1 && fab_rst_n === 1'b1)
+        break;
+    end
+    cmd_taken++;
+    cmd_taken_time = $realtime;
+    taken_time = $realtime;
+    #1;
+    cmd_valid = 1'b0;
+  endtask
+
+  // A REG_WRITE header is offered from the middle of each reset, so the port
+  // takes it in the first cycle that it may. The reset ends at eight phases of
+  // the core clock against the fabric clock.
+  task automatic release_first_access();
+    logic [31:0] word0;
+    logic [31:0] word1;
+    string       kinds [3];
+    string       where;
+    realtime     released;
+    realtime     taken;
+    bit          core;
+    bit          fabric;
+    int          mask;
+
+    kinds = '{"core reset", "fabric reset", "both resets"};
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int step = 0; step < 8; step++) begin
+        where = $sformatf("first word after the %s, release phase %0d", kinds[kind], step);
+        core = (kind != 1);
+        fabric = (kind != 0);
+        mask = 1 + (8 * kind + step) % 15;
+        clear_stream();
+        align_fab();
+        assert_resets(core, fabric);
+        fork
+          begin
+            wait_ns(160.0 + step * core_period / 8.0);
+            release_resets(core, fabric);
+            released = $realtime;
+          end
+          begin
+            wait_ns(80.0);
+            cmd_offer_through(header(REG_WRITE, CONTROL, 16'd1), taken);
+          end
+        join
+        cmd_abandon = 1'b0;
+        if (taken - released > (READY_AFTER_RESET + 1) * fab_period)
+          fail($sformatf("%s: taken %0.1f ns after the reset ended", where, taken - released));
+        cmd_put(control_word(0, 0, mask, 0));
+        get_status(word0, word1);
+        check_status(where, word0, 0, mask, 0, 0, 0, 0, 0);
+        check_field(where, "errors", int'(word1[31:16]), 0);
+        expect_quiet(0.5, where);
+      end
+    end
+  endtask
+
+  // Minimum-length resets swept over the crossing of a STATUS reply, which no
+  // fabric reset may leave half sent or padded.
+  task automatic release_reply_sweep(input bit core, input bit fabric, input string name);
+    logic [31:0] word0;
+    logic [31:0] word1;
+    int          outcomes [3];
+    int          index;
+    string       where;
+
+    for (int i = 0; i < 3; i++)
+      outcomes[i] = 0;
+    for (int step = 0; step < 24; step++) begin
+      where = $sformatf("%s over a reply, step %0d", name, step);
+      reset_pulse(1'b1, 1'b1, 160.0);
+      clear_stream();
+      align_fab();
+      fork
+        send_command(STATUS);
+        begin
+          wait_ns(12.0 + step * core_period / 2.0);
+          assert_resets(core, fabric);
+          wait_ns(160.0);
+          release_resets(core, fabric);
+        end
+      join
+      cmd_abandon = 1'b0;
+      wait_ns(500.0);
+      if (error_list.size() > 0)
+        fail($sformatf("%s: ERROR packet %s", where, hex(pkt_header[error_list[0]])));
+      if (status_list.size() == 0)
+        outcomes[2]++;
+      while (status_list.size() > 0) begin
+        next_packet(STATUS_PACKET, 1.0, index);
+        if (pkt_cut[index]) begin
+          outcomes[1]++;
+        end else begin
+          outcomes[0]++;
+          for (int i = 0; i < 2; i++)
+            if (rx_payload[pkt_first[index] + i] !== 32'd0)
+              fail($sformatf("%s: STATUS word %0d is %s", where, i, hex(rx_payload[pkt_first[index] + i])));
+        end
+      end
+      clear_stream();
+      get_status(word0, word1);
+      check_status(where, word0, 0, 0, 0, 0, 0, 0, 0);
+      check_field(where, "errors", int'(word1[31:16]), 0);
+      expect_quiet(0.5, where);
+    end
+    note($sformatf("%s over a reply: %0d replies whole, %0d cut at the receiver, %0d lost", name, outcomes[0],
+                   outcomes[1], outcomes[2]));
+  endtask
+
+  // Both resets together over a command's crossing: the command acts whole or
+  // not at all, and no error is reported, because the framing goes with them.
+  task automatic release_command_sweep();
+    logic [31:0] word0;
+    logic [31:0] word1;
+    logic [31:0] words [8];
+    realtime     asserted;
+    int          mask;
+    int          outcomes [2];
+    string       where;
+
+    words[0] = header(REG_WRITE, CONTROL, 16'd1);
+    words[1] = control_word(0, 0, 4'hF, 0);
+    for (int i = 2; i < 8; i++)
+      words[i] = 32'd0;
+    outcomes[0] = 0;
+    outcomes[1] = 0;
+    for (int step = 0; step < 32; step++) begin
+      where = $sformatf("both resets over a command, step %0d", step);
+      reset_pulse(1'b1, 1'b1, 160.0);
+      clear_stream();
+      align_fab();
+      fork
+        offer_words(words, 2);
+        begin
+          wait_ns(2.0 + step * core_period / 2.0);
+          asserted = $realtime;
+          assert_resets(1'b1, 1'b1);
+          wait_ns(160.0);
+          release_resets(1'b1, 1'b1);
+        end
+      join
+      cmd_abandon = 1'b0;
+      wait_ns(300.0);
+      get_status(word0, word1);
+      mask = int'(word0[7:4]);
+      if (mask != 0 && mask != 4'hF)
+        fail($sformatf("%s: mask %h", where, mask));
+      if (mask == 4'hF && !(word_time[1] >= 0.0 && word_time[1] < asserted))
+        fail($sformatf("%s: REG_WRITE took effect without its value", where));
+      if (error_list.size() > 0)
+        fail($sformatf("%s: ERROR packet %s", where, hex(pkt_header[error_list[0]])));
+      outcomes[(mask != 0) ? 1 : 0]++;
+      clear_stream();
+      check_status(where, word0, 0, -1, 0, 0, 0, 0, 0);
+      check_field(where, "errors", int'(word1[31:16]), 0);
+      expect_quiet(0.5, where);
+    end
+    note($sformatf("both resets over a command: %0d dropped, %0d written", outcomes[0], outcomes[1]));
+  endtask
+
+  // Takes one word from a full result FIFO, so that one word crosses behind it.
+  task automatic take_one_word(input string where, output realtime taken);
+    align_fab();
+    ready_credit = 1;
+    ready_mode = 4;
+    @(negedge fab_clk);
+    @(posedge fab_clk);
+    taken = $realtime;
+    if (res_valid !== 1'b1 || res_ready !== 1'b1)
+      fail($sformatf("%s: no word taken from the full result stream", where));
+    #1;
+  endtask
+
+  // Fabric resets swept over the crossing of a result word in one measurement.
+  // Each sends the packet in progress again in full.
+  task automatic release_result_sweep_fabric();
+    int      spacing;
+    int      index;
+    int      expected;
+    int      cut;
+    realtime taken;
+    string   where;
+
+    send_config(1'b0);
+    spacing = max_int(case_interval, case_delay + WINDOW_GUARD);
+    clear_stream();
+    start_main(case_delay, case_interval, case_n);
+    wait_words(0, 20, shots_time_us(case_shots, spacing) + 100.0, "fabric reset over a result word");
+    ready_mode = 1;
+    for (int step = 0; step < 20; step++) begin
+      where = $sformatf("fabric reset over a result word, step %0d", step);
+      wait_ns(1500.0);
+      take_one_word(where, taken);
+      ready_mode = 1;
+      wait_ns(step * core_period / 2.0);
+      assert_resets(1'b0, 1'b1);
+      wait_ns(160.0);
+      release_resets(1'b0, 1'b1);
+      cmd_abandon = 1'b0;
+    end
+    ready_mode = 0;
+    expected = 0;
+    cut = 0;
+    while (expected < case_packets) begin
+      next_packet(RESULT_PACKET, 60.0, index);
+      if (index < 0)
+        give_up($sformatf("fabric reset over a result word: RESULT packet %0d did not arrive", expected));
+      if (pkt_cut[index]) begin
+        cut++;
+        if (expected != 0)
+          fail($sformatf("fabric reset over a result word: a packet cut after packet %0d was whole", expected - 1));
+      end else begin
+        compare_result(index, expected, "fabric reset over a result word");
+        expected++;
+      end
+    end
+    if (cut != 20)
+      fail($sformatf("fabric reset over a result word: %0d packets cut at the receiver, 20 expected", cut));
+    expect_quiet(2.0, "after the fabric resets over a result word");
+  endtask
+
+  // Core resets swept over the crossing of a result word: the word on offer
+  // stays, and the packet is padded to its length.
+  task automatic release_result_sweep_core();
+    int      spacing;
+    int      index;
+    realtime taken;
+    string   where;
+
+    for (int step = 0; step < 10; step++) begin
+      where = $sformatf("core reset over a result word, step %0d", step);
+      send_config(1'b0);
+      reg_write(CONTROL, control_word(case_pair, 0, 1, case_n));
+      spacing = max_int(case_interval, case_delay + WINDOW_GUARD);
+      clear_stream();
+      start_main(case_delay, case_interval, case_n);
+      wait_words(0, 20 + 40 * step, shots_time_us(case_shots, spacing) + 100.0, where);
+      ready_mode = 1;
+      wait_ns(1500.0);
+      take_one_word(where, taken);
+      ready_mode = 1;
+      wait_ns(step * 6.0);
+      assert_resets(1'b1, 1'b0);
+      wait_ns(160.0);
+      release_resets(1'b1, 1'b0);
+      wait_ns(500.0);
+      ready_mode = 0;
+      next_packet(RESULT_PACKET, 20.0, index);
+      if (index < 0)
+        give_up($sformatf("%s: the packet cut by the core reset was not completed", where));
+      check_padded(index, 0, where);
+      expect_quiet(2.0, where);
+    end
+  endtask
+
+  // ABORT over the last cycles of the last window, where the averaging writes
+  // are still on their way to the banks, then a core reset in every other
+  // step. The measurement after it must be whole.
+  task automatic release_abort_window_end();
+    logic [31:0] word0;
+    logic [31:0] word1;
+    int          spacing;
+    string       where;
+
+    send_config(1'b0);
+    spacing = max_int(case_interval, case_delay + WINDOW_GUARD);
+    for (int step = 0; step < 12; step++) begin
+      where = $sformatf("ABORT %0d cycles before the last window word", 10 - step);
+      clear_stream();
+      start_main(case_delay, case_interval, case_n);
+      wait_window(case_shots - 1, LAST_LINE - 10, shots_time_us(case_shots, spacing), where);
+      repeat (step) @(posedge core_clk);
+      send_command(ABORT);
+      wait_ns(300.0);
+      if (step % 2 == 1) begin
+        reset_pulse(1'b1, 1'b0, 160.0);
+        wait_ns(200.0);
+        send_config(1'b0);
+      end
+      expect_quiet(1.0, where);
+      start_main(case_delay, case_interval, case_n);
+      collect_results(0, case_packets, shots_time_us(case_shots, spacing) + 100.0,
+                      {"measurement after ", where});
+      status_is(where, 0, case_mask, 0, 1, 1, 0, 0, word0, word1);
+      expect_quiet(1.0, where);
+    end
+  endtask
+
+  task automatic test_reset_release();
+    load_case("distinct", 1'b1);
+    start_up();
+    release_first_access();
+    release_reply_sweep(1'b0, 1'b1, "fabric reset");
+    release_reply_sweep(1'b1, 1'b1, "both resets");
+    release_command_sweep();
+    release_result_sweep_fabric();
+    release_result_sweep_core();
+    release_abort_window_end();
+  endtask
+
   // MAIN
   // The design's assertions wait until the first reset has acted, since from a random start a
   // register and the reset that clears it may both start wrong without an edge between them.
@@ -2254,6 +2638,7 @@ module xta_tb;
       "reset_both":   test_reset_both();
       "reset_sweep":  test_reset_sweep();
       "abort_restart": test_abort_restart();
+      "reset_release": test_reset_release();
       default:        fail({"unknown test ", test_name});
     endcase
     finish_run();
@@ -2263,7 +2648,7 @@ module xta_tb;
   initial begin
     real limit_us;
     if (!$value$plusargs("watchdog_us=%f", limit_us))
-      limit_us = $test$plusargs("test=abort_restart") ? 6000.0 : 3000.0;
+      limit_us = ($test$plusargs("test=abort_restart") || $test$plusargs("test=reset_release")) ? 6000.0 : 3000.0;
     #(limit_us * 1000.0);
     give_up($sformatf("watchdog: test %s still running after %0.0f us", test_name, limit_us));
   end
