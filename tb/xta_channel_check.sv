@@ -41,6 +41,7 @@ module xta_channel_check (
   int          since_window = 100000;
   int          since_abort = 1000;
   int          cut_wait = -1;           // cycles since a bin run ended early, -1 for none
+  logic [10:0] cut_bin = '0;
   bit [1:0]    opened;                  // a window of the phase has come since ctl_arm rose
   bit [1:0]    closed;                  // the last shot of the phase has come
   logic        window_before = 1'b0;
@@ -179,12 +180,14 @@ module xta_channel_check (
       if (bin_index > 11'd1024)
         broken($sformatf("bin %0d requested", bin_index));
     end
-    if (!bin_req && request_before && index_before != 11'd1024 && since_abort > ABORT_SLACK)
+    if (!bin_req && request_before && index_before != 11'd1024 && since_abort > ABORT_SLACK) begin
       cut_wait = 0;
+      cut_bin = index_before;
+    end
     if (cut_wait >= 0 && (ctl_abort || since_abort <= ABORT_SLACK))
       cut_wait = -1;
     if (cut_wait > ABORT_SLACK) begin
-      broken($sformatf("bin run ended at bin %0d without ABORT", index_before));
+      broken($sformatf("bin run ended at bin %0d without ABORT", cut_bin));
       cut_wait = -1;
     end
   endtask
