@@ -2365,26 +2365,52 @@ module xta_tb;
     end
   endtask
 
-  // Minimum-length resets swept over the crossing of a STATUS reply, which no
-  // fabric reset may leave half sent or padded.
+  // Clears both domains and waits until the command port is open again.
+  task automatic fresh_start();
+    reset_pulse(1'b1, 1'b1, 160.0);
+    wait_ns(300.0);
+    clear_stream();
+    align_fab();
+  endtask
+
+  // Time from a STATUS word taken to the last word of its reply.
+  task automatic reply_latency(output real latency_ns);
+    int index;
+    fresh_start();
+    send_command(STATUS);
+    next_packet(STATUS_PACKET, 5.0, index);
+    if (index < 0)
+      give_up("no STATUS reply to time");
+    latency_ns = pkt_end[index] - cmd_taken_time;
+    clear_stream();
+  endtask
+
+  // Minimum-length resets swept from the cycle that takes a STATUS word to
+  // the last word of its reply. No fabric reset may leave a reply half sent
+  // or padded.
   task automatic release_reply_sweep(input bit core, input bit fabric, input string name);
     logic [31:0] word0;
     logic [31:0] word1;
     int          outcomes [3];
     int          index;
+    int          taken_before;
+    real         latency;
     string       where;
 
+    reply_latency(latency);
+    note($sformatf("%s over a reply: the reply ends %0.1f ns after the STATUS word is taken", name, latency));
     for (int i = 0; i < 3; i++)
       outcomes[i] = 0;
     for (int step = 0; step < 24; step++) begin
       where = $sformatf("%s over a reply, step %0d", name, step);
-      reset_pulse(1'b1, 1'b1, 160.0);
-      clear_stream();
-      align_fab();
+      fresh_start();
+      taken_before = cmd_taken;
       fork
         send_command(STATUS);
         begin
-          wait_ns(12.0 + step * core_period / 2.0);
+          while (cmd_taken == taken_before)
+            @(posedge fab_clk);
+          wait_ns(1.0 + step * (latency + 10.0) / 24.0);
           assert_resets(core, fabric);
           wait_ns(160.0);
           release_resets(core, fabric);
@@ -2417,28 +2443,27 @@ module xta_tb;
                    outcomes[1], outcomes[2]));
   endtask
 
-  // Both resets together over a command's crossing: the command acts whole or
-  // not at all, and no error is reported, because the framing goes with them.
+  // Both resets together over a command's crossing: the core reset clears
+  // every register, whenever the command was taken, and no error is
+  // reported, because the framing goes with the fabric reset.
   task automatic release_command_sweep();
     logic [31:0] word0;
     logic [31:0] word1;
     logic [31:0] words [8];
     realtime     asserted;
     int          mask;
-    int          outcomes [2];
+    int          outcomes [3];
     string       where;
 
     words[0] = header(REG_WRITE, CONTROL, 16'd1);
     words[1] = control_word(0, 0, 4'hF, 0);
     for (int i = 2; i < 8; i++)
       words[i] = 32'd0;
-    outcomes[0] = 0;
-    outcomes[1] = 0;
+    for (int i = 0; i < 3; i++)
+      outcomes[i] = 0;
     for (int step = 0; step < 32; step++) begin
       where = $sformatf("both resets over a command, step %0d", step);
-      reset_pulse(1'b1, 1'b1, 160.0);
-      clear_stream();
-      align_fab();
+      fresh_start();
       fork
         offer_words(words, 2);
         begin
@@ -2453,19 +2478,18 @@ module xta_tb;
       wait_ns(300.0);
       get_status(word0, word1);
       mask = int'(word0[7:4]);
-      if (mask != 0 && mask != 4'hF)
-        fail($sformatf("%s: mask %h", where, mask));
-      if (mask == 4'hF && !(word_time[1] >= 0.0 && word_time[1] < asserted))
-        fail($sformatf("%s: REG_WRITE took effect without its value", where));
+      if (mask != 0)
+        fail($sformatf("%s: mask %h kept through the core reset", where, mask));
       if (error_list.size() > 0)
         fail($sformatf("%s: ERROR packet %s", where, hex(pkt_header[error_list[0]])));
-      outcomes[(mask != 0) ? 1 : 0]++;
+      outcomes[(word_time[1] < 0.0) ? 0 : ((word_time[1] < asserted) ? 1 : 2)]++;
       clear_stream();
-      check_status(where, word0, 0, -1, 0, 0, 0, 0, 0);
+      check_status(where, word0, 0, 0, 0, 0, 0, 0, 0);
       check_field(where, "errors", int'(word1[31:16]), 0);
       expect_quiet(0.5, where);
     end
-    note($sformatf("both resets over a command: %0d dropped, %0d written", outcomes[0], outcomes[1]));
+    note($sformatf("both resets over a command: %0d dropped at the port, %0d taken before the resets, %0d taken after",
+                   outcomes[0], outcomes[1], outcomes[2]));
   endtask
 
   // Takes one word from a full result FIFO, so that one word crosses behind it.
@@ -2574,11 +2598,11 @@ module xta_tb;
 
     send_config(1'b0);
     spacing = max_int(case_interval, case_delay + WINDOW_GUARD);
-    for (int step = 0; step < 12; step++) begin
-      where = $sformatf("ABORT %0d cycles before the last window word", 10 - step);
+    for (int step = 0; step < 16; step++) begin
+      where = $sformatf("ABORT %0d cycles from the last window word", step - 12);
       clear_stream();
       start_main(case_delay, case_interval, case_n);
-      wait_window(case_shots - 1, LAST_LINE - 10, shots_time_us(case_shots, spacing), where);
+      wait_window(case_shots - 1, LAST_LINE - 12, shots_time_us(case_shots, spacing), where);
       repeat (step) @(posedge core_clk);
       send_command(ABORT);
       wait_ns(300.0);
