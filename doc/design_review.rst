@@ -43,7 +43,7 @@ the specification.
      - Packet framing in the core domain lets a core reset during a table load turn data into headers, and a fabric reset write later commands into the table.
      - blocking
      - Framing counters live in the fabric domain, and words cross with a header mark. Cut commands are dropped and reported, cut result packets are padded, a cut table is invalid.
-     - Bench runs ``reset_core``, ``reset_fab`` and ``reset_both``.
+     - Bench runs ``reset_core``, ``reset_fab``, ``reset_both``, ``reset_sweep`` and ``reset_release``.
    * - R6
      - In the remote role a window could open only on a word boundary, and the half-sample phase could not be told apart.
      - serious
