@@ -29,10 +29,11 @@
     }
   ],
   "bench": {
-    "top": "xta_tb",
+    "top": "xta_tb_checks",
     "files": [
       "tb/xta_tb_pkg.sv",
-      "tb/xta_tb.sv"
+      "tb/xta_tb.sv",
+      "tb/xta_tb_checks.sv"
     ],
     "inc": [],
     "data": [

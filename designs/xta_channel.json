@@ -28,7 +28,7 @@
     "sync": false
   },
   "bench": {
-    "top": "xta_tb",
+    "top": "xta_tb_checks",
     "files": [
       "rtl/xta_sync.sv",
       "rtl/xta_reset_sync.sv",
@@ -44,10 +44,11 @@
       "rtl/xta_result.sv",
       "rtl/xta_top.sv",
       "tb/xta_tb_pkg.sv",
-      "tb/xta_tb.sv"
+      "tb/xta_tb.sv",
+      "tb/xta_tb_checks.sv"
     ],
     "inc": [],
-    "instance": "dut.u_channel0",
+    "instance": "bench.dut.u_channel0",
     "plusargs": [
       "+test=workload",
       "+test=remote",

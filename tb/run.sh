@@ -24,11 +24,12 @@ mkdir -p $BUILD
   ls rtl/*.sv | grep -v '_pkg\.sv$'
   echo tb/xta_tb_pkg.sv
   echo tb/xta_tb.sv
+  echo tb/xta_tb_checks.sv
 } > $BUILD/files.f
 
 # BUILD
 if [ $SIMULATOR = verilator ]; then
-  verilator --binary --timing -j 2 --top-module xta_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing -j 2 --top-module xta_tb_checks --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --x-assign unique --x-initial unique \
     -Mdir $BUILD/obj -f $BUILD/files.f > $BUILD/build.log 2>&1 || {
     tail -20 $BUILD/build.log
@@ -43,10 +44,10 @@ for test in $TESTS; do
   log=$BUILD/$test.$SIMULATOR.log
   begin=$(date +%s.%N)
   if [ $SIMULATOR = verilator ]; then
-    $BUILD/obj/Vxta_tb +test=$test +period_ns=7.8125 +verilator+error+limit+1000 \
+    $BUILD/obj/Vxta_tb_checks +test=$test +period_ns=7.8125 +verilator+error+limit+1000 \
       +verilator+rand+reset+2 +verilator+seed+7 > $log 2>&1
   else
-    tools/sim_run.sh $BUILD/files.f xta_tb +test=$test > $log 2>&1
+    tools/sim_run.sh $BUILD/files.f xta_tb_checks +test=$test > $log 2>&1
   fi
   end=$(date +%s.%N)
   verdict=$(grep -E '^BENCH (PASS|FAIL)$' $log | tail -1)
