@@ -27,6 +27,13 @@ unit_files() {
       python3 -c 'import json; print(" ".join(json.load(open("designs/xta_channel.json"))["files"]))'
       echo "$cases/memory_models.sv" "$cases/channel_view.sv"
       ;;
+    xta_release_view)
+      python3 -c 'import json; print(" ".join(json.load(open("designs/xta_channel.json"))["files"]))'
+      echo rtl/xta_reset_sync.sv rtl/xta_reset_stage.sv "$cases/memory_models.sv" "$cases/release_view.sv"
+      ;;
+    xta_fill_check)
+      echo rtl/xta_fill.sv
+      ;;
     *)
       return 1
       ;;
@@ -40,9 +47,11 @@ read_design() {
   local dir=$1 top=$2 name=$3 files=$4 extra=${5:-}
   local clocking="async2sync"
   local formal="--ignore-assertions"
-  if [ "$top" = xta_channel_view ]; then
-    files="$files $cases/channel_clocked.sv"
-    top=xta_channel_clocked
+  local clocked=${top#xta_}
+  clocked=${clocked%_view}_clocked
+  if [ -f "$cases/$clocked.sv" ]; then
+    files="$files $cases/$clocked.sv"
+    top=xta_$clocked
     clocking="delete xta_proof_clock
 read_rtlil $cases/proof_clock.il
 flatten
@@ -75,7 +84,7 @@ EOF
 # held to the sequences that the top drives. Until a reader takes a word that
 # differs, the two designs cannot part, so a proof covers every port.
 read_check() {
-  local name=$1 work=$2 unit=$3 files=$4 check=$5 copy=$6
+  local name=$1 work=$2 unit=$3 files=$4 check=$5 copy=$6 rules=$7
   local copy_file=$work/gate/rtl/$copy.sv
   if [ ! -f "$cases/$check" ] || [ ! -f "$copy_file" ]; then
     echo "$name: no check $check or no module $copy to copy"
@@ -85,7 +94,7 @@ read_check() {
     "$copy_file" > "$work/mutant_copy.sv"
   {
     read_design "$work/gold" "$unit" checked "$files" \
-      "$cases/channel_rules.sv $cases/$check $work/mutant_copy.sv"
+      "$rules $cases/$check $work/mutant_copy.sv"
     echo "design -load checked"
     echo "opt -full"
     echo "techmap"
@@ -146,6 +155,8 @@ for name in "$@"; do
   steps=$(sed -n 's/^Steps: //p' "$patch_file")
   check=$(sed -n 's/^Check: //p' "$patch_file")
   copy=$(sed -n 's/^Copy: //p' "$patch_file")
+  rules=$(sed -n 's/^Rules: //p' "$patch_file")
+  reset_cycles=$(sed -n 's/^Reset cycles: //p' "$patch_file")
   files=$(unit_files "$unit") || { echo "$name: unknown unit '$unit'"; failed+=("$name"); continue; }
   work=$out/$name
   rm -rf "$work"
@@ -159,10 +170,19 @@ for name in "$@"; do
   fi
 
   if [ -n "$check" ]; then
-    if [ "$unit" != xta_channel_view ] || [ -z "$copy" ]; then
-      echo "$name: a read check needs Unit: xta_channel_view and a Copy: line"
+    # The partition's checks take the top's input rules, other units' checks
+    # hold their rules themselves (Rules: none).
+    if [ "$unit" = xta_channel_view ] && [ -z "$rules" ]; then
+      rules=$cases/channel_rules.sv
+    elif [ "$rules" = none ]; then
+      rules=""
+    elif [ -n "$rules" ]; then
+      rules=$cases/$rules
+    fi
+    if [ -z "$copy" ] || { [ "$unit" = xta_channel_view ] && [ -z "$rules" ]; }; then
+      echo "$name: a read check needs a Copy: line, and at the partition the input rules"
       failed+=("$name")
-    elif ! read_check "$name" "$work" "$unit" "$files" "$check" "$copy"; then
+    elif ! read_check "$name" "$work" "$unit" "$files" "$check" "$copy" "$rules"; then
       failed+=("$name")
     fi
     continue
@@ -198,11 +218,11 @@ liberty_files: ['$cell_lib']
 coarse_cells: true
 fine_cells: both
 mode: reset
-reset: {$( [ "$unit" = xta_channel_view ] && echo core_rst_n || echo rst_n ): 0}
-reset_cycles: 2
+reset: {$(case $unit in xta_channel_view|xta_release_view) echo core_rst_n ;; *) echo rst_n ;; esac): 0}
+reset_cycles: ${reset_cycles:-2}
 race: hold
 control_rule: off
-clock: ['$( [ "$unit" = xta_channel_view ] && echo core_clk || echo clk )']
+clock: ['$(case $unit in xta_channel_view|xta_release_view) echo core_clk ;; *) echo clk ;; esac)']
 threads: $threads
 budget_wall_s: $budget
 report_json: 'report.json'
