@@ -86,15 +86,22 @@ EOF
 read_check() {
   local name=$1 work=$2 unit=$3 files=$4 check=$5 copy=$6 rules=$7
   local copy_file=$work/gate/rtl/$copy.sv
-  if [ ! -f "$cases/$check" ] || [ ! -f "$copy_file" ]; then
+  local extra="$rules $cases/$check"
+  if [ ! -f "$cases/$check" ] || { [ "$copy" != none ] && [ ! -f "$copy_file" ]; }; then
     echo "$name: no check $check or no module $copy to copy"
     return 1
   fi
-  sed -e "s/^module $copy\b/module ${copy/xta_/xta_mutant_}/" -e 's/RM_IHPSG13_/xta_replay_RM_IHPSG13_/' \
-    "$copy_file" > "$work/mutant_copy.sv"
+  # A check that writes the mutated register out itself copies nothing
+  if [ "$copy" != none ]; then
+    sed -e "s/^module $copy\b/module ${copy/xta_/xta_mutant_}/" -e 's/RM_IHPSG13_/xta_replay_RM_IHPSG13_/' \
+      "$copy_file" > "$work/mutant_copy.sv"
+    extra="$extra $work/mutant_copy.sv"
+  fi
+  if grep -q xta_shadow_port "$cases/$check"; then
+    extra="$extra $cases/shadow_port.sv"
+  fi
   {
-    read_design "$work/gold" "$unit" checked "$files" \
-      "$rules $cases/$check $work/mutant_copy.sv"
+    read_design "$work/gold" "$unit" checked "$files" "$extra"
     echo "design -load checked"
     echo "opt -full"
     echo "techmap"
@@ -102,6 +109,7 @@ read_check() {
     echo "setundef -anyseq"
     echo "setundef -init -zero"
     echo "delete t:\$assert a:src=*/rtl/* %i"
+    echo "delete t:\$assert a:src=*mutant_copy.sv* %i"
     echo "delete t:\$assume a:src=*/rtl/* %i"
     echo "tee -o $work/formal_cells.txt select -count t:\$assert"
     echo "tee -a $work/formal_cells.txt select -count t:\$assume"
