@@ -80,14 +80,16 @@ module xta_channel_rules (
   // The top's port registers are cleared by the same reset as the partition.
   // A strobe to transform follows at least 267 cycles after the last window,
   // and every window after the previous measurement's last request, so 16
-  // cycles since a request is a safe bound.
+  // cycles since a request is a safe bound. Windows are at least 268 cycles
+  // apart and ctl_busy falls 259 cycles after a window strobe, so a window
+  // comes only after three cycles of ctl_busy low.
   always_comb begin
     if (!rst_n) begin
       assume (!cfg_valid && !ctl_arm && !ctl_window && !ctl_transform && !ctl_abort && !bin_req);
     end
     assume (!cfg_valid || phase_now == IDLE);
     assume (!ctl_arm || phase_now == IDLE || phase_now == AVERAGE);
-    assume (!ctl_window || (ctl_arm && phase_now == AVERAGE));
+    assume (!ctl_window || (ctl_arm && phase_now == AVERAGE && quiet == 2'd3));
     assume (phase_now != AVERAGE || ctl_arm || ctl_transform || ctl_abort);
     assume (!ctl_transform || (phase_now == AVERAGE && quiet == 2'd3 && since_request >= 5'd16));
     assume (!bin_req || phase_now == READOUT);
