@@ -1,11 +1,11 @@
 # MUTANT PROOFS
-# Each name is a patch under tests/cases/mutants. bad_write_data and
-# bad_twiddle_read change a word that a reader takes, and bad_bank1_read_due
-# changes the memory clock's enable. All three must fail.
+# Each name is a patch under tests/cases/mutants, and the list holds every
+# proof that is decided. The bad_* patches change a word that a reader takes
+# or the memory clock's enable, and each must fail when named here.
 MUTANT_PROOF_SCRIPT ?= tools/mutant_proofs.sh
 MUTANT_PROOF_DIR ?= build/mutant_proofs
-MUTANT_PROOFS ?= capture_phase_reset transform_write_select twiddle_hold_bit twiddle_load_always \
-  bank1_read_due owner_transform_reset
+MUTANT_PROOFS ?= capture_phase_reset transform_write_select owner_transform_reset twiddle_hold_bit \
+  twiddle_load_always bank1_read_due fill_pair_address
 
 .PHONY: mutant-proofs
 
