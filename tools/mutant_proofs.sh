@@ -91,7 +91,6 @@ read_check() {
     echo "$name: no check $check or no module $copy to copy"
     return 1
   fi
-  # A check that writes the mutated register out itself copies nothing
   if [ "$copy" != none ]; then
     sed -e "s/^module $copy\b/module ${copy/xta_/xta_mutant_}/" -e 's/RM_IHPSG13_/xta_replay_RM_IHPSG13_/' \
       "$copy_file" > "$work/mutant_copy.sv"
@@ -100,8 +99,13 @@ read_check() {
   if grep -q xta_shadow_port "$cases/$check"; then
     extra="$extra $cases/shadow_port.sv"
   fi
+  # A check without a copy judges the mutated design itself
+  local design=$work/gold
+  if [ "$copy" = none ]; then
+    design=$work/gate
+  fi
   {
-    read_design "$work/gold" "$unit" checked "$files" "$extra"
+    read_design "$design" "$unit" checked "$files" "$extra"
     echo "design -load checked"
     echo "opt -full"
     echo "techmap"
