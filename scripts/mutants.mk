@@ -5,7 +5,7 @@
 MUTANT_PROOF_SCRIPT ?= tools/mutant_proofs.sh
 MUTANT_PROOF_DIR ?= build/mutant_proofs
 MUTANT_PROOFS ?= capture_phase_reset transform_write_select owner_transform_reset twiddle_hold_bit \
-  twiddle_load_always bank1_read_due fill_pair_address
+  twiddle_load_always bank1_read_due fill_pair_address bank_b_en_reset
 
 .PHONY: mutant-proofs
 
