@@ -76,6 +76,15 @@ Every RESULT packet is compared word by word with the model's.
    * - ``reset_core``, ``reset_fab``, ``reset_both``, ``reset_sweep``
      - each reset alone mid-command, mid-table-load, mid-result, mid-window and mid-transform; both together from a random start; minimum-length resets swept over the cycles of a command word's crossing; the first access after each reset
 
+The bench stands inside ``tb/xta_tb_checks.sv``, the top of every run, which
+watches the top's ports through it. Sign-off lets no bench reach into the
+design, by name or by bind, so these checks see the ports alone. After a core
+reset that the fabric side has seen, ``cmd_ready`` must stay low until the
+second ``fab_clk`` edge after the fourth core edge of the release. The core
+side's FIFO status flag is held clear by the core reset stage until the third
+edge and first loads at the fourth, and the fabric side's two-stage
+synchronizer shows it two of its own edges later at the earliest.
+
 Sign-off's checks
 -----------------
 
@@ -116,76 +125,100 @@ set aside (run 112).
 Surviving mutants
 -----------------
 
-The memory clock of this release brought new survivors into both draws. In
-the sign-off runs of run 119 the partition's mutants check passes (28 of 30,
-and 16 of 20 in control logic), and the top's catches 25 of 30 of its draw
-against the 26 it needs (19 of 20 in control logic), which stands in the
-pending list. We answer a survivor with a testbench check where a port of
-the top can show it, and otherwise with a proof that no port of its unit
-can. The testbench is locked in this release, so no check was added to it.
-Sign-off now proves top 13 itself and sets top 17 aside as an unused read,
-so both were redrawn, and our answers to them stand for the record.
+The draws are sign-off's mutants checks on the RTL with the reset stages at
+the top and the clock gates open in reset, run with the testbench and its
+port checks. The top's draw catches 24 of 30 against the 26 it needs (19 of 20
+in control logic), which stands in the pending list. The partition's passes
+with 27 of 30 (16 of 20 in control logic). Its mutants are simulated in
+``dut.u_channel0`` under the top's testbench, so its survivors too would have
+to show at the top's ports.
+
+We answer a survivor with a testbench check where a port of the top can show
+it, and otherwise with a proof that no port of its unit can. Sign-off lets no
+bench reach into the design, so a check on the partition interface or on the
+memory pins cannot be part of the runs that the draws use. Of the top's seven
+survivors only mutant 24 changes what the top's ports show. The others change
+the release of one partition by an edge, extra reads that no reader takes
+before its own next read, a read-data register in cycles without a reader, a
+memory clock edge, or an address that the fill loads early, and the top's
+sequencer drives no input that brings any of these to its ports.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 34 20 36
+   :widths: 10 34 22 34
 
    * - Mutant
      - Change
      - Answer
      - Result
-   * - top 13
-     - ``xta_capture``: ``sample_phase`` never reset
-     - proof ``capture_phase_reset``
-     - equivalent at the ports of capture and averaging together
-   * - top 107
-     - ``xta_transform``: bit 15 of bank 3's write data taken from slot 0 whenever slot 0 writes
-     - proof ``transform_write_select``
-     - equivalent at the transform's ports as the banks see them
-   * - top 18
-     - ``xta_sram_1p256x32``: bit 21 of ``rdata`` set in every cycle that holds it
-     - read check ``twiddle_hold_bit``
-     - no reader takes a different word under the partition interface's rules
-   * - partition 102
-     - ``xta_sram_1p256x32``: ``rdata`` loaded in every cycle
-     - read check ``twiddle_load_always``
-     - no reader takes a different word under the partition interface's rules
+   * - top 24
+     - ``xta_reset_sync``: the core synchronizer bypassed, so the core side leaves reset two edges early
+     - check of ``cmd_ready`` after a core reset (``tb/xta_tb_checks.sv``)
+     - caught in the draw (``reset_sweep``)
    * - top 17
      - ``xta_sram_2p512x32`` of bank 1: ``b_read_done`` left out of ``read_due``
      - check ``bank1_read_due``
-     - the memory gate's enable never changes under the partition interface's rules
-   * - top 11
-     - ``xta_channel_ctrl``: ``owner_transform`` never reset
-     - proof ``owner_transform_reset``
-     - equivalent at the partition's ports
-   * - top 28
-     - ``xta_channel``: ``bank_b_en`` never reset
-     - proof ``bank_b_en_reset``
-     - open, differs at the memory model's read input
-   * - partition 111
-     - ``xta_channel``: ``bank_a_en`` left out of the memory gate's enable
-     - none
-     - open, can be shown at the partition's ports
-   * - partition 109
-     - ``xta_sram_2p512x32`` of bank 1: ``a_rdata`` loaded in every cycle
-     - read check ``bank1_load_always``
-     - open, no answer within 15 minutes with the window spacing as a rule
+     - the memory gate's enable never changes under the partition's input rules
+   * - top 18
+     - ``xta_sram_1p256x32``: bit 21 of ``rdata`` set in every cycle that holds it
+     - read check ``twiddle_hold_bit``
+     - no reader takes a different word under the input rules
    * - top 20
      - ``xta_fill``: load condition of ``fill_wr_addr`` inverted
+     - read check ``fill_pair_address``
+     - every result buffer write is the same, with bins in the readout's order
+   * - top 23
+     - ``xta_reset_stage``: partition 3's stage bypassed, so it leaves reset one edge before the top
+     - proof ``partition_release_early``
+     - open, differs with every input free (below)
+   * - top 29
+     - ``xta_channel``: ``bank_b_en`` never reset
+     - read check ``bank_b_en_reset``
+     - every port B word is taken after a read that followed the last reset, so the one extra read in a reset is never taken
+   * - top 30
+     - ``xta_average``: port A enable of bank 1 stuck at 1
+     - read check ``average_bank1_enable``
+     - open, no answer within 15 minutes
+   * - top 108 (control)
+     - ``xta_transform``: bit 15 of bank 3's write data taken from slot 0 whenever slot 0 writes
+     - proof ``transform_write_select``
+     - equivalent at the transform's ports as the banks see them
+   * - partition 10
+     - ``xta_clock_gate``: capture gate not held open in reset
+     - proof ``capture_gate_reset``
+     - open, differs with every input free (below)
+   * - partition 24
+     - ``xta_readout``: bank 1 also read on port B when bank 3 is asked
+     - read check ``readout_bank_select``
+     - open, no answer within 15 minutes
+   * - partition 27
+     - ``xta_readout``: the same-word test never true, so bins 0, 512 and 1024 read their word on both ports
+     - read check ``readout_same_word``
+     - open, no answer within 15 minutes
+   * - partition 102 (control)
+     - ``xta_sram_1p256x32``: ``rdata`` loaded in every cycle
+     - read check ``twiddle_load_always``
+     - no reader takes a different word under the input rules
+   * - partition 106 (control)
+     - ``xta_transform``: bit 0 of ``pass`` cleared in every idle cycle
+     - proof ``transform_pass_idle``
+     - open, undecided (below)
+   * - partition 109 (control)
+     - ``xta_sram_2p512x32`` of bank 1: ``a_rdata`` loaded in every cycle
+     - read check ``bank1_load_always``
+     - open, no answer within 15 minutes
+   * - partition 111 (control)
+     - ``xta_channel``: ``bank_a_en`` left out of the memory gate's enable
      - none
-     - open
-   * - top 29, partition 24 and 27
-     - extra reads of a bank (``xta_average`` port A enable, ``xta_readout`` bank select and same-word test)
-     - none
-     - open
-   * - partition 112
-     - ``xta_average``: abort term of ``write_valid`` stuck at 1
-     - none
-     - open, can be shown at the partition's ports
+     - open, can be shown at the partition's ports (below)
 
-Sign-off's own prover proved top 11 equivalent in release 1.0 and no
-longer decides it within its budget, now that ``owner_transform`` also
-reaches the memory gate's enable through the crossbar.
+The bench bounded the release of a reset only from above, so mutant 24
+survived every reset run. The new check judges ``cmd_ready`` in the middle of
+each fabric cycle. On a copy of the RTL in which the core synchronizer passes
+the port straight through, three of the four reset runs fail
+(``reset_core``, ``reset_both``, ``reset_sweep``). ``reset_fab`` passes,
+because its only core reset ends together with the fabric's. On the RTL
+every run passes, and so do the draw's own runs without a mutant.
 
 Proofs
 ~~~~~~
@@ -193,45 +226,54 @@ Proofs
 ``make mutant-proofs`` applies each patch under ``tests/cases/mutants`` to a
 copy of the RTL and compares the copy with the original at the ports of a
 unit, from a start of zeros with the reset free in every cycle. The units are
-the transform, with a word on the data pins counted only with a write, and the
-capture front end with the averaging engine, which share one clock. The
-equivalence tool runs first. Where it gives no answer within its budget,
-Yosys's induction on signals matched by name stands in. A signal that a round
-cannot prove equal is left unmatched in the next round, so no round rests on
-an unproven match, and a port is never left out. ``MUTANT_PROOFS=bad_write_data``
-runs a patch that changes a written word. The equivalence tool reports a
-difference, and the induction alone (``MUTANT_EQCHECK=0``) ends with a
-difference at ``a_wdata``, so the target fails either way.
+the transform, with a word on the data pins counted only with a write, the
+capture front end with the averaging engine, which share one clock, the
+partition, and the partition behind its reset stage and the top's port
+registers. The equivalence tool runs first. Where it gives no answer within
+its budget, Yosys's induction on signals matched by name stands in. A signal
+that a round cannot prove equal is left unmatched in the next round, so no
+round rests on an unproven match, and a port is never left out.
 
 The equivalence tool takes the reset as ending after the clock edge at which it
 is released (``race: hold``), because the reset leaves its synchronizer on an
 edge and is timed by recovery and removal checks. Without that setting it
-reports a difference for mutant 13 in which the reset ends exactly at an edge.
+reports a difference for mutant 13 of release 1.0 in which the reset ends
+exactly at an edge.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
    * - Proof
-     - Result of ``make mutant-proofs`` (run 119)
+     - Result of ``make mutant-proofs`` on this RTL
    * - ``capture_phase_reset``
      - the equivalence tool proves it in mode reset with registers free, and its checker accepts the certificate
    * - ``transform_write_select``
      - the equivalence tool gives no answer within its 120 s budget; the induction proves it in 3 rounds with ``write_data_next`` and ``write_data`` unmatched
-   * - ``twiddle_hold_bit``
-     - the read check is proved by PDR in about 40 s
-   * - ``twiddle_load_always``
-     - the read check is proved by PDR in about 240 s (11 s in release 1.0)
-   * - ``bank1_read_due``
-     - the enable check is proved by PDR in about 11 s
    * - ``owner_transform_reset``
-     - the equivalence tool runs out of its 120 s budget; the induction proves it in 4 rounds with 6 signals unmatched (``owner_transform``, ``owner_average``, ``next_tw_addr``, ``next_a_addr``, ``next_a_wdata``, ``next_b_addr``)
+     - the equivalence tool gives no answer within its budget; the induction proves it in 4 rounds with 6 signals unmatched
+   * - ``twiddle_hold_bit``, ``twiddle_load_always``
+     - the read checks are proved by PDR
+   * - ``bank1_read_due``
+     - the enable check is proved by PDR
+   * - ``fill_pair_address``
+     - the read check is proved by PDR in about 1 s
+   * - ``bank_b_en_reset``
+     - the read check is proved by PDR in under a minute
+   * - ``average_bank1_enable``, ``readout_bank_select``, ``readout_same_word``, ``bank1_load_always``
+     - the read checks give no answer within 15 minutes
+   * - ``transform_pass_idle``
+     - the equivalence tool gives no answer within its budget, and the induction, with ``pass`` unmatched, ends with a difference at ``busy`` and ``exponent``
+   * - ``capture_gate_reset``, ``partition_release_early``
+     - the equivalence tool reports a difference, at a bank's write data
    * - ``bad_write_data``
      - the equivalence tool reports a difference, and the target fails
-   * - ``bad_twiddle_read``
-     - the read check fails, and the target fails
-   * - ``bad_bank1_read_due``
-     - holds bank 1's ``read_due`` at 1; the enable check fails, and the target fails
+   * - ``bad_twiddle_read``, ``bad_bank1_read_due``, ``bad_fill_address``
+     - the check fails, and the target fails
+   * - ``bad_average_slot``, ``bad_average_no_read``
+     - the check fails within a minute, and the target fails
+   * - ``bad_readout_bank``
+     - gives no answer within 15 minutes, because a readout comes only after a whole transform, so it fails the target by its time-out and not by a trace
 
 With one butterfly the transform's slots 0 and 1 always write together and
 into different banks, so whenever bank 3 is written its word comes from the
@@ -248,69 +290,89 @@ toggles at every step of the induction.
 
 Where the mutant sits in a memory wrapper, a read check replaces the
 comparison at the ports. A copy of the mutated wrapper stands beside the
-original on the same pins and the same macro, and a bounded model checker
-(sby with PDR) proves that every register that reads the wrapper's output
-takes the same word from both. Until a reader takes a different word the
-two designs hold the same state, so the check covers every port of the
-partition. The partition's inputs are held to what the top's sequencer can
-drive (``tests/cases/mutants/channel_rules.sv``): strobes low in reset,
-configuration writes only between measurements, windows only while armed,
-``ctl_transform`` only after ``ctl_busy`` has been low for three cycles and
-16 cycles after the last ``bin_req``, ``bin_req`` only once ``ctl_busy`` has
-been seen low 10 cycles after ``ctl_transform``, and ``ctl_abort`` in any
-cycle. These rules allow more than the top does. They are read from the
-top's RTL and not proved against it.
+original on the same pins and the same macro, and a model checker (sby with
+PDR) proves that every register that reads the wrapper's output takes the
+same word from both. Until a reader takes a different word the two designs
+hold the same state, so the check covers every port of the partition. The
+partition's inputs are held to what the top's sequencer can drive
+(``tests/cases/mutants/channel_rules.sv``): strobes low in reset,
+configuration writes only between measurements, windows only while armed and
+after three cycles of ``ctl_busy`` low, ``ctl_transform`` only after
+``ctl_busy`` has been low for three cycles and 16 cycles after the last
+``bin_req``, ``bin_req`` only once ``ctl_busy`` has been seen low 10 cycles
+after ``ctl_transform``, and ``ctl_abort`` in any cycle. These rules allow
+more than the top does. They are read from the top's RTL and not proved
+against it.
+
+The rule on windows is new. The top spaces windows at least 268 cycles apart
+and ``ctl_busy`` falls 259 cycles after a window strobe, so three quiet cycles
+admit every spacing that the top drives. Without the rule a bounded search
+on mutant 30 found a trace of 23 steps in which two windows ten cycles apart
+give bank 1 a different sum.
+
+An extra read reloads its port's read-data register, which is harmless until
+a reader takes that word before the port's next read of the original. The
+checks of mutants 30, 24 and 27 keep the original partition and add the
+mutant's side of the ports beside it: its crossbar terms, pin enables and
+memory gate, and a copy of the mutated averaging engine or readout. They
+assert that the mutant keeps every access of the original and that no reader
+takes a word that an extra read has changed. An extra read of the address of
+the original's last read, with no write to it since, loads the same word
+again. Mutant 27 moves a word from port B to port A of one bank, so its check
+also carries the words themselves (``shadow_port.sv``). Mutant 29 differs
+from the original only until the first memory edge in a reset, because no
+unit asks for a read in reset. Its check proves both that and that every port
+B word is taken after a read that followed the last reset.
 
 The memory gate opens for an access only when it is requested, held at the
 pins or due in a read-data register. Mutant 17 drops bank 1's port B read
 from that list. Every port B read of bank 1 comes with another read in the
 same cycle: the averaging engine reads all four banks together, and every
 read of the readout and the transform comes with a twiddle read. So the gate
-opens at the same edges. The check keeps the original partition, adds the
-mutated wrapper on bank 1's pins and asserts in every step that both
-enables agree. It would also fail on a harmless change such as a gate held
-open longer.
+opens at the same edges.
 
-Mutant 11 keeps the transform's ownership of the banks through a reset.
-Every unit's requests are zero in reset, and the flag reloads at the first
-edge after it, so the crossbar passes the same enables.
+The fill's check holds the bins to the order in which they reach it. The
+sequencer requests each channel's bins 0 to 1024 in consecutive cycles, every
+stage from the partition to the fill has a fixed latency, and ABORT clears
+the valid flags of the deconvolution and the dB unit together, so an odd bin
+always follows its even bin in the next cycle. The rule is read from the RTL
+and not proved against it.
 
 What stays open
 ~~~~~~~~~~~~~~~
 
+* Mutants 23 and 10 change which edges a partition's registers see just
+  before and after a reset: partition 3 leaves reset an edge before the top,
+  or the capture gate is shut while the reset is held. Registers without a
+  reset beneath those gates then keep older words, such as the capture's
+  word of history. The equivalence tool, with every input of the view free,
+  reports a difference at a bank's write data (frame 12 for mutant 10, frame
+  24 for mutant 23). The
+  top arms a channel long before its first window, and the capture gate is
+  open while armed, so we expect both to be unobservable at the top's ports.
+  A proof would need the partition's input rules in the comparison, which
+  the equivalence tool does not take.
+* Mutant 106 clears bit 0 of ``pass`` only while the transform is idle, and
+  ``start`` loads the pass again. The proof needs the invariant that the two
+  passes agree while the transform runs, which matching by name cannot
+  express and the equivalence tool did not find within its budget.
 * Mutant 111 holds a port A access on the bank pins, with the gate closed,
   until the next access. Order is kept, but a core reset in between drops
   the write. In a simulation of the partition alone, an ABORT with
   ``ctl_arm`` low, three cycles long and 256 to 258 cycles after a window's
   strobe, left the four last sums on the pins, and a core reset, a window
   without ``ctl_first``, a transform and a readout then gave up to 1,025
-  different bins. Without the reset none differed. The top marks the first
-  shot of each phase, which rewrites every sum, so no test at the top can
-  show it. The unmutated memory gate stays open while an access is held, so
-  the design writes the held sums at once.
-* Mutant 28 keeps a port B enable through a reset, so the bank makes an
-  extra read in reset. The memory model counts every access, so the
-  comparison reports that read as a difference. No reader takes a port B
-  word that was not read after the reset, so we expect it to be
-  unobservable, but no check shows that.
-* Mutant 109 changes bank 1's port A read-data register after a write. Its
-  read check fails only when windows come closer together than the top's
-  268 cycles. With that spacing as a rule no answer came within 15 minutes.
-* With every input free, mutants 18 and 102 differ at ``bin_im``: a
-  ``bin_req`` in the cycle of ``ctl_transform`` with ``ctl_abort`` two
-  cycles later lets the readout take a stale twiddle word. The top never
-  drives this.
-* Mutants 29, 24 and 27 add bank reads that no output uses. An extra read
-  also reloads the port's read-data register, so a proof must show that no
-  reader takes it before the next read. This was not tried.
-* Mutant 20 loads ``fill_wr_addr`` one cycle early. It shows only if a gap
-  falls between the bins of a pair, and the sequencer requests bins 0 to
-  1024 in consecutive cycles. A proof would need the top, which was not
-  attempted.
-* Mutant 112 lets one more averaging write through after ABORT. A readout of
-  the aborted record at the partition's ports would show it. The top never
-  reads the bins of an aborted measurement, and the next measurement's first
-  shots rewrite every sum.
+  different bins. The top marks the first shot of each phase, which rewrites
+  every sum, so no test at the top can show it. A proof would need that rule
+  and a model of the words in the banks.
+* Mutants 30, 24, 27 and 109 reload a read-data register where the original
+  does not. PDR gives no answer on their checks within 15 minutes, so they
+  stay open. The check of mutant 30 fails on its bad input within a minute.
+  That of the readout gets no answer on its bad input either, because a
+  readout comes only after a whole transform. A longer run
+  (``CHECK_TIMEOUT``) was not tried.
+* The input rules of the read checks and the fill's bin order are read from
+  the RTL and not proved against the top.
 
 What was not run
 ----------------
