@@ -1,6 +1,65 @@
 Sandomierz-XTA releases
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 (commit ``XXREL``) mends what stopped the top's sign-off in
+release 1.1 (commit ``4bd8e95``) where the design allows, at release 1.1's
+idle power. Release 1.1 had the partition signed off, but the top failed its
+release run on the mutant score, on gate simulation from one random start
+and on its record (run 121). In release 1.2:
+
+* every clock gate of the RTL is open while its domain's reset is asserted,
+  through the gating cell's test enable, so gate simulation passes every run
+  from every start at both levels, and the layout's scan step keeps those
+  test enables;
+* the synchronized core reset is released through one stage for each
+  partition and one for the top's own logic, on the same edge, and layout
+  builds every net of 64 clears or more as a tree, so flat shift-mode setup
+  is +3.364 ns against +1.803 ns (runs 123 and 124);
+* the top's clock roots stand beside their pins, which brings the clock
+  pins' loads back to 11.5 to 13.4 fF (run 122), and the command framing
+  counter has a clock gate of its own;
+* the top's repair after the clock tree aims 0.5 ns of setup and 0.15 ns of
+  hold (run 125);
+* the testbench gains the run ``reset_release`` and a check, in every run,
+  that no port accepts a transfer before its side leaves reset, and
+  ``tb/run.sh`` checks the partition interface's rules on all four
+  partitions in every run;
+* the hand-off carries standalone SDC of both modes and shift-mode timing
+  models at three corners (HANDOFF PASS, 40 checks);
+* the kit's extra DRC rules ran to the end on both levels, and its density
+  rules once (run 126).
+
+The RTL changes name their reasons in the README, section What is closed and
+open. The clock gate and reset changes were reviewed before the layout
+(design review G1 to G13). The function is unchanged.
+
+The top is still not signed off. Its draw of mutants catches 24 of 30
+against 26. The survivors change nothing at the top's ports, and sign-off's
+bench may not reach inside the design, so no run can catch them. Four are
+proved unobservable and two are open (verification notes, section Surviving
+mutants).
+
+The layouts, views and figures come from the release run (run 127):
+``make -k signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a
+clean checkout of commit ``XXCAND``. The release commit differs from that
+checkout only in run records and documents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict with the release bars
+     - Main figures
+   * - ``xta_channel``
+     - XXCH_VERDICT
+     - setup +0.419 ns, hold +0.108 ns, 22,542 cells, 900.00 x 1,542.24 um
+   * - ``xta_top``
+     - XXTOP_VERDICT
+     - setup +0.477 ns, hold +0.164 ns, 22,488 cells, 3,699.84 x 1,882.44 um
+
 Release 1.1
 -----------
 

@@ -89,8 +89,8 @@ Sign-off's checks
 -----------------
 
 Both levels' configurations run the testbench, coverage and mutants. The
-figures of release 1.1 come from the whole sign-off runs of both levels on
-the final layouts (run 119) and the release run (run 121).
+figures of release 1.2 come from the sign-off runs of run 126 on the final
+RTL and bench, and those of release 1.1 (in brackets) from run 119.
 
 .. list-table::
    :header-rows: 1
@@ -99,20 +99,26 @@ the final layouts (run 119) and the release run (run 121).
      - Partition
      - Top
    * - lines covered
-     - 98.8%
-     - 99.2%
+     - 100% [98.8%]
+     - 99.7% [99.2%]
    * - branches covered
-     - 97.8%
-     - 97.5%
+     - 99.1% [97.8%]
+     - 98.0% [97.5%]
    * - mutants caught, all
-     - 93.3% (28 of 30)
-     - 83.3% (25 of 30, against 26)
+     - 90.0% (27 of 30) [93.3%]
+     - 80.0% (24 of 30, against 26) [83.3%]
    * - mutants caught, control logic
      - 80.0% (16 of 20)
      - 95.0% (19 of 20)
    * - gate simulation, synthesized and final netlists
-     - 22 of 22
-     - 14 of 22 (random start 1 on the synthesized netlist, a limit of the simulator)
+     - 24 of 24 [22 of 22]
+     - 24 of 24 [14 of 22]
+
+The top's RTL comparison of this release first reported three registers of
+the deconvolution's tag delay line as different and left four without a
+partner, and the project's equivalence check of the top gave no proof. The
+delay line was an unpacked array that synthesis names as one word. Written
+as three registers, it proves at both (run 125).
 
 The top's RTL comparison pairs every register with the RTL. It once found
 counterexamples for the window flags that the top registers for each

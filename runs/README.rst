@@ -317,3 +317,39 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - not run
      - \-
+   * - `123 <123-reset-stages.rst>`_
+     - both
+     - clock gates open in reset, reset release stages: inside the partition synthesis gated 288 bits instead of 2,302; at the top, gate simulation 22 of 22
+     - 0.382 (flat)
+     - 0
+     - 0.310 (flat)
+     - \-
+     - not run
+     - \-
+   * - `124 <124-reset-trees.rst>`_
+     - both
+     - reset nets of 64 clears and more built as trees: flat shift setup +3.791 ns
+     - 0.377 (flat)
+     - 0
+     - 0.046 (flat, fast)
+     - \-
+     - not run
+     - \-
+   * - `125 <125-top-repair-margins.rst>`_
+     - top
+     - repair after the clock tree at 0.5 ns of setup and 0.15 ns of hold
+     - 0.477 (sign-off); 0.378 (flat)
+     - 0
+     - 0.164 (sign-off); 0.108 (flat)
+     - \-
+     - not run
+     - 494,631 um2 cells at the top, 64.9%
+   * - `126 <126-drc-density-handoff.rst>`_
+     - both
+     - sign-off runs on the final layouts: partition SIGNOFF PASS, top every check but mutants (24 of 30); extra DRC rules 0 errors; density run once; HANDOFF PASS
+     - 0.419 (sign-off, partition); 0.477 (sign-off, top)
+     - 0
+     - 0.108 (partition); 0.164 (top)
+     - \-
+     - DRC and LVS PASS at both levels, extra rules included
+     - 428,013 um2 partition, 61.9%
