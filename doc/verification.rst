@@ -51,7 +51,7 @@ Unit benches
 Top-level testbench
 -------------------
 
-``tb/xta_tb.sv`` has eleven runs, which take about 35 s together in Verilator.
+``tb/xta_tb.sv`` has twelve runs, which take about 20 s together in Verilator.
 Every RESULT packet is compared word by word with the model's.
 
 .. list-table::
@@ -75,6 +75,8 @@ Every RESULT packet is compared word by word with the model's.
      - ABORT while results stream, at three points of the readout, with a twiddle load, a reference load or a START directly behind it, streamed and back to back; the new tables and the new measurement's results must be whole
    * - ``reset_core``, ``reset_fab``, ``reset_both``, ``reset_sweep``
      - each reset alone mid-command, mid-table-load, mid-result, mid-window and mid-transform; both together from a random start; minimum-length resets swept over the cycles of a command word's crossing; the first access after each reset
+   * - ``reset_release``
+     - a command word offered from the middle of each reset, alone and together, so that the port takes it in the first cycle it may, with the release at eight phases of the core clock; minimum-length fabric and combined resets swept from the cycle that takes a STATUS word to the last word of its reply, and combined resets over a command word's crossing; 20 fabric resets swept over a result word's crossing in one measurement, each packet then sent again in full; 10 core resets over a result word's crossing, each packet padded; ABORT in 16 steps around the end of the last window (248 to 264 cycles after the channel's window strobe, 256 and 257 among them), with a core reset behind every other one and a whole measurement after it
 
 The bench stands inside ``tb/xta_tb_checks.sv``, the top of every run, which
 watches the top's ports through it. Sign-off lets no bench reach into the
@@ -84,6 +86,47 @@ second ``fab_clk`` edge after the fourth core edge of the release. The core
 side's FIFO status flag is held clear by the core reset stage until the third
 edge and first loads at the fourth, and the fabric side's two-stage
 synchronizer shows it two of its own edges later at the earliest.
+
+The stream monitor holds the ports in every run. While a domain is in reset
+``cmd_ready`` is low and no new word is offered on ``res_data``. The core
+logic stays in reset until the third ``core_clk`` edge after ``core_rst_n``
+rises and the fabric logic until the second ``fab_clk`` edge after
+``fab_rst_n`` rises, so the monitor holds both ports to that too.
+
+Partition port rules
+~~~~~~~~~~~~~~~~~~~~
+
+``tb/run.sh`` builds the bench with ``XTA_PORT_CHECKS`` defined, which puts a
+checker (``tb/xta_channel_check.sv``) on the ports of each of ``u_channel0``
+to ``u_channel3``. It fails the run when one of the rules below is broken.
+They are the rules that the mutant proofs take as given.
+
+* Every strobe is low while the partition's reset is asserted and in the
+  first cycle after its stage releases.
+* ``ctl_window``, ``ctl_transform`` and ``ctl_abort`` last one cycle.
+* Configuration writes come only between measurements, and a twiddle write
+  never within 10 cycles of a bin request or while ``ctl_busy`` is high.
+* Windows come only while armed, at least 268 cycles apart within a
+  measurement. ``ctl_arm`` stays high until the transform strobe or ABORT.
+* The first window of each phase after ``ctl_arm`` rises carries
+  ``ctl_first``, and no later one does. No window of a phase follows the one
+  that carries ``ctl_last``.
+* ``ctl_transform`` comes while averaging, after three cycles of
+  ``ctl_busy`` low, at least 16 cycles after a bin request, and only once
+  each phase has had its last shot.
+* Bin requests come only in the readout, once ``ctl_busy`` has been seen low
+  10 cycles after ``ctl_transform``. Each run starts at bin 0 and counts up
+  by one a cycle to bin 1024. Only ABORT, within three cycles, cuts a run.
+* ``bin_valid`` follows ``bin_req`` by exactly 10 cycles, and ``ctl_busy``
+  is high two cycles after a window or transform strobe that no ABORT
+  follows.
+
+Sign-off's own runs of the bench leave the checker out. Its design check
+refuses a bench that reaches inside the design (with the checker in, it
+fails on 56 places), so the rules are checked by ``tb/run.sh`` alone and do
+not count in sign-off's mutant draws. ``tb/unit/run_channel_check.sh`` drives
+the checker with one clean measurement, which must pass, and with 17 faults,
+each of which must break a rule.
 
 Sign-off's checks
 -----------------
