@@ -4,7 +4,7 @@ Sandomierz-XTA releases
 Release 1.2
 -----------
 
-Release 1.2 (commit ``XXREL``) mends what stopped the top's sign-off in
+Release 1.2 mends what stopped the top's sign-off in
 release 1.1 (commit ``4bd8e95``) where the design allows, at release 1.1's
 idle power. Release 1.1 had the partition signed off, but the top failed its
 release run on the mutant score, on gate simulation from one random start
@@ -44,7 +44,7 @@ mutants).
 
 The layouts, views and figures come from the release run (run 127):
 ``make -k signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a
-clean checkout of commit ``XXCAND``. The release commit differs from that
+clean checkout of commit ``a387d20``. The release commit differs from that
 checkout only in run records and documents.
 
 .. list-table::
@@ -54,10 +54,10 @@ checkout only in run records and documents.
      - Verdict with the release bars
      - Main figures
    * - ``xta_channel``
-     - XXCH_VERDICT
+     - SIGNOFF PASS, 30 checks
      - setup +0.419 ns, hold +0.108 ns, 22,542 cells, 900.00 x 1,542.24 um
    * - ``xta_top``
-     - XXTOP_VERDICT
+     - SIGNOFF FAIL: mutants only (24 of 30 against 26, pending)
      - setup +0.477 ns, hold +0.164 ns, 22,488 cells, 3,699.84 x 1,882.44 um
 
 Release 1.1

@@ -353,3 +353,12 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - DRC and LVS PASS at both levels, extra rules included
      - 428,013 um2 partition, 61.9%
+   * - `127 <127-release.rst>`_
+     - both
+     - make -k signoff with the release bars from a clean checkout of a387d20, make handoff: partition SIGNOFF PASS, top FAIL on mutants only (24 of 30, pending)
+     - 0.477 (sign-off, top); 0.378 (flat)
+     - 0
+     - 0.164 (sign-off, top); 0.108 (flat)
+     - \-
+     - DRC and LVS PASS at both levels; GDS the same as run 126
+     - 494,631 um2 cells at the top, 64.9%
