@@ -4,7 +4,7 @@ Sandomierz-XTA releases
 Release 1.2
 -----------
 
-Release 1.2 mends what stopped the top's sign-off in
+Release 1.2 (commit ``5f1b75c``) mends what stopped the top's sign-off in
 release 1.1 (commit ``4bd8e95``) where the design allows, at release 1.1's
 idle power. Release 1.1 had the partition signed off, but the top failed its
 release run on the mutant score, on gate simulation from one random start
