@@ -362,3 +362,12 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - DRC and LVS PASS at both levels; GDS the same as run 126
      - 494,631 um2 cells at the top, 64.9%
+   * - `128 <128-core-clock-insertion.rst>`_
+     - both
+     - analysis of the routed layouts of runs 119 and 125: the core clock's insertion delay level by level
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
