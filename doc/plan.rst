@@ -1034,8 +1034,95 @@ mask pins have 0.7 to 0.9 ns of negative setup, but ``MEN``, ``WEN`` and
 straight from a flop at its pins and every read port feeds a flop at its pins
 with no logic in between.
 
-Scan
-----
+Core trunk
+~~~~~~~~~~
+
+The ``core_clk`` pin stands on the south edge at x = 1,736.6 um. The four
+partitions' ``core_clk`` pins lie on their south edges at y = 336.4 um and
+x = 682.1, 1,612.1, 2,542.1 and 3,472.1 um, each in a gap between the
+strip's SRAMs, which occupy y = 124.7 to 316.1 um. The farthest partition
+pin is 2,072 um from the port. We draw the trunk from the port to these
+four pins as an H, so that every partition sees the same length of wire and
+the same cells, and leave the tree below it to the tree builder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Site
+     - Drives
+   * - root
+     - ``sg13g2_inv_4``
+     - at the pin, bottom row
+     - 391 um to the centre stage
+   * - centre
+     - ``sg13g2_inv_16``
+     - x = 2,077.1 um, between the middle partitions' pins, y = 54.3 um
+     - 930 um to each pair stage
+   * - pair, two
+     - ``sg13g2_inv_16``
+     - x = 1,147.1 and 3,007.1 um, between the pins of each pair, y = 54.3 um
+     - 465 um along the strip and 258 um up to each of its two leaves
+   * - leaf, four
+     - ``sg13g2_inv_16``
+     - under each partition pin, in the last row below the keep-out (y = 312.6 um)
+     - the partition's pin and the tree of its tap
+
+All four stages invert, so each tap carries the clock in phase. The root
+stays an ``sg13g2_inv_4``, so that the pin still loads the chip's tree with
+about 12 fF. The horizontal runs lie halfway between the core's lower edge
+and the SRAMs' halos, where no SRAM stands over them and the trunk's cells
+find rows free of macros.
+
+*Layers and wire rules.* The trunk's nets route on Metal5 along the strip and
+on TopMetal1 across it, under a rule of their own: Metal5 at three times its
+width (0.6 um, 0.17 ohm/um against 0.52 ohm/um at 0.2 um) and twice its
+spacing, and TopMetal1 (0.013 ohm/um) at twice its spacing. The trunk's cells
+and nets are held, so that neither the tree builder nor repair changes them.
+The tree builder protects the phase at the trunk's root with an inverter
+pair in front of it, which the clock-tree step takes out again.
+
+*Balance.* Every sink of the port's net in the strip (registers and clock
+gates) moves to the tap of the partition nearest to it along the strip, with
+the bounds at the pair and centre stages. Below each tap the tree builder
+balances the strip's registers against the partition's pin plus the
+insertion delay that the partition's timing view gives. With the
+partition's tree built from inverters and buffers, that view reads 0.852 ns
+(min) to 1.379 ns (max) at the slow corner and a 0.04 ns input slew, and its
+pin loads the tap with 24.0 fF (run 130).
+
+*Expected insertion, slow corner.* With about 0.1 fF/um of wire and the
+Liberty delays at an input slew of 0.08 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Load (fF)
+     - Delay (ns)
+   * - root ``inv_4``
+     - 39 of wire, 41 of pin
+     - 0.14
+   * - centre ``inv_16``
+     - 186 of wire, 82 of pins
+     - 0.13
+   * - pair ``inv_16``
+     - 145 of wire, 82 of pins
+     - 0.12
+   * - leaf ``inv_16``
+     - 24 of partition pin, about 40 of tree cells and wire
+     - 0.07
+   * - wires and port
+     - at most 160 ohm a leg on Metal5
+     - 0.05
+
+The partitions' pins are then reached at about 0.51 ns, against 1.12 ns in
+release 1.2 (run 125) and 0.54 ns in release 1.1 (run 119). The partition's tree adds about
+1.3 ns from its pin to its registers on average, so its registers see about
+1.85 ns, and the strip's registers, balanced against the view's latest
+path, about 1.9 ns. The mean over all core registers is then expected near
+1.9 ns, below the 2.10 ns that this release aims at.
 
 Scan flops are swapped in after the floorplan and stitched by placement after
 the first global placement. Chains follow the clock domains.
