@@ -1,16 +1,33 @@
 source $::env(FLOW_DIR)/load.tcl
 source flow/unloaded.tcl
 source flow/clock_roots.tcl
+source $::env(FLOW_DIR)/core_trunk.tcl
 read_db $::env(RESULTS)/3_place.odb
 read_sdc $::env(SDC_FLOW)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# CORE TRUNK
+# Left to the tree builder, the path to the partitions took six stages, four of them buffers, and
+# 3,500 um of wire with detours (run 128). The trunk is drawn from the floorplan instead, and the
+# builder and repair leave it alone.
+lassign [build_core_trunk core_clk xta_channel core_clk sg13g2_inv_4 sg13g2_inv_16] trunk_nets tap_nets
+detailed_placement
+create_ndr -name CORE_TRUNK -width {Metal5 *3} -spacing {Metal5 *2 TopMetal1 *2}
+foreach net $trunk_nets {
+  assign_ndr -ndr CORE_TRUNK -net $net
+}
+set_net_routing -layers Metal5-TopMetal1 [get_nets $trunk_nets]
+set_dont_touch [get_nets $trunk_nets]
+set_dont_touch [get_cells core_trunk_*]
+
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too. Useful skew is held to 0.5 ns, which the SRAM read
 # paths need, so that the flops at the ports stay near the mean arrival that their budgets count from.
+# Below each tap the tree balances the strip's registers against its partition's insertion delay.
 clock_tree_synthesis -sink_clustering_size 8 -useful_skew 0.5 -max_skew 0.5 -root_buf sg13g2_inv_4
+remove_root_pair core_clk core_trunk_root
 
 # CLOCK ROOTS AT THE PINS
 # Left to itself the tree builder took an sg13g2_inv_8 (21 fF) for each root and set that of fab_clk
@@ -67,6 +84,9 @@ report_clock_skew -digits 3
 foreach port $clock_ports {
   report_net -digits 4 -corner slow $port
   report_net -digits 4 -corner fast $port
+}
+foreach net [concat $trunk_nets $tap_nets] {
+  report_net -digits 4 -corner slow $net
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
