@@ -11,7 +11,11 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # register up to 0.5 ns apart from the rest where a data path gains by it,
 # which it spends on the SRAMs' read paths, and no further, so that the flops
 # at the ports stay near the mean arrival that their budgets count from.
-clock_tree_synthesis -sink_clustering_size 8 -useful_skew 0.5 -max_skew 0.5
+# Left to itself the tree builder keeps to buffers alone, which made the
+# tree 0.29 ns longer at this stage. It is given the inverters as well.
+set clock_cells {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+  sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+clock_tree_synthesis -sink_clustering_size 8 -useful_skew 0.5 -max_skew 0.5 -buf_list $clock_cells
 estimate_parasitics -placement
 
 # EARLY SRAM CLOCKS
