@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source flow/unloaded.tcl
 source flow/clock_roots.tcl
-source $::env(FLOW_DIR)/core_trunk.tcl
+source $::env(FLOW_DIR)/clock_trunks.tcl
 read_db $::env(RESULTS)/3_place.odb
 read_sdc $::env(SDC_FLOW)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -13,6 +13,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # 3,500 um of wire with detours (run 128). The trunk is drawn from the floorplan instead, and the
 # builder and repair leave it alone.
 lassign [build_core_trunk core_clk xta_channel core_clk sg13g2_inv_4 sg13g2_inv_16] trunk_nets tap_nets
+
+# FABRIC STEM
+# The tree builder hung the fabric tree on its inv_4 root across 760 um of wire, and the fabric
+# registers arrived 0.28 ns later than in release 1.2 (run 130). An inv_16 beside the root drives
+# the tree instead.
+lappend trunk_nets {*}[build_clock_stem fab_clk sg13g2_inv_4 sg13g2_inv_16]
+
 detailed_placement
 create_ndr -name CORE_TRUNK -width {Metal5 *3} -spacing {Metal5 *2 TopMetal1 *2}
 foreach net $trunk_nets {
@@ -20,14 +27,19 @@ foreach net $trunk_nets {
 }
 set_net_routing -layers Metal5-TopMetal1 [get_nets $trunk_nets]
 set_dont_touch [get_nets $trunk_nets]
-set_dont_touch [get_cells core_trunk_*]
+set_dont_touch [get_cells {core_trunk_* fab_clk_stem*}]
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too. Useful skew is held to 0.5 ns, which the SRAM read
 # paths need, so that the flops at the ports stay near the mean arrival that their budgets count from.
 # Below each tap the tree balances the strip's registers against its partition's insertion delay.
-clock_tree_synthesis -sink_clustering_size 8 -useful_skew 0.5 -max_skew 0.5 -root_buf sg13g2_inv_4
+# Left to itself the tree builder keeps to buffers alone. With inverters too, the strip's registers
+# arrive 0.13 ns earlier and the fabric registers 0.07 ns earlier at this stage (run 131).
+set clock_cells {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+  sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+clock_tree_synthesis -sink_clustering_size 8 -useful_skew 0.5 -max_skew 0.5 -root_buf sg13g2_inv_4 -buf_list $clock_cells
 remove_root_pair core_clk core_trunk_root
+remove_root_pair fab_clk fab_clk_stem_root
 
 # CLOCK ROOTS AT THE PINS
 # Left to itself the tree builder took an sg13g2_inv_8 (21 fF) for each root and set that of fab_clk

@@ -71,7 +71,7 @@ $(TOP_BUILD)/place.stamp: top-always | $(TOP_BUILD)/2_floorplan.odb
 	$(call top_stamp,$(TOP_BUILD)/2_floorplan.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(addprefix $(TOP_FLOW)/,load.tcl place.tcl scan_stitch.tcl) flow/scan_ends.tcl flow/unloaded.tcl flow/reset_tree.tcl,$(TOP_PLACE_SETTINGS))
 
 $(TOP_BUILD)/cts.stamp: top-always | $(TOP_BUILD)/3_place.odb
-	$(call top_stamp,$(TOP_BUILD)/3_place.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/core_trunk.tcl flow/unloaded.tcl flow/clock_roots.tcl,$(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS))
+	$(call top_stamp,$(TOP_BUILD)/3_place.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_trunks.tcl flow/unloaded.tcl flow/clock_roots.tcl,$(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS))
 
 $(TOP_BUILD)/grt.stamp: top-always | $(TOP_BUILD)/4_cts.odb
 	$(call top_stamp,$(TOP_BUILD)/4_cts.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/global_route.tcl,$(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS))

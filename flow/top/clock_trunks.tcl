@@ -6,6 +6,8 @@ proc trunk_dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# Net names differ from the cells' names, since a net and an instance of one name lose their
+# parasitics when the static timer reads the SPEF.
 proc trunk_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -96,12 +98,12 @@ proc build_core_trunk {port_name partition_master partition_pin root_cell stage_
   set pin_box [[lindex [$port getBPins] 0] getBBox]
   set root_x [trunk_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
   set trunk_nets {}
-  lappend trunk_nets [set root_out [trunk_net core_trunk_root]]
+  lappend trunk_nets [set root_out [trunk_net core_clock_root]]
   trunk_cell core_trunk_root $root_cell $clock_net $root_out $root_x [trunk_um [$core yMin]]
-  lappend trunk_nets [set center_out [trunk_net core_trunk_center]]
+  lappend trunk_nets [set center_out [trunk_net core_clock_center]]
   trunk_cell core_trunk_center $stage_cell $root_out $center_out [lindex $bounds 1] $trunk_y
   foreach side {west east} x [list [lindex $bounds 0] [lindex $bounds 2]] {
-    lappend trunk_nets [set side_net($side) [trunk_net core_trunk_$side]]
+    lappend trunk_nets [set side_net($side) [trunk_net core_clock_$side]]
     trunk_cell core_trunk_$side $stage_cell $center_out $side_net($side) $x $trunk_y
   }
   foreach pin $pins tap $taps side {west west east east} {
@@ -141,4 +143,30 @@ proc remove_root_pair {port_name root_name} {
     odb::dbNet_destroy $output
   }
   puts "core trunk: removed [llength $extras] cells ahead of $root_name"
+}
+
+# A root at the pin and one strong stage beside it, which drives the tree of every sink of the port.
+proc build_clock_stem {port_name root_cell stage_cell} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  set clock_net [$port getNet]
+  set core [$block getCoreArea]
+  set row_height [trunk_um [[[lindex [$block getRows] 0] getSite] getHeight]]
+
+  set tap [trunk_net ${port_name}_clock_tap]
+  set moved 0
+  foreach iterm [$clock_net getITerms] {
+    $iterm disconnect
+    $iterm connect $tap
+    incr moved
+  }
+
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set x [trunk_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set y [trunk_um [$core yMin]]
+  set root_out [trunk_net ${port_name}_clock_root]
+  trunk_cell ${port_name}_stem_root $root_cell $clock_net $root_out $x $y
+  trunk_cell ${port_name}_stem $stage_cell $root_out $tap $x [expr {$y + 2 * $row_height}]
+  puts "clock stem: $port_name drives $moved sinks through ${port_name}_stem"
+  return [list [$root_out getName]]
 }
