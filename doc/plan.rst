@@ -1092,8 +1092,11 @@ partition's tree built from inverters and buffers, that view reads 0.852 ns
 (min) to 1.379 ns (max) at the slow corner and a 0.04 ns input slew, and its
 pin loads the tap with 24.0 fF (run 130).
 
-*Expected insertion, slow corner.* With about 0.1 fF/um of wire and the
-Liberty delays at an input slew of 0.08 ns:
+*Expected insertion, slow corner.* Extraction reads about 0.17 fF/um on the
+trunk's wide Metal5 beside its neighbours, almost all of it at the wire's
+edges, so the extra width costs little capacitance. With the slow corner's
+1.12 on the nominal capacitance and the Liberty delays at the input slews
+that each stage sees:
 
 .. list-table::
    :header-rows: 1
@@ -1102,27 +1105,38 @@ Liberty delays at an input slew of 0.08 ns:
      - Load (fF)
      - Delay (ns)
    * - root ``inv_4``
-     - 39 of wire, 41 of pin
-     - 0.14
+     - 100 of wire, 41 of pin
+     - 0.17
    * - centre ``inv_16``
-     - 186 of wire, 82 of pins
-     - 0.13
+     - 360 of wire, 82 of pins
+     - 0.23
    * - pair ``inv_16``
-     - 145 of wire, 82 of pins
-     - 0.12
+     - 240 of wire, 82 of pins
+     - 0.19
    * - leaf ``inv_16``
      - 24 of partition pin, about 40 of tree cells and wire
-     - 0.07
+     - 0.08
    * - wires and port
      - at most 160 ohm a leg on Metal5
-     - 0.05
+     - 0.06
 
-The partitions' pins are then reached at about 0.51 ns, against 1.12 ns in
-release 1.2 (run 125) and 0.54 ns in release 1.1 (run 119). The partition's tree adds about
-1.3 ns from its pin to its registers on average, so its registers see about
-1.85 ns, and the strip's registers, balanced against the view's latest
-path, about 1.9 ns. The mean over all core registers is then expected near
-1.9 ns, below the 2.10 ns that this release aims at.
+The partitions' pins are then reached at about 0.73 ns, against 1.12 ns in
+release 1.2 (run 125) and 0.54 ns in release 1.1 (run 119). A first estimate
+at 0.1 fF/um had given 0.51 ns. The partition's tree adds about 1.35 ns from
+its pin to its registers on average, so its registers see about 2.08 ns, and
+the strip's registers, balanced against the view's latest path, slightly
+more. The mean over all core registers is then expected near 2.09 ns, just
+below the 2.10 ns that this release aims at. The root's stage is the one
+that a later change could shorten most: with the centre stage beside the
+root and legs of unequal length, the root would drive about 10 um instead of
+391 um, for about 0.02 ns of difference between the two halves.
+
+*Fabric stem.* The ``fab_clk`` root is an ``sg13g2_inv_4`` at its pin as
+well, and an ``sg13g2_inv_16`` two rows above it drives the fabric tree,
+so that the small root never drives the tree's long first wire.
+
+Scan
+----
 
 Scan flops are swapped in after the floorplan and stitched by placement after
 the first global placement. Chains follow the clock domains.
