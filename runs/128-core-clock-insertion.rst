@@ -1,5 +1,5 @@
 128 Where the core clock's insertion delay went
-==============================================
+===============================================
 
 The mean insertion delay of ``core_clk`` over the 15,253 core registers at
 the slow corner rose from 2.021 ns in release 1.1 (run 119) to 2.739 ns in

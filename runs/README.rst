@@ -371,3 +371,30 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - \-
      - \-
+   * - `129 <129-core-trunk.rst>`_
+     - top
+     - clock tree with the own core trunk on the placement of run 125, not routed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `130 <130-partition-tree-inverters.rst>`_
+     - both
+     - partition from the clock tree with inverters in its tree, top from synthesis with the core trunk, routed; ``fab_clk`` 0.28 ns late
+     - 0.707 (flow, top); 0.501 (sign-off, partition)
+     - 0
+     - 0.168 (flow, top); 0.108 (sign-off, partition)
+     - \-
+     - 0 router violations
+     - \-
+   * - `131 <131-fabric-stem.rst>`_
+     - top
+     - clock tree with the fabric stem and inverters, routed; ``core_clk`` 2.086 ns mean at the slow corner
+     - 0.621 (sign-off); 0.490 (flat)
+     - 0
+     - 0.148 (sign-off); 0.105 (flat)
+     - \-
+     - 0 router violations
+     - 495,986 um2 cells at the top, 65.1%
