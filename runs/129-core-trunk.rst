@@ -54,3 +54,11 @@ partition's own tree unchanged (1.58 ns from its pin to its registers on
 average, run 128) and about 0.05 ns more once routed, the partitions'
 registers would arrive near 2.15 ns and the mean over all core registers
 would stay above 2.10 ns. So the partition's tree is changed too (run 130).
+
+The step stops on a floorplan that it cannot read. Both stops were seen
+once in a scratch session on the placement, which wrote nothing:
+
+.. code-block:: text
+
+   core trunk: expected four partitions, found 0
+   core trunk: an odd number of cells stands ahead of scratch_root

@@ -34,7 +34,7 @@ set_dont_touch [get_cells {core_trunk_* fab_clk_stem*}]
 # paths need, so that the flops at the ports stay near the mean arrival that their budgets count from.
 # Below each tap the tree balances the strip's registers against its partition's insertion delay.
 # Left to itself the tree builder keeps to buffers alone. With inverters too, the strip's registers
-# arrive 0.13 ns earlier and the fabric registers 0.07 ns earlier at this stage (run 131).
+# arrive 0.13 ns earlier and the fabric registers 0.07 ns earlier at this stage (run 130).
 set clock_cells {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
   sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -sink_clustering_size 8 -useful_skew 0.5 -max_skew 0.5 -root_buf sg13g2_inv_4 -buf_list $clock_cells
