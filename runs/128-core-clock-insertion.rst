@@ -32,15 +32,10 @@ Findings
   back west. Release 1.1 took 2,723 um.
 * The partition's tree of release 1.2 is built of buffers alone (758 cells,
   6 to 9 levels), against 1,322 cells of inverters and buffers in 7 to 12
-  levels in release 1.1. The tree builder says so in its log, and its
-  script did not change between the releases:
-
-  .. code-block:: text
-
-     [INFO CTS-0934] Sign-off wants the ways from a clock to its registers alike, so the tree keeps to the families of sg13g2_buf_1. -buf_list names other cells.
-     [WARNING CTS-0946] These families add 18 % to the latency of the tree.
-
-  The top's tree of release 1.2 logs the same, with 22%.
+  levels in release 1.1, and its script did not change between the
+  releases. The tree builder's log of release 1.2 says that it kept to one
+  family of buffers on its own choice, and puts the cost at 18% of the
+  tree's latency. The top's log of release 1.2 says the same, with 22%.
 * The rise was there at the clock-tree stage already. Run 122 measured only
   0.06 ns more, but on the placement of run 119. The clock-tree database of
   run 125 itself puts the partition pins at 0.98 to 1.03 ns and the top's

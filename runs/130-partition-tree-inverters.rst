@@ -5,12 +5,24 @@ The partition's tree builder kept to buffers alone in release 1.2 (run 128).
 Given the inverters as well (``-buf_list``), its tree at the clock-tree stage
 of the placement of run 124 changed as follows:
 
-.. code-block:: text
+.. list-table:: Partition, clock-tree stage, slow corner
+   :header-rows: 1
 
-   release 1.2  Created 758 clock buffers.   Max level 9.   Latency 1347.5 - 1786.4 ps
-                port flops: 159 from 1.771 to 1.873 ns, mean arrival of all registers 1.820 ns
-   inverters    Created 1304 clock buffers.  Max level 13.  Latency 1028.8 - 1525.1 ps
-                port flops: 159 from 1.477 to 1.555 ns, mean arrival of all registers 1.528 ns
+   * - Tree
+     - Cells
+     - Levels
+     - Latency (ns)
+     - Mean arrival, all registers / port registers (ns)
+   * - buffers alone, release 1.2
+     - 758
+     - 9
+     - 1.348 to 1.786
+     - 1.820 / 1.771 to 1.873
+   * - inverters and buffers
+     - 1,304
+     - 13
+     - 1.029 to 1.525
+     - 1.528 / 1.477 to 1.555
 
 Every SRAM keeps a lead of 0.43 to 0.47 ns on its read-data flops (0.40 to
 0.43 ns before). The partition's setup slack after repair at that stage is
