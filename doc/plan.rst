@@ -844,6 +844,165 @@ pair 2, converter interface first, then the fabric bridge.
      - 3,699.84 x 1,882.44 um (6.965 mm2, 1.97:1)
      - under the 7 mm2 of the requirements
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry islands of spare cells, so that a later logic fix can be
+made in the metal layers alone. An island is a fixed mix of gates, flops and
+a clock gate beside the tie cells that hold their inputs. Every input is
+tied, so that a change cuts one connection to a tie net, and every output is
+left open. The flops take the design's scan flop (``sg13g2_sdfrbpq_1``) with
+its clock, data and scan pins tied low and its reset tied high, and the
+clock gate is the design's ``sg13g2_slgcp_1`` with every input low. The
+spares therefore stand outside the scan chains and the clock trees. A tie
+cell drives at most eight inputs, the kit's fanout limit. The islands are
+added after global placement and scan stitching and are legalized with the
+rest of the cells.
+
+The islands stand on a grid over the level's standard-cell area, which is
+the bounding box of its rows less the macros, halos and hard blockages. The
+box is cut into tiles of at most 180 um a side, and every tile that holds
+free rows on at least 5% of its area gets one island at the free row point
+nearest the centroid of its free rows. The farthest point of a whole tile
+lies about 120 um from its centre, which leaves about 30 um for the
+legalization of the island and for sites that stand off centre in a partial
+tile. Every standard cell must lie within 150 um of the centre of an island.
+
+Instances are named ``spare_<island>_<type>_<n>``, with the island named by
+its tile's row and column from the south-west corner (``r0c2``), so a
+metal-only change finds each island and type by a name query.
+
+.. list-table:: Mix of one island
+   :header-rows: 1
+
+   * - Type
+     - Cell
+     - Partition
+     - Top
+     - Area (um2)
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 2
+     - 1
+     - 7.26
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 2
+     - 1
+     - 7.26
+   * - ``aoi21``
+     - ``sg13g2_a21oi_1``
+     - 1
+     - 1
+     - 9.07
+   * - ``oai21``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 1
+     - 9.07
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - 2
+     - 5.44
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - 1
+     - 18.14
+   * - ``buf2``
+     - ``sg13g2_buf_2``
+     - 1
+     - 1
+     - 9.07
+   * - ``buf4``
+     - ``sg13g2_buf_4``
+     - 1
+     - 1
+     - 14.52
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 1
+     - 63.50
+   * - ``gate``
+     - ``sg13g2_slgcp_1``
+     - 1
+     - 1
+     - 30.84
+   * - ``tielo``, ``tiehi``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 1 (32 and 2 inputs)
+     - 3 and 1 (24 and 1 inputs)
+     - 7.26
+   * - island
+     -
+     - 19 cells, 293.9 um2
+     - 15 cells, 208.7 um2
+     -
+
+*Partition.* The free rows span 665.6 x 1,534.7 um (the escape channel
+above the twiddle table to the spine's east edge), so the grid has 4 columns
+of 166.4 um and 9 rows of 170.5 um. The west column holds rows only in the
+escape channel, which gets one island by the twiddle table. The other three
+columns cover the spine, with the crossbar and the averaging adders along
+the bank pin edges and the transform's datapath in the middle, and the south
+row of tiles adds an island each side of the twiddle table's north-east
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - islands
+     - 28
+     - three spine columns in 9 rows, and one in the escape channel
+   * - farthest point of a whole tile
+     - 119 um
+     - half the diagonal of 166.4 x 170.5 um
+   * - cells
+     - 532 (392 spares and 140 ties), 1.9% of the 27,547 cells of release 1.2
+     - 28 islands of 19 cells
+   * - area
+     - 8,229 um2
+     - 28 islands of 293.9 um2
+   * - utilization
+     - 63.1%
+     - 61.9% in release 1.2 (428,013 um2 of cells on 691,460 um2 of free area), plus 1.2 points
+
+*Top.* The free rows span the strip, 3,690.2 x 310.0 um, so the grid has 21
+columns of 175.7 um and 2 rows of 155.0 um. The four SRAMs with their 20 um
+halos cover the north row over 456.6 um each, which leaves 7 of its 21
+tiles without rows. The mix is lighter than the partition's, with one flop
+and one of each gate but the inverter, because the top stands at 64.9% and
+the band ends at 67%. The 35 islands stand along the whole strip, beside the
+converter registers under each partition, and near the deconvolution, dB,
+result and fabric-interface logic in the middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - islands
+     - 35
+     - 21 tiles in the south row and 14 in the north row
+   * - farthest point of a whole tile
+     - 117 um
+     - half the diagonal of 175.7 x 155.0 um
+   * - cells
+     - 525 (385 spares and 140 ties), 1.7% of the 30,375 cells of release 1.2
+     - 35 islands of 15 cells
+   * - area
+     - 7,303 um2
+     - 35 islands of 208.7 um2
+   * - utilization
+     - 65.9%
+     - 64.9% in release 1.2 (494,631 um2 of cells on 762,140 um2 of free area), plus 1.0 point
+
 Power grid
 ----------
 
