@@ -52,7 +52,7 @@ floorplan-channel: synth-channel
 	    $(CHANNEL_ENV) $(PNR) flow/channel/floorplan.tcl)
 
 place-channel: floorplan-channel
-	$(call stage,3_place,$(CHANNEL)/2_floorplan.odb $(CHANNEL_SDC) $(FLOW_COMMON) flow/channel/place.tcl $(POST_GLOBAL_PLACE_TCL) flow/scan_ends.tcl flow/reset_tree.tcl,\
+	$(call stage,3_place,$(CHANNEL)/2_floorplan.odb $(CHANNEL_SDC) $(FLOW_COMMON) flow/channel/place.tcl $(POST_GLOBAL_PLACE_TCL) flow/scan_ends.tcl flow/reset_tree.tcl flow/spares.tcl flow/spare_mix.tcl,\
 	    $(CHANNEL)/3_place.odb $(CHANNEL)/3_place.def,\
 	    $(CHANNEL_ENV) $(PNR) flow/channel/place.tcl)
 

@@ -29,9 +29,17 @@ proc signal_outputs {inst} {
     return $outputs
 }
 
+# Spare cells keep their outputs open by design and are left alone.
+proc spare {inst} {
+    string match spare_* [$inst getName]
+}
+
 proc unloaded_drivers {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
+        if {[spare $inst]} {
+            continue
+        }
         set outputs [signal_outputs $inst]
         if {[llength $outputs] == 0} {
             continue
@@ -107,5 +115,6 @@ proc check_unloaded_drivers {stage} {
     if {[llength $found] > 0} {
         error "$stage left [llength $found] cells whose outputs drive nothing"
     }
-    puts "unloaded: every driver of $stage has a load"
+    set spares [llength [lmap inst [[ord::get_db_block] getInsts] {expr {[spare $inst] ? $inst : [continue]}}]]
+    puts "unloaded: every driver of $stage has a load, $spares spare cells left open"
 }

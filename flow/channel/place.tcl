@@ -21,6 +21,9 @@ if {[info exists ::env(POST_GLOBAL_PLACE_TCL)] && $::env(POST_GLOBAL_PLACE_TCL) 
     source $::env(POST_GLOBAL_PLACE_TCL)
 }
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # RESET TREE
 foreach net $reset_nets {
     build_reset_tree $net sg13g2_buf_4 sg13g2_buf_8 8
@@ -46,6 +49,7 @@ remove_unloaded_buffers
 detailed_placement
 improve_placement
 check_placement -verbose
+protect_spares
 
 # REPORT
 estimate_parasitics -placement

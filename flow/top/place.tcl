@@ -16,6 +16,9 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # RESET TREES
 foreach net $reset_nets {
   build_reset_tree $net sg13g2_buf_4 sg13g2_buf_8 8
@@ -35,6 +38,7 @@ remove_unloaded_buffers
 detailed_placement
 improve_placement
 check_placement -verbose
+protect_spares
 
 # REPORTS
 estimate_parasitics -placement

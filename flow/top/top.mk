@@ -68,7 +68,7 @@ $(TOP_BUILD)/floorplan.stamp: top-always | $(TOP_BUILD)/1_synth.v
 	$(call top_stamp,$(TOP_BUILD)/1_synth.v $(TOP_LEFS) $(TOP_LIBS) $(addprefix $(TOP_FLOW)/,load.tcl floorplan.tcl scan_swap.tcl tracks.tcl pdn.tcl) signoff/xta_top.toml,$(TOP_FLOORPLAN_SETTINGS))
 
 $(TOP_BUILD)/place.stamp: top-always | $(TOP_BUILD)/2_floorplan.odb
-	$(call top_stamp,$(TOP_BUILD)/2_floorplan.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(addprefix $(TOP_FLOW)/,load.tcl place.tcl scan_stitch.tcl) flow/scan_ends.tcl flow/unloaded.tcl flow/reset_tree.tcl,$(TOP_PLACE_SETTINGS))
+	$(call top_stamp,$(TOP_BUILD)/2_floorplan.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(addprefix $(TOP_FLOW)/,load.tcl place.tcl scan_stitch.tcl) flow/scan_ends.tcl flow/unloaded.tcl flow/reset_tree.tcl flow/spares.tcl flow/spare_mix.tcl,$(TOP_PLACE_SETTINGS))
 
 $(TOP_BUILD)/cts.stamp: top-always | $(TOP_BUILD)/3_place.odb
 	$(call top_stamp,$(TOP_BUILD)/3_place.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/cts.tcl flow/unloaded.tcl flow/clock_roots.tcl,$(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS))
