@@ -941,14 +941,14 @@ metal-only change finds each island and type by a name query.
      - 15 cells, 208.7 um2
      -
 
-*Partition.* The free rows span 665.6 x 1,534.7 um (the escape channel
-above the twiddle table to the spine's east edge), so the grid has 4 columns
-of 166.4 um and 9 rows of 170.5 um. The west column holds rows only in the
-escape channel, which gets one island by the twiddle table. The other three
-columns cover the spine, with the crossbar and the averaging adders along
-the bank pin edges and the transform's datapath in the middle, and the south
-row of tiles adds an island each side of the twiddle table's north-east
-corner.
+*Partition.* The free rows span 665.3 x 1,534.7 um, from the spine's west
+edge to the core's east edge, which only the rows under bank 2 reach. The
+grid therefore has 4 columns of 166.3 um and 9 rows of 170.5 um. The
+escape channel takes no cells (its partial blockage keeps legalization out),
+so it gets no island. Three columns cover the spine, with the crossbar and
+the averaging adders along the bank pin edges and the transform's datapath
+in the middle. The south row adds an island by the twiddle table's north-east
+corner, one east of it and one under bank 2.
 
 .. list-table::
    :header-rows: 1
@@ -958,10 +958,10 @@ corner.
      - Derivation
    * - islands
      - 28
-     - three spine columns in 9 rows, and one in the escape channel
+     - three spine columns in 9 rows, and one under bank 2
    * - farthest point of a whole tile
      - 119 um
-     - half the diagonal of 166.4 x 170.5 um
+     - half the diagonal of 166.3 x 170.5 um
    * - cells
      - 532 (392 spares and 140 ties), 1.9% of the 27,547 cells of release 1.2
      - 28 islands of 19 cells
