@@ -18,7 +18,7 @@ set require_scan [setting REQUIRE_SCAN 0]
 lassign [setting UTILIZATION_RANGE {57 67}] utilization_min utilization_max
 set only_checks [setting CHECKS all]
 foreach check $only_checks {
-    if {$check ni {all utilization pin_side pin_order macros channels halos layers scan}} {
+    if {$check ni {all utilization pin_side pin_order macros channels halos layers scan spares}} {
         puts "FAIL  inputs       unknown check $check in CHECKS"
         exit 2
     }
@@ -863,9 +863,14 @@ proc first_stage {inst} {
 if {[wanted scan]} {
     if {[catch {
         set scan_flops 0
+        set spare_flops 0
         foreach inst $cells {
             if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
-                incr scan_flops
+                if {[string match spare_* [$inst getName]]} {
+                    incr spare_flops
+                } else {
+                    incr scan_flops
+                }
             }
         }
         set stitched 0
@@ -950,7 +955,7 @@ if {[wanted scan]} {
                 report [verdict [expr {[llength $problems] == 0}]] scan $figure
             }
             set ok [expr {$chained == $scan_flops && [lsort $found_clocks] eq [lsort $chain_clocks]}]
-            report [verdict $ok] scan "$chained of $scan_flops scan flops on the chains; chains by clock [clock_counts $found_clocks] (planned [clock_counts $chain_clocks])"
+            report [verdict $ok] scan "$chained of $scan_flops scan flops on the chains, $spare_flops spare flops left off by name; chains by clock [clock_counts $found_clocks] (planned [clock_counts $chain_clocks])"
         }
 
         # Partition chains pass through the top on scan_in[4i+j].
@@ -986,6 +991,184 @@ if {[wanted scan]} {
         }
     } message]} {
         report FAIL scan $message
+    }
+}
+
+# SPARE CELLS
+# Every island holds the level's whole mix and its ties. Each input of a
+# spare is on a tie net of its own island and each output is open, so the
+# flops and clock gates stand off the chains and the clock trees. Every
+# other standard cell lies within reach of the centre of an island.
+proc input_pins {inst} {
+    lmap iterm [$inst getITerms] {
+        expr {[$iterm getSigType] in {SIGNAL CLOCK} && [$iterm getIoType] eq "INPUT" ? $iterm : [continue]}
+    }
+}
+
+proc output_pins {inst} {
+    lmap iterm [$inst getITerms] {
+        expr {[$iterm getSigType] in {SIGNAL CLOCK} && [$iterm getIoType] eq "OUTPUT" ? $iterm : [continue]}
+    }
+}
+
+if {[wanted spares]} {
+    if {[catch {
+        source flow/spare_mix.tcl
+        if {![info exists spare_mix($design)]} {
+            error "no island mix for $design in flow/spare_mix.tcl"
+        }
+
+        # Expected cells of one island, ties included.
+        set expected {}
+        set low_pins 0
+        set high_pins 0
+        foreach {type cell count} $spare_mix($design) {
+            dict set expected $type [list $cell $count]
+            set master [[ord::get_db] findMaster $cell]
+            if {$master eq "NULL"} {
+                error "no cell $cell in the LEFs"
+            }
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+                if {[$mterm getName] in $spare_high_pins} {
+                    incr high_pins $count
+                } else {
+                    incr low_pins $count
+                }
+            }
+        }
+        dict set expected tielo [list sg13g2_tielo [expr {($low_pins + $spare_tie_fanout - 1) / $spare_tie_fanout}]]
+        dict set expected tiehi [list sg13g2_tiehi [expr {($high_pins + $spare_tie_fanout - 1) / $spare_tie_fanout}]]
+
+        set islands {}
+        set others {}
+        foreach inst $cells {
+            if {[regexp $spare_pattern [$inst getName]]} {
+                regexp $spare_pattern [$inst getName] -> island type
+                dict lappend islands $island [list $inst $type]
+            } elseif {[string match spare_* [$inst getName]]} {
+                error "[$inst getName] is named as a spare but not as spare_<island>_<type>_<n>"
+            } else {
+                lappend others $inst
+            }
+        }
+        if {[dict size $islands] == 0} {
+            error "no spare cells (spare_<island>_<type>_<n>) in $def_file"
+        }
+
+        set problems {}
+        set spare_count 0
+        dict for {island members} $islands {
+            set counts {}
+            foreach member $members {
+                lassign $member inst type
+                incr spare_count
+                if {![dict exists $expected $type]} {
+                    lappend problems "[$inst getName] is of no type in the mix"
+                    continue
+                }
+                dict incr counts $type
+                set cell [lindex [dict get $expected $type] 0]
+                if {[[$inst getMaster] getName] ne $cell} {
+                    lappend problems "[$inst getName] is [[$inst getMaster] getName], not $cell"
+                }
+                if {$type in {tielo tiehi}} {
+                    foreach iterm [output_pins $inst] {
+                        set net [$iterm getNet]
+                        if {$net eq "NULL"} continue
+                        set loads [lmap other [$net getITerms] {expr {$other eq $iterm ? [continue] : $other}}]
+                        if {[llength $loads] > $spare_tie_fanout || [llength [$net getBTerms]]} {
+                            lappend problems "[$inst getName] drives [llength $loads] pins and [llength [$net getBTerms]] ports"
+                        }
+                        foreach load $loads {
+                            if {![string match "spare_${island}_*" [[$load getInst] getName]]} {
+                                lappend problems "[$inst getName] drives [[$load getInst] getName]"
+                            }
+                        }
+                    }
+                    continue
+                }
+                foreach iterm [input_pins $inst] {
+                    set pin [[$iterm getMTerm] getName]
+                    set tie [expr {$pin in $spare_high_pins ? "tiehi" : "tielo"}]
+                    set net [$iterm getNet]
+                    set driver ""
+                    if {$net ne "NULL"} {
+                        foreach other [$net getITerms] {
+                            if {[$other isOutputSignal]} {
+                                set driver [[$other getInst] getName]
+                            }
+                        }
+                    }
+                    if {![string match "spare_${island}_${tie}_*" $driver]} {
+                        lappend problems "[$inst getName]/$pin is not tied by a $tie of $island ([expr {$driver eq "" ? "undriven" : "driven by $driver"}])"
+                    }
+                }
+                foreach iterm [output_pins $inst] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                        lappend problems "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+                    }
+                }
+            }
+            dict for {type entry} $expected {
+                lassign $entry cell count
+                set found [expr {[dict exists $counts $type] ? [dict get $counts $type] : 0}]
+                if {$found != $count} {
+                    lappend problems "$island holds $found $type of $count"
+                }
+            }
+        }
+        set island_cells [tcl::mathop::+ {*}[lmap {type entry} $expected {lindex $entry 1}]]
+        set figure "[dict size $islands] islands, $spare_count spare cells ($island_cells an island with ties); inputs tied within the island, outputs open, so flops and gates stand off the chains and trees"
+        if {[llength $problems]} {
+            set figure "[llength $problems] faults: [first_few $problems]"
+        }
+        report [verdict [expr {[llength $problems] == 0}]] spares $figure
+
+        # Reach of the islands
+        set centres {}
+        dict for {island members} $islands {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach member $members {
+                set box [[lindex $member 0] getBBox]
+                set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+                set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            }
+            lappend centres [list $island [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+        }
+        set reach [expr {$spare_reach * $dbu}]
+        set far {}
+        set worst 0.0
+        set worst_cell ""
+        foreach inst $others {
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+            set nearest 1e18
+            foreach centre $centres {
+                set distance [expr {hypot($x - [lindex $centre 1], $y - [lindex $centre 2])}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+            if {$nearest > $worst} {
+                set worst $nearest
+                set worst_cell [$inst getName]
+            }
+            if {$nearest > $reach} {
+                lappend far [format "%s at %.1f um" [$inst getName] [um $nearest]]
+            }
+        }
+        set figure [format "%d standard cells within %.1f um of an island centre (limit %.0f um, farthest %s)" \
+            [llength $others] [um $worst] $spare_reach $worst_cell]
+        if {[llength $far]} {
+            set figure "[llength $far] cells farther than $spare_reach um from every island: [first_few $far]"
+        }
+        report [verdict [expr {[llength $far] == 0}]] spares $figure
+    } message]} {
+        report FAIL spares $message
     }
 }
 
