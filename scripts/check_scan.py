@@ -179,6 +179,7 @@ BUFFER = re.compile(r"sg13g2_(buf|dlygate|dlyb)")
 INVERTER = re.compile(r"sg13g2_inv_")
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
 FLOP = re.compile(r"sg13g2_(s?df|dl[hl]|sdl)")
+SPARE = re.compile(r"spare_r\d+c\d+_[a-z0-9]+_\d+$")
 
 
 class Design:
@@ -287,7 +288,12 @@ def main():
         return 1
     chains = len(top.bits("scan_out"))
     scan_flops, plain_flops = design.flops(top)
-    print(f"{args.top}: {len(scan_flops)} scan flops, {len(plain_flops)} other flops and latches, {chains} chains")
+
+    # Spare flops are left off the chains by design and go by their name.
+    spare_flops = [name for name in scan_flops if SPARE.match(name.split("/")[-1])]
+    scan_flops = [name for name in scan_flops if not SPARE.match(name.split("/")[-1])]
+    print(f"{args.top}: {len(scan_flops)} scan flops, {len(spare_flops)} spare flops left off the chains, "
+          f"{len(plain_flops)} other flops and latches, {chains} chains")
 
     # Chains in the netlist
     faults = []
