@@ -73,13 +73,13 @@ proc driver_of {net} {
 }
 
 # SCAN STITCHING
-# Every flop becomes its scan twin where it stands, unless the flow has done
-# so already, and the flops are taken row by row into chains of the given
-# lengths. Chains that the flow made are replaced.
+# Every flop but the spares becomes its scan twin where it stands, unless the
+# flow has done so already, and the flops are taken row by row into chains of
+# the given lengths. Chains that the flow made are replaced.
 proc scan_flops {} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^sg13g2_s?dfrbpq_\d$} [[$inst getMaster] getName]]} {
+        if {[regexp {^sg13g2_s?dfrbpq_\d$} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             lappend flops $inst
         }
     }
@@ -208,6 +208,20 @@ switch $case {
         lassign [$inst getLocation] x y
         $copy setLocation $x $y
         $copy setPlacementStatus PLACED
+    }
+    spare_island_removed {
+        # The corner island of the spine leaves cells about 260 um from the next.
+        foreach inst [$block getInsts] {
+            if {[string match spare_r8c0_* [$inst getName]]} {
+                odb::dbInst_destroy $inst
+            }
+        }
+    }
+    spare_cell_removed {
+        odb::dbInst_destroy [$block findInst spare_r4c1_mux2_0]
+    }
+    spare_input_cut {
+        [[$block findInst spare_r4c1_nand2_1] findITerm B] disconnect
     }
     top_pair_misplaced {
         set box [[macro_of u_channel1*] getBBox]

@@ -103,6 +103,12 @@ expect_failure scan_crossed scan "$stitched" "$out/channel_scan_crossed.def"
 expect_failure scan_synchronizer scan "$stitched" "$out/channel_scan_synchronizer.def"
 expect_failure scan_required scan "$stitched" "$out/channel_scan_unstitched.def" "$channel_settings" 1
 
+# SPARE CELLS
+for case in spare_island_removed spare_cell_removed spare_input_cut; do
+    generate "$case" "$out/channel_source.def" "$out/channel_$case.def"
+    expect_failure "$case" spares "$out/channel_source.def" "$out/channel_$case.def"
+done
+
 # UNREADABLE INPUTS
 head -c 2000000 "$out/channel_source.def" > "$out/channel_truncated.def"
 expect_failure truncated utilization "$out/channel_source.def" "$out/channel_truncated.def"
