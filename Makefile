@@ -198,6 +198,15 @@ project-checks: layout-channel final-top
 	    check-fourstate check-fourstate-netlist power-ratios ir-map equivalence-channel equivalence-top flat-timing \
 	    mutant-proofs
 
+# SPARE ISLANDS
+# The island tables of the integration notes are written from both final
+# layouts and committed, like the pictures below.
+.PHONY: doc-spares
+
+doc-spares: final-channel final-top
+	python3 scripts/spare_table.py --channel $(CHANNEL)/6_final.def --top $(TOP_BUILD)/6_final.def \
+	  --out doc/spare_islands.rst
+
 # DOCUMENT PICTURES
 # The layout and IR-drop pictures in doc/ are made here from the routed
 # layouts and committed, so the results read without a build.
