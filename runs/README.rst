@@ -362,3 +362,21 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - DRC and LVS PASS at both levels; GDS the same as run 126
      - 494,631 um2 cells at the top, 64.9%
+   * - `132 <132-channel-spares.rst>`_
+     - channel
+     - 28 spare islands, rebuilt from placement to views; sign-off layout and logic groups (14 checks) PASS
+     - 0.451 (sign-off)
+     - 0
+     - 0.103 (sign-off)
+     - \-
+     - 0 (sign-off routing); DRC and LVS not run
+     - 436,066 um2, 63.1%
+   * - `133 <133-top-spares.rst>`_
+     - top
+     - 35 spare islands, rebuilt from synthesis to GDS; sign-off layout and logic groups (14 checks) PASS; flat timing, power ratios
+     - 0.454 (sign-off); 0.346 (flat)
+     - 0
+     - 0.157 (sign-off); 0.090 (flat)
+     - \-
+     - 0 (sign-off routing); DRC and LVS not run
+     - 502,529 um2 cells at the top, 65.9%
