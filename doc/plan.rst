@@ -860,7 +860,8 @@ added after global placement and scan stitching and are legalized with the
 rest of the cells.
 
 The islands stand on a grid over the level's standard-cell area, which is
-the bounding box of its rows less the macros, halos and hard blockages. The
+the bounding box of its rows less the macros, halos and placement blockages
+(partial ones too, because legalization keeps cells out of them). The
 box is cut into tiles of at most 180 um a side, and every tile that holds
 free rows on at least 5% of its area gets one island at the free row point
 nearest the centroid of its free rows. The farthest point of a whole tile
@@ -944,11 +945,11 @@ metal-only change finds each island and type by a name query.
 *Partition.* The free rows span 665.3 x 1,534.7 um, from the spine's west
 edge to the core's east edge, which only the rows under bank 2 reach. The
 grid therefore has 4 columns of 166.3 um and 9 rows of 170.5 um. The
-escape channel takes no cells (its partial blockage keeps legalization out),
-so it gets no island. Three columns cover the spine, with the crossbar and
+escape channel takes no cells, so it gets no island. Three columns cover the spine, with the crossbar and
 the averaging adders along the bank pin edges and the transform's datapath
-in the middle. The south row adds an island by the twiddle table's north-east
-corner, one east of it and one under bank 2.
+in the middle. In the south row the first two spine islands stand by the
+twiddle table's north-east corner and east of it, and a fourth island stands
+under bank 2.
 
 .. list-table::
    :header-rows: 1
