@@ -99,7 +99,15 @@ passes on four chains of 746, 747, 747 and 747 flops. Power and flat timing
 are those of the whole block, in run 133. The four partitions' spares leak
 0.38 uW at the typical corner (0.094 uW each).
 
+Sign-off's decks then ran on the same layout (``--only drc,lvs --out
+build/signoff_spares_channel_decks``), so the spares and their tie nets are
+checked in the GDS too:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 453 s
+   PASS  drc          3 of 3 items passed, 836 s
+           note: density was not checked
+
 Not run on this layout: sign-off's bench, gate simulation, coverage,
-mutants, power, IR drop, DRC and LVS, and the rest of a whole sign-off run.
-The LVS and DRC of the spare cells and their tie nets are therefore
-unchecked.
+mutants, power and IR drop, and a whole sign-off run.

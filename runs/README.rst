@@ -364,12 +364,12 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - 494,631 um2 cells at the top, 64.9%
    * - `132 <132-channel-spares.rst>`_
      - channel
-     - 28 spare islands, rebuilt from placement to views; sign-off layout and logic groups (14 checks) PASS
+     - 28 spare islands, rebuilt from placement to views; sign-off layout and logic groups (14 checks), DRC and LVS PASS
      - 0.451 (sign-off)
      - 0
      - 0.103 (sign-off)
      - \-
-     - 0 (sign-off routing); DRC and LVS not run
+     - 0 (sign-off routing); DRC and LVS PASS
      - 436,066 um2, 63.1%
    * - `133 <133-top-spares.rst>`_
      - top
