@@ -428,6 +428,10 @@ What was not run
 
 * Scan shift is simulated by ``scripts/check_scan.py`` without cell delays,
   so shift timing rests on static timing alone.
+* No bench reaches the spare cells, whose outputs are open. That each one
+  is present, tied and open rests on the floorplan check
+  (``scripts/check_floorplan.tcl``), and the scan check leaves the spare flops
+  off its chain count by name.
 * Gate simulation has no cell delays, so glitches and hold at the ports are
   left to static timing.
 * No formal proof covers the clock-domain crossings beyond sign-off's
