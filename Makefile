@@ -52,7 +52,7 @@ floorplan-channel: synth-channel
 	    $(CHANNEL_ENV) $(PNR) flow/channel/floorplan.tcl)
 
 place-channel: floorplan-channel
-	$(call stage,3_place,$(CHANNEL)/2_floorplan.odb $(CHANNEL_SDC) $(FLOW_COMMON) flow/channel/place.tcl $(POST_GLOBAL_PLACE_TCL) flow/scan_ends.tcl flow/reset_tree.tcl,\
+	$(call stage,3_place,$(CHANNEL)/2_floorplan.odb $(CHANNEL_SDC) $(FLOW_COMMON) flow/channel/place.tcl $(POST_GLOBAL_PLACE_TCL) flow/scan_ends.tcl flow/reset_tree.tcl flow/spares.tcl flow/spare_mix.tcl,\
 	    $(CHANNEL)/3_place.odb $(CHANNEL)/3_place.def,\
 	    $(CHANNEL_ENV) $(PNR) flow/channel/place.tcl)
 
@@ -197,6 +197,15 @@ project-checks: layout-channel final-top
 	$(MAKE) check-floorplan-channel check-floorplan-top check-tm2-top check-scan-channel check-scan-top \
 	    check-fourstate check-fourstate-netlist power-ratios ir-map equivalence-channel equivalence-top flat-timing \
 	    mutant-proofs
+
+# SPARE ISLANDS
+# The island tables of the integration notes are written from both final
+# layouts and committed, like the pictures below.
+.PHONY: doc-spares
+
+doc-spares: final-channel final-top
+	python3 scripts/spare_table.py --channel $(CHANNEL)/6_final.def --top $(TOP_BUILD)/6_final.def \
+	  --out doc/spare_islands.rst
 
 # DOCUMENT PICTURES
 # The layout and IR-drop pictures in doc/ are made here from the routed
