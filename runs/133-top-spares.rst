@@ -120,5 +120,15 @@ exit 0), ``make check-scan-top`` (``xta_top: 15939 scan flops, 259 spare
 flops left off the chains``, 20 chains passed) and ``make
 check-fourstate-netlist`` (FOURSTATE PASS). Not run: sign-off's bench, gate
 simulation, coverage, mutants, power, IR drop, DRC and LVS, the hand-off
-views, the IR map and the mutant proofs. The partition's DRC and LVS passed
-with its spares (run 132).
+views, the IR map and the mutant proofs.
+
+Sign-off's decks ran on the same layout (``--only drc,lvs --out
+build/signoff_spares_top_decks``), with the partition taken from its own run
+of run 132, so the spares and their ties of both levels are checked in the
+GDS:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 804 s
+   PASS  drc          3 of 3 items passed, 1757 s
+           note: density was not checked

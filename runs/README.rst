@@ -373,10 +373,10 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - 436,066 um2, 63.1%
    * - `133 <133-top-spares.rst>`_
      - top
-     - 35 spare islands, rebuilt from synthesis to GDS; sign-off layout and logic groups (14 checks) PASS; flat timing, power ratios
+     - 35 spare islands, rebuilt from synthesis to GDS; sign-off layout and logic groups (14 checks), DRC and LVS PASS; flat timing, power ratios (idle 3.6% above release 1.2)
      - 0.454 (sign-off); 0.346 (flat)
      - 0
      - 0.157 (sign-off); 0.090 (flat)
      - \-
-     - 0 (sign-off routing); DRC and LVS not run
+     - 0 (sign-off routing); DRC and LVS PASS
      - 502,529 um2 cells at the top, 65.9%
