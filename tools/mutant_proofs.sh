@@ -34,6 +34,12 @@ unit_files() {
     xta_fill_check)
       echo rtl/xta_fill.sv
       ;;
+    xta_top_view)
+      python3 -c 'import glob, json
+partition = set(json.load(open("designs/xta_channel.json"))["files"]) - {"rtl/xta_clock_gate.sv"}
+print(" ".join(f for f in sorted(glob.glob("rtl/*.sv")) if f not in partition and f != "rtl/xta_async_fifo.sv"))'
+      echo "$cases/memory_models.sv" "$cases/top_memory_models.sv" "$cases/top_fifo_cut.sv" "$cases/top_view.sv"
+      ;;
     *)
       return 1
       ;;
@@ -42,9 +48,11 @@ unit_files() {
 
 # Reads one design, flattened, with the memory boxes turned into ports. The
 # partition's gated clocks become logic on a clock that toggles at every step,
-# so that no step of a proof can hold the clock still.
+# so that no step of a proof can hold the clock still. At the top the
+# partitions and the stream FIFOs are boxes too.
 read_design() {
   local dir=$1 top=$2 name=$3 files=$4 extra=${5:-}
+  local boxes=$cases/proof_boxes.v
   local clocking="async2sync"
   local formal="--ignore-assertions"
   local clocked=${top#xta_}
@@ -60,14 +68,17 @@ clk2fflogic"
   if [ -n "$extra" ]; then
     formal=""
   fi
+  if [ "$top" = xta_top_clocked ]; then
+    boxes="$boxes $cases/top_boxes.v"
+  fi
   cat <<EOF
-read_verilog -sv -lib $cases/proof_boxes.v
+read_verilog -sv -lib $boxes
 read_slang --top $top $formal --single-unit $(cd "$dir" && echo $(realpath $files)) $cases/clock_gate_model.sv $extra
 proc
 flatten
 memory_map
 opt_clean
-expose -evert t:xta_proof_array
+expose -evert t:xta_proof_array t:xta_proof_fifo_box t:xta_channel
 $clocking
 setundef -zero
 setundef -init -zero
@@ -115,6 +126,10 @@ read_check() {
     echo "delete t:\$assert a:src=*/rtl/* %i"
     echo "delete t:\$assert a:src=*mutant_copy.sv* %i"
     echo "delete t:\$assume a:src=*/rtl/* %i"
+    # At the top the input rules are what is proved
+    if [ "$unit" = xta_top_view ]; then
+      echo "chformal -assume2assert t:\$assume a:src=*channel_rules.sv* %i"
+    fi
     echo "tee -o $work/formal_cells.txt select -count t:\$assert"
     echo "tee -a $work/formal_cells.txt select -count t:\$assume"
     echo "write_rtlil $work/checked.il"
@@ -126,7 +141,15 @@ read_check() {
   local asserts assumes
   asserts=$(sed -n '1s/.*\b\([0-9][0-9]*\) objects.*/\1/p' "$work/formal_cells.txt")
   assumes=$(sed -n '2s/.*\b\([0-9][0-9]*\) objects.*/\1/p' "$work/formal_cells.txt")
-  if [ "${asserts:-0}" -lt 1 ] || [ "${assumes:-0}" -lt 1 ]; then
+  local least_assumes=1
+  if [ "$unit" = xta_top_view ]; then
+    least_assumes=0
+    if [ "${assumes:-0}" -ne 0 ]; then
+      echo "$name: the top's inputs must stay free ($(tr '\n' ' ' < "$work/formal_cells.txt"))"
+      return 1
+    fi
+  fi
+  if [ "${asserts:-0}" -lt 1 ] || [ "${assumes:-0}" -lt $least_assumes ]; then
     echo "$name: the checker or the input rules are missing ($(tr '\n' ' ' < "$work/formal_cells.txt"))"
     return 1
   fi
@@ -175,7 +198,14 @@ for name in "$@"; do
   mkdir -p "$work/gold" "$work/gate" "$work/in"
   cp -r rtl "$work/gold/"
   cp -r rtl "$work/gate/"
-  if ! patch -s -d "$work/gate" -p1 < "$patch_file"; then
+  # Only a check of the top's RTL as it stands comes without a diff
+  if ! grep -q '^--- ' "$patch_file"; then
+    if [ "$unit" != xta_top_view ]; then
+      echo "$name: the patch has no diff"
+      failed+=("$name")
+      continue
+    fi
+  elif ! patch -s -d "$work/gate" -p1 < "$patch_file"; then
     echo "$name: the patch does not apply"
     failed+=("$name")
     continue
