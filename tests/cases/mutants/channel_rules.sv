@@ -23,6 +23,7 @@ module xta_channel_rules (
   logic [1:0] quiet;          // cycles of ctl_busy low, up to 3
   logic [3:0] age;            // cycles since the transform strobe, up to 15
   logic [4:0] since_request;  // cycles since the last bin request, up to 31
+  logic [1:0] window_past;    // window strobes of the last two cycles
 
   // PHASE OF THE MEASUREMENT
   // A readout ends when the top starts a measurement or writes a register,
@@ -69,10 +70,12 @@ module xta_channel_rules (
       quiet         <= '0;
       age           <= '0;
       since_request <= '1;
+      window_past   <= '0;
     end else begin
       quiet         <= ctl_busy ? 2'd0 : (quiet == 2'd3) ? quiet : quiet + 2'd1;
       age           <= ctl_transform ? 4'd1 : (age == 4'd15) ? age : age + 4'd1;
       since_request <= bin_req ? 5'd1 : (since_request == 5'd31) ? since_request : since_request + 5'd1;
+      window_past   <= {window_past[0], ctl_window};
     end
   end
 
@@ -82,14 +85,15 @@ module xta_channel_rules (
   // and every window after the previous measurement's last request, so 16
   // cycles since a request is a safe bound. Windows are at least 268 cycles
   // apart and ctl_busy falls 259 cycles after a window strobe, so a window
-  // comes only after three cycles of ctl_busy low.
+  // comes only after three cycles of ctl_busy low. ctl_busy rises two cycles
+  // after a strobe, so the two cycles before a window also hold no strobe.
   always_comb begin
     if (!rst_n) begin
       assume (!cfg_valid && !ctl_arm && !ctl_window && !ctl_transform && !ctl_abort && !bin_req);
     end
     assume (!cfg_valid || phase_now == IDLE);
     assume (!ctl_arm || phase_now == IDLE || phase_now == AVERAGE);
-    assume (!ctl_window || (ctl_arm && phase_now == AVERAGE && quiet == 2'd3));
+    assume (!ctl_window || (ctl_arm && phase_now == AVERAGE && quiet == 2'd3 && window_past == 2'b00));
     assume (phase_now != AVERAGE || ctl_arm || ctl_transform || ctl_abort);
     assume (!ctl_transform || (phase_now == AVERAGE && quiet == 2'd3 && since_request >= 5'd16));
     assume (!bin_req || phase_now == READOUT);

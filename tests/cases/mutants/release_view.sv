@@ -46,6 +46,8 @@ module xta_release_view (
   logic        bin_valid;
   logic [17:0] bin_re;
   logic [17:0] bin_im;
+  logic        arm_past1;
+  logic        arm_past2;
 
   // RESET RELEASE
   // The top's own stage is written out here, so that a change to the
@@ -120,6 +122,20 @@ module xta_release_view (
     end
   end
 
+  // WINDOW RULE
+  // A window reaches the partition only after two cycles of ctl_arm, as the
+  // top drives it. The capture's history word has no reset and is reloaded
+  // at those two edges.
+  always_ff @(posedge core_clk or negedge top_rst_n) begin
+    if (!top_rst_n) begin
+      arm_past1 <= 1'b0;
+      arm_past2 <= 1'b0;
+    end else begin
+      arm_past1 <= arm_q;
+      arm_past2 <= arm_past1;
+    end
+  end
+
   xta_channel u_channel (
     .core_clk      (core_clk),
     .core_rst_n    (channel_rst_n),
@@ -133,7 +149,7 @@ module xta_release_view (
     .cfg_addr      (cfg_addr_q),
     .cfg_data      (cfg_data),
     .ctl_arm       (arm_q),
-    .ctl_window    (window_q),
+    .ctl_window    (window_q & arm_past1 & arm_past2),
     .ctl_lane      (lane_q),
     .ctl_phase     (phase_q),
     .ctl_first     (first_q),

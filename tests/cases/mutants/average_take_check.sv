@@ -1,11 +1,12 @@
-// Port A words of every bank taken only while no extra read of a mutated averaging engine has changed them.
-module xta_average_extra_check (
+// Port A words of every bank taken only at the edge after a read of the original, which a mutated averaging engine makes too.
+module xta_average_take_check (
   input logic                  clk,
   input logic                  rst_n,
   input logic                  capture_clk,
   input logic                  average_owns,
   input logic                  other_terms,
   input logic [3:0]            b_read_done,
+  input logic [3:0]            a_read_done,
   input logic                  arm,
   input logic                  clear,
   input logic                  abort,
@@ -57,14 +58,13 @@ module xta_average_extra_check (
   logic [3:0]       mutant_a_we;
   logic [3:0][8:0]  mutant_a_addr;
   logic [3:0]       mutant_a_done;
-  logic [3:0]       extra;         // the read at the last edge was the mutant's alone
-  logic [3:0]       extra_same;    // and it read the word that the original's register holds
-  logic [3:0][8:0]  held_addr;     // address of the original's last read
-  logic [3:0]       held_clean;    // no write to that address since
-  logic [3:0]       changed;       // the mutant's read-data register holds another word
   logic             mutant_enable;
   logic             mutant_clk;
-  logic             missed;
+  logic [3:0]       loaded;        // the original's read-data register loaded at the last edge
+  logic [3:0]       average_taken;
+  logic [3:0]       transform_taken;
+  logic [3:0]       readout_taken;
+  logic             lost_access;
 
   // MUTATED AVERAGING ENGINE
   // Its requests do not depend on the words it reads, so the original's
@@ -128,72 +128,73 @@ module xta_average_extra_check (
 
   always_ff @(posedge mutant_clk) begin
     for (int b = 0; b < 4; b++) begin
+      mutant_a_done[b] <= mutant_a_en[b] & ~mutant_a_we[b];
       if (mutant_next_a_en[b]) begin
         mutant_a_addr[b] <= mutant_next_a_addr[b];
       end
     end
   end
 
-  // WORDS IN THE READ-DATA REGISTERS
-  // A read reaches the register at the next edge. An extra read of the
-  // address of the original's last read, with no write to it since, loads
-  // the word that the original's register holds or is about to hold.
-  always_ff @(posedge mutant_clk) begin
-    for (int b = 0; b < 4; b++) begin
-      mutant_a_done[b] <= mutant_a_en[b] & ~mutant_a_we[b];
-      extra[b]         <= mutant_a_en[b] & ~mutant_a_we[b] & ~(gold_a_en[b] & ~gold_a_we[b]);
-      extra_same[b]    <= held_clean[b] && mutant_a_addr[b] == held_addr[b];
-      if (mutant_a_done[b]) begin
-        changed[b] <= extra[b] & ~extra_same[b];
+  // READERS
+  // A word taken in the cycle after the original's read of it is the word
+  // that the mutant reads in the same access, so no reader can take a word
+  // that only an extra read has loaded. A sum counts only while the
+  // averaging engine owns the banks, since no other cycle writes it.
+  always_ff @(posedge clk) begin
+    loaded <= a_read_done;
+  end
+
+  always_comb begin
+    average_taken   = average_owns ? average_take : 4'd0;
+    transform_taken = '0;
+    readout_taken   = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (transform_enable && transform_take) begin
+        transform_taken[operand_bank[slot] ^ 2'd2] = 1'b1;
       end
-      if (gold_a_en[b] && !gold_a_we[b]) begin
-        held_addr[b]  <= gold_a_addr[b];
-        held_clean[b] <= 1'b1;
-      end else if (gold_a_en[b] && gold_a_we[b] && gold_a_addr[b] == held_addr[b]) begin
-        held_clean[b] <= 1'b0;
-      end
+    end
+    if (readout_enable && readout_take) begin
+      readout_taken[readout_bank] = 1'b1;
     end
   end
 
-  // READERS
-  // The mutant keeps every access of the original, and its writes and port B
-  // requests are the original's.
-  always_ff @(posedge clk) begin
+  // ACCESSES
+  // The mutant keeps every access of the original with its pins, and its
+  // writes and port B requests are the original's.
+  always_comb begin
+    lost_access = 1'b0;
     for (int b = 0; b < 4; b++) begin
-      if (average_take[b] && changed[b]) begin
-        missed <= 1'b1;
-      end
       if (average_owns && ((avg_a_en[b] && !copy_a_en[b]) || copy_a_we[b] != avg_a_we[b]
-                           || (avg_a_we[b] && copy_a_addr[b] != avg_a_addr[b])
-                           || (avg_a_en[b] && !avg_a_we[b] && copy_a_addr[b] != avg_a_addr[b])
+                           || (avg_a_en[b] && copy_a_addr[b] != avg_a_addr[b])
                            || copy_b_en[b] != avg_b_en[b] || (avg_b_en[b] && copy_b_addr[b] != avg_b_addr[b]))) begin
-        missed <= 1'b1;
+        lost_access = 1'b1;
       end
-    end
-    for (int slot = 0; slot < 4; slot++) begin
-      if (transform_enable && transform_take && changed[operand_bank[slot] ^ 2'd2]) begin
-        missed <= 1'b1;
+      if (gold_a_en[b] && (!mutant_a_en[b] || mutant_a_we[b] != gold_a_we[b] || mutant_a_addr[b] != gold_a_addr[b])) begin
+        lost_access = 1'b1;
       end
-    end
-    if (readout_enable && readout_take && changed[readout_bank]) begin
-      missed <= 1'b1;
     end
   end
 
   always_comb begin
-    assert (!missed);
+    if (rst_n) begin
+      assert ((average_taken & ~loaded) == '0);
+      assert ((transform_taken & ~loaded) == '0);
+      assert ((readout_taken & ~loaded) == '0);
+      assert (!lost_access);
+    end
   end
 
 endmodule
 
 // Every term of the memory gate's enable but port A's
-bind xta_channel xta_average_extra_check u_average_extra_check (
+bind xta_channel xta_average_take_check u_average_take_check (
   .clk              (core_clk),
   .rst_n            (core_rst_n),
   .capture_clk      (capture_clk),
   .average_owns     (owner_average),
   .other_terms      ((|next_b_en) | next_tw_en | (|bank_b_en) | table_en | table_read_due),
   .b_read_done      ({u_bank3.b_read_done, u_bank2.b_read_done, u_bank1.b_read_done, u_bank0.b_read_done}),
+  .a_read_done      ({u_bank3.a_read_done, u_bank2.a_read_done, u_bank1.a_read_done, u_bank0.a_read_done}),
   .arm              (arm_q),
   .clear            (arm_rise),
   .abort            (abort_q),
