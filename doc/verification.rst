@@ -218,16 +218,16 @@ sequencer drives no input that brings any of these to its ports.
      - every result buffer write is the same, with bins in the readout's order
    * - top 23
      - ``xta_reset_stage``: partition 3's stage bypassed, so it leaves reset one edge before the top
-     - proof ``partition_release_early``
-     - open, differs with every input free (below)
+     - proof ``partition_release_early`` under the first window rule, which ``top_window_rules`` proves at the top
+     - open, no answer within 1,411 s (below)
    * - top 29
      - ``xta_channel``: ``bank_b_en`` never reset
      - read check ``bank_b_en_reset``
      - every port B word is taken after a read that followed the last reset, so the one extra read in a reset is never taken
    * - top 30
      - ``xta_average``: port A enable of bank 1 stuck at 1
-     - read check ``average_bank1_enable``
-     - open, no answer within 15 minutes
+     - read check ``average_bank1_enable`` (``average_take_check.sv``), under the second window rule
+     - open, the averaging sum undecided within 15 minutes; the accesses and the words of the transform and the readout proved (below)
    * - top 108 (control)
      - ``xta_transform``: bit 15 of bank 3's write data taken from slot 0 whenever slot 0 writes
      - proof ``transform_write_select``
@@ -278,7 +278,9 @@ unit, from a start of zeros with the reset free in every cycle. The units are
 the transform, with a word on the data pins counted only with a write, the
 capture front end with the averaging engine, which share one clock, the
 partition, and the partition behind its reset stage and the top's port
-registers. The equivalence tool runs first. Where it gives no answer within
+registers. A check of the top itself, with the partitions and stream FIFOs
+as boxes, proves rules that the partition proofs take. The equivalence tool
+runs first. Where it gives no answer within
 its budget, Yosys's induction on signals matched by name stands in. A signal
 that a round cannot prove equal is left unmatched in the next round, so no
 round rests on an unproven match, and a port is never left out.
@@ -309,18 +311,28 @@ exactly at an edge.
      - the read check is proved by PDR in about 1 s
    * - ``bank_b_en_reset``
      - the read check is proved by PDR in under a minute
-   * - ``average_bank1_enable``, ``readout_bank_select``, ``readout_same_word``, ``bank1_load_always``
+   * - ``top_window_rules``
+     - both window rules are proved by PDR at the top in under a minute (run 137)
+   * - ``average_bank1_enable``
+     - PDR proves the mutant's accesses and the readout's words in under 30 s and the transform's operands in about 2 minutes, and gives no answer on the averaging sums within 15 minutes (run 137)
+   * - ``readout_bank_select``, ``readout_same_word``, ``bank1_load_always``
      - the read checks give no answer within 15 minutes
+   * - ``top_channel_rules``
+     - 7 of its 29 assertions are proved by PDR in 12 minutes, with no answer on the rest, and the run was stopped (run 137)
    * - ``transform_pass_idle``
      - the equivalence tool gives no answer within its budget, and the induction, with ``pass`` unmatched, ends with a difference at ``busy`` and ``exponent``
-   * - ``capture_gate_reset``, ``partition_release_early``
+   * - ``capture_gate_reset``
      - the equivalence tool reports a difference, at a bank's write data
+   * - ``partition_release_early``
+     - with the window rule in the release view the equivalence tool gives no answer within 1,411 s and finds no difference (run 137); with every input free it reports one at a bank's write data
    * - ``bad_write_data``
      - the equivalence tool reports a difference, and the target fails
    * - ``bad_twiddle_read``, ``bad_bank1_read_due``, ``bad_fill_address``
      - the check fails, and the target fails
    * - ``bad_average_slot``, ``bad_average_no_read``
      - the check fails within a minute, and the target fails
+   * - ``bad_top_window``
+     - the top's check fails in about 40 s, and the target fails
    * - ``bad_readout_bank``
      - gives no answer within 15 minutes, because a readout comes only after a whole transform, so it fails the target by its time-out and not by a trace
 
@@ -350,14 +362,40 @@ after three cycles of ``ctl_busy`` low, ``ctl_transform`` only after
 ``ctl_busy`` has been low for three cycles and 16 cycles after the last
 ``bin_req``, ``bin_req`` only once ``ctl_busy`` has been seen low 10 cycles
 after ``ctl_transform``, and ``ctl_abort`` in any cycle. These rules allow
-more than the top does. They are read from the top's RTL and not proved
-against it.
+more than the top does. They are read from the top's RTL, and of them only
+the window rules below are proved against it.
 
 The rule on windows is new. The top spaces windows at least 268 cycles apart
 and ``ctl_busy`` falls 259 cycles after a window strobe, so three quiet cycles
 admit every spacing that the top drives. Without the rule a bounded search
 on mutant 30 found a trace of 23 steps in which two windows ten cycles apart
-give bank 1 a different sum.
+give bank 1 a different sum. ``ctl_busy`` rises only two cycles after a
+strobe, so windows in consecutive cycles still passed that rule. The rules
+therefore also keep the two cycles before a window free of windows.
+
+Window rules at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two rules are proved on the top's RTL itself (``top_window_rules``):
+
+* ``ctl_arm`` is high in the two cycles before every window;
+* neither of those cycles holds another window.
+
+The check reads the top with scan off on one clock and cuts out the four
+partitions and both stream FIFOs, so every partition output and every word
+and flag that a FIFO returns is free in every cycle, and the top's SRAMs
+return free words. The rules are asserted at the partitions' port registers,
+and PDR proves both. The release view of mutant 23 passes a window to the
+partition only after two cycles of ``ctl_arm``, and the read checks take the
+second rule. This is an assume-guarantee split in which the top's side
+assumes nothing of the partitions.
+
+The other rules of the read checks were also asserted at the top
+(``top_channel_rules``), but that check cannot pass as it stands. Three of
+the rules count cycles of ``ctl_busy`` low, and ``ctl_busy`` is free at the
+partition box. A proof of them would need the partition's own guarantee on
+``ctl_busy`` (high two cycles after a strobe, low 259 cycles after a window),
+proved at the partition under the rules.
 
 An extra read reloads its port's read-data register, which is harmless until
 a reader takes that word before the port's next read of the original. The
@@ -396,11 +434,15 @@ What stays open
   reset beneath those gates then keep older words, such as the capture's
   word of history. The equivalence tool, with every input of the view free,
   reports a difference at a bank's write data (frame 12 for mutant 10, frame
-  24 for mutant 23). The
-  top arms a channel long before its first window, and the capture gate is
-  open while armed, so we expect both to be unobservable at the top's ports.
-  A proof would need the partition's input rules in the comparison, which
-  the equivalence tool does not take.
+  24 for mutant 23). In the trace of mutant 23 the arming and the window
+  reach the partition in the same cycle, right after the top's release, so
+  the first sum takes the stale history word. The top arms a channel three
+  cycles before its first window, and the top's check proves at least two.
+  With that
+  rule in the release view the equivalence tool found no difference and no
+  proof within 1,411 s, and a miter of the two views was not reduced by
+  ABC's signal correspondence within 8 minutes. Mutant 23 stays open
+  (run 137). Mutant 10 was not run with the rule.
 * Mutant 106 clears bit 0 of ``pass`` only while the transform is idle, and
   ``start`` loads the pass again. The proof needs the invariant that the two
   passes agree while the transform runs, which matching by name cannot
@@ -414,14 +456,22 @@ What stays open
   different bins. The top marks the first shot of each phase, which rewrites
   every sum, so no test at the top can show it. A proof would need that rule
   and a model of the words in the banks.
-* Mutants 30, 24, 27 and 109 reload a read-data register where the original
+* Mutant 30 reads bank 1 on port A in every cycle in which the averaging
+  engine owns the banks and neither writes nor reads ahead. Its check
+  proves that the mutant keeps every access of the original, and that the
+  readout and the transform take a port A word only in the cycle after a
+  read of the original, which the mutant makes with the same pins. The
+  averaging sum of cycle 0 of phase 1 takes the word read ahead of the
+  window, and for it PDR gives no answer within 15 minutes (run 137). A
+  bounded search found no failure in 52 cycles. The check fails on its bad
+  input in 32 s.
+* Mutants 24, 27 and 109 reload a read-data register where the original
   does not. PDR gives no answer on their checks within 15 minutes, so they
-  stay open. The check of mutant 30 fails on its bad input within a minute.
-  That of the readout gets no answer on its bad input either, because a
-  readout comes only after a whole transform. A longer run
+  stay open. That of the readout gets no answer on its bad input either,
+  because a readout comes only after a whole transform. A longer run
   (``CHECK_TIMEOUT``) was not tried.
 * The input rules of the read checks and the fill's bin order are read from
-  the RTL and not proved against the top.
+  the RTL and not proved against the top, except the two window rules.
 
 What was not run
 ----------------
