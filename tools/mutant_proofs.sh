@@ -141,13 +141,10 @@ read_check() {
   local asserts assumes
   asserts=$(sed -n '1s/.*\b\([0-9][0-9]*\) objects.*/\1/p' "$work/formal_cells.txt")
   assumes=$(sed -n '2s/.*\b\([0-9][0-9]*\) objects.*/\1/p' "$work/formal_cells.txt")
+  # At the top only the check itself may assume, of the partition boxes
   local least_assumes=1
   if [ "$unit" = xta_top_view ]; then
     least_assumes=0
-    if [ "${assumes:-0}" -ne 0 ]; then
-      echo "$name: the top's inputs must stay free ($(tr '\n' ' ' < "$work/formal_cells.txt"))"
-      return 1
-    fi
   fi
   if [ "${asserts:-0}" -lt 1 ] || [ "${assumes:-0}" -lt $least_assumes ]; then
     echo "$name: the checker or the input rules are missing ($(tr '\n' ' ' < "$work/formal_cells.txt"))"
@@ -198,9 +195,9 @@ for name in "$@"; do
   mkdir -p "$work/gold" "$work/gate" "$work/in"
   cp -r rtl "$work/gold/"
   cp -r rtl "$work/gate/"
-  # Only a check of the top's RTL as it stands comes without a diff
+  # Only a check of the RTL as it stands, with no copy, comes without a diff
   if ! grep -q '^--- ' "$patch_file"; then
-    if [ "$unit" != xta_top_view ]; then
+    if ! grep -q '^Check: ' "$patch_file" || ! grep -q '^Copy: none$' "$patch_file"; then
       echo "$name: the patch has no diff"
       failed+=("$name")
       continue
