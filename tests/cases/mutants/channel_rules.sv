@@ -87,13 +87,16 @@ module xta_channel_rules (
   // apart and ctl_busy falls 259 cycles after a window strobe, so a window
   // comes only after three cycles of ctl_busy low. ctl_busy rises two cycles
   // after a strobe, so the two cycles before a window also hold no strobe.
+  // A window, like the transform strobe, comes at least 16 cycles after the
+  // last bin request, because the next measurement starts only once the
+  // fill has taken the last bin.
   always_comb begin
     if (!rst_n) begin
       assume (!cfg_valid && !ctl_arm && !ctl_window && !ctl_transform && !ctl_abort && !bin_req);
     end
     assume (!cfg_valid || phase_now == IDLE);
     assume (!ctl_arm || phase_now == IDLE || phase_now == AVERAGE);
-    assume (!ctl_window || (ctl_arm && phase_now == AVERAGE && quiet == 2'd3 && window_past == 2'b00));
+    assume (!ctl_window || (ctl_arm && phase_now == AVERAGE && quiet == 2'd3 && window_past == 2'b00 && since_request >= 5'd16));
     assume (phase_now != AVERAGE || ctl_arm || ctl_transform || ctl_abort);
     assume (!ctl_transform || (phase_now == AVERAGE && quiet == 2'd3 && since_request >= 5'd16));
     assume (!bin_req || phase_now == READOUT);

@@ -1,12 +1,11 @@
-// Port A words of every bank taken only at the edge after a read of the original, which a mutated averaging engine makes too.
-module xta_average_take_check (
+// Every port A access of the original made by a mutated averaging engine too, with the same pins.
+module xta_average_access_check (
   input logic                  clk,
   input logic                  rst_n,
   input logic                  capture_clk,
   input logic                  average_owns,
   input logic                  other_terms,
   input logic [3:0]            b_read_done,
-  input logic [3:0]            a_read_done,
   input logic                  arm,
   input logic                  clear,
   input logic                  abort,
@@ -30,14 +29,7 @@ module xta_average_take_check (
   input logic [3:0][8:0]       next_a_addr,
   input logic [3:0]            gold_a_en,
   input logic [3:0]            gold_a_we,
-  input logic [3:0][8:0]       gold_a_addr,
-  input logic [3:0]            average_take,
-  input logic                  transform_enable,
-  input logic                  transform_take,
-  input logic [3:0][1:0]       operand_bank,
-  input logic                  readout_enable,
-  input logic                  readout_take,
-  input logic [1:0]            readout_bank
+  input logic [3:0][8:0]       gold_a_addr
 );
 
   logic [3:0]       copy_a_en;
@@ -60,10 +52,6 @@ module xta_average_take_check (
   logic [3:0]       mutant_a_done;
   logic             mutant_enable;
   logic             mutant_clk;
-  logic [3:0]       loaded;        // the original's read-data register loaded at the last edge
-  logic [3:0]       average_taken;
-  logic [3:0]       transform_taken;
-  logic [3:0]       readout_taken;
   logic             lost_access;
 
   // MUTATED AVERAGING ENGINE
@@ -135,32 +123,12 @@ module xta_average_take_check (
     end
   end
 
-  // READERS
-  // A word taken in the cycle after the original's read of it is the word
-  // that the mutant reads in the same access, so no reader can take a word
-  // that only an extra read has loaded. A sum counts only while the
-  // averaging engine owns the banks, since no other cycle writes it.
-  always_ff @(posedge clk) begin
-    loaded <= a_read_done;
-  end
-
-  always_comb begin
-    average_taken   = average_owns ? average_take : 4'd0;
-    transform_taken = '0;
-    readout_taken   = '0;
-    for (int slot = 0; slot < 4; slot++) begin
-      if (transform_enable && transform_take) begin
-        transform_taken[operand_bank[slot] ^ 2'd2] = 1'b1;
-      end
-    end
-    if (readout_enable && readout_take) begin
-      readout_taken[readout_bank] = 1'b1;
-    end
-  end
-
   // ACCESSES
   // The mutant keeps every access of the original with its pins, and its
-  // writes and port B requests are the original's.
+  // writes and port B requests are the original's. A word read in the same
+  // access is the same word, so with the take checks, in which every reader
+  // takes port A in the cycle after a read of the original, no reader takes
+  // a word that only an extra read has loaded.
   always_comb begin
     lost_access = 1'b0;
     for (int b = 0; b < 4; b++) begin
@@ -177,9 +145,6 @@ module xta_average_take_check (
 
   always_comb begin
     if (rst_n) begin
-      assert ((average_taken & ~loaded) == '0);
-      assert ((transform_taken & ~loaded) == '0);
-      assert ((readout_taken & ~loaded) == '0);
       assert (!lost_access);
     end
   end
@@ -187,14 +152,13 @@ module xta_average_take_check (
 endmodule
 
 // Every term of the memory gate's enable but port A's
-bind xta_channel xta_average_take_check u_average_take_check (
+bind xta_channel xta_average_access_check u_average_access_check (
   .clk              (core_clk),
   .rst_n            (core_rst_n),
   .capture_clk      (capture_clk),
   .average_owns     (owner_average),
   .other_terms      ((|next_b_en) | next_tw_en | (|bank_b_en) | table_en | table_read_due),
   .b_read_done      ({u_bank3.b_read_done, u_bank2.b_read_done, u_bank1.b_read_done, u_bank0.b_read_done}),
-  .a_read_done      ({u_bank3.a_read_done, u_bank2.a_read_done, u_bank1.a_read_done, u_bank0.a_read_done}),
   .arm              (arm_q),
   .clear            (arm_rise),
   .abort            (abort_q),
@@ -218,12 +182,5 @@ bind xta_channel xta_average_take_check u_average_take_check (
   .next_a_addr      (next_a_addr),
   .gold_a_en        (bank_a_en),
   .gold_a_we        (bank_a_we),
-  .gold_a_addr      (bank_a_addr),
-  .average_take     ({4{u_average.write_valid}} & u_average.write_from_a & ~u_average.write_first),
-  .transform_enable (transform_enable),
-  .transform_take   (u_transform.token_valid[3] & u_transform.load_pass),
-  .operand_bank     (u_transform.operand_bank),
-  .readout_enable   (readout_enable),
-  .readout_take     (u_readout.wait_valid[3] & ~u_readout.wait_same[3]),
-  .readout_bank     (u_readout.wait_bank_b[3])
+  .gold_a_addr      (bank_a_addr)
 );
