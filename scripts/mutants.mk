@@ -7,7 +7,8 @@
 MUTANT_PROOF_SCRIPT ?= tools/mutant_proofs.sh
 MUTANT_PROOF_DIR ?= build/mutant_proofs
 MUTANT_PROOFS ?= capture_phase_reset transform_write_select owner_transform_reset twiddle_hold_bit \
-  twiddle_load_always bank1_read_due fill_pair_address bank_b_en_reset top_window_rules
+  twiddle_load_always bank1_read_due fill_pair_address bank_b_en_reset top_window_rules \
+  bin_valid_latency take_average take_transform take_readout
 
 .PHONY: mutant-proofs
 
