@@ -226,8 +226,8 @@ sequencer drives no input that brings any of these to its ports.
      - every port B word is taken after a read that followed the last reset, so the one extra read in a reset is never taken
    * - top 30
      - ``xta_average``: port A enable of bank 1 stuck at 1
-     - read check ``average_bank1_enable`` (``average_take_check.sv``), under the second window rule
-     - open, the averaging sum undecided within 15 minutes; the accesses and the words of the transform and the readout proved (below)
+     - read check ``average_bank1_enable`` with ``take_average``, ``take_transform`` and ``take_readout``
+     - no reader takes a word that only an extra read has loaded, under the input rules; the access check was proved once and has no answer within 15 minutes on its own (below)
    * - top 108 (control)
      - ``xta_transform``: bit 15 of bank 3's write data taken from slot 0 whenever slot 0 writes
      - proof ``transform_write_select``
@@ -313,8 +313,14 @@ exactly at an edge.
      - the read check is proved by PDR in under a minute
    * - ``top_window_rules``
      - both window rules are proved by PDR at the top in under a minute (run 137)
+   * - ``take_average``, ``take_transform``, ``take_readout``
+     - the take checks are proved by PDR in 62 s, 40 s and 26 s (run 137)
    * - ``average_bank1_enable``
-     - PDR proves the mutant's accesses and the readout's words in under 30 s and the transform's operands in about 2 minutes, and gives no answer on the averaging sums within 15 minutes (run 137)
+     - the access check was proved by PDR in 25 s beside the take assertions, and gives no answer within 15 minutes on its own (run 137), so it is not in the target
+   * - ``bin_valid_latency``
+     - the partition's bin latency is proved by PDR in about 30 s
+   * - ``top_request_rule``
+     - the request rule gives no answer within 15 minutes at the top (run 137)
    * - ``readout_bank_select``, ``readout_same_word``, ``bank1_load_always``
      - the read checks give no answer within 15 minutes
    * - ``top_channel_rules``
@@ -331,8 +337,8 @@ exactly at an edge.
      - the check fails, and the target fails
    * - ``bad_average_slot``, ``bad_average_no_read``
      - the check fails within a minute, and the target fails
-   * - ``bad_top_window``
-     - the top's check fails in about 40 s, and the target fails
+   * - ``bad_top_window``, ``bad_bin_valid``, ``bad_take_average``
+     - the check fails within a minute, and the target fails
    * - ``bad_readout_bank``
      - gives no answer within 15 minutes, because a readout comes only after a whole transform, so it fails the target by its time-out and not by a trace
 
@@ -371,7 +377,21 @@ admit every spacing that the top drives. Without the rule a bounded search
 on mutant 30 found a trace of 23 steps in which two windows ten cycles apart
 give bank 1 a different sum. ``ctl_busy`` rises only two cycles after a
 strobe, so windows in consecutive cycles still passed that rule. The rules
-therefore also keep the two cycles before a window free of windows.
+therefore also keep the two cycles before a window free of windows. A window
+must also come at least 16 cycles after the partition's last bin request, as
+the transform strobe must. Without that rule the readout could still own the
+banks when the averaging engine reads cycle 0 ahead of a window, and PDR
+gave no answer on mutant 30's averaging sums within 15 minutes. With it they
+are proved in about a minute.
+
+For mutant 30 the read check is split in two. ``average_bank1_enable`` proves
+that the mutated averaging engine makes every port A access of the original
+with the same pins, so a read of the original loads the same word in both.
+The take checks prove on the RTL as it stands that every reader of port A
+(the averaging sum of cycle 0 of phase 1, the load pass operands and the
+second word of a readout pair) takes its word in the cycle after a read of
+the original. Together they show that no reader takes a word that only an
+extra read has loaded.
 
 Window rules at the top
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -380,6 +400,17 @@ Two rules are proved on the top's RTL itself (``top_window_rules``):
 
 * ``ctl_arm`` is high in the two cycles before every window;
 * neither of those cycles holds another window.
+
+A third, that a window comes at least 16 cycles after the partition's last
+bin request, is checked there too (``top_request_rule``). Its check assumes
+that each partition box returns a bin only ten cycles after the request,
+which ``bin_valid_latency`` proves of the partition under the input rules.
+The assumption only limits a registered output of the box by the box's
+inputs of earlier cycles, and the rules only limit the top's registered
+outputs, so the two proofs together would hold for the composed design. The
+partition's side is proved, but PDR gave no answer on the top's side within
+15 minutes, so the request rule is still read from the RTL: a measurement
+starts only after the fill has taken the last bin of the previous one.
 
 The check reads the top with scan off on one clock and cuts out the four
 partitions and both stream FIFOs, so every partition output and every word
@@ -456,22 +487,24 @@ What stays open
   different bins. The top marks the first shot of each phase, which rewrites
   every sum, so no test at the top can show it. A proof would need that rule
   and a model of the words in the banks.
-* Mutant 30 reads bank 1 on port A in every cycle in which the averaging
-  engine owns the banks and neither writes nor reads ahead. Its check
-  proves that the mutant keeps every access of the original, and that the
-  readout and the transform take a port A word only in the cycle after a
-  read of the original, which the mutant makes with the same pins. The
-  averaging sum of cycle 0 of phase 1 takes the word read ahead of the
-  window, and for it PDR gives no answer within 15 minutes (run 137). A
-  bounded search found no failure in 52 cycles. The check fails on its bad
-  input in 32 s.
+* Mutant 30 is proved unobservable under the input rules, but only the take
+  checks of its proof are in the target. Its access check (the mutant makes
+  every port A access of the original with the same pins) was proved in
+  25 s once, beside the take assertions, and gives no answer within 15
+  minutes on its own. Of the rules that its proof needs beyond those of
+  release 1.2, the two window rules are proved at the top and the request
+  rule (a window 16 cycles after the last bin request) is not. Its check at
+  the top assumes the partition's bin latency, which is proved, and gave no
+  answer within 15 minutes (run 137).
 * Mutants 24, 27 and 109 reload a read-data register where the original
   does not. PDR gives no answer on their checks within 15 minutes, so they
   stay open. That of the readout gets no answer on its bad input either,
   because a readout comes only after a whole transform. A longer run
   (``CHECK_TIMEOUT``) was not tried.
 * The input rules of the read checks and the fill's bin order are read from
-  the RTL and not proved against the top, except the two window rules.
+  the RTL and not proved against the top, except the two window rules. The
+  checks of every rule at the top (``top_channel_rules``,
+  ``top_request_rule``) stand beside the target without an answer.
 
 What was not run
 ----------------

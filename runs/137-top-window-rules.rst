@@ -72,49 +72,62 @@ Mutant 30
 ---------
 
 The read check of release 1.2 (``average_extra_check.sv``) tracks the address
-of each port's last read and gave no answer within 15 minutes. The new check
-(``average_take_check.sv``) keeps the copy of the mutated averaging engine
-and its port A pins, and asserts instead that every reader takes its port A
-word in the cycle after a read of the original. The mutant makes that read
-too, with the same pins, so a word that only an extra read has loaded is
-never taken. The first form failed within a minute on the original:
-windows in consecutive cycles, which the rules then allowed, restart the
-averaging of cycle 0 after its read ahead. The rules now also keep the two
-cycles before a window free of windows, the second rule above. A sum counts
-only while the averaging engine owns the banks, since no other cycle writes
-it.
+of each port's last read and gave no answer within 15 minutes. We replaced
+it by two kinds of check. ``average_access_check.sv`` keeps the copy of the
+mutated averaging engine and its port A pins, and asserts that the mutant
+makes every port A access of the original with the same pins, so a read of
+the original loads the same word in both. The take checks assert on the RTL
+as it stands that every reader of port A takes its word in the cycle after
+a read of the original. Together they show that no reader takes a word that
+only an extra read has loaded.
 
-.. list-table:: ``average_bank1_enable`` under ``average_take_check.sv``, PDR, one thread
+The first take check failed within a minute on the original. Windows in
+consecutive cycles, which the rules then allowed, restart the averaging of
+cycle 0 after its read ahead, so the rules now keep the two cycles before a
+window free of windows. With that rule the averaging sums still gave no
+answer within 15 minutes. The readout can own the banks for nine cycles
+after the last bin request, and the rules let a window follow a request
+after two cycles, so the read ahead could go to the readout's pins. A window
+must now also come 16 cycles after the last request, as the transform strobe
+must. A sum counts only while the averaging engine owns the banks, since no
+other cycle writes it.
+
+.. list-table:: Proofs of top 30 under the final rules, PDR, one thread each (``tools/mutant_proofs.sh``)
    :header-rows: 1
 
-   * - Assertion
+   * - Proof
      - Result
-   * - accesses of the mutant
-     - proved in 21 s with the model's build (frame 0)
-   * - readout's words
-     - proved in 25 s (frame 16)
-   * - transform's load pass operands
-     - proved in 2 min 10 s (frame 91)
-   * - averaging sums of phase 1
-     - no answer within 15 minutes, with and without the ownership term; no failure in 52 cycles of a bounded search
+   * - ``average_bank1_enable`` (accesses)
+     - proved in 25 s (frame 17) beside the take assertions; no answer within 15 minutes on its own
+   * - ``take_average``
+     - PASS, 62 s
+   * - ``take_transform``
+     - PASS, 40 s
+   * - ``take_readout``
+     - PASS, 26 s
+   * - ``bad_average_slot``
+     - FAIL as it must
+   * - ``bad_take_average`` (bank 1 never read ahead)
+     - FAIL as it must, 45 s
 
-.. code-block:: text
+Before the request rule the averaging sums gave no answer within 15 minutes
+in two runs, while the accesses, the transform's operands and the readout's
+words were proved in 21 s, 2 min 10 s and 25 s.
 
-   average_take_30: read check TIMEOUT (4 assertions, 7 input rules)
-   bad_average_slot: read check FAIL (4 assertions, 7 input rules)
-   real    0m32.276s
-
-PDR proves each assertion apart from the others, so the three proved
-assertions stand. Mutant 30 stays open on the averaging sums.
-``bad_average_slot`` now runs under the new check and fails in 32 s, and the
-check of release 1.2 was removed.
+The request rule is checked at the top by ``top_request_rule``. It assumes
+that each partition box returns a bin only ten cycles after its request,
+which ``bin_valid_latency`` proves of the partition in 27 s
+(``bad_bin_valid`` fails in 43 s). The top's side gave no answer within
+15 minutes, with the two window rules proved in the same run, so the
+request rule is read from the RTL like the older rules. Mutant 30 is
+therefore proved under the input rules, as mutants 17, 18, 20 and 29 are.
 
 Rules of the other read checks
 ------------------------------
 
-The window rule narrows what ``channel_rules.sv`` admits, so the read checks
-that take the rules were run again (``tools/mutant_proofs.sh`` with
-``THREADS=1``):
+The new rules narrow what ``channel_rules.sv`` admits, so the read checks
+that take the rules were run again with the final rules
+(``tools/mutant_proofs.sh`` with ``THREADS=1``, beside other proofs):
 
 .. code-block:: text
 
@@ -123,9 +136,14 @@ that take the rules were run again (``tools/mutant_proofs.sh`` with
    bank1_read_due: read check PASS (1 assertions, 7 input rules)
    bank_b_en_reset: read check PASS (2 assertions, 7 input rules)
    MUTANT PROOFS PASS: twiddle_hold_bit twiddle_load_always bank1_read_due bank_b_en_reset
-   real    8m48.054s
+   real    11m53.067s
 
-``top_window_rules`` joins the list of ``make mutant-proofs``.
+``top_window_rules``, ``bin_valid_latency`` and the three take checks join
+the list of ``make mutant-proofs``. ``average_bank1_enable`` stays out,
+because on its own PDR gave no answer within 15 minutes. Split into its
+request and pin halves, the pins were proved in 20 s and the requests,
+which need the copy's state to equal the original's, were still open after
+4 minutes.
 
 Before and after
 ----------------
@@ -145,12 +163,15 @@ Before and after
    * - ``partition_release_early`` (top 23)
      - differs, frame 24
      - no answer within 1,411 s
-   * - ``average_bank1_enable`` (top 30)
+   * - ``average_bank1_enable`` and the take checks (top 30)
      - no answer within 15 minutes
-     - 3 of 4 assertions proved, the averaging sums without an answer within 15 minutes
-   * - ``bad_average_slot``
+     - take checks proved in 26 to 62 s, the access check once in 25 s and not within 15 minutes on its own
+   * - ``top_request_rule``
+     - \-
+     - no answer within 15 minutes
+   * - ``bad_average_slot``, ``bad_take_average``, ``bad_bin_valid``
+     - FAIL within a minute (the first)
      - FAIL within a minute
-     - FAIL in 32 s
    * - ``top_channel_rules``
      - \-
      - 7 of 29 assertions proved in 12 minutes, stopped
@@ -162,8 +183,8 @@ What the proofs rest on
 -----------------------
 
 * The partition proofs still take every other rule of ``channel_rules.sv``
-  as read from the top's RTL. Only the two window rules are proved against
-  it.
+  as read from the top's RTL, the new request rule among them. Only the two
+  window rules are proved against it.
 * The top's check takes the stream FIFOs, the partitions and the top's SRAMs
   as free, and the fabric clock as the core clock, which drives nothing that
   the check judges once the FIFOs are cut out.
@@ -174,6 +195,6 @@ What the proofs rest on
   ``xta_clock_gate`` or the stages in ``xta_top`` must be followed in
   ``release_view.sv`` and ``top_rules_check.sv`` (the port registers' reset
   ``core_rst_top_n``).
-* ``average_take_check.sv`` names the partition's memory gate terms, the
-  read-done flags of ``xta_sram_2p512x32`` and readers inside
-  ``xta_average``, ``xta_transform`` and ``xta_readout``.
+* ``average_access_check.sv`` and the take checks name the partition's
+  memory gate terms, the read-done flags of ``xta_sram_2p512x32`` and
+  readers inside ``xta_average``, ``xta_transform`` and ``xta_readout``.

@@ -364,7 +364,7 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - 494,631 um2 cells at the top, 64.9%
    * - `137 <137-top-window-rules.rst>`_
      - both
-     - mutant proofs only: window rules proved at the top with the partitions as boxes; top 23 undecided after 1,411 s; top 30: accesses, transform and readout proved, the averaging sum undecided after 15 minutes
+     - mutant proofs only: window rules proved at the top with the partitions as boxes; top 23 undecided after 1,411 s; top 30 proved under the input rules with a new rule on bin requests (undecided at the top), its access check only once
      - \-
      - \-
      - \-
