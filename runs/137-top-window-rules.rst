@@ -34,8 +34,9 @@ expected, and the bad input shows that the check sees the port registers.
 
 The same top, with every rule of ``channel_rules.sv`` turned into an
 assertion (``top_channel_rules``), had proved 7 of its 29 assertions after
-12 minutes of PDR, with no counterexample, when we stopped it. It cannot
-pass as it stands: ``ctl_busy`` is free at the partition box, and three of
+12 minutes of PDR, with no counterexample, when we stopped it. The committed
+form (``top_channel_rules``, 28 assertions) ran to its 120 s limit in the
+target's script. It cannot pass as it stands: ``ctl_busy`` is free at the partition box, and three of
 the rules count cycles of ``ctl_busy`` low.
 
 Mutant 23
@@ -46,21 +47,22 @@ difference at a bank's write data in frame 24. In its trace ``ctl_arm`` and
 ``ctl_window`` reach the partition in the same cycle, the first after the
 top's release. The mutant's capture gate was shut at the release edge, where
 the original's was held open by the reset, so the capture's history word,
-which has no reset, holds an older sample and enters the first sum. The top
-arms a channel three cycles before its first window.
+which has no reset, holds an older sample and enters the first sum. As we
+read the sequencer, a channel is armed three cycles before its first window
+reaches it.
 
 The release view now passes a window to the partition only after two cycles
 of ``ctl_arm``, the first of the rules above. No other rule was added.
 
-.. list-table:: ``partition_release_early``, 2 threads
+.. list-table:: ``partition_release_early``
    :header-rows: 1
 
    * - Release view
      - Equivalence tool
    * - every input free (release 1.2)
-     - NOT-EQUIVALENT, frame 24, 8 s
+     - NOT-EQUIVALENT, frame 24, 8 s with 4 threads
    * - window after two cycles of ``ctl_arm``
-     - INCONCLUSIVE after 1,411 s of a 1,500 s budget, no run found in which the designs part
+     - INCONCLUSIVE after 1,411 s of a 1,500 s budget with 2 threads, no run found in which the designs part
 
 The tool's note reads ``no relation between the registers was found; the
 reset leaves registers unset``. A miter of the two views, 13,045 flops, was
@@ -85,12 +87,13 @@ The first take check failed within a minute on the original. Windows in
 consecutive cycles, which the rules then allowed, restart the averaging of
 cycle 0 after its read ahead, so the rules now keep the two cycles before a
 window free of windows. With that rule the averaging sums still gave no
-answer within 15 minutes. The readout can own the banks for nine cycles
-after the last bin request, and the rules let a window follow a request
-after two cycles, so the read ahead could go to the readout's pins. A window
-must now also come 16 cycles after the last request, as the transform strobe
-must. A sum counts only while the averaging engine owns the banks, since no
-other cycle writes it.
+answer within 15 minutes. We took the likely cause to be the readout, which
+owns the banks for nine cycles after the last bin request, while the rules
+let a window follow a request after two cycles, so the read ahead could go
+to the readout's pins. With a window held 16 cycles after the last request,
+as the transform strobe is, the averaging sums were proved in 45 s. A sum
+counts only while the averaging engine owns the banks, since no other cycle
+writes it.
 
 .. list-table:: Proofs of top 30 under the final rules, PDR, one thread each (``tools/mutant_proofs.sh``)
    :header-rows: 1
@@ -105,8 +108,8 @@ other cycle writes it.
      - PASS, 40 s
    * - ``take_readout``
      - PASS, 26 s
-   * - ``bad_average_slot``
-     - FAIL as it must
+   * - ``bad_average_slot`` (under the access check)
+     - FAIL as it must, 36 s
    * - ``bad_take_average`` (bank 1 never read ahead)
      - FAIL as it must, 45 s
 
@@ -139,11 +142,22 @@ that take the rules were run again with the final rules
    real    11m53.067s
 
 ``top_window_rules``, ``bin_valid_latency`` and the three take checks join
-the list of ``make mutant-proofs``. ``average_bank1_enable`` stays out,
+the list of ``make mutant-proofs``. The target run on those five alone
+passed:
+
+.. code-block:: text
+
+   make mutant-proofs THREADS=4 MUTANT_PROOF_DIR=build/mutant_proofs/make \
+     MUTANT_PROOFS="top_window_rules bin_valid_latency take_average take_transform take_readout"
+   MUTANT PROOFS PASS: top_window_rules bin_valid_latency take_average take_transform take_readout
+   real    3m12.058s
+
+The whole list was not run end to end in one command. Its other proofs
+are unchanged, and those that take the input rules passed above. ``average_bank1_enable`` stays out,
 because on its own PDR gave no answer within 15 minutes. Split into its
 request and pin halves, the pins were proved in 20 s and the requests,
-which need the copy's state to equal the original's, were still open after
-4 minutes.
+which need the copy's state to equal the original's, had no answer within
+10 minutes.
 
 Before and after
 ----------------
