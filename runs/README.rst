@@ -365,6 +365,9 @@ estimated wires. A dash means the stage that gives the figure was not reached.
    * - `128 <128-core-clock-insertion.rst>`_
      - both
      - analysis of the routed layouts of runs 119 and 125: the core clock's insertion delay level by level
+   * - `137 <137-top-window-rules.rst>`_
+     - both
+     - mutant proofs only: window rules proved at the top with the partitions as boxes; top 23 undecided after 1,411 s; top 30 proved under the input rules with a new rule on bin requests (undecided at the top), its access check only once
      - \-
      - \-
      - \-
@@ -416,3 +419,5 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - 0 (sign-off routing); DRC and LVS PASS
      - 502,529 um2 cells at the top, 65.9%
+     - not run
+     - \-

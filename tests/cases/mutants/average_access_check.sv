@@ -1,5 +1,5 @@
-// Port A words of every bank taken only while no extra read of a mutated averaging engine has changed them.
-module xta_average_extra_check (
+// Every port A access of the original made by a mutated averaging engine too, with the same pins.
+module xta_average_access_check (
   input logic                  clk,
   input logic                  rst_n,
   input logic                  capture_clk,
@@ -29,14 +29,7 @@ module xta_average_extra_check (
   input logic [3:0][8:0]       next_a_addr,
   input logic [3:0]            gold_a_en,
   input logic [3:0]            gold_a_we,
-  input logic [3:0][8:0]       gold_a_addr,
-  input logic [3:0]            average_take,
-  input logic                  transform_enable,
-  input logic                  transform_take,
-  input logic [3:0][1:0]       operand_bank,
-  input logic                  readout_enable,
-  input logic                  readout_take,
-  input logic [1:0]            readout_bank
+  input logic [3:0][8:0]       gold_a_addr
 );
 
   logic [3:0]       copy_a_en;
@@ -57,14 +50,9 @@ module xta_average_extra_check (
   logic [3:0]       mutant_a_we;
   logic [3:0][8:0]  mutant_a_addr;
   logic [3:0]       mutant_a_done;
-  logic [3:0]       extra;         // the read at the last edge was the mutant's alone
-  logic [3:0]       extra_same;    // and it read the word that the original's register holds
-  logic [3:0][8:0]  held_addr;     // address of the original's last read
-  logic [3:0]       held_clean;    // no write to that address since
-  logic [3:0]       changed;       // the mutant's read-data register holds another word
   logic             mutant_enable;
   logic             mutant_clk;
-  logic             missed;
+  logic             lost_access;
 
   // MUTATED AVERAGING ENGINE
   // Its requests do not depend on the words it reads, so the original's
@@ -128,66 +116,43 @@ module xta_average_extra_check (
 
   always_ff @(posedge mutant_clk) begin
     for (int b = 0; b < 4; b++) begin
+      mutant_a_done[b] <= mutant_a_en[b] & ~mutant_a_we[b];
       if (mutant_next_a_en[b]) begin
         mutant_a_addr[b] <= mutant_next_a_addr[b];
       end
     end
   end
 
-  // WORDS IN THE READ-DATA REGISTERS
-  // A read reaches the register at the next edge. An extra read of the
-  // address of the original's last read, with no write to it since, loads
-  // the word that the original's register holds or is about to hold.
-  always_ff @(posedge mutant_clk) begin
+  // ACCESSES
+  // The mutant keeps every access of the original with its pins, and its
+  // writes and port B requests are the original's. A word read in the same
+  // access is the same word, so with the take checks, in which every reader
+  // takes port A in the cycle after a read of the original, no reader takes
+  // a word that only an extra read has loaded.
+  always_comb begin
+    lost_access = 1'b0;
     for (int b = 0; b < 4; b++) begin
-      mutant_a_done[b] <= mutant_a_en[b] & ~mutant_a_we[b];
-      extra[b]         <= mutant_a_en[b] & ~mutant_a_we[b] & ~(gold_a_en[b] & ~gold_a_we[b]);
-      extra_same[b]    <= held_clean[b] && mutant_a_addr[b] == held_addr[b];
-      if (mutant_a_done[b]) begin
-        changed[b] <= extra[b] & ~extra_same[b];
-      end
-      if (gold_a_en[b] && !gold_a_we[b]) begin
-        held_addr[b]  <= gold_a_addr[b];
-        held_clean[b] <= 1'b1;
-      end else if (gold_a_en[b] && gold_a_we[b] && gold_a_addr[b] == held_addr[b]) begin
-        held_clean[b] <= 1'b0;
-      end
-    end
-  end
-
-  // READERS
-  // The mutant keeps every access of the original, and its writes and port B
-  // requests are the original's.
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (average_take[b] && changed[b]) begin
-        missed <= 1'b1;
-      end
       if (average_owns && ((avg_a_en[b] && !copy_a_en[b]) || copy_a_we[b] != avg_a_we[b]
-                           || (avg_a_we[b] && copy_a_addr[b] != avg_a_addr[b])
-                           || (avg_a_en[b] && !avg_a_we[b] && copy_a_addr[b] != avg_a_addr[b])
+                           || (avg_a_en[b] && copy_a_addr[b] != avg_a_addr[b])
                            || copy_b_en[b] != avg_b_en[b] || (avg_b_en[b] && copy_b_addr[b] != avg_b_addr[b]))) begin
-        missed <= 1'b1;
+        lost_access = 1'b1;
       end
-    end
-    for (int slot = 0; slot < 4; slot++) begin
-      if (transform_enable && transform_take && changed[operand_bank[slot] ^ 2'd2]) begin
-        missed <= 1'b1;
+      if (gold_a_en[b] && (!mutant_a_en[b] || mutant_a_we[b] != gold_a_we[b] || mutant_a_addr[b] != gold_a_addr[b])) begin
+        lost_access = 1'b1;
       end
-    end
-    if (readout_enable && readout_take && changed[readout_bank]) begin
-      missed <= 1'b1;
     end
   end
 
   always_comb begin
-    assert (!missed);
+    if (rst_n) begin
+      assert (!lost_access);
+    end
   end
 
 endmodule
 
 // Every term of the memory gate's enable but port A's
-bind xta_channel xta_average_extra_check u_average_extra_check (
+bind xta_channel xta_average_access_check u_average_access_check (
   .clk              (core_clk),
   .rst_n            (core_rst_n),
   .capture_clk      (capture_clk),
@@ -217,12 +182,5 @@ bind xta_channel xta_average_extra_check u_average_extra_check (
   .next_a_addr      (next_a_addr),
   .gold_a_en        (bank_a_en),
   .gold_a_we        (bank_a_we),
-  .gold_a_addr      (bank_a_addr),
-  .average_take     ({4{u_average.write_valid}} & u_average.write_from_a & ~u_average.write_first),
-  .transform_enable (transform_enable),
-  .transform_take   (u_transform.token_valid[3] & u_transform.load_pass),
-  .operand_bank     (u_transform.operand_bank),
-  .readout_enable   (readout_enable),
-  .readout_take     (u_readout.wait_valid[3] & ~u_readout.wait_same[3]),
-  .readout_bank     (u_readout.wait_bank_b[3])
+  .gold_a_addr      (bank_a_addr)
 );
