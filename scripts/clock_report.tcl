@@ -93,10 +93,12 @@ if {[catch {
     # GATING CHECKS
     # Every gate written in the RTL, flat through the partitions, with the
     # derates of the constraints: setup at this corner's latest arrival, hold
-    # at its earliest. The gates of synthesis are left to sign-off's slack.
+    # at its earliest. The gates of synthesis are left to sign-off's slack, and
+    # the spare gates have no clock.
     set gating {}
     set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
     set gates [lsearch -all -inline -not [lmap gate $gates {get_full_name $gate}] *clockgate*]
+    set gates [lsearch -all -inline -not $gates *spare_*]
     if {[llength $gates] == 0} {
         error "no clock gate of the RTL found"
     }
