@@ -898,14 +898,35 @@ transform's registers in one partition kept their random start (run 121's
 gate simulation). With every gate open, each register sees a clock edge
 while its clear is held. The reset term goes to the test enable and not to
 the functional enable, so the enable paths keep their timing. The
-configuration and bin gates have only about 0.8 ns to spare there. Synthesis's own
-gates take ``scan_en`` alone as their test enable (layout joins them to it).
-Where a gate's enable is unknown in reset, synthesis keeps a multiplexer
-beside a gate that the reset holds open. Where the enable is low in reset,
-the registers beneath see no edge through the reset, so in an event-driven
-simulation from a random start without a reset edge they keep their start
-until the enable first rises. Holding those gates open too would make the
-routed netlist differ from the synthesized one in reset. The release of the reset closes the gates
+configuration and bin gates have only about 0.8 ns to spare there.
+
+Synthesis's own gates follow the same rule. Where every register beneath a
+gate of synthesis is cleared by one reset, the gate's test enable is that
+reset's term, taken from the NAND2B of ``scan_en`` and the reset that
+synthesis already builds for the gates of the RTL. A gate of synthesis over
+registers without a clear keeps a test enable tied low, which layout joins
+to ``scan_en``. A register without a clear must not load in reset, so no
+gate may hold both kinds. Where the two kinds share one enable, the cleared
+registers get no gate of their own and keep their multiplexer under the gate
+of the RTL above them. In the partition these are the capture's sample flags
+and the averaging's write flags (21 registers), which share their enables
+with the uncleared sample and write words. Release 1.2 had 38 gates of synthesis in each partition and 4 at the
+top whose enable is low or can be low in reset, over 159 and 16 cleared
+registers, among them OFFSET under ``cfg_valid_q``, the partition's
+``bin_re`` and ``bin_im``, and the command framing counter, whose gate takes
+``cmd_valid``.
+
+We chose this over the other ways to close it. Writing those gates into the
+RTL as ``xta_clock_gate`` would change about thirty registers in six files
+and redraw sign-off's mutants, for the same cells. A proof that no port sees
+such a register before its first load does not hold, because OFFSET and the
+framing counter are read before they first load when a measurement or a
+command follows the reset. Taking the
+cleared registers off the gates altogether would clock OFFSET, the bin
+words and the readout count on the ungated clock at idle. The chosen term
+changes no enable path and no clock edge outside reset, so power and the
+enable timing stay as they were. The synthesized and the routed netlists
+carry the same gates and terms. The release of the reset closes the gates
 on the following edge, a whole period after the stage's clock, so the
 gating check has a full cycle.
 
