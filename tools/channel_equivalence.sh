@@ -33,6 +33,11 @@ PY
 cp -r "$build/1_synth.hints" "$work/in/hints"
 
 # JOB
+# The gates of synthesis over cleared registers are held open by the inverted
+# clear, as the gates of the RTL are, so a clear released on a clock edge would
+# let those registers load at that edge. Every clear is released by a stage on
+# its own clock and its recovery is timed, so the job takes a release at an
+# edge as settled (race: hold).
 cat > "$work/job.yaml" <<YAML
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -47,6 +52,7 @@ clock: ['core_clk']
 constants: {scan_en: 0, scan_mode: 0}
 hints: ['in/hints']
 ignored_cells: ['sg13g2_antennanp']
+race: hold
 threads: 4
 budget_wall_s: 3600
 report_json: 'report.json'

@@ -47,7 +47,21 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
+# A gate of synthesis takes the forced-open term of its registers' clear (below), which a
+# register without a clear must not see in reset. The sample and write flags share their
+# enable with the uncleared sample and write words, so they keep a multiplexer on the
+# capture gate of the RTL, which is itself open in reset.
+set shared_enables {
+    xta_channel {
+        u_capture.sample_cycle* u_capture.sample_phase u_capture.sample_first u_capture.sample_last
+        u_average.write_first* u_average.write_last u_average.write_from_a* u_average.write_end
+    }
+}
+set gating_except {}
+if {[dict exists $shared_enables $top]} {
+    set gating_except [dict get $shared_enables $top]
+}
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -except $gating_except
 
 # READ
 read_rtl -top $top {*}$sources
@@ -59,6 +73,118 @@ report_results
 report_cell_usage
 report_design_area
 
+# FORCED-OPEN GATES
+# Synthesis ties the test enable of its own gates low. A gate whose registers all take one
+# clear gets the term that the RTL's gates carry, scan_en OR the inverted clear, from the
+# NAND2B that synthesis built for those, so every register beneath sees clock edges while its
+# reset is held, also where the reset settles low without an edge. The enable path is not
+# touched. A gate over cleared and uncleared registers, or over two clears, stops the run.
+proc net_of {pin} {
+    return [get_full_name [get_nets -of_objects $pin]]
+}
+
+proc driver_cell {net} {
+    set driver [get_pins -of_objects [get_nets $net] -filter {direction == output}]
+    if {[llength $driver] != 1} {
+        return ""
+    }
+    return [get_cells -of_objects $driver]
+}
+
+proc tied {net} {
+    set cell [driver_cell $net]
+    return [expr {$cell ne "" && [string match sg13g2_tie* [get_property $cell ref_name]]}]
+}
+
+set force_open {}
+foreach cell [get_cells -filter {ref_name == sg13g2_nand2b_1}] {
+    set name [get_full_name $cell]
+    if {[net_of [get_pins $name/A_N]] eq "scan_en"} {
+        dict set force_open [net_of [get_pins $name/B]] [net_of [get_pins $name/Y]]
+    }
+}
+
+set forced {}
+set forced_registers 0
+set faults {}
+set gate_report {}
+foreach gate [get_cells -filter {ref_name == sg13g2_slgcp_1}] {
+    set gate_name [get_full_name $gate]
+    set test_enable [net_of [get_pins $gate_name/SCE]]
+    if {![tied $test_enable]} {
+        continue
+    }
+    set clears {}
+    set cleared 0
+    set uncleared 0
+    set names {}
+    foreach load [get_pins -of_objects [get_nets [net_of [get_pins $gate_name/GCLK]]] -filter {direction == input}] {
+        set register [get_cells -of_objects $load]
+        lappend names [get_full_name $register]
+        set clear ""
+        foreach pin [get_pins -of_objects $register] {
+            if {[get_name $pin] eq "RESET_B"} {
+                set clear [net_of $pin]
+            }
+        }
+        if {$clear eq "" || [tied $clear]} {
+            incr uncleared
+        } else {
+            incr cleared
+            dict set clears $clear 1
+        }
+    }
+    if {$cleared == 0} {
+        continue
+    }
+    if {$uncleared > 0 || [dict size $clears] != 1} {
+        lappend faults "$gate_name: $cleared cleared and $uncleared uncleared registers, clears [dict keys $clears]: $names"
+        continue
+    }
+    set clear [lindex [dict keys $clears] 0]
+    if {![dict exists $force_open $clear]} {
+        lappend faults "$gate_name: no NAND2B of scan_en and $clear"
+        continue
+    }
+    dict set forced $gate_name [list $test_enable [dict get $force_open $clear]]
+    incr forced_registers $cleared
+    lappend gate_report "$gate_name\t$cleared\t$clear\t[dict get $force_open $clear]"
+}
+if {[llength $faults] > 0} {
+    error "clock gates that cannot be held open in reset:\n[join $faults \n]"
+}
+
 # WRITE
 write_netlist $netlist
 write_hints $out_base.hints
+write_register_record $out_base.registers.tsv
+
+set channel [open $out_base.forced.tsv w]
+puts $channel "# gate\tcleared registers\tclear\ttest enable"
+puts $channel [join $gate_report \n]
+close $channel
+
+# The netlist is written again with the new test enables, gate by gate.
+set channel [open $netlist r]
+set text [read $channel]
+close $channel
+dict for {gate_name nets} $forced {
+    lassign $nets tie_net open_net
+    if {[regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $gate_name]} {
+        set head "sg13g2_slgcp_1 $gate_name ("
+    } else {
+        set head "sg13g2_slgcp_1 \\$gate_name  ("
+    }
+    set start [string first $head $text]
+    set end [string first ");" $text $start]
+    set pin [string first ".SCE($tie_net)" $text $start]
+    if {$start < 0 || $pin < 0 || $pin > $end} {
+        error "clock gate $gate_name not found in $netlist"
+    }
+    set text [string replace $text $pin [expr {$pin + [string length ".SCE($tie_net)"] - 1}] ".SCE($open_net)"]
+}
+set channel [open $netlist w]
+puts -nonewline $channel $text
+close $channel
+puts [format "FORCED OPEN: %d clock gates of synthesis over %d cleared registers take scan_en OR the inverted clear" \
+    [dict size $forced] $forced_registers]
