@@ -39,9 +39,10 @@ foreach inst $registers {
 }
 
 # CLOCK GATES
-# Synthesis ties the test enable of the gates that it inferred low, and
-# those join scan_en. The gates of the RTL (u_cell) keep their own test
-# enable, which also holds them open in reset.
+# Synthesis ties the test enable of a gate low where none of its registers has
+# a clear, and those join scan_en. The gates of the RTL (u_cell) and the gates
+# of synthesis over cleared registers keep their own test enable, scan_en OR
+# the inverted clear, which also holds them open in reset.
 proc tied_low {net} {
     if {$net eq "NULL"} {
         return 1
@@ -54,6 +55,20 @@ proc tied_low {net} {
     return 1
 }
 
+proc reads_scan_en {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        foreach input [[$iterm getInst] getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getName] eq "scan_en"} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 set gates_joined 0
 set gates_kept 0
 foreach inst [$block getInsts] {
@@ -61,18 +76,17 @@ foreach inst [$block getInsts] {
         continue
     }
     set enable [$inst findITerm SCE]
-    set own [string match *u_cell [$inst getName]]
     if {[tied_low [$enable getNet]]} {
-        if {$own} {
+        if {[string match *u_cell [$inst getName]]} {
             error "clock gate [$inst getName] has no test enable of its own"
         }
         $enable disconnect
         $enable connect $scan_enable
         incr gates_joined
-    } elseif {$own} {
+    } elseif {[reads_scan_en [$enable getNet]]} {
         incr gates_kept
     } else {
-        error "clock gate [$inst getName] of synthesis has a test enable of its own"
+        error "clock gate [$inst getName] has a test enable that does not take scan_en"
     }
 }
 puts [format "scan: %d registers swapped, test enable of %d clock gates joined to scan_en, %d kept" \
