@@ -41,8 +41,8 @@ $(SIM_BUILD)/xta_top_placed.v: $(call latest_def,xta_top)
 # SCAN SHIFT
 SCAN_CHECK = $(SIM_PYTHON) scripts/check_scan.py --models $(SIM_MODELS)
 
-.PHONY: check-scan-channel check-scan-top check-fourstate check-fourstate-netlist power-ratios \
-  check-sim-cases check-scan-cases check-fourstate-cases check-power-cases
+.PHONY: check-scan-channel check-scan-top check-fourstate check-fourstate-netlist check-reset-start power-ratios \
+  check-sim-cases check-scan-cases check-fourstate-cases check-reset-start-cases check-power-cases
 
 check-scan-channel: $(SIM_CELLS) $(CHANNEL_SCAN_NETLIST)
 	$(SCAN_CHECK) --top xta_channel --netlist $(or $(CHANNEL_SCAN_NETLIST),build/xta_channel/6_final.v) \
@@ -62,6 +62,17 @@ check-fourstate:
 
 check-fourstate-netlist: $(SIM_CELLS)
 	scripts/fourstate.sh $(SIM_BUILD)/fourstate_netlist $(SIM_MODELS) $(FOURSTATE_NETLISTS)
+
+# RANDOM START WITH THE RESETS HELD
+# Each level's synthesized and final netlists start from random register
+# states with both resets low from time zero, so a clear acts only through a
+# clock edge, and every cleared flop must read zero before the release.
+RESET_START_SYNTH ?= build/xta_top/1_synth.v build/xta_channel/1_synth.v
+RESET_START_FINAL ?= build/xta_top/6_final.v build/xta_channel/6_final.v
+
+check-reset-start: $(SIM_CELLS)
+	scripts/reset_start.sh $(SIM_BUILD)/reset_start_synth $(RESET_START_SYNTH)
+	scripts/reset_start.sh $(SIM_BUILD)/reset_start_final $(RESET_START_FINAL)
 
 # POWER
 # Routed netlists when both levels have them, else the synthesized ones, and
@@ -90,7 +101,7 @@ expect_failure = log=$(SIM_CASES)/$(strip $(1)).check.log; \
 	  echo "$(strip $(1)): check failed as expected"; grep -E '$(strip $(2))' $$log | head -2; \
 	fi
 
-check-sim-cases: check-scan-cases check-fourstate-cases check-power-cases check-power-inputs-cases
+check-sim-cases: check-scan-cases check-fourstate-cases check-reset-start-cases check-power-cases check-power-inputs-cases
 
 check-scan-cases: $(SIM_CELLS) $(CHANNEL_SCAN_NETLIST)
 	@mkdir -p $(SIM_CASES)
@@ -105,6 +116,14 @@ check-fourstate-cases:
 	tests/cases/checks/make_fourstate_case.sh rtl/xta_top.sv $(SIM_CASES)/fourstate_xta_top.sv
 	@$(call expect_failure,fourstate_phase,^FAIL +pulse_phase,\
 	  scripts/fourstate.sh $(SIM_CASES)/fourstate $(filter-out rtl/xta_top.sv,$(FOURSTATE_RTL)) $(SIM_CASES)/fourstate_xta_top.sv)
+
+# The partition's gates of synthesis over cleared registers lose their forced-open term.
+check-reset-start-cases: $(SIM_CELLS)
+	@mkdir -p $(SIM_CASES)
+	$(SIM_PYTHON) tests/cases/checks/make_reset_start_case.py build/xta_channel/1_synth.v \
+	  build/xta_channel/1_synth.forced.tsv $(SIM_CASES)/reset_start_channel.v
+	@$(call expect_failure,reset_start_gates,^FAIL +seed,\
+	  scripts/reset_start.sh $(SIM_CASES)/reset_start build/xta_top/1_synth.v $(SIM_CASES)/reset_start_channel.v)
 
 # The power cases take their windows from the workload log of the last
 # power-ratios run, which is made here if there is none.
