@@ -83,17 +83,12 @@ proc net_of {pin} {
     return [get_full_name [get_nets -of_objects $pin]]
 }
 
-proc driver_cell {net} {
-    set driver [get_pins -of_objects [get_nets $net] -filter {direction == output}]
+proc tied {pin} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter {direction == output}]
     if {[llength $driver] != 1} {
-        return ""
+        return 0
     }
-    return [get_cells -of_objects $driver]
-}
-
-proc tied {net} {
-    set cell [driver_cell $net]
-    return [expr {$cell ne "" && [string match sg13g2_tie* [get_property $cell ref_name]]}]
+    return [string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]
 }
 
 set force_open {}
@@ -110,7 +105,7 @@ set faults {}
 set gate_report {}
 foreach gate [get_cells -filter {ref_name == sg13g2_slgcp_1}] {
     set gate_name [get_full_name $gate]
-    set test_enable [net_of [get_pins $gate_name/SCE]]
+    set test_enable [get_pins $gate_name/SCE]
     if {![tied $test_enable]} {
         continue
     }
@@ -124,14 +119,14 @@ foreach gate [get_cells -filter {ref_name == sg13g2_slgcp_1}] {
         set clear ""
         foreach pin [get_pins -of_objects $register] {
             if {[get_name $pin] eq "RESET_B"} {
-                set clear [net_of $pin]
+                set clear $pin
             }
         }
         if {$clear eq "" || [tied $clear]} {
             incr uncleared
         } else {
             incr cleared
-            dict set clears $clear 1
+            dict set clears [net_of $clear] 1
         }
     }
     if {$cleared == 0} {
@@ -146,7 +141,7 @@ foreach gate [get_cells -filter {ref_name == sg13g2_slgcp_1}] {
         lappend faults "$gate_name: no NAND2B of scan_en and $clear"
         continue
     }
-    dict set forced $gate_name [list $test_enable [dict get $force_open $clear]]
+    dict set forced $gate_name [list [net_of $test_enable] [dict get $force_open $clear]]
     incr forced_registers $cleared
     lappend gate_report "$gate_name\t$cleared\t$clear\t[dict get $force_open $clear]"
 }
