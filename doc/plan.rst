@@ -902,8 +902,10 @@ configuration and bin gates have only about 0.8 ns to spare there.
 
 Synthesis's own gates follow the same rule. Where every register beneath a
 gate of synthesis is cleared by one reset, the gate's test enable is that
-reset's term, taken from the NAND2B of ``scan_en`` and the reset that
-synthesis already builds for the gates of the RTL. A gate of synthesis over
+reset's term, from a NAND2B of ``scan_en`` and the reset beside each gate.
+One term shared by all of them would draw the gates on the ungated clock
+towards the ports, and the tree that reaches them would grow, which costs
+idle power (run 135). A gate of synthesis over
 registers without a clear keeps a test enable tied low, which layout joins
 to ``scan_en``. A register without a clear must not load in reset, so no
 gate may hold both kinds. Where the two kinds share one enable, the cleared
