@@ -75,10 +75,12 @@ report_design_area
 
 # FORCED-OPEN GATES
 # Synthesis ties the test enable of its own gates low. A gate whose registers all take one
-# clear gets the term that the RTL's gates carry, scan_en OR the inverted clear, from the
-# NAND2B that synthesis built for those, so every register beneath sees clock edges while its
-# reset is held, also where the reset settles low without an edge. The enable path is not
-# touched. A gate over cleared and uncleared registers, or over two clears, stops the run.
+# clear gets the term that the RTL's gates carry, scan_en OR the inverted clear, so every
+# register beneath sees clock edges while its reset is held, also where the reset settles
+# low without an edge. The enable path is not touched. Each gate takes a NAND2B of its own:
+# one net over all of them drew the gates on the ungated clock towards the ports and doubled
+# that clock's tree at idle. A gate over cleared and uncleared registers, or over two
+# clears, stops the run.
 proc net_of {pin} {
     return [get_full_name [get_nets -of_objects $pin]]
 }
@@ -89,14 +91,6 @@ proc tied {pin} {
         return 0
     }
     return [string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]
-}
-
-set force_open {}
-foreach cell [get_cells -filter {ref_name == sg13g2_nand2b_1}] {
-    set name [get_full_name $cell]
-    if {[net_of [get_pins $name/A_N]] eq "scan_en"} {
-        dict set force_open [net_of [get_pins $name/B]] [net_of [get_pins $name/Y]]
-    }
 }
 
 set forced {}
@@ -137,13 +131,13 @@ foreach gate [get_cells -filter {ref_name == sg13g2_slgcp_1}] {
         continue
     }
     set clear [lindex [dict keys $clears] 0]
-    if {![dict exists $force_open $clear]} {
-        lappend faults "$gate_name: no NAND2B of scan_en and $clear"
+    if {![regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $gate_name] || ![regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $clear]} {
+        lappend faults "$gate_name: a name that needs escaping ($gate_name, $clear)"
         continue
     }
-    dict set forced $gate_name [list [net_of $test_enable] [dict get $force_open $clear]]
+    dict set forced $gate_name [list [net_of $test_enable] $clear ${gate_name}_force_open]
     incr forced_registers $cleared
-    lappend gate_report "$gate_name\t$cleared\t$clear\t[dict get $force_open $clear]"
+    lappend gate_report "$gate_name\t$cleared\t$clear\t${gate_name}_force_open"
 }
 if {[llength $faults] > 0} {
     error "clock gates that cannot be held open in reset:\n[join $faults \n]"
@@ -159,17 +153,17 @@ puts $channel "# gate\tcleared registers\tclear\ttest enable"
 puts $channel [join $gate_report \n]
 close $channel
 
-# The netlist is written again with the new test enables, gate by gate.
+# The netlist is written again with the new test enables and their NAND2B cells.
 set channel [open $netlist r]
 set text [read $channel]
 close $channel
+set wires ""
+set cells ""
 dict for {gate_name nets} $forced {
-    lassign $nets tie_net open_net
-    if {[regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $gate_name]} {
-        set head "sg13g2_slgcp_1 $gate_name ("
-    } else {
-        set head "sg13g2_slgcp_1 \\$gate_name  ("
-    }
+    lassign $nets tie_net clear open_net
+    append wires "  wire $open_net;\n"
+    append cells "  sg13g2_nand2b_1 ${open_net}_cell (\n    .Y($open_net),\n    .A_N(scan_en),\n    .B($clear)\n  );\n"
+    set head "sg13g2_slgcp_1 $gate_name ("
     set start [string first $head $text]
     set end [string first ");" $text $start]
     set pin [string first ".SCE($tie_net)" $text $start]
@@ -178,6 +172,13 @@ dict for {gate_name nets} $forced {
     }
     set text [string replace $text $pin [expr {$pin + [string length ".SCE($tie_net)"] - 1}] ".SCE($open_net)"]
 }
+set first_wire [string first "\n  wire " $text]
+set end [string last "endmodule" $text]
+if {$first_wire < 0 || $end < $first_wire || [string first "endmodule" $text] != $end} {
+    error "$netlist is not one module with wires"
+}
+set text [string replace $text $end [expr {$end + 8}] "${cells}endmodule"]
+set text [string replace $text $first_wire $first_wire "\n$wires"]
 set channel [open $netlist w]
 puts -nonewline $channel $text
 close $channel
