@@ -165,8 +165,8 @@ says otherwise.
    * - G1
      - A register beneath a gate of synthesis whose enable is low in reset (OFFSET under ``cfg_valid_q``, for example) sees no clock edge through the reset. In an event-driven simulation from a random start whose reset settles without an edge it keeps its start value.
      - serious
-     - Open. Only the gates of the RTL are held open. Tying the test enables of synthesis's gates to the reset term in layout would make the routed netlist differ from the synthesized one in reset, which the equivalence check forbids. The specification states the limit.
-     - Sign-off's gate simulation from three random starts and all ones at both levels; the release's open items.
+     - Synthesis gives each of its gates whose registers share one clear the test enable of the RTL's gates on that clear, ``scan_en`` OR the inverted clear, so the synthesized and the routed netlists carry the same term, from a NAND2B beside each gate (34 gates over 144 registers in each partition, 4 over 16 at the top). The 21 sample and write flags of each partition that share an enable with uncleared words keep a multiplexer instead. Release 1.2 had 38 such gates in each partition and 4 at the top closed in reset.
+     - ``make check-reset-start``, the netlists of both levels from three random starts with the resets low from time zero, which fails on release 1.2's netlists and passes on run 135's; the equivalence of both routed netlists with the RTL; sign-off's gate simulation, equivalence, RTL and crossing checks (run 136).
    * - G2
      - A side's pointers clear at once on its reset, and the other side could take the jump of that pointer through its synchronizer before it sees the reset status, and read a stale word.
      - serious
@@ -206,7 +206,7 @@ says otherwise.
      - Scan insertion that joins every gate's test enable to ``scan_en`` drops the reset term, and a FIFO side's derived clear could act during shift.
      - serious
      - The layout's scan step now keeps the test enable of the RTL's gates and stops on one that has none. The FIFO sides' clear on the other side's status is synchronous, so shift is safe.
-     - The scan step's count (6 gates kept in the partition, 24 at the top) and its stop; ``make check-scan-channel check-scan-top``.
+     - The scan step's count (40 gates kept in the partition, 29 at the top, with the forced-open gates of G1) and its stop; ``make check-scan-channel check-scan-top``.
    * - G10
      - A random-start test of one reset alone is undefined, and the banks see random accesses while the gates are open in reset.
      - minor

@@ -171,6 +171,39 @@ RTL reader, so copy k met copy 3-k. Synthesis now reads arrays as bits named
 the way the reader names them, and the comparison passes with no register
 set aside (run 112).
 
+Random start with the resets held
+---------------------------------
+
+Sign-off's gate simulation applies the bench's reset, which has a falling
+edge, so it cannot see a register that clears only through a clock edge.
+``make check-reset-start`` runs the synthesized and the final netlists of
+the top and its four partitions from three random two-state starts (seeds
+1, 2 and 3), with both resets low from time zero and never released, the
+converter and command inputs at zero and ``scan_en`` low. After 20 fabric
+cycles every flop whose clear is held must read zero. The check also counts
+the flops that it sees against those of the netlists, and lists every gate
+of synthesis that passes no edge at that point.
+
+Release 1.2's netlists fail it. Whether a clear falls at time zero
+depends on the start that the seed draws for its reset path. In seed 1 the
+clear of one partition settled low without an edge, and 66 flops beneath
+gates of synthesis kept their start (among them OFFSET, ``bin_re``,
+``bin_im``, the capture and transform counters and ``max_mag``). In seed 2
+the clear of the command framing counter did, and 9 of its bits kept
+theirs. Seed 3 passed, since every clear over such gates fell at time zero
+in that draw, which is why the check runs three seeds. The netlists of run 136
+pass all three seeds at both stages of the flow, with 2,190 of 15,939 flops
+held in reset. ``make check-reset-start-cases`` ties the test enable of the
+partition's forced-open gates low again in a copy of its netlist, and the
+check fails on it (55 flops in seed 1).
+
+A gate held open by a clear lets its registers load at the edge where the
+clear ends, while the RTL's enable would hold them. The project's
+equivalence checks of both levels therefore take the reset as ending after
+that edge (``race: hold``), as the mutant proofs do (section Proofs).
+Without it the partition's check reports the 144 registers beneath the
+forced-open gates as different, each with ``core_rst_n`` low.
+
 Surviving mutants
 -----------------
 

@@ -362,3 +362,21 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - DRC and LVS PASS at both levels; GDS the same as run 126
      - 494,631 um2 cells at the top, 64.9%
+   * - `135 <135-reset-held-gates.rst>`_
+     - both
+     - synthesis to final layout with synthesis's gates over cleared registers held open in reset through one shared term; random-start reset check PASS (FAIL on release 1.2); sign-off gatesim, equiv, rtl, structure, crossings, size PASS at both levels; idle power 4.8% over release 1.2
+     - 0.497 (flow, partition); 0.662 (flow, top)
+     - 0
+     - 0.115 (flow, partition); 0.167 (flow, top)
+     - \-
+     - 0 router violations at both levels
+     - \-
+   * - `136 <136-forced-open-terms.rst>`_
+     - both
+     - synthesis to final layout with a forced-open term beside each gate; partition's ungated tree 22 buffers; power within 2% of release 1.2 (idle 5.247 mW); random-start reset check, equivalence, four-state and scan checks PASS
+     - 0.494 (flow, partition); 0.579 (flow, top)
+     - 0
+     - 0.106 (flow, partition); 0.167 (flow, top)
+     - \-
+     - 0 router violations at both levels
+     - \-
