@@ -166,7 +166,7 @@ says otherwise.
      - A register beneath a gate of synthesis whose enable is low in reset (OFFSET under ``cfg_valid_q``, for example) sees no clock edge through the reset. In an event-driven simulation from a random start whose reset settles without an edge it keeps its start value.
      - serious
      - Synthesis gives each of its gates whose registers share one clear the test enable of the RTL's gates on that clear, ``scan_en`` OR the inverted clear, so the synthesized and the routed netlists carry the same term, from a NAND2B beside each gate (34 gates over 144 registers in each partition, 4 over 16 at the top). The 21 sample and write flags of each partition that share an enable with uncleared words keep a multiplexer instead. Release 1.2 had 38 such gates in each partition and 4 at the top closed in reset.
-     - ``make check-reset-start``, the netlists of both levels from three random starts with the resets low from time zero, which fails on release 1.2's netlists and passes on run 135's; the equivalence of both routed netlists with the RTL; sign-off's gate simulation, equivalence, RTL and crossing checks (run 136).
+     - ``make check-reset-start``, the netlists of both levels from three random starts with the resets low from time zero, which fails on release 1.2's netlists and passes on those of runs 135 and 136; the equivalence of both routed netlists with the RTL; sign-off's gate simulation, equivalence, RTL and crossing checks (runs 135 and 136); ``make power-ratios`` within 2% of release 1.2 (run 136, where run 135 missed it at idle).
    * - G2
      - A side's pointers clear at once on its reset, and the other side could take the jump of that pointer through its synchronizer before it sees the reset status, and read a stale word.
      - serious

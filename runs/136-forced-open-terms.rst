@@ -86,3 +86,38 @@ release 1.2, the single pair 0.2% and the full load 0.02% above it.
      - 0
      - 0
 
+
+Sign-off's functional checks
+----------------------------
+
+The same checks as in run 135 ran on this layout, one level at a time:
+
+.. code-block:: sh
+
+   signoff run signoff/xta_channel.toml -j 4 --only gatesim,size,equiv,rtl,structure,crossings --out build/signoff_g1_channel_136
+   signoff run signoff/xta_top.toml -j 4 --only gatesim,size,equiv,rtl,structure,crossings --out build/signoff_g1_top_136
+
+.. code-block:: text
+
+   xta_channel
+   PASS  size         2 of 2 items passed, 7 s
+   PASS  structure    7 of 7 items passed, 16 s
+   PASS  crossings    2 of 2 items passed, 32 s
+   PASS  equiv        6 of 6 items passed, 36 s
+   PASS  rtl          7 of 7 items passed, 246 s
+         note: not a full proof: 396 of 10408 compare points rest on 20000 random cycles (u_readout.product_im[0], ...
+   PASS  gatesim      24 of 24 items passed, 1179 s
+   figures: synth_cells=22548
+
+   xta_top
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  structure    6 of 6 items passed, 16 s
+   PASS  crossings    7 of 7 items passed, 32 s
+   PASS  equiv        6 of 6 items passed, 34 s
+   PASS  rtl          7 of 7 items passed, 488 s
+         note: not a full proof: 193 of 13114 compare points rest on 20000 random cycles (u_db.im_cross[10], ...
+
+Not run on this layout: sign-off's slack, clocks, electrical, layout, power,
+IR and deck checks, flat timing, the IR maps and the hand-off, so timing
+rests on the flow's own final reports above. The bench, coverage and
+mutants were not run again, because the RTL is unchanged.
