@@ -9,8 +9,10 @@ change of the clock structure for idle power was read in the same way, from
 the requirements and the specification alone, before its RTL was written
 (C1 to C11). For release 1.2 the clock gates held open in reset and the
 reset release stages were read the same way, from the requirements and the
-specification alone, before the layout (G1 to G13). Each row names the test
-or run that covers it. The fixes are in the specification unless the row
+specification alone, before the layout (G1 to G13). For release 1.3 the spare-cell islands, the top's core
+trunk and the held-open gates of synthesis were read the same way, from the
+requirements and the specification alone, before their layout was judged
+(E1 to E13). Each row names the test or run that covers it. The fixes are in the specification unless the row
 says otherwise.
 
 .. list-table::
@@ -227,3 +229,69 @@ says otherwise.
      - minor
      - Wording corrected. The integration notes give the power while the block is held in reset.
      - None needed.
+
+   * - E1
+     - With the spares the top stands at 66% and the partition at 63.5%, against the 62% of the requirements, and the band that the spare plan leans on is defined nowhere. A top at 62% would need four more rows in the strip and a die of 7.021 mm2, over the outline.
+     - moderate
+     - The specification now states the band that the floorplan check holds (57 to 67%, the 62% target with five points either way) and keeps the outline, since the die cannot grow under 7 mm2. The lighter mix of the top is derived from its utilization.
+     - ``make check-floorplan-channel check-floorplan-top`` on the final layouts (run 141).
+   * - E2
+     - The strip's sinks move to the tap of the nearest partition along the strip, so the units between pair 1 and pair 2 hang from two taps, and a path between taps carries 5% OCV on about 1.6 ns of unshared trunk, about 0.16 ns of setup pessimism at the slow corner and 0.08 ns of hold at the fast one.
+     - moderate
+     - None in the design. The pessimism is timed as it stands, and setup and hold at the top keep their margins with it.
+     - Sign-off's slack at the top and flat timing (runs 131 and 141).
+   * - E3
+     - The strip is balanced against the partition's pin plus the view's insertion, which spans 0.852 to 1.379 ns. Balanced to the latest figure, the strip would arrive up to 0.53 ns after the partitions' earliest port registers and break hold at the fast corner.
+     - moderate
+     - The tree builder balances against the view's arcs, and the strip's registers arrive with a mean of 2.115 ns against 2.075 ns inside the partitions at the slow corner, 0.04 ns apart. The specification says what is balanced.
+     - ``make clock-report`` and flat timing at the fast corner (run 141).
+   * - E4
+     - The island grid counted the escape channel above the twiddle table, whose rows take no cells, so an island landed there and legalization pushed it about 150 um into the spine.
+     - minor
+     - Partial blockages count as keep-outs for the grid, and the rule of 150 um is checked over every cell rather than taken from the geometry.
+     - Floorplan check, spare reach (runs 132 and 141).
+   * - E5
+     - The trunk's stage delays assumed input slews of 0.08 ns where the stages see 0.12 to 0.14 ns, and the estimate before routing reads the trunk with the default clock wire.
+     - minor
+     - The expected insertion is derived again from the extracted capacitance and the slews that each stage sees, and the target is measured on routed parasitics.
+     - ``make clock-report`` (runs 131 and 141).
+   * - E6
+     - "The trunk's cells and nets are held" would also hold the leaf's output, which the tree builder must extend to the strip's registers.
+     - minor
+     - Only the nets from the root to the leaves and the leaves' branch to the partition pins are held. The tree builder extends each tap below.
+     - Clock-tree stage log (run 141).
+   * - E7
+     - An island's site and a pair stage of the trunk can fall on the same point of the strip, and the trunk is placed after the islands.
+     - minor
+     - The trunk's cells are legalized with the islands in place, and the floorplan check runs on the final layout.
+     - Floorplan check and clock report (run 141).
+   * - E8
+     - With the spares the routed netlists no longer carry exactly the gates and terms of the synthesized ones, and the specification did not say how the spares stand in equivalence, crossings, scan and endpoint checks.
+     - minor
+     - Wording corrected to the functional gates. The spares drive nothing and their inputs are tied, so they need no entry in sign-off's configuration. The scan check and the clock report leave them out by name.
+     - Sign-off's equivalence, crossing and constraint checks and ``make equivalence-channel equivalence-top`` (runs 132, 133 and 141).
+   * - E9
+     - The Scan heading was lost in the edit, and the scan text did not cover the held-open gates of synthesis or the spare gates, whose test enables are also tied low.
+     - minor
+     - Heading restored. The scan step runs before the spares are placed, so it cannot join a spare gate to ``scan_en``, and it keeps every gate whose test enable already takes ``scan_en``.
+     - ``make check-scan-channel check-scan-top`` (run 141).
+   * - E10
+     - "Cleared by one reset" left open the registers that a reset presets and the resets that have no NAND2B of the RTL.
+     - minor
+     - Each held-open gate of synthesis takes a NAND2B of its own. A gate over registers without a clear, or over two clears, stops synthesis, so no case passes silently.
+     - Synthesis log and ``make check-reset-start`` (runs 136 and 141).
+   * - E11
+     - The text of the south row named three islands where the rule gives four, and placed partition 3's pin in a gap between SRAMs.
+     - minor
+     - Wording corrected.
+     - None needed.
+   * - E12
+     - The requirements say that every cell serves the function, and the spares add 2,653 cells that do not.
+     - minor
+     - The spares serve metal-only changes after tape-out. The specification gives that reason and their share of cells (under 2% at each level).
+     - None needed.
+   * - E13
+     - The budget of the configuration and bin gates counts about 0.1 ns of gate setup, where the Liberty gives 0.14 to 0.21 ns at the slow corner, which leaves about 0.7 ns and not 0.8 ns.
+     - minor
+     - Figure corrected. The gating checks keep their margin (``u_gate_config`` at +5.5 ns or more).
+     - ``make clock-report`` (run 141).

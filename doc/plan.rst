@@ -782,7 +782,9 @@ included, fill and decap excluded) over the core area less the macros and
 their halos. Both levels are sized for 62% at the final layout: every
 register counts at the area of its scan twin, and the synthesized area grows
 by 11% for port buffers, the clock tree and repair, which is what layout
-added at both levels.
+added at both levels. The floorplan check holds each final layout to a band
+of 57 to 67%, five points either side of the target, because repair and the
+spare cells move the figure while the outline cannot grow under 7 mm2.
 
 *Partition.* The four banks are turned 90 degrees and stand in two columns,
 so that all four pin edges (685.49 um each) face a central spine. Banks 0 and
@@ -848,7 +850,8 @@ Spare cells
 ~~~~~~~~~~~
 
 Both levels carry islands of spare cells, so that a later logic fix can be
-made in the metal layers alone. An island is a fixed mix of gates, flops and
+made in the metal layers alone. They are the only cells that serve no
+function of the design, under 2% of the cells at each level. An island is a fixed mix of gates, flops and
 a clock gate beside the tie cells that hold their inputs. Every input is
 tied, so that a change cuts one connection to a tie net, and every output is
 left open. The flops take the design's scan flop (``sg13g2_sdfrbpq_1``) with
@@ -948,8 +951,8 @@ grid therefore has 4 columns of 166.3 um and 9 rows of 170.5 um. The
 escape channel takes no cells, so it gets no island. Three columns cover the spine, with the crossbar and
 the averaging adders along the bank pin edges and the transform's datapath
 in the middle. In the south row the first two spine islands stand by the
-twiddle table's north-east corner and east of it, and a fourth island stands
-under bank 2.
+twiddle table's north-east corner and east of it, the third at the spine's
+east edge, and a fourth island stands under bank 2.
 
 .. list-table::
    :header-rows: 1
@@ -977,8 +980,9 @@ under bank 2.
 columns of 175.7 um and 2 rows of 155.0 um. The four SRAMs with their 20 um
 halos cover the north row over 456.6 um each, which leaves 7 of its 21
 tiles without rows. The mix is lighter than the partition's, with one flop
-and one of each gate but the inverter, because the top stands at 64.9% and
-the band ends at 67%. The 35 islands stand along the whole strip, beside the
+and one of each gate but the inverter. The partition's mix would take the
+top to 66.2%, within the band but with little room for the repair that
+follows a later change, so the top keeps about 0.8 points in hand. The 35 islands stand along the whole strip, beside the
 converter registers under each partition, and near the deconvolution, dB,
 result and fabric-interface logic in the middle.
 
@@ -1088,7 +1092,9 @@ cleared registers off the gates altogether would clock OFFSET, the bin
 words and the readout count on the ungated clock at idle. The chosen term
 changes no enable path and no clock edge outside reset, so power and the
 enable timing stay as they were. The synthesized and the routed netlists
-carry the same gates and terms. The release of the reset closes the gates
+carry the same functional gates and terms. The routed netlists also hold the
+spare cells, which drive nothing and whose inputs are tied, so the
+equivalence, crossing and constraint checks see no path through them. The release of the reset closes the gates
 on the following edge, a whole period after the stage's clock, so the
 gating check has a full cycle.
 
@@ -1195,9 +1201,9 @@ selection, a few gates deep, and has most of a period. The configuration and
 bin gates take their enable straight from the partition's port. They are leaf
 gates beside their port registers, so they lead the mean arrival by about
 0.8 ns at the slow corner. Their enable keeps the partition's input share of
-0.25 x 7.8125 = 1.95 ns, less 0.23 ns of setup uncertainty, the lead and about
-0.1 ns of gate setup, which leaves about 0.8 ns for the port buffer and the
-wire to the gate.
+0.25 x 7.8125 = 1.95 ns, less 0.23 ns of setup uncertainty, the lead and 0.14
+to 0.21 ns of gate setup at the slow corner, which leaves about 0.7 ns for the
+port buffer and the wire to the gate.
 
 At idle the core tree of the partition reaches about 20 registers and 20
 gates, against about 100 registers, 130 gates of synthesis and nine SRAM
@@ -1222,8 +1228,9 @@ Core trunk
 
 The ``core_clk`` pin stands on the south edge at x = 1,736.6 um. The four
 partitions' ``core_clk`` pins lie on their south edges at y = 336.4 um and
-x = 682.1, 1,612.1, 2,542.1 and 3,472.1 um, each in a gap between the
-strip's SRAMs, which occupy y = 124.7 to 316.1 um. The farthest partition
+x = 682.1, 1,612.1, 2,542.1 and 3,472.1 um, the first three in gaps between
+the strip's SRAMs and the last east of them, which occupy y = 124.7 to
+316.1 um. The farthest partition
 pin is 2,072 um from the port. We draw the trunk from the port to these
 four pins as an H, so that every partition sees the same length of wire and
 the same cells, and leave the tree below it to the tree builder.
@@ -1262,7 +1269,9 @@ find rows free of macros.
 on TopMetal1 across it, under a rule of their own: Metal5 at three times its
 width (0.6 um, 0.17 ohm/um against 0.52 ohm/um at 0.2 um) and twice its
 spacing, and TopMetal1 (0.013 ohm/um) at twice its spacing. The trunk's cells
-and nets are held, so that neither the tree builder nor repair changes them.
+and its nets from the root to the leaves' inputs are held, so that neither
+the tree builder nor repair changes them. Each leaf's output is the tap that
+the tree builder extends to the strip's registers.
 The tree builder protects the phase at the trunk's root with an inverter
 pair in front of it, which the clock-tree step takes out again.
 
