@@ -116,6 +116,8 @@ The same checks as in run 135 ran on this layout, one level at a time:
    PASS  equiv        6 of 6 items passed, 34 s
    PASS  rtl          7 of 7 items passed, 488 s
          note: not a full proof: 193 of 13114 compare points rest on 20000 random cycles (u_db.im_cross[10], ...
+   PASS  gatesim      24 of 24 items passed, 868 s
+   figures: synth_cells=22590
 
 Not run on this layout: sign-off's slack, clocks, electrical, layout, power,
 IR and deck checks, flat timing, the IR maps and the hand-off, so timing
