@@ -23,3 +23,7 @@ SIGNOFF_JOBS := -j $(THREADS)
 # The ECO uses the router's own commands.
 CHANNEL_ECO_TCL := tools/channel_eco.tcl
 CHANNEL_EQUIVALENCE := tools/channel_equivalence.sh
+
+# METAL-ONLY CHANGES
+# The changed netlist is proved against its start, register by register.
+ECO_EQUIVALENCE := tools/eco_equivalence.sh
