@@ -145,6 +145,7 @@ early-channel: place-channel
 -include flow/top/top.mk
 include scripts/handoff.mk
 include scripts/integration.mk
+include flow/metal_eco.mk
 
 # LANDING CHECKS
 # The bench, coverage and mutants at both levels, the flow at full size
