@@ -26,7 +26,7 @@ define eco_stage
 endef
 
 .PHONY: metal-eco-channel metal-eco-top eco-checks-channel eco-checks-top eco-xor-channel eco-xor-top \
-	eco-wires-channel eco-wires-top eco-equivalence-channel eco-equivalence-top
+	eco-wires-channel eco-wires-top eco-equivalence-channel eco-equivalence-top eco-timing-channel eco-timing-top
 
 # PARTITION
 CHANNEL_ECO_CHANGE ?=
@@ -63,7 +63,21 @@ eco-equivalence-channel: metal-eco-channel
 	THREADS=$(THREADS) $(ECO_EQUIVALENCE) $(CHANNEL_ECO_START).v $(CHANNEL_ECO_DIR)/7_eco.v xta_channel \
 	    $(CHANNEL_ECO_DIR)/equivalence core_clk $(CHANNEL_ECO_LIBS)
 
-eco-checks-channel: eco-wires-channel eco-xor-channel eco-equivalence-channel
+# Worst setup and hold through each touched net, on the start and on the change
+eco-timing-channel: metal-eco-channel
+	$(call eco_stage,$(CHANNEL_ECO_DIR),7_eco_timing_start,$(CHANNEL_ECO_START).odb $(CHANNEL_ECO_DIR)/reports/7_eco_nets.txt flow/eco_timing.tcl $(CHANNEL_SDC),\
+	    $(CHANNEL_ECO_DIR)/logs/7_eco_timing_start.log,\
+	    LOAD=flow/common.tcl DB=$(CHANNEL_ECO_START).odb SPEF=$(CHANNEL_ECO_DIR)/start.spef SDC=$(firstword $(CHANNEL_SDC)) \
+	    NETS=$(CHANNEL_ECO_DIR)/reports/7_eco_nets.txt $(PNR) flow/eco_timing.tcl)
+	$(call eco_stage,$(CHANNEL_ECO_DIR),7_eco_timing,$(CHANNEL_ECO_DIR)/7_eco.odb flow/eco_timing.tcl $(CHANNEL_SDC),\
+	    $(CHANNEL_ECO_DIR)/logs/7_eco_timing.log,\
+	    LOAD=flow/common.tcl DB=$(CHANNEL_ECO_DIR)/7_eco.odb SPEF=$(CHANNEL_ECO_DIR)/7_eco_timing.spef SDC=$(firstword $(CHANNEL_SDC)) \
+	    NETS=$(CHANNEL_ECO_DIR)/reports/7_eco_nets.txt $(PNR) flow/eco_timing.tcl)
+	@paste -d'|' <(grep '^timing:' $(CHANNEL_ECO_DIR)/logs/7_eco_timing_start.log) \
+	    <(grep '^timing:' $(CHANNEL_ECO_DIR)/logs/7_eco_timing.log) | sed 's/|timing: [^ ]*/  ->/' \
+	    | tee $(CHANNEL_ECO_DIR)/reports/7_eco_timing.txt
+
+eco-checks-channel: eco-wires-channel eco-xor-channel eco-equivalence-channel eco-timing-channel
 
 # TOP
 TOP_ECO_CHANGE ?=
@@ -98,4 +112,17 @@ eco-equivalence-top: metal-eco-top
 	THREADS=$(THREADS) $(ECO_EQUIVALENCE) $(TOP_ECO_START).v $(TOP_ECO_DIR)/7_eco.v xta_top \
 	    $(TOP_ECO_DIR)/equivalence "core_clk fab_clk" $(TOP_SLOW_LIBS)
 
-eco-checks-top: eco-wires-top eco-xor-top eco-equivalence-top
+eco-timing-top: metal-eco-top
+	$(call eco_stage,$(TOP_ECO_DIR),7_eco_timing_start,$(TOP_ECO_START).odb $(TOP_ECO_DIR)/reports/7_eco_nets.txt flow/eco_timing.tcl $(TOP_SDC_FUNC) $(TOP_LIBS),\
+	    $(TOP_ECO_DIR)/logs/7_eco_timing_start.log,\
+	    $(TOP_ENV) LOAD=$(TOP_FLOW)/load.tcl DB=$(TOP_ECO_START).odb SPEF=$(TOP_ECO_DIR)/start.spef SDC=$(TOP_SDC_FUNC) \
+	    NETS=$(TOP_ECO_DIR)/reports/7_eco_nets.txt $(PNR) flow/eco_timing.tcl)
+	$(call eco_stage,$(TOP_ECO_DIR),7_eco_timing,$(TOP_ECO_DIR)/7_eco.odb flow/eco_timing.tcl $(TOP_SDC_FUNC) $(TOP_LIBS),\
+	    $(TOP_ECO_DIR)/logs/7_eco_timing.log,\
+	    $(TOP_ENV) LOAD=$(TOP_FLOW)/load.tcl DB=$(TOP_ECO_DIR)/7_eco.odb SPEF=$(TOP_ECO_DIR)/7_eco_timing.spef SDC=$(TOP_SDC_FUNC) \
+	    NETS=$(TOP_ECO_DIR)/reports/7_eco_nets.txt $(PNR) flow/eco_timing.tcl)
+	@paste -d'|' <(grep '^timing:' $(TOP_ECO_DIR)/logs/7_eco_timing_start.log) \
+	    <(grep '^timing:' $(TOP_ECO_DIR)/logs/7_eco_timing.log) | sed 's/|timing: [^ ]*/  ->/' \
+	    | tee $(TOP_ECO_DIR)/reports/7_eco_timing.txt
+
+eco-checks-top: eco-wires-top eco-xor-top eco-equivalence-top eco-timing-top

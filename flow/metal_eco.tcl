@@ -218,17 +218,28 @@ proc release {inst} {
 }
 set held_cells [dict create]
 
+# Names from the netlist keep their escaped brackets in the database
+# (word\[3\]), so a name written plainly is tried in that form too.
+proc escaped {name} {
+    if {[string first "\\" $name] >= 0} {
+        return $name
+    }
+    string map {[ \\[ ] \\]} $name
+}
+
 set labels [dict create]
 proc find_inst {name} {
     global labels
     if {[dict exists $labels $name]} {
         return [dict get $labels $name]
     }
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-        error "change: no instance or label $name"
+    foreach form [list $name [escaped $name]] {
+        set inst [[ord::get_db_block] findInst $form]
+        if {$inst ne "NULL"} {
+            return $inst
+        }
     }
-    return $inst
+    error "change: no instance or label $name"
 }
 
 proc find_pin {path} {
@@ -245,11 +256,13 @@ proc find_pin {path} {
 }
 
 proc find_net {name} {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} {
-        error "change: no net $name"
+    foreach form [list $name [escaped $name]] {
+        set net [[ord::get_db_block] findNet $form]
+        if {$net ne "NULL"} {
+            return $net
+        }
     }
-    return $net
+    error "change: no net $name"
 }
 
 proc cut_pin {iterm level} {
@@ -464,12 +477,6 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-dict for {name net} $touched {
-    if {[llength [$net getITerms]] > 0 && ![tie_net $net]} {
-        report_checks -through [get_nets $name] -path_delay max -corner slow -format full_clock_expanded -digits 3
-        report_checks -through [get_nets $name] -path_delay min -corner fast -digits 3
-    }
-}
 
 if {$drc + $antennas + $opens > 0} {
     error "checks: the change leaves $drc router violations, $antennas antenna violations and $opens wiring faults"
