@@ -265,7 +265,11 @@ proc find_net {name} {
     error "change: no net $name"
 }
 
+# A cut input is tied once every statement has run, so that the ties which
+# the change's spares have left get their room counted.
+set untied {}
 proc cut_pin {iterm level} {
+    global untied
     set net [$iterm getNet]
     if {$net eq "NULL"} {
         return
@@ -276,6 +280,18 @@ proc cut_pin {iterm level} {
     $iterm disconnect
     puts "change: cut [$inst getName]/[[$iterm getMTerm] getName] from [$net getName]"
     if {[$iterm isInputSignal]} {
+        lappend untied [list $iterm $level]
+    }
+}
+
+proc tie_cut_inputs {} {
+    global untied
+    foreach entry $untied {
+        lassign $entry iterm level
+        if {[$iterm getNet] ne "NULL"} {
+            continue
+        }
+        set inst [$iterm getInst]
         set tie [nearest_tie $level $inst]
         touch $tie
         $iterm connect $tie
@@ -407,6 +423,7 @@ close $change
 if {$statements == 0} {
     error "change: $::env(CHANGE) holds no statement"
 }
+tie_cut_inputs
 
 # TOUCHED NETS
 # Each touched net must end with one driver, and every net but a tie with a
@@ -443,10 +460,18 @@ dict for {name inst} $held_cells {
 # ROUTING
 global_route -end_incremental
 
-# Antenna violations of the new wires are cured by metal jumpers alone, since
-# a diode would be a new cell.
+# The router's own antenna cure works with a margin and rerouted an untouched
+# neighbour that check_antennas passes, so it is left out. Where
+# check_antennas finds a violation, a second pass cures it with metal jumpers
+# alone, since a diode would be a new cell.
 detailed_route -output_drc $out/reports/7_eco_drc.rpt -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer -bridge_antennas -verbose 1
+    -top_routing_layer $top_layer -skip_antennas -verbose 1
+set antennas [check_antennas]
+if {$antennas > 0} {
+    puts "antennas: $antennas violations after routing, cured by jumpers"
+    detailed_route -output_drc $out/reports/7_eco_drc.rpt -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer -bridge_antennas -verbose 1
+}
 
 compare_placement $placement_before [placement_record]
 
