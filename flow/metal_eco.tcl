@@ -478,11 +478,16 @@ compare_placement $placement_before [placement_record]
 # CHECKS
 detailed_route -check_only -output_drc $out/reports/7_eco_drc_check.rpt
 set drc 0
+set drc_lines 0
 set drc_report [open $out/reports/7_eco_drc_check.rpt]
 while {[gets $drc_report line] >= 0} {
-    incr drc [string match "violation type*" $line]
+    incr drc [string match "violation type:*" $line]
+    incr drc_lines [expr {[string trim $line] ne ""}]
 }
 close $drc_report
+if {$drc == 0 && $drc_lines > 0} {
+    error "checks: $out/reports/7_eco_drc_check.rpt holds lines but no violation type"
+}
 set antennas [check_antennas -report_file $out/reports/7_eco_antennas.rpt]
 set opens [check_wiring]
 puts "checks: router violations $drc, antenna violations $antennas, wiring faults $opens"
