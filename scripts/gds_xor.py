@@ -91,7 +91,7 @@ def main():
         xor = regions[0] ^ regions[1]
         count = xor.count()
         text_diff = len(labels[0] ^ labels[1])
-        name = names.get(number, "unnamed")
+        name = names.get(number, f"unnamed {number}")
         kind = "metal" if METAL.match(name) else "base"
         if kind == "base":
             base_layers.add(name)
