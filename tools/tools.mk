@@ -25,5 +25,8 @@ CHANNEL_ECO_TCL := tools/channel_eco.tcl
 CHANNEL_EQUIVALENCE := tools/channel_equivalence.sh
 
 # METAL-ONLY CHANGES
-# The changed netlist is proved against its start, register by register.
+# The router's hook routes the touched nets and counts its own violations and
+# open wiring. The changed netlist is proved against its start, register by
+# register.
+ECO_ROUTE_TCL := tools/eco_route.tcl
 ECO_EQUIVALENCE := tools/eco_equivalence.sh
