@@ -36,7 +36,7 @@ CHANNEL_ECO_DIR ?= $(CHANNEL)/metal_eco
 CHANNEL_ECO_LIBS := $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach m,$(CHANNEL_SRAMS),$(KIT_SRAM)/lib/$(m)_slow_1p08V_125C.lib)
 CHANNEL_ECO_INPUTS = $(CHANNEL_ECO_START).odb $(CHANNEL_ECO_CHANGE) $(CHANNEL_SDC) flow/common.tcl \
-	flow/unloaded.tcl flow/metal_eco.tcl tools/tools.mk
+	flow/unloaded.tcl flow/metal_eco.tcl $(ECO_ROUTE_TCL) tools/tools.mk
 
 metal-eco-channel: $(CHANNEL_ECO_BASE)
 	$(if $(CHANNEL_ECO_CHANGE),,$(error CHANNEL_ECO_CHANGE names no change file))
@@ -44,7 +44,7 @@ metal-eco-channel: $(CHANNEL_ECO_BASE)
 	    $(CHANNEL_ECO_DIR)/7_eco.odb $(CHANNEL_ECO_DIR)/7_eco.def $(CHANNEL_ECO_DIR)/7_eco.v,\
 	    LOAD=flow/common.tcl START=$(CHANNEL_ECO_START).odb CHANGE=$(CHANNEL_ECO_CHANGE) OUT=$(CHANNEL_ECO_DIR) \
 	    SDC=$(firstword $(CHANNEL_SDC)) ROUTING_LAYERS=Metal2-Metal5 SPARE_PATTERN='$(SPARE_PATTERN)' \
-	    $(PNR) flow/metal_eco.tcl)
+	    ROUTE_HOOK=$(ECO_ROUTE_TCL) $(PNR) flow/metal_eco.tcl)
 	$(call eco_stage,$(CHANNEL_ECO_DIR),7_eco_gds,$(CHANNEL_ECO_DIR)/7_eco.def $(CHANNEL_GDS_LEFS) $(CHANNEL_GDS_CELLS) $(GDS_MERGE),\
 	    $(CHANNEL_ECO_DIR)/7_eco.gds,\
 	    $(GDS_MERGE_CMD) --def $(CHANNEL_ECO_DIR)/7_eco.def $(addprefix --lef ,$(CHANNEL_GDS_LEFS)) \
@@ -85,7 +85,7 @@ TOP_ECO_START ?= $(TOP_BUILD)/6_final
 TOP_ECO_BASE ?= final-top
 TOP_ECO_DIR ?= $(TOP_BUILD)/metal_eco
 TOP_ECO_INPUTS = $(TOP_ECO_START).odb $(TOP_ECO_CHANGE) $(TOP_SDC_FUNC) $(TOP_LIBS) $(TOP_FLOW)/load.tcl \
-	flow/unloaded.tcl flow/metal_eco.tcl tools/tools.mk
+	flow/unloaded.tcl flow/metal_eco.tcl $(ECO_ROUTE_TCL) tools/tools.mk
 
 metal-eco-top: $(TOP_ECO_BASE)
 	$(if $(TOP_ECO_CHANGE),,$(error TOP_ECO_CHANGE names no change file))
@@ -93,7 +93,7 @@ metal-eco-top: $(TOP_ECO_BASE)
 	    $(TOP_ECO_DIR)/7_eco.odb $(TOP_ECO_DIR)/7_eco.def $(TOP_ECO_DIR)/7_eco.v,\
 	    $(TOP_ENV) LOAD=$(TOP_FLOW)/load.tcl START=$(TOP_ECO_START).odb CHANGE=$(TOP_ECO_CHANGE) OUT=$(TOP_ECO_DIR) \
 	    SDC=$(TOP_SDC_FUNC) ROUTING_LAYERS=Metal2-TopMetal1 SPARE_PATTERN='$(SPARE_PATTERN)' \
-	    $(PNR) flow/metal_eco.tcl)
+	    ROUTE_HOOK=$(ECO_ROUTE_TCL) $(PNR) flow/metal_eco.tcl)
 	$(call eco_stage,$(TOP_ECO_DIR),7_eco_gds,$(TOP_ECO_DIR)/7_eco.def $(TOP_LEFS) $(TOP_GDS_CELLS) $(GDS_MERGE),\
 	    $(TOP_ECO_DIR)/7_eco.gds,\
 	    $(GDS_MERGE_CMD) --def $(TOP_ECO_DIR)/7_eco.def $(addprefix --lef ,$(TOP_LEFS)) \

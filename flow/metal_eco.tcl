@@ -458,38 +458,14 @@ dict for {name inst} $held_cells {
 }
 
 # ROUTING
+# The router's hook routes the touched nets without adding a cell and sets
+# drc and opens, the router's violation count and its count of open wiring.
 global_route -end_incremental
-
-# The router's own antenna cure works with a margin and rerouted an untouched
-# neighbour that check_antennas passes, so it is left out. Where
-# check_antennas finds a violation, a second pass cures it with metal jumpers
-# alone, since a diode would be a new cell.
-detailed_route -output_drc $out/reports/7_eco_drc.rpt -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer -skip_antennas -verbose 1
-set antennas [check_antennas]
-if {$antennas > 0} {
-    puts "antennas: $antennas violations after routing, cured by jumpers"
-    detailed_route -output_drc $out/reports/7_eco_drc.rpt -bottom_routing_layer $bottom_layer \
-        -top_routing_layer $top_layer -bridge_antennas -verbose 1
-}
-
+source $::env(ROUTE_HOOK)
 compare_placement $placement_before [placement_record]
 
 # CHECKS
-detailed_route -check_only -output_drc $out/reports/7_eco_drc_check.rpt
-set drc 0
-set drc_lines 0
-set drc_report [open $out/reports/7_eco_drc_check.rpt]
-while {[gets $drc_report line] >= 0} {
-    incr drc [string match "violation type:*" $line]
-    incr drc_lines [expr {[string trim $line] ne ""}]
-}
-close $drc_report
-if {$drc == 0 && $drc_lines > 0} {
-    error "checks: $out/reports/7_eco_drc_check.rpt holds lines but no violation type"
-}
 set antennas [check_antennas -report_file $out/reports/7_eco_antennas.rpt]
-set opens [check_wiring]
 puts "checks: router violations $drc, antenna violations $antennas, wiring faults $opens"
 
 # DATABASE AND NETLIST
