@@ -1,10 +1,6 @@
 # METAL-ONLY CHANGES
-# A change file is applied to a routed and filled database of one level,
-# which stays as it is. The changed layout goes to a folder of its own
-# (7_eco.odb, .def, .v, .spef and .gds), and the checks compare it with its
-# start. The start defaults to the level's final layout, built first; a
-# copied database is named by its path without the suffix, with the base
-# target left empty.
+# The start is the level's final layout, built first. A copied database is
+# named by its path without the suffix, with the base target left empty.
 # Spares are named spare_<island>_<type>_<n>.
 SPARE_PATTERN ?= spare_*_%s_*
 KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
@@ -69,7 +65,7 @@ eco-timing-channel: metal-eco-channel
 	    $(CHANNEL_ECO_DIR)/logs/7_eco_timing_start.log,\
 	    LOAD=flow/common.tcl DB=$(CHANNEL_ECO_START).odb SPEF=$(CHANNEL_ECO_DIR)/start.spef SDC=$(firstword $(CHANNEL_SDC)) \
 	    NETS=$(CHANNEL_ECO_DIR)/reports/7_eco_nets.txt $(PNR) flow/eco_timing.tcl)
-	$(call eco_stage,$(CHANNEL_ECO_DIR),7_eco_timing,$(CHANNEL_ECO_DIR)/7_eco.odb flow/eco_timing.tcl $(CHANNEL_SDC),\
+	$(call eco_stage,$(CHANNEL_ECO_DIR),7_eco_timing,$(CHANNEL_ECO_DIR)/7_eco.odb $(CHANNEL_ECO_DIR)/reports/7_eco_nets.txt flow/eco_timing.tcl $(CHANNEL_SDC),\
 	    $(CHANNEL_ECO_DIR)/logs/7_eco_timing.log,\
 	    LOAD=flow/common.tcl DB=$(CHANNEL_ECO_DIR)/7_eco.odb SPEF=$(CHANNEL_ECO_DIR)/7_eco_timing.spef SDC=$(firstword $(CHANNEL_SDC)) \
 	    NETS=$(CHANNEL_ECO_DIR)/reports/7_eco_nets.txt $(PNR) flow/eco_timing.tcl)
@@ -117,7 +113,7 @@ eco-timing-top: metal-eco-top
 	    $(TOP_ECO_DIR)/logs/7_eco_timing_start.log,\
 	    $(TOP_ENV) LOAD=$(TOP_FLOW)/load.tcl DB=$(TOP_ECO_START).odb SPEF=$(TOP_ECO_DIR)/start.spef SDC=$(TOP_SDC_FUNC) \
 	    NETS=$(TOP_ECO_DIR)/reports/7_eco_nets.txt $(PNR) flow/eco_timing.tcl)
-	$(call eco_stage,$(TOP_ECO_DIR),7_eco_timing,$(TOP_ECO_DIR)/7_eco.odb flow/eco_timing.tcl $(TOP_SDC_FUNC) $(TOP_LIBS),\
+	$(call eco_stage,$(TOP_ECO_DIR),7_eco_timing,$(TOP_ECO_DIR)/7_eco.odb $(TOP_ECO_DIR)/reports/7_eco_nets.txt flow/eco_timing.tcl $(TOP_SDC_FUNC) $(TOP_LIBS),\
 	    $(TOP_ECO_DIR)/logs/7_eco_timing.log,\
 	    $(TOP_ENV) LOAD=$(TOP_FLOW)/load.tcl DB=$(TOP_ECO_DIR)/7_eco.odb SPEF=$(TOP_ECO_DIR)/7_eco_timing.spef SDC=$(TOP_SDC_FUNC) \
 	    NETS=$(TOP_ECO_DIR)/reports/7_eco_nets.txt $(PNR) flow/eco_timing.tcl)
