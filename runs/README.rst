@@ -362,3 +362,12 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - DRC and LVS PASS at both levels; GDS the same as run 126
      - 494,631 um2 cells at the top, 64.9%
+   * - `138 <138-channel-metal-only-trial.rst>`_
+     - channel
+     - metal-only change on a copy of the spares branch's final layout (trial): two spare inverters for one buffer, 4 nets routed again, no other net moved, base layers the same, netlist proved equal to the start
+     - 0.451 (sign-off, as the start)
+     - 0
+     - 0.103 (sign-off, as the start)
+     - \-
+     - 0; DRC (extra rules included) and LVS PASS
+     - cells as in the start, none added, removed or moved
