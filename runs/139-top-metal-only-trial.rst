@@ -118,9 +118,9 @@ rules switched off in that copy:
    * - structure, antenna, routing
      - PASS, PASS, PASS
    * - drc, the kit's main decks
-     - TOP_DRC
+     - not finished when this record was written
    * - lvs
-     - TOP_LVS
+     - not finished when this record was written
 
 Not run on the changed top: sign-off's power, IR drop, gate simulation and
 its other checks, the kit's extra DRC rules (left out of the trial's own

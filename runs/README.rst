@@ -371,3 +371,12 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - 0; DRC (extra rules included) and LVS PASS
      - cells as in the start, none added, removed or moved
+   * - `139 <139-top-metal-only-trial.rst>`_
+     - top
+     - metal-only change on a copy of the spares branch's final layout (trial): two spare inverters for one buffer, 4 nets routed again, no other net moved, base layers the same, netlist proved equal to the start
+     - 0.484 (flow, as the start); sign-off slack PASS
+     - 0
+     - 0.168 (flow, as the start)
+     - \-
+     - 0 (router); DRC and LVS not finished
+     - cells as in the start, none added, removed or moved
