@@ -1,8 +1,8 @@
 # DETAILED ROUTE
-# laypnr's own antenna cure at the end of detailed_route works with a margin
-# and rerouted an untouched SRAM output net that check_antennas passes
-# (run 138), and it may add a repeater. It is left out, and where
-# check_antennas finds a violation a second pass cures it with jumpers alone.
+# laypnr's own antenna check at the end of detailed_route is stricter than
+# check_antennas, its cure rerouted an untouched SRAM output net (run 138),
+# and it may add a repeater. It is left out, and where check_antennas finds
+# a violation a second pass cures it with jumpers alone.
 detailed_route -output_drc $out/reports/7_eco_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -skip_antennas -verbose 1
 set antennas [check_antennas]
