@@ -18,7 +18,7 @@ inverters in series in place of one buffer and keeps the function. The
 buffer was chosen among those that drive no clock, scan, reset or port net,
 lie within 30 um of a spare inverter and have over 5 ns of setup slack.
 ``rebuffer954`` (``sg13g2_buf_1``) drives four loads of
-``u_readout.part_valid``. All of the trial is made by:
+``u_readout.part_valid``. The stage and its checks are made by:
 
 .. code-block:: text
 
@@ -30,12 +30,12 @@ Ties and neighbours
 
 The first run tied the removed buffer's input as soon as the ``remove``
 statement was read. At that point every tie of the island drove eight
-inputs, so the stage took the nearest tie with room, an SRAM test-pin tie
-(``net3872``) about 140 um away. The router's own antenna cure, which runs at
-the end of ``detailed_route`` with a margin, then found one violation and
-rerouted a net that the change had not touched (``_00259_``, a twiddle
-output, 194 um of wire), although ``check_antennas`` finds no violation on
-the start. The stage now ties cut inputs after the last statement, so the
+inputs, so the stage took the nearest tie with room, the tie of a BIST mask
+pin of ``u_bank2`` (``net3872``), 146 um across and 95 um up. The router's
+own antenna check at the end of detailed routing then found one violation,
+where ``check_antennas`` finds none before or after, and its cure rerouted a
+net that the change had not touched (``_00259_``, a twiddle output, 194 um
+of wire). The stage now ties cut inputs after the last statement, so the
 island's tie freed by the two inverters takes the buffer's input. It also
 leaves the router's own antenna cure out and runs a second pass of jumpers
 alone only where ``check_antennas`` finds a violation (Tools, section
