@@ -141,6 +141,15 @@ router that moves ``spare_r0c3_mux2_0`` by one site after routing:
    placement: changed: spare_r0c3_mux2_0 sg13g2_mux2_1 819360 68040 R180 PLACED -> spare_r0c3_mux2_0 sg13g2_mux2_1 819840 68040 R180 PLACED
    placement: 1 cells were added, removed, moved or changed by a metal-only change
 
+Three faulty change files, kept in the build folder, each stopped the
+stage before any edit was routed:
+
+.. code-block:: text
+
+   change: no instance or label rebuffer9999999
+   change: spare_r0c3_inv_1/A drives or reads u_readout.part_valid; cut it first
+   change: net954 is driven by rebuffer954 already
+
 The router's count stopped a run once, on a copy of the start with
 blockages on Metal1 to Metal5 over ``spare_r0c3_inv_0``, so that the
 change could not reach its pins. A blockage over the wires of an untouched
