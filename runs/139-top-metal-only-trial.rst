@@ -100,27 +100,57 @@ dropped the top's 52 antenna diodes as ignored cells.
 
 Sign-off was run as at the partition, on a copy of the top's configuration
 with the trial's files and a ``[frozen]`` table, and with the kit's extra DRC
-rules switched off in that copy:
+rules switched off in that copy. The start was timed the same way:
 
 .. code-block:: text
 
    signoff run build/trial/xta_top.eco.toml --only frozen,slack,structure,antenna,routing,drc,lvs -j 4 --out build/trial/signoff_top
+   signoff run build/trial/xta_top.start.toml --only slack -j 4 --out build/trial/signoff_top_start
 
 .. list-table:: Top, sign-off (trial configuration)
    :header-rows: 1
 
    * - Check
+     - Start
      - Change
    * - frozen
-     - PASS, 8 of 8
-   * - slack
-     - PASS, 45 of 45, the partitions timed by their views
+     - \-
+     - PASS, 8 of 8: 0 cells added, removed, resized or moved, 4 nets rerouted
+   * - slack, setup / hold (ns), partitions timed by their views
+     - PASS, +0.454 / +0.157
+     - PASS, +0.454 / +0.157
    * - structure, antenna, routing
+     - \-
      - PASS, PASS, PASS
    * - drc, the kit's main decks
-     - not finished when this record was written
+     - \-
+     - FAIL, 2,048 markers of ``metal1_pin_Offgrid``, 3,561 s
    * - lvs
-     - not finished when this record was written
+     - \-
+     - ERROR on ``inside/xta_channel``; the top itself compared clean
+
+Setup moved by +0.1 ps (+0.45436 to +0.45446 ns) and hold not at all.
+
+Both misses come from the trial's configuration, not from the change. The
+copied partition has no passing sign-off run of its own, so sign-off took
+the partitions as cells to check inside rather than as signed-off black
+boxes, as the release's top run does. Every one of the 2,048 markers lies in
+a cell of the kit's SRAM layouts inside the partitions. One, looked at by
+hand, is a Metal1 pin of the kit's ``RM_IHPSG13_1P_BLDRV`` whose edge lies
+at x = 3,146.729 um. The partition's own run takes those SRAMs as the kit's
+black boxes, and the XOR above finds the Metal1 pin layer the same in the
+start and the change. LVS compared the top itself clean (61,420 instances,
+31,808 nets, 313 ports) and stopped on the partition, which it had no proof
+of:
+
+.. code-block:: text
+
+   fail rule/metal1_pin_Offgrid: 2048 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid (All features are on a drawing grid of 5 nm)'
+   error inside/xta_channel: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+A whole sign-off run of the trial's partition, named as the partition's
+report in the top's configuration, would answer both. It was not run, and
+the top's DRC was not run on the start either.
 
 Not run on the changed top: sign-off's power, IR drop, gate simulation and
 its other checks, the kit's extra DRC rules (left out of the trial's own

@@ -374,9 +374,9 @@ estimated wires. A dash means the stage that gives the figure was not reached.
    * - `139 <139-top-metal-only-trial.rst>`_
      - top
      - metal-only change on a copy of the spares branch's final layout (trial): two spare inverters for one buffer, 4 nets routed again, no other net moved, base layers the same, netlist proved equal to the start
-     - 0.484 (flow, as the start); sign-off slack PASS
+     - 0.454 (sign-off, as the start)
      - 0
-     - 0.168 (flow, as the start)
+     - 0.157 (sign-off, as the start)
      - \-
-     - 0 (router); DRC and LVS not finished
+     - 0 (router); DRC and LVS fail only inside the partitions, which the trial's configuration had no sign-off of
      - cells as in the start, none added, removed or moved
