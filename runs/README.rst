@@ -438,3 +438,21 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - 0 router violations at both levels
      - \-
+   * - `138 <138-channel-metal-only-trial.rst>`_
+     - channel
+     - metal-only change on a copy of the spares branch's final layout (trial): two spare inverters for one buffer, 4 nets routed again, no other net moved, base layers the same, netlist proved equal to the start
+     - 0.451 (sign-off, as the start)
+     - 0
+     - 0.103 (sign-off, as the start)
+     - \-
+     - 0; DRC (extra rules included) and LVS PASS
+     - cells as in the start, none added, removed or moved
+   * - `139 <139-top-metal-only-trial.rst>`_
+     - top
+     - metal-only change on a copy of the spares branch's final layout (trial): two spare inverters for one buffer, 4 nets routed again, no other net moved, base layers the same, netlist proved equal to the start
+     - 0.454 (sign-off, as the start)
+     - 0
+     - 0.157 (sign-off, as the start)
+     - \-
+     - 0 (router); DRC and LVS fail only inside the partitions, which the trial's configuration had no sign-off of
+     - cells as in the start, none added, removed or moved

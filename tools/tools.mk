@@ -23,3 +23,10 @@ SIGNOFF_JOBS := -j $(THREADS)
 # The ECO uses the router's own commands.
 CHANNEL_ECO_TCL := tools/channel_eco.tcl
 CHANNEL_EQUIVALENCE := tools/channel_equivalence.sh
+
+# METAL-ONLY CHANGES
+# The router's hook routes the touched nets and counts its own violations and
+# open wiring. The changed netlist is proved against its start, register by
+# register.
+ECO_ROUTE_TCL := tools/eco_route.tcl
+ECO_EQUIVALENCE := tools/eco_equivalence.sh
