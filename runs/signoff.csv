@@ -8,18 +8,18 @@ xta_channel,bench_result_words_per_us,70.4
 xta_channel,bench_single_end_ns,155291
 xta_channel,bench_single_start_ns,135761
 xta_channel,bench_transform_cycles,5201
-xta_channel,cell_area_um2,428013
-xta_channel,core_area_um2,1.36648e+06
-xta_channel,die_area_um2,1.38802e+06
+xta_channel,cell_area_um2,437911
+xta_channel,core_area_um2,1.36574e+06
+xta_channel,die_area_um2,1.38728e+06
 xta_channel,excepted_endpoints,4
 xta_channel,exceptions,5
-xta_channel,hold_slack_ns,0.108406
+xta_channel,hold_slack_ns,0.088121
 xta_channel,period_ns,7.8125
-xta_channel,power_mw,43.0625
-xta_channel,setup_slack_ns,0.418837
-xta_channel,synth_cells,22542
-xta_channel,timed_endpoints,14016
-xta_channel,wire_length_um,1.46391e+06
+xta_channel,power_mw,43.1016
+xta_channel,setup_slack_ns,0.435735
+xta_channel,synth_cells,22548
+xta_channel,timed_endpoints,14042
+xta_channel,wire_length_um,1.48124e+06
 xta_top,bench_cycles,12540
 xta_top,bench_full_load_end_ns,97461
 xta_top,bench_full_load_start_ns,57453
@@ -29,16 +29,16 @@ xta_top,bench_result_words_per_us,70.4
 xta_top,bench_single_end_ns,155291
 xta_top,bench_single_start_ns,135761
 xta_top,bench_transform_cycles,5201
-xta_top,cell_area_um2,494631
-xta_top,core_area_um2,1.14383e+06
-xta_top,die_area_um2,6.96473e+06
-xta_top,excepted_endpoints,3114
+xta_top,cell_area_um2,501760
+xta_top,core_area_um2,1.14323e+06
+xta_top,die_area_um2,6.96111e+06
+xta_top,excepted_endpoints,3122
 xta_top,exceptions,26
-xta_top,hold_slack_ns,0.164302
+xta_top,hold_slack_ns,0.113894
 xta_top,max_delays_ns,7.8
 xta_top,period_ns,7.8125
-xta_top,power_mw,177.539
-xta_top,setup_slack_ns,0.477486
-xta_top,synth_cells,22488
+xta_top,power_mw,177.62
+xta_top,setup_slack_ns,0.555476
+xta_top,synth_cells,22494
 xta_top,timed_endpoints,19952
-xta_top,wire_length_um,2.11172e+06
+xta_top,wire_length_um,2.08137e+06
