@@ -243,8 +243,8 @@ says otherwise.
    * - E3
      - The strip is balanced against the partition's pin plus the view's insertion, which spans 0.852 to 1.379 ns. Balanced to the latest figure, the strip would arrive up to 0.53 ns after the partitions' earliest port registers and break hold at the fast corner.
      - moderate
-     - The tree builder balances against the view's arcs, and the strip's registers arrive with a mean of 2.115 ns against 2.075 ns inside the partitions at the slow corner, 0.04 ns apart. The specification says what is balanced.
-     - ``make clock-report`` and flat timing at the fast corner (run 141).
+     - None in the design. The tree builder balances against the view's arcs, and the strip's registers arrive with a mean of 2.204 ns against 2.104 ns inside the partitions at the slow corner, 0.10 ns late but not 0.53 ns. Hold at the fast corner keeps its margin, at the top and flat. The strip's lateness is one of the two limits on the mean insertion.
+     - ``make clock-report``, sign-off's hold at the top and flat timing at the fast corner (run 141).
    * - E4
      - The island grid counted the escape channel above the twiddle table, whose rows take no cells, so an island landed there and legalization pushed it about 150 um into the spine.
      - minor

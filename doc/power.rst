@@ -36,6 +36,80 @@ SRAMs are listed apart.
 Power by window
 ---------------
 
+.. list-table:: Standard-cell power, release 1.3 (mW)
+   :header-rows: 1
+
+   * - Window
+     - One partition (``u_channel0``)
+     - Top's own cells
+     - Whole block
+     - Whole block, release 1.2
+   * - idle
+     - 0.544
+     - 3.222
+     - 5.400
+     - 5.362
+   * - single pair
+     - 10.076
+     - 7.114
+     - 18.826
+     - 18.792
+   * - full load
+     - 20.932
+     - 5.483
+     - 88.815
+     - 88.489
+   * - idle / full load (at most 15% for the block)
+     - 2.6%
+     - \-
+     - 6.1%
+     - 6.1%
+   * - single pair / full load (at most 35% for the block)
+     - 48.1%
+     - \-
+     - 21.2%
+     - 21.2%
+
+The release 1.3 figures come from ``make power-ratios`` on the layouts of
+run 141, with the same windows and script as release 1.2. Idle is 0.7%,
+the single pair 0.2% and the full load 0.4% above release 1.2, within the
+2% that this release allows. The clock networks draw 3.590 mW of the idle
+window (3.195 mW on ``core_clk``, 0.395 mW on ``fab_clk``), 66.5% of it,
+against 63.2% in release 1.2. The three changes of this release were also
+measured apart, each on its own layouts with the same script:
+
+.. list-table:: Idle power by change (mW)
+   :header-rows: 1
+
+   * - Layouts
+     - Idle
+     - Against release 1.2
+   * - release 1.2 (run 125)
+     - 5.362
+     - \-
+   * - core trunk, inverters in the partition's tree, fabric stem (run 131)
+     - 5.173
+     - -3.5%, clock networks 65.0% of idle
+   * - spare cells alone (run 133)
+     - 5.555
+     - +3.6%, from the partitions' ungated tree (31 active buffers against 23)
+   * - held-open gates of synthesis alone (run 136)
+     - 5.247
+     - -2.1%
+   * - all three (run 141)
+     - 5.400
+     - +0.7%
+
+The spare cells never switch and leak 0.47 uW in all (0.38 uW in the four
+partitions, 0.09 uW at the top), so their share is their placement's effect
+on the partitions' tree above the clock gates, which runs at idle. The trunk
+lowers the top's core clock network, and the spares and the held-open gates
+move the cells that the partitions' ungated tree reaches.
+
+With the SRAMs the block draws 5.41 mW at idle, 60.48 mW with a single pair
+and 177.46 mW at full load. Sign-off's power check gives 177.62 mW for the
+full-load window of its own bench run (run 141).
+
 .. list-table:: Standard-cell power, release 1.2 (mW)
    :header-rows: 1
 

@@ -225,6 +225,18 @@ before its own next read, a read-data register in cycles without a reader, a
 memory clock edge, or an address that the fill loads early, and the top's
 sequencer drives no input that brings any of these to its ports.
 
+Release 1.3 changes no RTL and no testbench, so both draws are those of
+release 1.2, and the partition's whole run of run 141 gives the same
+survivors. Sign-off replaces a survivor that a proof shows to change no
+output, or whose analysis shows that it changes only reads that no output
+uses or a memory's idle pins. On the top both analyses end without an answer
+on all six survivors. Their command lines carry CPU limits of 20 s for the
+proof and 27 s for the set-aside analysis, the same at a patience of 4
+(run 127), 10 and 20 (run 140, the mutants check alone on the machine with
+twelve jobs), so no setting of the configuration gives them longer. We list
+this in the pending list as a fault of the command, and ``make
+mutant-proofs`` stands in for the analyses below.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 34 22 34

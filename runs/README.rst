@@ -365,9 +365,6 @@ estimated wires. A dash means the stage that gives the figure was not reached.
    * - `128 <128-core-clock-insertion.rst>`_
      - both
      - analysis of the routed layouts of runs 119 and 125: the core clock's insertion delay level by level
-   * - `137 <137-top-window-rules.rst>`_
-     - both
-     - mutant proofs only: window rules proved at the top with the partitions as boxes; top 23 undecided after 1,411 s; top 30 proved under the input rules with a new rule on bin requests (undecided at the top), its access check only once
      - \-
      - \-
      - \-
@@ -419,7 +416,6 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - 0 (sign-off routing); DRC and LVS PASS
      - 502,529 um2 cells at the top, 65.9%
-     - not run
    * - `135 <135-reset-held-gates.rst>`_
      - both
      - synthesis to final layout with synthesis's gates over cleared registers held open in reset through one shared term; random-start reset check PASS (FAIL on release 1.2); sign-off gatesim, equiv, rtl, structure, crossings, size PASS at both levels; idle power 4.8% over release 1.2
@@ -437,6 +433,15 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - 0.106 (flow, partition); 0.167 (flow, top)
      - \-
      - 0 router violations at both levels
+     - \-
+   * - `137 <137-top-window-rules.rst>`_
+     - both
+     - mutant proofs only: window rules proved at the top with the partitions as boxes; top 23 undecided after 1,411 s; top 30 proved under the input rules with a new rule on bin requests (undecided at the top), its access check only once
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
      - \-
    * - `138 <138-channel-metal-only-trial.rst>`_
      - channel
@@ -456,3 +461,21 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - 0 (router); DRC and LVS fail only inside the partitions, which the trial's configuration had no sign-off of
      - cells as in the start, none added, removed or moved
+   * - `140 <140-top-mutants-patience.rst>`_
+     - top
+     - sign-off mutants alone at a patience of 20: 24 of 30 as at 4 and 10, the proofs and set-aside analyses of the survivors held at the same CPU limits
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `141 <141-integrated-layouts.rst>`_
+     - both
+     - release 1.3 layouts from synthesis with spares, core trunk and held-open gates; partition whole sign-off PASS, top record groups, project checks; ``core_clk`` 2.125 ns mean
+     - 0.436 (sign-off, partition); 0.555 (sign-off, top); 0.350 (flat)
+     - 0
+     - 0.088 (sign-off, partition); 0.114 (sign-off, top); 0.091 (flat)
+     - \-
+     - 0 router violations; partition DRC and LVS PASS
+     - 437,911 um2, 63.4%; 501,760 um2 at the top, 65.9%
