@@ -479,3 +479,12 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - 0 router violations; partition DRC and LVS PASS
      - 437,911 um2, 63.4%; 501,760 um2 at the top, 65.9%
+   * - `143 <143-metal-only-trial-release13.rst>`_
+     - both
+     - metal-only change on scratch copies of release 1.3's layouts: two spare inverters for one buffer at each level, 4 nets routed again, no other net moved, base layers the same, netlists proved equal to their starts
+     - 0.532 (flow, partition); 0.547 (flow, top), as the start
+     - 0
+     - 0.114 (flow, partition); 0.142 (flow, top), as the start
+     - \-
+     - 0 router violations
+     - cells as in the start, none added, removed or moved
