@@ -806,10 +806,10 @@ rows) that opens into the spine.
      - 1,534.68 um
      - twiddle table 118.78 um, escape channel 32.4 um, two banks of 685.49 um, two 5 um halos, rounded to rows
    * - core width
-     - 890.40 um
+     - 889.92 um
      - cell area at 62% plus the macros and halos, over the core height
    * - die
-     - 900.00 x 1,542.24 um
+     - 899.52 x 1,542.24 um
      - core plus 4.80 um and 3.78 um margins
    * - spine
      - about 440 um
@@ -837,13 +837,13 @@ pair 2, converter interface first, then the fabric bridge.
      - Value
      - Derivation
    * - row of partitions
-     - 3,690 um
-     - four partitions of 900 um and three channels of 30 um
+     - 3,688.08 um
+     - four partitions of 899.52 um and three channels of 30 um
    * - strip
      - 332.64 um
      - top cell area at 62% with the SRAMs and their 20 um halos, over the row's width
    * - die
-     - 3,699.84 x 1,882.44 um (6.965 mm2, 1.97:1)
+     - 3,697.92 x 1,882.44 um (6.961 mm2, 1.96:1)
      - under the 7 mm2 of the requirements
 
 Spare cells

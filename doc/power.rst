@@ -451,9 +451,10 @@ the drop of the top's grid alone. The drops of the two levels add.
 The feed points are those of the top's sign-off configuration
 (``power.sources``), which the floorplan reads and checks against the grid
 that it has just built. It stops when a point lies on no TopMetal2 strap of
-its own rail or outside its sixth of the die's length. Each point now stands
-in the middle of its sixth of the 3,699.84 um die, 5 to 60 um west of where
-release 1.0 had it. The integration notes list the points (section Supply).
+its own rail or outside its sixth of the die's length. Each point stands
+within 2 um of the middle of its sixth of the die (3,697.92 um long in
+release 1.3, 3,699.84 um before), 5 to 60 um west of where release 1.0 had
+it. The integration notes list the points (section Supply).
 
 Static drop is linear in the load, so the 2% that the requirements allow at
 1.25 times the full load is 1.6% at the full load itself, shared as 0.8% for
