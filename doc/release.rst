@@ -1,6 +1,96 @@
 Sandomierz-XTA releases
 =======================
 
+Release 1.3
+-----------
+
+Release 1.3 readies the block for metal-only changes
+after tape-out and shortens the core clock tree, on the RTL and testbench of
+release 1.2 (commit ``5f1b75c``). In release 1.3:
+
+* both levels carry islands of spare cells, inserted after global placement
+  on a grid over the free rows: 28 islands of 19 cells in each partition and
+  35 islands of 15 cells at the top, with every standard cell within 120 um
+  of an island, inputs tied and outputs open (runs 132 and 133);
+* ``make metal-eco-channel`` and ``make metal-eco-top`` make a change from
+  the spares on the final database and route only the changed nets, and
+  ``make eco-checks-*`` fails on any changed base layer and proves the new
+  netlist equal to its start; the trial replaced a buffer by two spare
+  inverters at each level (runs 138 and 139);
+* the top's ``core_clk`` runs through a trunk of its own from the pin to the
+  four partition pins, on wide Metal5 and TopMetal1, the partition's tree
+  may use inverters, and the fabric tree has a stem beside its root (runs
+  128 to 131), so the mean insertion of ``core_clk`` at the slow corner is
+  2.125 ns against 2.739 ns (run 141);
+* the clock gates that synthesis adds over cleared registers take
+  ``scan_en`` OR the inverted clear on their test enable, like the gates of
+  the RTL, and ``make check-reset-start`` runs both levels' netlists from
+  random starts with the resets held from time zero (runs 135 and 136,
+  design review G1);
+* ``make mutant-proofs`` proves two window rules on the top's RTL with the
+  partitions as boxes, and the readers' side of the top's mutant 30 (run
+  137).
+
+The spare cells, the trunk and the held-open gates were reviewed in the
+specification before their layout was judged (design review E1 to E13).
+No RTL changed, and the function is that of release 1.2.
+
+The top is not signed off. Its draw of mutants catches 24 of 30 against 26,
+and the command's own proofs of the survivors end at CPU limits that its
+``patience`` does not raise (run 140), which the pending list gives as a
+fault of the command. Release 1.0 is the last release signed off at both
+levels.
+
+The layouts, views and figures come from the release run (run 142):
+``make -k signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a
+clean checkout of commit ``4a513b0``. The release commit differs from that
+checkout only in run records, documents and the two change files of the
+metal-only trial on the release's layouts (run 143).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict with the release bars
+     - Main figures
+   * - ``xta_channel``
+     - PASS in the release run (run 142, 30 checks)
+     - setup +0.436 ns, hold +0.088 ns, 22,548 cells, 899.52 x 1,542.24 um
+   * - ``xta_top``
+     - FAIL in the release run (run 142): mutants only, in the pending list as a fault of the command
+     - setup +0.555 ns, hold +0.114 ns, 22,494 cells, 3,697.92 x 1,882.44 um, 1.96:1
+
+.. list-table:: Release 1.3 against release 1.2 (typical corner for power, slow for insertion)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - idle, standard cells
+     - 5.362 mW
+     - 5.400 mW (0.7% above)
+   * - single pair
+     - 18.792 mW
+     - 18.826 mW (0.2% above)
+   * - full load
+     - 88.489 mW
+     - 88.815 mW (0.4% above)
+   * - spare-cell leakage
+     - \-
+     - 0.47 uW
+   * - ``core_clk`` mean insertion, skew
+     - 2.739 ns, 0.442 ns
+     - 2.125 ns, 0.285 ns
+   * - ``fab_clk`` mean insertion, skew
+     - 1.019 ns, 0.061 ns
+     - 0.946 ns, 0.115 ns
+   * - flat func setup, fast hold, shift setup
+     - +0.378, +0.108, +3.364 ns
+     - +0.350, +0.091, +3.756 ns
+   * - top utilization
+     - 64.9%
+     - 65.9%
+
 Release 1.2
 -----------
 

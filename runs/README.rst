@@ -479,6 +479,15 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - 0 router violations; partition DRC and LVS PASS
      - 437,911 um2, 63.4%; 501,760 um2 at the top, 65.9%
+   * - `142 <142-release.rst>`_
+     - both
+     - make -k signoff with the release bars from a clean checkout of 4a513b0's tree, make handoff: partition SIGNOFF PASS, top FAIL on mutants only (24 of 30, pending as a fault of the command), HANDOFF PASS
+     - 0.436 (sign-off, partition); 0.555 (sign-off, top); 0.350 (flat)
+     - 0
+     - 0.088 (sign-off, partition); 0.114 (sign-off, top); 0.091 (flat)
+     - \-
+     - DRC with the extra rules and LVS PASS at both levels; GDS the same as run 141
+     - 501,760 um2 cells at the top, 65.9%
    * - `143 <143-metal-only-trial-release13.rst>`_
      - both
      - metal-only change on scratch copies of release 1.3's layouts: two spare inverters for one buffer at each level, 4 nets routed again, no other net moved, base layers the same, netlists proved equal to their starts
