@@ -4,7 +4,7 @@ Sandomierz-XTA releases
 Release 1.3
 -----------
 
-Release 1.3 readies the block for metal-only changes
+Release 1.3 (commit ``98c50ad``) readies the block for metal-only changes
 after tape-out and shortens the core clock tree, on the RTL and testbench of
 release 1.2 (commit ``5f1b75c``). In release 1.3:
 
