@@ -66,17 +66,29 @@ Converter interface
 
 ``adc_pair0`` to ``adc_pair3`` carry four 12-bit unsigned samples per
 ``core_clk`` cycle, lane 0 first in time. The block registers them at its
-pins. In the main role ``pulse_fire[p]`` is high for one cycle per shot and
-``pulse_phase`` gives the phase of the shot. The window's first word is the
-one that the block's input register holds ``D`` cycles after the cycle in
-which ``pulse_fire`` is high at the output, that is, the word presented on
+pins. In the main role ``pulse_fire[p]`` is at its active level for one cycle
+per shot and ``pulse_phase`` gives the phase of the shot. The active level is
+high with CONTROL bit FIRE_LOW at 0 (its reset value) and low with FIRE_LOW
+at 1, and every bit of ``pulse_fire`` rests at the other level. The window's
+first word is the one that the block's input register holds ``D`` cycles after
+the cycle in which ``pulse_fire`` is at its active level at the output, that
+is, the word presented on
 ``adc_pairI`` in the ``(D-1)``-th cycle after the pulse cycle (in the pulse
 cycle itself for ``D = 1``). Shots follow every
 ``max(PRI, D + 268)`` cycles, phase 0 shots first.
 
-In the remote role the block drives ``pulse_fire`` and ``pulse_phase`` low and
-triggers on the driven pair's samples by the rule of the specification,
-section Remote role.
+In the remote role the block holds ``pulse_fire`` at its resting level (low,
+or high with FIRE_LOW), drives ``pulse_phase`` low and triggers on the driven
+pair's samples by the rule of the specification, section Remote role.
+
+A core reset clears FIRE_LOW, so every bit of ``pulse_fire`` is low during the
+reset and after it until CONTROL is written with bit 3 set. A fabric reset
+alone leaves FIRE_LOW and ``pulse_fire`` as they were. A write of CONTROL at
+idle changes the four bits together, and a write during a measurement is
+refused with BUSY. In ``shift`` mode ``pulse_fire`` carries scan data. A board
+with an active-low pulse driver keeps the driver disabled in reset, in test
+and until status word 0 bit 3 reads 1 (specification, section Fire strobe
+level).
 
 Partition interface
 -------------------

@@ -81,7 +81,8 @@ Main role
 ~~~~~~~~~
 
 For phase 0 and then phase 1, the sequencer fires ``N`` shots. A shot asserts
-``pulse_fire[p]`` for exactly one cycle. ``pulse_phase`` holds ``f`` from the
+``pulse_fire[p]`` for exactly one cycle, at the level that CONTROL bit
+FIRE_LOW sets (Fire strobe level). ``pulse_phase`` holds ``f`` from the
 first shot of a phase to its last. ``pulse_phase = 1`` fires the pulse half a
 sample period earlier than ``pulse_phase = 0``, so a sample of phase 1 sees
 the response half a sample later in the response's own time base and is
@@ -95,7 +96,7 @@ shot at most 12 cycles after the 17th cycle after the ABORT was taken.
 The capture window of a shot opens ``D`` cycles after its pulse (register
 DELAY) and lasts 256 cycles. Its first sample word is the one that the top's
 input register holds ``D`` cycles after the cycle in which ``pulse_fire`` is
-high at the output, and its first sample is lane 0 of that word. Shots follow
+at its active level at the output, and its first sample is lane 0 of that word. Shots follow
 each other every ``max(PRI, D + 268)`` cycles (register INTERVAL), which leaves
 the averaging pipeline 12 cycles to finish its writes.
 
@@ -125,6 +126,69 @@ than ``N`` shots after that trigger, the measurement ends with an error packet
 of code INCOMPLETE and sends no results. A trigger that fills the last open
 half is used even when it is the ``L``-th. Triggers are taken from the fourth
 cycle after START.
+
+Fire strobe level
+~~~~~~~~~~~~~~~~~
+
+CONTROL bit 3 (FIRE_LOW) sets the level of ``pulse_fire`` for pulse drivers
+that take an active-low strobe. It was added in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIRE_LOW
+     - At idle and in the remote role
+     - In the cycle of a shot on pair ``p``
+   * - 0
+     - every bit low
+     - ``pulse_fire[p]`` high, the other bits low
+   * - 1
+     - every bit high
+     - ``pulse_fire[p]`` low, the other bits high
+
+Only the level changes. The cycle of each shot, the ``D`` cycles of the
+window counted from the cycle of the active level, ``pulse_phase``, the remote
+role and every other behaviour are the same at both settings. FIRE_LOW is a
+register of its own, and the top inverts the four outputs of the sequencer's
+fire register with it on their way to the pins. The sequencer, its busy flag
+and the hold-off rules therefore see the active-high strobe, as before.
+
+FIRE_LOW is cleared by a core reset like every other register, and a write
+is refused with BUSY during a measurement. The level therefore changes only
+at idle or under a reset, never inside a measurement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``pulse_fire``
+   * - ``core_rst_n`` asserted
+     - FIRE_LOW is cleared asynchronously with the top's core registers, so
+       every bit goes low within the reset's propagation delay and stays low
+       through the reset and after it
+   * - after a core reset
+     - every bit low (FIRE_LOW = 0) until a REG_WRITE of CONTROL sets bit 3
+   * - ``fab_rst_n`` asserted alone
+     - unchanged: FIRE_LOW keeps its value, and a measurement in progress goes on
+   * - REG_WRITE of CONTROL at idle
+     - FIRE_LOW takes bit 3 of the payload on the same ``core_clk`` edge as the
+       other CONTROL fields, and all four bits change level together after
+       that edge. A write that leaves bit 3 as it was leaves ``pulse_fire``
+       unchanged
+   * - REG_WRITE of CONTROL during a measurement
+     - refused with BUSY, FIRE_LOW and ``pulse_fire`` unchanged
+   * - ``shift`` mode
+     - not a strobe. The fire register is on a scan chain, so the pins show
+       its scan data, inverted while FIRE_LOW is 1. FIRE_LOW is on no chain,
+       and its load enable comes from decoder registers that shift, so it can
+       take a new value during test
+
+An active-low pulse driver therefore sees its active level on every pair
+while a core reset is asserted, after every reset until FIRE_LOW = 1 is
+written, after a write of FIRE_LOW from 1 to 0, and in ``shift`` mode. The
+board must keep the driver's output disabled in those states and enable it
+only once status word 0 bit 3 reads 1. The core must be reset after a test
+in ``shift`` mode.
 
 Record and bank map
 ~~~~~~~~~~~~~~~~~~~
@@ -493,7 +557,7 @@ Registers
      - Fields
    * - 0x00
      - CONTROL
-     - 1:0 driven pair ``p``; 2 role (0 main, 1 remote); 7:4 channel mask; 11:8 shots code ``n`` (values over 8 act as 8)
+     - 1:0 driven pair ``p``; 2 role (0 main, 1 remote); 3 FIRE_LOW (1 inverts ``pulse_fire``); 7:4 channel mask; 11:8 shots code ``n`` (values over 8 act as 8)
    * - 0x01
      - DELAY
      - 15:0 capture delay ``D`` in cycles (0 acts as 1)
@@ -518,6 +582,9 @@ All registers reset to 0.
    * - 0
      - 2:0
      - state: 0 idle, 1 averaging, 2 transform, 3 readout
+   * - 0
+     - 3
+     - FIRE_LOW
    * - 0
      - 7:4
      - channel mask
@@ -747,7 +814,7 @@ Top ports
      - in
      - 3.5 ns input delay on ``core_clk``
    * - pulse
-     - ``pulse_fire[3:0]`` (one-hot, one cycle), ``pulse_phase``
+     - ``pulse_fire[3:0]`` (one-hot, one cycle, level set by FIRE_LOW), ``pulse_phase``
      - out
      - 3.1 ns output delay on ``core_clk``
    * - commands
@@ -1360,3 +1427,56 @@ adds shift-mode models of both levels at the three corners. Both kinds net
 out the partition's clock insertion delay on the reset's bound, so shift
 paths across the partition boundary are timed flat, with the partitions'
 netlists and parasitics.
+
+Release 1.4 change
+------------------
+
+Release 1.4 adds FIRE_LOW (Fire strobe level) to release 1.3 as a change of
+the top's metal and via layers alone. The base layers of release 1.3 (active,
+poly, contacts, implants and the place of every cell) are kept, and so is the
+partition, whose views and GDS are release 1.3's. The RTL of release 1.4 is
+release 1.3's with one patch, which adds the register, the inversion at the
+pins and the status bit. Synthesis of the patched RTL gives the reference for
+equivalence, and the netlist change is written by hand from the changed
+registers' cones and made from the top's spare cells, since no tool computes
+a functional patch. No cell is added, removed, moved or resized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - Connections
+   * - FIRE_LOW register
+     - the flop of the island beside the register file
+     - clock from a leaf of the decoder's gated clock that drives fewer than
+       eight sinks, clear from a leaf of the top's core reset tree that drives
+       fewer than eight, scan enable from the CONTROL write enable, scan data
+       from payload bit 3, data from its own output
+   * - FIRE_LOW fanout
+     - the island's ``buf4``
+     - the four inverting stages and the status bit
+   * - inversion of ``pulse_fire[i]``
+     - an inverter and the ``mux2`` (two bits), a ``nor2`` and the ``aoi21``
+       (two bits), from the islands next to the fire register
+     - between each fire flop and its output buffer
+   * - status word 0 bit 3
+     - two ``nand2``
+     - into the load logic of the reply register's bit 3, in place of one
+       inverter of release 1.3, which is left in place with its input tied
+
+The register uses its scan multiplexer as the load enable, so it needs no
+gate of its own. It belongs to the same gated clock as the other CONTROL
+fields and gets their next-state function. Its clear comes from the same
+reset tree, so it leaves reset on the same edge. The register stays off the
+scan chains. Putting it on one would change that chain's length and order,
+which the tester's patterns and the hand-off carry, and its scan
+multiplexer already serves as the load enable. One flop of about 1,100 in
+the top's chains goes untested by scan.
+
+A spare's input leaves its tie net, and an output that the change frees is
+left open. Every changed net keeps the kit's fanout limit of eight. The
+clock and reset leaves chosen had six and four sinks. Only the touched nets
+are routed again, on Metal1 to TopMetal1. TopMetal2 and the power grid are not
+touched. Antenna violations of the new routes are cured by jumpers, because
+diodes would be base layers.
