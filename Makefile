@@ -146,6 +146,7 @@ early-channel: place-channel
 include scripts/handoff.mk
 include scripts/integration.mk
 include flow/metal_eco.mk
+include eco/fire_low/fire_low.mk
 
 # LANDING CHECKS
 # The bench, coverage and mutants at both levels, the flow at full size
