@@ -1,3 +1,19 @@
+# HELD WIRING
+# laypnr's detailed_route moves sound wires of other nets to make way (four
+# neighbours in the first FIRE_LOW trial, one of which then broke the antenna
+# rule). Every untouched net with wires is made special for the route, which
+# the router takes as fixed shapes, and is made a signal net again before the
+# checks.
+set held_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $touched [$net getName]] || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    $net setSpecial
+    lappend held_nets $net
+}
+puts "held: [llength $held_nets] untouched nets kept as fixed shapes while routing"
+
 # DETAILED ROUTE
 # laypnr's own antenna check at the end of detailed_route is stricter than
 # check_antennas, its cure rerouted an untouched SRAM output net (run 138),
@@ -10,6 +26,10 @@ if {$antennas > 0} {
     puts "antennas: $antennas violations after routing, cured by jumpers"
     detailed_route -output_drc $out/reports/7_eco_drc.rpt -bottom_routing_layer $bottom_layer \
         -top_routing_layer $top_layer -bridge_antennas -verbose 1
+}
+
+foreach net $held_nets {
+    $net clearSpecial
 }
 
 # ROUTER CHECKS
