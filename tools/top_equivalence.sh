@@ -4,6 +4,7 @@ set -euo pipefail
 # PATHS
 # eqcheck refuses paths through a symbolic link and inputs in its working
 # folder, so it runs in the real build folder with its inputs one level down.
+# RTL_DIR and HINTS take a patched copy of the RTL and its synthesis.
 build=$(realpath build/xta_top)
 work=$(realpath -m "${EQUIVALENCE_DIR:-$build/equivalence}")
 netlist=$(realpath "${NETLIST:-$build/6_final.v}")
@@ -12,7 +13,8 @@ platform=$FLOW_HOME/platforms/ihp-sg13g2
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 libs=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
       "$srams/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib")
-rtl=$(ls rtl/*.sv | sort)
+rtl=$(ls ${RTL_DIR:-rtl}/*.sv | sort)
+hints=$(realpath "${HINTS:-$build/1_synth.hints}")
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -35,7 +37,7 @@ if count != 1:
     sys.exit("scan_out[19:0] is not an output of the netlist")
 open(sys.argv[2], "w").write(header + ";" + rest)
 PY
-cp -r "$build/1_synth.hints" "$work/in/hints"
+cp -r "$hints" "$work/in/hints"
 
 # JOB
 # The gates of synthesis over cleared registers are held open by the inverted
