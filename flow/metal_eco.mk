@@ -80,6 +80,7 @@ TOP_ECO_CHANGE ?=
 TOP_ECO_START ?= $(TOP_BUILD)/6_final
 TOP_ECO_BASE ?= final-top
 TOP_ECO_DIR ?= $(TOP_BUILD)/metal_eco
+TOP_ECO_LAYERS ?= Metal2-TopMetal1
 TOP_ECO_INPUTS = $(TOP_ECO_START).odb $(TOP_ECO_CHANGE) $(TOP_SDC_FUNC) $(TOP_LIBS) $(TOP_FLOW)/load.tcl \
 	flow/unloaded.tcl flow/metal_eco.tcl $(ECO_ROUTE_TCL) tools/tools.mk
 
@@ -88,7 +89,7 @@ metal-eco-top: $(TOP_ECO_BASE)
 	$(call eco_stage,$(TOP_ECO_DIR),7_eco,$(TOP_ECO_INPUTS),\
 	    $(TOP_ECO_DIR)/7_eco.odb $(TOP_ECO_DIR)/7_eco.def $(TOP_ECO_DIR)/7_eco.v,\
 	    $(TOP_ENV) LOAD=$(TOP_FLOW)/load.tcl START=$(TOP_ECO_START).odb CHANGE=$(TOP_ECO_CHANGE) OUT=$(TOP_ECO_DIR) \
-	    SDC=$(TOP_SDC_FUNC) ROUTING_LAYERS=Metal2-TopMetal1 SPARE_PATTERN='$(SPARE_PATTERN)' \
+	    SDC=$(TOP_SDC_FUNC) ROUTING_LAYERS=$(TOP_ECO_LAYERS) SPARE_PATTERN='$(SPARE_PATTERN)' \
 	    ROUTE_HOOK=$(ECO_ROUTE_TCL) $(PNR) flow/metal_eco.tcl)
 	$(call eco_stage,$(TOP_ECO_DIR),7_eco_gds,$(TOP_ECO_DIR)/7_eco.def $(TOP_LEFS) $(TOP_GDS_CELLS) $(GDS_MERGE),\
 	    $(TOP_ECO_DIR)/7_eco.gds,\

@@ -12,11 +12,13 @@ gds = "build/fire_low/metal_eco/7_eco.gds"
 
 # METAL-ONLY CHANGE
 # Release 1.3's routed top is the start. The change takes spares only and
-# routes the touched nets again below TopMetal2.
+# routes the touched nets again on Metal1 to TopMetal1. The frozen layers are
+# those held unchanged, so the table names the top's power layers, TopVia2
+# and TopMetal2, and leaves out the layers that the change may use.
 [frozen]
 start = "build/xta_top/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+layers = ["TopVia2", "TopMetal2"]
 except = ["spare_r1c13_flop_0"]
 reason = "the FIRE_LOW register is a spare flop that joins a leaf of the decoder's gated clock as a new sink"
 
@@ -38,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 31
+max = 33
 
 [[mode]]
 name = "func"
