@@ -1,9 +1,12 @@
 # HAND-OFF VIEWS
 # Each level gets a folder of its own under build/handoff. HANDOFF_LAYOUTS=
 # takes the layouts as they stand in build/ and rebuilds none of them.
-HANDOFF := build/handoff
-HANDOFF_WORK := build/handoff_work
-HANDOFF_LAYOUTS ?= gds-channel views-channel final-top
+# HANDOFF_TOP_BUILD holds the top's final database under its usual names:
+# release 1.4's changed top by default, build/xta_top for release 1.3.
+HANDOFF ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
+HANDOFF_TOP_BUILD ?= build/fire_low/final
+HANDOFF_LAYOUTS ?= gds-channel views-channel final-top-fire-low
 HANDOFF_LEVELS := xta_channel xta_top
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_ROLE_slow_1p08V_125C := slow
@@ -12,9 +15,9 @@ HANDOFF_ROLE_fast_1p32V_m40C := fast
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist
 HANDOFF_DB_xta_channel := $(CHANNEL)/6_final.odb
-HANDOFF_DB_xta_top := $(TOP_BUILD)/6_final.odb
+HANDOFF_DB_xta_top := $(HANDOFF_TOP_BUILD)/6_final.odb
 HANDOFF_NETLIST_xta_channel := $(CHANNEL)/6_final.v
-HANDOFF_NETLIST_xta_top := $(TOP_BUILD)/6_final.v
+HANDOFF_NETLIST_xta_top := $(HANDOFF_TOP_BUILD)/6_final.v
 HANDOFF_STA := sta -no_init -no_splash -threads 1 -exit
 
 # LIBRARIES
@@ -73,7 +76,7 @@ TOP_VIEW_LIBS_fast_1p32V_m40C := $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_fast_1p3
 views-top: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS)/xta_top_$(corner).lib) $(HANDOFF_TOP_VIEWS)/xta_top.lef
 
 $(HANDOFF_TOP_VIEWS)/%.view.stamp: $(HANDOFF_TOP_VIEWS)/xta_top_%.spef top-always
-	$(call top_stamp,$(TOP_BUILD)/6_final.odb $< $(CHANNEL)/views/xta_channel.lef $(TOP_SDC_FUNC) flow/top/views.tcl $(TOP_VIEW_LIBS_$*),$*)
+	$(call top_stamp,$(HANDOFF_TOP_BUILD)/6_final.odb $< $(CHANNEL)/views/xta_channel.lef $(TOP_SDC_FUNC) flow/top/views.tcl $(TOP_VIEW_LIBS_$*),$*)
 
 $(HANDOFF_TOP_VIEWS)/xta_top_slow_1p08V_125C.lib $(HANDOFF_TOP_VIEWS)/xta_top.lef &: $(HANDOFF_TOP_VIEWS)/slow_1p08V_125C.view.stamp
 	$(call top_view,slow_1p08V_125C)
@@ -86,7 +89,7 @@ $(HANDOFF_TOP_VIEWS)/xta_top_fast_1p32V_m40C.lib: $(HANDOFF_TOP_VIEWS)/fast_1p32
 
 # $(call top_view,CORNER)
 define top_view
-	$(TOP_ENV) VIEWS=$(HANDOFF_TOP_VIEWS) CORNER=$(HANDOFF_ROLE_$(1)) CORNER_NAME=$(1) VIEW_LIBS="$(TOP_VIEW_LIBS_$(1))" \
+	$(TOP_ENV) RESULTS=$(HANDOFF_TOP_BUILD) VIEWS=$(HANDOFF_TOP_VIEWS) CORNER=$(HANDOFF_ROLE_$(1)) CORNER_NAME=$(1) VIEW_LIBS="$(TOP_VIEW_LIBS_$(1))" \
 	  SPEF=$(HANDOFF_TOP_VIEWS)/xta_top_$(1).spef $(PNR) flow/top/views.tcl \
 	  > $(HANDOFF_TOP_VIEWS)/6_view_$(HANDOFF_ROLE_$(1)).log 2>&1 || { tail -20 $(HANDOFF_TOP_VIEWS)/6_view_$(HANDOFF_ROLE_$(1)).log; exit 1; }
 endef
@@ -145,7 +148,7 @@ handoff_files = $(2)/6_final.gds:$(1).gds $(3)/$(1).lef:$(1).lef $(2)/6_final.v:
     $(HANDOFF_WORK)/$(1)/$(1)_$(corner).spef:$(1)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)/$(1).$(mode).sdc:$(1).$(mode).sdc)
 HANDOFF_FILES_xta_channel := $(call handoff_files,xta_channel,$(CHANNEL),$(CHANNEL)/views)
-HANDOFF_FILES_xta_top := $(call handoff_files,xta_top,$(TOP_BUILD),$(HANDOFF_TOP_VIEWS))
+HANDOFF_FILES_xta_top := $(call handoff_files,xta_top,$(HANDOFF_TOP_BUILD),$(HANDOFF_TOP_VIEWS))
 HANDOFF_MADE := views-top $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(level)/$(level)_$(corner).spef)) \
   $(HANDOFF_MODELS) $(HANDOFF_SDCS)
 
@@ -195,7 +198,7 @@ handoff-check-files:
 
 handoff-check-netlist:
 	@tclsh scripts/handoff_netlist.tcl $(CHANNEL)/6_final.def $(HANDOFF)/xta_channel/xta_channel.v
-	@tclsh scripts/handoff_netlist.tcl $(TOP_BUILD)/6_final.def $(HANDOFF)/xta_top/xta_top.v
+	@tclsh scripts/handoff_netlist.tcl $(HANDOFF_TOP_BUILD)/6_final.def $(HANDOFF)/xta_top/xta_top.v
 
 handoff-check-views:
 	@for corner in $(HANDOFF_CORNERS); do \

@@ -145,6 +145,7 @@ check-power-cases: $(SIM_CELLS) $(SIM_BUILD)/power/workload.log
 # abstract draws its own instance's total through its pins, so each level's
 # drop is its own share.
 IR_BUILD := build/ir
+IR_TOP_DEF ?= build/xta_top/6_final.def
 IR_POWER := $(SIM_BUILD)/power/full_load.instances.tsv
 IR_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(foreach macro,$(SIM_MACROS),$(SIM_SRAM)/lef/$(macro).lef)
@@ -160,7 +161,7 @@ $(IR_POWER): $(POWER_NETLISTS) $(POWER_ROUTED:.v=.spef) | $(SIM_CELLS)
 ir-map: $(IR_POWER)
 	$(IR_MAP) --name xta_channel --level u_channel --def build/xta_channel/6_final.def --out $(IR_BUILD)/xta_channel \
 	  --lefs $(IR_LEFS)
-	$(IR_MAP) --name xta_top --level top --def build/xta_top/6_final.def --out $(IR_BUILD)/xta_top \
+	$(IR_MAP) --name xta_top --level top --def $(IR_TOP_DEF) --out $(IR_BUILD)/xta_top \
 	  --sources signoff/xta_top.toml --lefs $(IR_LEFS) build/xta_channel/views/xta_channel.lef
 
 # IDLE POWER WITH CONVERTER INPUTS
