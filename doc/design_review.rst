@@ -12,7 +12,9 @@ reset release stages were read the same way, from the requirements and the
 specification alone, before the layout (G1 to G13). For release 1.3 the spare-cell islands, the top's core
 trunk and the held-open gates of synthesis were read the same way, from the
 requirements and the specification alone, before their layout was judged
-(E1 to E13). Each row names the test or run that covers it. The fixes are in the specification unless the row
+(E1 to E13). For release 1.4 the FIRE_LOW change and its metal-only plan were
+read the same way, from the requirements, the specification and the change
+as asked, before the netlist change was judged (F1 to F12). Each row names the test or run that covers it. The fixes are in the specification unless the row
 says otherwise.
 
 .. list-table::
@@ -295,3 +297,63 @@ says otherwise.
      - minor
      - Figure corrected. The gating checks keep their margin (``u_gate_config`` at +5.5 ns or more).
      - ``make clock-report`` (run 141).
+   * - F1
+     - With FIRE_LOW at 1 and the driver enabled, a core reset clears FIRE_LOW and drops all four pins to the active level within the clear's delay, and keeps them there until software writes the bit again. At power-up the pins can show either level. Software cannot react to an asynchronous reset in time.
+     - serious
+     - The reset value of 0 is kept, as asked. The specification adds the power-up case and requires the board to gate the driver's enable in hardware with ``core_rst_n``, power-good and the test mode, and to enable it only after software has read FIRE_LOW back as 1. The delay from ``core_rst_n`` to ``pulse_fire`` was not timed.
+     - Bench runs with a core reset at FIRE_LOW = 1 (Verification, section FIRE_LOW).
+   * - F2
+     - The inversion adds gates and wire between each fire flop and its pin, so the 3.1 ns output budget and the skew between the four bits were not derived.
+     - minor
+     - The XOR cells stand in the islands next to the fire flops, which already sat about 300 um from the output buffers, so each bit gains one or two gate delays and no long wire. The slack of every ``pulse_fire`` path is listed before and after the change.
+     - Timing of the changed nets and sign-off's timing of the changed top (runs 147 and 149).
+   * - F3
+     - The fanout of FIRE_LOW depends on which multiplexer pin it takes, which the plan did not name. With the fire bit on S, FIRE_LOW would need nine loads.
+     - minor
+     - Every pin is named in the specification. FIRE_LOW takes S. One buffer drives the six inputs of the exclusive ORs and another the status gate, so FIRE_LOW's own net has three loads.
+     - The change file, the stage's net report and sign-off's fanout check (run 147).
+   * - F4
+     - A clock leaf under a gate that stays closed in reset would leave FIRE_LOW unknown after a reset from a random start.
+     - minor
+     - The leaf belongs to the decoder's RTL gate ``u_cmd_decode.u_clock_gate``, whose test enable holds it open in reset, the same gate as the other CONTROL fields.
+     - ``make check-reset-start`` on the changed netlist (run 148).
+   * - F5
+     - The equivalence could pass without proving FIRE_LOW, because the spare flop keeps its spare name and uses its scan multiplexer as the enable.
+     - minor
+     - Sign-off compares the changed netlist with the patched synthesis, and the top's own equivalence job compares it with the patched RTL with free registers and the scan inputs at 0. A change file with the flop's scan enable and scan data swapped fails that job as not equivalent.
+     - Sign-off's equivalence, ``make equivalence-fire-low`` and ``make check-fire-low-cases`` (run 147).
+   * - F6
+     - The taps on the write enable, on payload bit 3 and on the clock leaf were not named, and the new paths from FIRE_LOW to the pins and the reply register had no budget.
+     - minor
+     - Every tap is named with its loads before the change. The new paths are timed as single-cycle paths with no exception.
+     - Timing of the changed nets and sign-off's timing in both modes (runs 147 and 149).
+   * - F7
+     - The edge at which FIRE_LOW changes cannot be seen at the pins, and a host that sends START right after the write may fire before it has read the bit back.
+     - minor
+     - The specification bounds the change by the next decoded command and gives the host's order: write, STATUS, enable the driver, START.
+     - Bench runs of a write followed by STATUS and by START (Verification, section FIRE_LOW).
+   * - F8
+     - Host code of release 1.3 that writes CONTROL with bit 3 at 0 drops all four pins of an active-low board at once.
+     - serious
+     - The specification says what bit 3 was in release 1.3 and requires every write on such a board to keep bit 3 at 1, with the driver disabled before a write that clears it.
+     - Bench run of a write from 1 to 0 with all four pins changing in one cycle (Verification, section FIRE_LOW).
+   * - F9
+     - In ``shift`` mode the pins now carry scan data inverted by a register that may load from the shifting decoder, so patterns that compare the pins would miss.
+     - minor
+     - ``pulse_fire`` is not compared by the test patterns in ``shift`` mode. The chains keep their lengths and order.
+     - ``make check-scan-top`` on the changed netlist (run 148).
+   * - F10
+     - The spare-cell section still said that the spares serve no function and stand outside the chains and trees, and checks that find spares by name would count the used ones.
+     - minor
+     - The specification lists the 15 used spares and says which checks still take them for spares.
+     - None needed.
+   * - F11
+     - A fabric reset in the middle of a REG_WRITE of CONTROL leaves open whether FIRE_LOW changed.
+     - minor
+     - The write took effect if its payload word reached the core side before the reset, and the host reads STATUS after a fabric reset.
+     - Bench run of a fabric reset alone with FIRE_LOW kept (Verification, section FIRE_LOW). A fabric reset at each cycle of a write was not run.
+   * - F12
+     - The top ports table called ``pulse_fire`` one-hot, which it is not at FIRE_LOW = 1.
+     - minor
+     - Wording corrected.
+     - None needed.

@@ -155,40 +155,54 @@ and the hold-off rules therefore see the active-high strobe, as before.
 
 FIRE_LOW is cleared by a core reset like every other register, and a write
 is refused with BUSY during a measurement. The level therefore changes only
-at idle or under a reset, never inside a measurement:
+at idle or under a reset, never inside a measurement. In release 1.3 bit 3
+of CONTROL was ignored and status word 0 bit 3 read 0.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - ``pulse_fire``
+   * - power-up, before the first core reset
+     - undefined. The registers start at random with ``core_clk`` running, so
+       the pins can rest at either level or show shots
    * - ``core_rst_n`` asserted
-     - FIRE_LOW is cleared asynchronously with the top's core registers, so
-       every bit goes low within the reset's propagation delay and stays low
-       through the reset and after it
+     - FIRE_LOW and the fire register are cleared asynchronously with the
+       top's core registers, so every bit goes low within the clear's
+       propagation delay and stays low through the reset. A shot in progress
+       ends at the same time, and its pin may see one more edge where the
+       two clears arrive apart
    * - after a core reset
      - every bit low (FIRE_LOW = 0) until a REG_WRITE of CONTROL sets bit 3
    * - ``fab_rst_n`` asserted alone
-     - unchanged: FIRE_LOW keeps its value, and a measurement in progress goes on
+     - unchanged. FIRE_LOW keeps its value, and a measurement in progress goes
+       on. A REG_WRITE whose payload word had reached the core side before
+       the reset took effect, otherwise it was dropped with the command
    * - REG_WRITE of CONTROL at idle
      - FIRE_LOW takes bit 3 of the payload on the same ``core_clk`` edge as the
        other CONTROL fields, and all four bits change level together after
-       that edge. A write that leaves bit 3 as it was leaves ``pulse_fire``
-       unchanged
-   * - REG_WRITE of CONTROL during a measurement
-     - refused with BUSY, FIRE_LOW and ``pulse_fire`` unchanged
+       that edge, before any later command is decoded. A write that leaves
+       bit 3 as it was leaves ``pulse_fire`` unchanged
+   * - REG_WRITE of CONTROL during a measurement, or with an error
+     - refused (BUSY, LENGTH), FIRE_LOW and ``pulse_fire`` unchanged
    * - ``shift`` mode
-     - not a strobe. The fire register is on a scan chain, so the pins show
-       its scan data, inverted while FIRE_LOW is 1. FIRE_LOW is on no chain,
-       and its load enable comes from decoder registers that shift, so it can
-       take a new value during test
+     - not a strobe, and not compared by the test patterns. The fire
+       register is on a scan chain, so the pins show its scan data, inverted
+       while FIRE_LOW is 1. FIRE_LOW is on no chain, and its load enable comes
+       from decoder registers that shift, so it can take a new value during
+       test
 
-An active-low pulse driver therefore sees its active level on every pair
-while a core reset is asserted, after every reset until FIRE_LOW = 1 is
-written, after a write of FIRE_LOW from 1 to 0, and in ``shift`` mode. The
-board must keep the driver's output disabled in those states and enable it
-only once status word 0 bit 3 reads 1. The core must be reset after a test
-in ``shift`` mode.
+An active-low pulse driver therefore sees its active level on every pair at
+power-up, while a core reset is asserted, after every reset until FIRE_LOW =
+1 is written, after a write of FIRE_LOW from 1 to 0, and in ``shift`` mode.
+Software cannot see an asynchronous reset in time, so the board must gate
+the driver's enable in hardware with ``core_rst_n``, the supplies' power-good
+and the test mode, and keep it disabled until software has enabled it. The
+host sets the level before it enables the driver: REG_WRITE of CONTROL with
+bit 3 set, then STATUS, and once status word 0 bit 3 reads 1 the driver may
+be enabled and START sent. On such a board every later write of CONTROL
+keeps bit 3 at 1, and the driver is disabled before any write that clears
+it. The core must be reset after a test in ``shift`` mode.
 
 Record and bank map
 ~~~~~~~~~~~~~~~~~~~
@@ -814,7 +828,7 @@ Top ports
      - in
      - 3.5 ns input delay on ``core_clk``
    * - pulse
-     - ``pulse_fire[3:0]`` (one-hot, one cycle, level set by FIRE_LOW), ``pulse_phase``
+     - ``pulse_fire[3:0]`` (one cycle, one-hot with FIRE_LOW at 0 and one-cold at 1), ``pulse_phase``
      - out
      - 3.1 ns output delay on ``core_clk``
    * - commands
@@ -942,6 +956,12 @@ tile. Every standard cell must lie within 150 um of the centre of an island.
 Instances are named ``spare_<island>_<type>_<n>``, with the island named by
 its tile's row and column from the south-west corner (``r0c2``), so a
 metal-only change finds each island and type by a name query.
+
+Release 1.4 took 15 of the top's spares for FIRE_LOW (Release 1.4 change).
+They keep their names but serve the function, so the spare rule of the
+floorplan check holds for release 1.3's layout only, and the scan check,
+which finds spare flops by name, counts the FIRE_LOW register among the
+flops left off the chains.
 
 .. list-table:: Mix of one island
    :header-rows: 1
@@ -1441,42 +1461,79 @@ equivalence, and the netlist change is written by hand from the changed
 registers' cones and made from the top's spare cells, since no tool computes
 a functional patch. No cell is added, removed, moved or resized.
 
+The patched synthesis puts FIRE_LOW on the decoder's gated clock with the
+other CONTROL fields, an XOR2 between each fire flop and its pin, and bit 3
+into the AOI22 that loads the reply register ``u_result.reply_word0[3]``. The
+change makes the same functions from 15 spares of six islands: the register
+beside the register file, the exclusive ORs beside the output buffers and
+the status gates beside the reply registers.
+
 .. list-table::
    :header-rows: 1
 
    * - Function
-     - Spares
-     - Connections
+     - Cell
+     - Pins
    * - FIRE_LOW register
-     - the flop of the island beside the register file
-     - clock from a leaf of the decoder's gated clock that drives fewer than
-       eight sinks, clear from a leaf of the top's core reset tree that drives
-       fewer than eight, scan enable from the CONTROL write enable, scan data
-       from payload bit 3, data from its own output
+     - ``flop`` of island ``r1c13``
+     - CLK on ``clknet_leaf_31__00324_``, a leaf of the decoder's gated clock
+       (6 sinks before); RESET_B on ``reset_tree_0_80__00501__net``, a leaf of
+       the top's core reset (4 sinks before); SCE on ``_04400_``, the CONTROL
+       write enable that selects payload bits 0 to 2 into ``reg_pair`` and
+       ``reg_role`` (5 loads before); SCD on ``fire_data``; D and Q on the new
+       net ``fire_low``
+   * - payload bit 3
+     - ``buf2`` of ``r0c11``, beside the payload register
+     - A on ``u_cmd_decode.word[3]`` (2 loads before), X on ``fire_data``
    * - FIRE_LOW fanout
-     - the island's ``buf4``
-     - the four inverting stages and the status bit
-   * - inversion of ``pulse_fire[i]``
-     - an inverter and the ``mux2`` (two bits), a ``nor2`` and the ``aoi21``
-       (two bits), from the islands next to the fire register
-     - between each fire flop and its output buffer
+     - ``buf4`` and ``buf2`` of ``r1c13``
+     - A on ``fire_low``; X on ``fire_low_pins`` (6 loads) and on
+       ``fire_low_status`` (1 load)
+   * - ``pulse_fire[0]``, ``pulse_fire[2]``
+     - ``mux2`` and ``inv`` of ``r0c10`` and of ``r0c11``
+     - the fire flop's net on the inverter and on A0, the inverter on A1,
+       ``fire_low_pins`` on S, X to the output buffer
+   * - ``pulse_fire[1]``, ``pulse_fire[3]``
+     - ``nor2`` and ``aoi21`` of ``r0c10`` and of ``r0c9``
+     - the fire flop's net on NOR2 A and AOI21 A1, ``fire_low_pins`` on NOR2
+       B and AOI21 A2, the NOR2 on B1, Y to the output buffer
    * - status word 0 bit 3
-     - two ``nand2``
-     - into the load logic of the reply register's bit 3, in place of one
-       inverter of release 1.3, which is left in place with its input tied
+     - ``nand2`` of ``r1c17`` and of ``r1c18``
+     - the first takes ``net5312`` (the status reply taken, 7 loads before) and
+       ``fire_low_status``; the second takes the bit's AOI22 output ``_04106_``
+       and the first, and drives ``_04107_`` in place of the inverter
+       ``_22497_``, which is left in place with its input tied low
+
+Each fire flop keeps its own net, which loses the output buffer and gains the
+two gate inputs, so the sequencer's busy flag still reads the active-high
+strobe. The fire flops stand about 300 um from the output buffers, and the
+exclusive ORs stand at that far end, so each flop still drives the long wire
+and each gate only the short way to its buffer. The NOR2 and AOI21 form an
+exclusive OR: ``!((q & f) | !(q | f))``. On the reply register's load,
+``_04107_`` becomes ``!_04106_ | (net5312 & FIRE_LOW)``, and ``_04106_`` is
+low whenever ``net5312`` is high, so the bit loads FIRE_LOW with a status
+reply and keeps every other load as it was. The buffer on payload bit 3 keeps
+the long way to the register off the payload flop, whose paths into the
+decoder would otherwise lose about 0.9 ns (run 146).
 
 The register uses its scan multiplexer as the load enable, so it needs no
-gate of its own. It belongs to the same gated clock as the other CONTROL
-fields and gets their next-state function. Its clear comes from the same
-reset tree, so it leaves reset on the same edge. The register stays off the
-scan chains. Putting it on one would change that chain's length and order,
-which the tester's patterns and the hand-off carry, and its scan
-multiplexer already serves as the load enable. One flop of about 1,100 in
-the top's chains goes untested by scan.
+gate of its own, and it takes the same clock gate, enable and clear as
+``reg_role``, so it gets their next-state function and leaves reset on the
+same edge. The decoder's gate is an RTL gate whose test enable holds it open
+in reset (Clock structure), so FIRE_LOW is cleared by the first edge of a
+reset from a random start, as the other CONTROL fields are. The register
+stays off the scan chains. Putting it on one would change that chain's
+length and order, which the tester's patterns and the hand-off carry, and its
+scan multiplexer already serves as the load enable. One flop of the top's
+chains goes untested by scan.
 
-A spare's input leaves its tie net, and an output that the change frees is
-left open. Every changed net keeps the kit's fanout limit of eight. The
-clock and reset leaves chosen had six and four sinks. Only the touched nets
-are routed again, on Metal1 to TopMetal1. TopMetal2 and the power grid are not
-touched. Antenna violations of the new routes are cured by jumpers, because
-diodes would be base layers.
+The change touches 33 nets: 13 new ones, the 4 fire flops' nets, the clock
+and reset leaves, the write enable, payload bit 3, ``net5312``, ``_04106_`` and
+``_04107_``, and 9 tie nets that lose spare inputs (one also takes the freed
+inverter's input). Every changed net keeps the kit's fanout limit of eight.
+Only the touched nets lose their wires and are routed again, on Metal2 to
+TopMetal1 with pin access on Metal1. Every other net's wiring is held as
+fixed shapes while the router runs, so that no neighbour is moved.
+TopMetal2, TopVia2 and the power grid are not touched. An antenna violation
+of a new route would be cured by jumpers alone, because diodes would be base
+layers.
