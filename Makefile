@@ -147,6 +147,7 @@ include scripts/handoff.mk
 include scripts/integration.mk
 include flow/metal_eco.mk
 include eco/fire_low/fire_low.mk
+include scripts/fire_low_bench.mk
 
 # LANDING CHECKS
 # The bench, coverage and mutants at both levels, the flow at full size
