@@ -128,6 +128,57 @@ not count in sign-off's mutant draws. ``tb/unit/run_channel_check.sh`` drives
 the checker with one clean measurement, which must pass, and with 17 faults,
 each of which must break a rule.
 
+Release 1.4 testbench
+---------------------
+
+FIRE_LOW is tested by a patch to the bench (``eco/fire_low/tb.patch``),
+which ``make fire-low-source`` applies with the RTL and model patches to the
+copy under ``build/fire_low/src``. It was written from the specification
+(section Fire strobe level) and the interface document, with the patched
+RTL run only as a black box. The run list stays the twelve runs of release
+1.3. Four of them end with a FIRE_LOW phase after their release 1.3 test, and
+no release 1.3 step was changed or dropped.
+
+The pulse monitor now follows the level that the bench expects FIRE_LOW to
+have. At idle and in the remote role every bit of ``pulse_fire`` must rest at
+that level, and a shot is the one bit of the driven pair at the other level
+for one cycle. The sample player takes the cycle of the active level as the
+pulse cycle, so every compared RESULT packet also checks that the window
+starts ``D`` cycles after it. A core reset clears the expected level at its
+assertion. An accepted write that changes bit 3 must move all four bits to
+the other level in one cycle, after its value word is taken and before the
+reply to the next command, and a shot must never fire before that. Every
+other write, and every refused one, must leave ``pulse_fire`` as it is.
+Every status check compares word 0 bit 3 with the expected level, and in the
+remote role ``pulse_phase`` must stay low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - FIRE_LOW phase
+   * - ``commands``
+     - writes at idle that set, keep and clear bit 3 while the other fields change; BUSY for writes of bit 3 in the averaging and the transform at FIRE_LOW 0, and in the averaging, the transform and the readout at FIRE_LOW 1, each measurement then whole; FIRE_LOW 1 written right before START with ``D`` = 1; one shot on every pair at FIRE_LOW 1, each ended by ABORT
+   * - ``remote``
+     - a remote measurement at FIRE_LOW 1 with its RESULT packet and trigger count, and one that ends INCOMPLETE, with ``pulse_fire`` high throughout
+   * - ``reset_core``
+     - minimum-length core resets at FIRE_LOW 1 at idle and in a capture window, ``pulse_fire`` low from 1 ns after the assertion; a REG_WRITE or STATUS offered from the middle of the reset and taken in the first cycle it may, then bit 3 read as 0, or set again by that first write
+   * - ``reset_fab``
+     - minimum-length fabric resets at FIRE_LOW 1 at idle and in a capture window, ``pulse_fire`` kept high; STATUS and REG_WRITE as the first access, FIRE_LOW read back as 1 and then cleared by that first write; the measurement goes on with its shots at FIRE_LOW 1 and its RESULT packet whole
+
+``make check-fire-low-bench`` runs the patched bench on release 1.3's RTL
+and release 1.3's bench on the patched RTL, each from a design file of its
+own under ``build/fire_low_bench``. The four runs above must fail on the
+release RTL, in a FIRE_LOW check, and every other run of both pairings must
+pass (run 145). Sign-off's coverage and mutants on the patched design are in
+run 146. No mutant of that draw falls in the FIRE_LOW register, the status
+bit or the inversion at the pins.
+
+Not tested: the strobe in ``shift`` mode, since the RTL bench has no scan
+chains, and the exact edge on which FIRE_LOW loads. The ports show only
+that it loads after its value word is taken, before the first shot of a
+START right behind it and before the reply to a STATUS behind it.
+
 Sign-off's checks
 -----------------
 

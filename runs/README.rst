@@ -497,3 +497,21 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - 0 router violations
      - cells as in the start, none added, removed or moved
+   * - `145 <145-fire-low-bench.rst>`_
+     - top
+     - FIRE_LOW testbench patch: 12 of 12 runs pass on the patched RTL; the four changed runs fail on release 1.3's RTL and release 1.3's bench passes on the patched RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `146 <146-fire-low-function.rst>`_
+     - top
+     - coverage and mutants of the FIRE_LOW design: lines 99.66%, branches 97.96%, mutants 23 of 30 and 19 of 20, none drawn in the new logic
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
