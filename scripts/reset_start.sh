@@ -7,7 +7,7 @@ top_netlist=$2
 channel_netlist=$3
 seeds=${RESET_START_SEEDS:-1 2 3}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-cells=build/sim_checks/cells.v
+cells=${SIM_CELLS:-build/sim_checks/cells.v}
 mkdir -p "$out"
 
 for source in "$top_netlist" "$channel_netlist" "$cells"; do

@@ -71,8 +71,8 @@ RESET_START_SYNTH ?= build/xta_top/1_synth.v build/xta_channel/1_synth.v
 RESET_START_FINAL ?= build/xta_top/6_final.v build/xta_channel/6_final.v
 
 check-reset-start: $(SIM_CELLS)
-	scripts/reset_start.sh $(SIM_BUILD)/reset_start_synth $(RESET_START_SYNTH)
-	scripts/reset_start.sh $(SIM_BUILD)/reset_start_final $(RESET_START_FINAL)
+	SIM_CELLS=$(SIM_CELLS) scripts/reset_start.sh $(SIM_BUILD)/reset_start_synth $(RESET_START_SYNTH)
+	SIM_CELLS=$(SIM_CELLS) scripts/reset_start.sh $(SIM_BUILD)/reset_start_final $(RESET_START_FINAL)
 
 # POWER
 # Routed netlists when both levels have them, else the synthesized ones, and
