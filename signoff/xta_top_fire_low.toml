@@ -40,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 33
+max = 36
 
 [[mode]]
 name = "func"

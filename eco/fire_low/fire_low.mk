@@ -45,7 +45,7 @@ $(FIRE_LOW_TOP)/1_synth.v: $(FIRE_LOW_TOP)/synth.stamp
 # The stage of flow/metal_eco.mk on release 1.3's final top, with the change
 # file of this directory. The changed nets keep below Metal5, which carries
 # the core clock trunk along the strip, because their coupling to the trunk
-# moved the clock arrival of unchanged paths by up to 0.05 ns (run 147).
+# moved the clock arrival of unchanged paths by up to 0.05 ns (run 148).
 FIRE_LOW_ECO := $(FIRE_LOW)/metal_eco
 FIRE_LOW_ECO_VARS := TOP_ECO_CHANGE=eco/fire_low/top.eco TOP_ECO_DIR=$(FIRE_LOW_ECO) TOP_ECO_LAYERS=Metal2-Metal4
 
@@ -128,3 +128,30 @@ check-fire-low-lef:
 	python3 scripts/compare_lef_pins.py build/handoff_release13_work/xta_top/xta_top.lef $(HANDOFF)/xta_top/xta_top.lef \
 	  --macro xta_top | tee $(FIRE_LOW)/lef_pins.txt
 	tests/cases/eco/lef_pins_cases.sh build/handoff_release13_work/xta_top/xta_top.lef $(FIRE_LOW)/cases/lef
+
+# SLACK AGAINST RELEASE 1.3
+# Sign-off's slack check of both tops, each in a folder of its own, and every
+# endpoint compared in both modes at the slow and fast corners. An endpoint
+# that moves by more than 0.02 ns with no changed net on its paths fails.
+FIRE_LOW_SLACK := $(FIRE_LOW)/slack
+FIRE_LOW_SLACK_RUNS := func/slow_1p08V_125C func/fast_1p32V_m40C shift/slow_1p08V_125C shift/fast_1p32V_m40C
+
+.PHONY: check-fire-low-slack
+
+check-fire-low-slack: layout-channel final-top final-top-fire-low synth-top-fire-low
+	$(SIGNOFF) run signoff/xta_top.toml $(SIGNOFF_JOBS) --only slack --out $(FIRE_LOW_SLACK)/release13 > /dev/null
+	$(SIGNOFF) run signoff/xta_top_fire_low.toml $(SIGNOFF_JOBS) --only slack --out $(FIRE_LOW_SLACK)/fire_low > /dev/null
+	@{ failed=0; for run in $(FIRE_LOW_SLACK_RUNS); do \
+	  python3 scripts/eco_slack.py --name $$run --before $(FIRE_LOW_SLACK)/release13/timing/$$run/sta.tsv \
+	    --after $(FIRE_LOW_SLACK)/fire_low/timing/$$run/sta.tsv --netlist $(FIRE_LOW_NETLIST) \
+	    --nets $(FIRE_LOW_ECO)/reports/7_eco_nets.txt || failed=1; \
+	done; exit $$failed; } | tee $(FIRE_LOW)/slack.txt
+
+# PICTURE
+# The changed nets over the strip, committed as doc/layout_top_fire_low.png.
+.PHONY: doc-picture-fire-low
+
+doc-picture-fire-low: metal-eco-fire-low
+	$(TOP_ENV) PICTURE_DEF=$(FIRE_LOW_ECO)/7_eco.def PICTURE=$(CURDIR)/$(FIRE_LOW)/change.png \
+	  NETS=$(FIRE_LOW_ECO)/reports/7_eco_nets.txt $(PICTURE) eco/fire_low/picture.tcl > $(FIRE_LOW)/picture.log 2>&1
+	convert $(FIRE_LOW)/change.png -resize 1200x -colors 64 doc/layout_top_fire_low.png

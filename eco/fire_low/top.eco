@@ -31,39 +31,50 @@ connect  fire_tell/A       fire_low
 connect  fire_tell/X       fire_low_status
 
 # INVERSION AT THE PINS
-# Each fire flop keeps its output net, and an exclusive OR with FIRE_LOW
-# beside the output buffers takes the place of that net at the buffer. Bits 0
-# and 2 use an inverter and a multiplexer, bits 1 and 3 a NOR2 into an AOI21.
+# Bits 0 and 1: an exclusive OR and a spare buffer beside the output buffers
+# take each output buffer's place on its port net, so that the fire flop's
+# net and its long wire stay as they are and a buffer still drives the port.
+# Bit 0 uses an inverter and a multiplexer, bit 1 a NOR2 into an AOI21.
 spare    select0     mux2  near output6597
 spare    invert0     inv   near select0
+spare    drive0      buf4  near select0
+net      fire_buffered0
 net      fire_inverse0
-net      fire_pin0
-connect  invert0/A   net6597
+net      fire_selected0
+cut      output6597/X
+connect  output6597/X  fire_buffered0
+connect  invert0/A   fire_buffered0
 connect  invert0/Y   fire_inverse0
-connect  select0/A0  net6597
+connect  select0/A0  fire_buffered0
 connect  select0/A1  fire_inverse0
 connect  select0/S   fire_low_pins
-connect  select0/X   fire_pin0
-cut      output6597/A
-connect  output6597/A  fire_pin0
+connect  select0/X   fire_selected0
+connect  drive0/A    fire_selected0
+connect  drive0/X    pulse_fire[0]
 
 spare    both1       nor2   near output6598
 spare    differ1     aoi21  near both1
+spare    drive1      buf2   near both1
+net      fire_buffered1
 net      fire_both_low1
-net      fire_pin1
-connect  both1/A     net6598
+net      fire_selected1
+cut      output6598/X
+connect  output6598/X  fire_buffered1
+connect  both1/A     fire_buffered1
 connect  both1/B     fire_low_pins
 connect  both1/Y     fire_both_low1
-connect  differ1/A1  net6598
+connect  differ1/A1  fire_buffered1
 connect  differ1/A2  fire_low_pins
 connect  differ1/B1  fire_both_low1
-connect  differ1/Y   fire_pin1
-cut      output6598/A
-connect  output6598/A  fire_pin1
+connect  differ1/Y   fire_selected1
+connect  drive1/A    fire_selected1
+connect  drive1/X    pulse_fire[1]
 
-# Bits 2 and 3 take island r0c11, which lies between the fire flops and the
-# output buffers. Its first inverter has its output shut in by held wiring,
-# so bit 2 takes the inverter beside its OAI21.
+# Bits 2 and 3: island r0c11, between the fire flops and the output buffers,
+# has no buffer left, so its exclusive ORs take the fire flop's place at the
+# output buffer. Bit 2 uses an inverter and a multiplexer, bit 3 a NOR2 into
+# an AOI21. The first inverter of r0c11 has its output shut in by held
+# wiring, so bit 2 takes the inverter beside its OAI21.
 spare    select2     mux2  near fire_take
 spare    invert2     inv   near spare_r0c11_oai21_0
 net      fire_inverse2
