@@ -216,7 +216,8 @@ project-checks-release13: layout-channel final-top
 	    mutant-proofs
 
 project-checks-fire-low: layout-channel final-top-fire-low
-	$(MAKE) fire-low-model check-fire-low-bench eco-checks-fire-low equivalence-fire-low check-fire-low-cases checks-fire-low
+	$(MAKE) -k fire-low-model check-fire-low-bench eco-checks-fire-low equivalence-fire-low check-fire-low-cases checks-fire-low \
+	    check-fire-low-slack
 
 # SPARE ISLANDS
 # The island tables of the integration notes are written from both final

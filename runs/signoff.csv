@@ -42,3 +42,24 @@ xta_top,setup_slack_ns,0.555476
 xta_top,synth_cells,22494
 xta_top,timed_endpoints,19952
 xta_top,wire_length_um,2.08137e+06
+xta_top_fire_low,bench_cycles,12540
+xta_top_fire_low,bench_full_load_end_ns,97461
+xta_top_fire_low,bench_full_load_start_ns,57453
+xta_top_fire_low,bench_idle_end_ns,36397
+xta_top_fire_low,bench_idle_start_ns,14397
+xta_top_fire_low,bench_result_words_per_us,70.4
+xta_top_fire_low,bench_single_end_ns,155291
+xta_top_fire_low,bench_single_start_ns,135761
+xta_top_fire_low,bench_transform_cycles,5201
+xta_top_fire_low,cell_area_um2,501760
+xta_top_fire_low,core_area_um2,1.14323e+06
+xta_top_fire_low,die_area_um2,6.96111e+06
+xta_top_fire_low,excepted_endpoints,3124
+xta_top_fire_low,exceptions,26
+xta_top_fire_low,hold_slack_ns,0.113992
+xta_top_fire_low,max_delays_ns,7.8
+xta_top_fire_low,period_ns,7.8125
+xta_top_fire_low,power_mw,177.62
+xta_top_fire_low,setup_slack_ns,0.555084
+xta_top_fire_low,synth_cells,22565
+xta_top_fire_low,wire_length_um,2.08472e+06
