@@ -305,28 +305,28 @@ says otherwise.
    * - F2
      - The inversion adds gates and wire between each fire flop and its pin, so the 3.1 ns output budget and the skew between the four bits were not derived.
      - minor
-     - The XOR cells stand in the islands next to the fire flops, which already sat about 300 um from the output buffers, so each bit gains one or two gate delays and no long wire. The slack of every ``pulse_fire`` path is listed before and after the change.
-     - Timing of the changed nets and sign-off's timing of the changed top (runs 147 and 149).
+     - The fire flops already stood about 300 um from the output buffers. Bits 0 and 1 keep the flop's net and wire and put the exclusive OR and a spare buffer after the output buffer. Bits 2 and 3 put it in the island on the way to the output buffer. Sign-off's output slack of the four bits falls from 2.79 to 3.07 ns in release 1.3 to 2.20 to 2.51 ns at the slow corner, so the bits now leave up to 0.31 ns apart, against 0.28 ns before.
+     - Sign-off's timing of the changed top and ``make check-fire-low-slack`` (runs 151 and 153).
    * - F3
      - The fanout of FIRE_LOW depends on which multiplexer pin it takes, which the plan did not name. With the fire bit on S, FIRE_LOW would need nine loads.
      - minor
      - Every pin is named in the specification. FIRE_LOW takes S. One buffer drives the six inputs of the exclusive ORs and another the status gate, so FIRE_LOW's own net has three loads.
-     - The change file, the stage's net report and sign-off's fanout check (run 147).
+     - The change file, the stage's net report and sign-off's fanout check (runs 151 and 153).
    * - F4
      - A clock leaf under a gate that stays closed in reset would leave FIRE_LOW unknown after a reset from a random start.
      - minor
      - The leaf belongs to the decoder's RTL gate ``u_cmd_decode.u_clock_gate``, whose test enable holds it open in reset, the same gate as the other CONTROL fields.
-     - ``make check-reset-start`` on the changed netlist (run 148).
+     - ``make check-reset-start`` on the changed netlist (runs 151 and 153).
    * - F5
      - The equivalence could pass without proving FIRE_LOW, because the spare flop keeps its spare name and uses its scan multiplexer as the enable.
      - minor
      - Sign-off compares the changed netlist with the patched synthesis, and the top's own equivalence job compares it with the patched RTL with free registers and the scan inputs at 0. A change file with the flop's scan enable and scan data swapped fails that job as not equivalent.
-     - Sign-off's equivalence, ``make equivalence-fire-low`` and ``make check-fire-low-cases`` (run 147).
+     - Sign-off's equivalence, ``make equivalence-fire-low`` and ``make check-fire-low-cases`` (runs 151 and 153).
    * - F6
      - The taps on the write enable, on payload bit 3 and on the clock leaf were not named, and the new paths from FIRE_LOW to the pins and the reply register had no budget.
      - minor
      - Every tap is named with its loads before the change. The new paths are timed as single-cycle paths with no exception.
-     - Timing of the changed nets and sign-off's timing in both modes (runs 147 and 149).
+     - Sign-off's timing in both modes and ``make check-fire-low-slack`` (runs 151 and 153).
    * - F7
      - The edge at which FIRE_LOW changes cannot be seen at the pins, and a host that sends START right after the write may fire before it has read the bit back.
      - minor
@@ -341,11 +341,11 @@ says otherwise.
      - In ``shift`` mode the pins now carry scan data inverted by a register that may load from the shifting decoder, so patterns that compare the pins would miss.
      - minor
      - ``pulse_fire`` is not compared by the test patterns in ``shift`` mode. The chains keep their lengths and order.
-     - ``make check-scan-top`` on the changed netlist (run 148).
+     - ``make check-scan-top`` on the changed netlist (runs 151 and 153).
    * - F10
      - The spare-cell section still said that the spares serve no function and stand outside the chains and trees, and checks that find spares by name would count the used ones.
      - minor
-     - The specification lists the 15 used spares and says which checks still take them for spares.
+     - The specification lists the 16 used spares and says which checks still take them for spares.
      - None needed.
    * - F11
      - A fabric reset in the middle of a REG_WRITE of CONTROL leaves open whether FIRE_LOW changed.

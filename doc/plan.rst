@@ -957,7 +957,7 @@ Instances are named ``spare_<island>_<type>_<n>``, with the island named by
 its tile's row and column from the south-west corner (``r0c2``), so a
 metal-only change finds each island and type by a name query.
 
-Release 1.4 took 15 of the top's spares for FIRE_LOW (Release 1.4 change).
+Release 1.4 took 16 of the top's spares for FIRE_LOW (Release 1.4 change).
 They keep their names but serve the function, so the spare rule of the
 floorplan check holds for release 1.3's layout only, and the scan check,
 which finds spare flops by name, counts the FIRE_LOW register among the
@@ -1464,9 +1464,9 @@ a functional patch. No cell is added, removed, moved or resized.
 The patched synthesis puts FIRE_LOW on the decoder's gated clock with the
 other CONTROL fields, an XOR2 between each fire flop and its pin, and bit 3
 into the AOI22 that loads the reply register ``u_result.reply_word0[3]``. The
-change makes the same functions from 15 spares of six islands: the register
-beside the register file, the exclusive ORs beside the output buffers and
-the status gates beside the reply registers.
+change makes the same functions from 16 spares of five islands: the register
+beside the register file, the exclusive ORs near the output buffers, and the
+status gates beside the reply registers.
 
 .. list-table::
    :header-rows: 1
@@ -1489,14 +1489,24 @@ the status gates beside the reply registers.
      - ``buf4`` and ``buf2`` of ``r1c13``
      - A on ``fire_low``; X on ``fire_low_pins`` (6 loads) and on
        ``fire_low_status`` (1 load)
-   * - ``pulse_fire[0]``, ``pulse_fire[2]``
-     - ``mux2`` and ``inv`` of ``r0c10`` and of ``r0c11``
+   * - ``pulse_fire[0]``
+     - ``inv``, ``mux2`` and ``buf4`` of ``r0c10``
+     - the output buffer ``output6597`` on the inverter and on A0, the
+       inverter on A1, ``fire_low_pins`` on S, X into the ``buf4``, which
+       drives the port net
+   * - ``pulse_fire[1]``
+     - ``nor2``, ``aoi21`` and ``buf2`` of ``r0c10``
+     - the output buffer ``output6598`` on NOR2 A and AOI21 A1,
+       ``fire_low_pins`` on NOR2 B and AOI21 A2, the NOR2 on B1, Y into the
+       ``buf2``, which drives the port net
+   * - ``pulse_fire[2]``
+     - ``inv`` and ``mux2`` of ``r0c11``
      - the fire flop's net on the inverter and on A0, the inverter on A1,
-       ``fire_low_pins`` on S, X to the output buffer
-   * - ``pulse_fire[1]``, ``pulse_fire[3]``
-     - ``nor2`` and ``aoi21`` of ``r0c10`` and of ``r0c9``
+       ``fire_low_pins`` on S, X to the output buffer ``output6599``
+   * - ``pulse_fire[3]``
+     - ``nor2`` and ``aoi21`` of ``r0c11``
      - the fire flop's net on NOR2 A and AOI21 A1, ``fire_low_pins`` on NOR2
-       B and AOI21 A2, the NOR2 on B1, Y to the output buffer
+       B and AOI21 A2, the NOR2 on B1, Y to the output buffer ``output6600``
    * - status word 0 bit 3
      - ``nand2`` of ``r1c17`` and of ``r1c18``
      - the first takes ``net5312`` (the status reply taken, 7 loads before) and
@@ -1504,17 +1514,21 @@ the status gates beside the reply registers.
        and the first, and drives ``_04107_`` in place of the inverter
        ``_22497_``, which is left in place with its input tied low
 
-Each fire flop keeps its own net, which loses the output buffer and gains the
-two gate inputs, so the sequencer's busy flag still reads the active-high
-strobe. The fire flops stand about 300 um from the output buffers, and the
-exclusive ORs stand at that far end, so each flop still drives the long wire
-and each gate only the short way to its buffer. The NOR2 and AOI21 form an
-exclusive OR: ``!((q & f) | !(q | f))``. On the reply register's load,
-``_04107_`` becomes ``!_04106_ | (net5312 & FIRE_LOW)``, and ``_04106_`` is
-low whenever ``net5312`` is high, so the bit loads FIRE_LOW with a status
-reply and keeps every other load as it was. The buffer on payload bit 3 keeps
-the long way to the register off the payload flop, whose paths into the
-decoder would otherwise lose about 0.9 ns (run 146).
+The fire flops stand about 300 um from the output buffers. For bits 0 and 1
+the exclusive OR and a spare buffer follow the output buffer, so the fire
+flop's net and its long wire stay exactly as they were, and a buffer still
+drives the port. Island ``r0c10`` holds the only two spare buffers beside the
+output buffers, so bits 2 and 3 place their exclusive ORs in ``r0c11``, on
+the way from the flops to the buffers, ahead of the output buffer. Their fire
+flops' nets are routed again. The NOR2 and AOI21 form an exclusive OR:
+``!((q & f) | !(q | f))``. On the reply register's load, ``_04107_`` becomes
+``!_04106_ | (net5312 & FIRE_LOW)``, and ``_04106_`` is low whenever
+``net5312`` is high, so the bit loads FIRE_LOW with a status reply and keeps
+every other load as it was. The buffer on payload bit 3 keeps the long way
+to the register off the payload flop, whose paths into the decoder would
+otherwise lose about 0.9 ns (run 147). In every case the fire flop's own net
+keeps driving the sequencer's busy logic, so the sequencer still reads the
+active-high strobe.
 
 The register uses its scan multiplexer as the load enable, so it needs no
 gate of its own, and it takes the same clock gate, enable and clear as
@@ -1527,13 +1541,16 @@ length and order, which the tester's patterns and the hand-off carry, and its
 scan multiplexer already serves as the load enable. One flop of the top's
 chains goes untested by scan.
 
-The change touches 33 nets: 13 new ones, the 4 fire flops' nets, the clock
-and reset leaves, the write enable, payload bit 3, ``net5312``, ``_04106_`` and
-``_04107_``, and 9 tie nets that lose spare inputs (one also takes the freed
-inverter's input). Every changed net keeps the kit's fanout limit of eight.
+The change touches 36 nets: 15 new ones, the fire flops' nets of bits 2 and
+3, the port nets of bits 0 and 1, the clock and reset leaves, the write
+enable, payload bit 3, ``net5312``, ``_04106_`` and ``_04107_``, and 10 tie
+nets that lose spare inputs (one also takes the freed inverter's input). Every changed net keeps the kit's fanout limit of eight.
 Only the touched nets lose their wires and are routed again, on Metal2 to
-TopMetal1 with pin access on Metal1. Every other net's wiring is held as
-fixed shapes while the router runs, so that no neighbour is moved.
+Metal4 with pin access on Metal1, below the core clock trunk on Metal5 and
+TopMetal1, so that no new wire runs beside the trunk. Every other net's
+wiring is held as fixed shapes while the router runs, so that no neighbour
+is moved. A spare whose pin the held wiring shuts in cannot be reached, and
+the change file then names the next spare of that island.
 TopMetal2, TopVia2 and the power grid are not touched. An antenna violation
 of a new route would be cured by jumpers alone, because diodes would be base
 layers.

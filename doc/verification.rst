@@ -278,7 +278,15 @@ sequencer drives no input that brings any of these to its ports.
 
 Release 1.3 changes no RTL and no testbench, so both draws are those of
 release 1.2, and the partition's whole run of run 141 gives the same
-survivors. Sign-off replaces a survivor that a proof shows to change no
+survivors. Release 1.4's patch adds a few lines to the decoder and the top
+and none to the partition, and the draw comes from each
+expression's own text, so the changed top's draw is release 1.3's
+(runs 146 and 153). No mutant of it lies in the FIRE_LOW register, the
+status bit or the inversion at the pins, which only the bench's FIRE_LOW
+phases and their cross-check against release 1.3's RTL test (run 145). It
+catches 23 of 30. The seventh survivor is 11, below, which the command set
+aside on release 1.3's top (runs 140 and 152) and here kept when its
+set-aside analysis reached its CPU limit. Sign-off replaces a survivor that a proof shows to change no
 output, or whose analysis shows that it changes only reads that no output
 uses or a memory's idle pins. On the top both analyses end without an answer
 on all six survivors. Their command lines carry CPU limits of 20 s for the
@@ -324,6 +332,10 @@ mutant-proofs`` stands in for the analyses below.
      - ``xta_average``: port A enable of bank 1 stuck at 1
      - read check ``average_bank1_enable`` with ``take_average``, ``take_transform`` and ``take_readout``
      - no reader takes a word that only an extra read has loaded, under the input rules; the access check was proved once and has no answer within 15 minutes on its own (below)
+   * - top 11
+     - ``xta_channel_ctrl`` of partition 3: ``owner_transform`` never reset
+     - none of our own
+     - open. The draw's runs start from zeros, where a register that is never reset holds what its reset would give, so no run of the bench can catch it. Sign-off's set-aside analysis took it as an unused read in runs 140 and 152
    * - top 108 (control)
      - ``xta_transform``: bit 15 of bank 3's write data taken from slot 0 whenever slot 0 writes
      - proof ``transform_write_select``

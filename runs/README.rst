@@ -497,6 +497,15 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - 0 router violations
      - cells as in the start, none added, removed or moved
+   * - `144 <144-fire-low-first-route.rst>`_
+     - top
+     - FIRE_LOW from spares on release 1.3's top, first route: 30 nets routed again, the router moved four neighbours and the second antenna pass cured one of them; frozen layers misread
+     - 0.547 (flow)
+     - 0
+     - 0.142 (flow)
+     - \-
+     - 0 router violations
+     - cells as in release 1.3, none added, removed, moved or resized
    * - `145 <145-fire-low-bench.rst>`_
      - top
      - FIRE_LOW testbench patch: 12 of 12 runs pass on the patched RTL; the four changed runs fail on release 1.3's RTL and release 1.3's bench passes on the patched RTL
@@ -509,6 +518,51 @@ estimated wires. A dash means the stage that gives the figure was not reached.
    * - `146 <146-fire-low-function.rst>`_
      - top
      - coverage and mutants of the FIRE_LOW design: lines 99.66%, branches 97.96%, mutants 23 of 30 and 19 of 20, none drawn in the new logic
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `147 <147-fire-low-held-route.rst>`_
+     - top
+     - the same change with untouched wiring held: no neighbour moved, payload bit 3 paths 0.9 ns slower
+     - +0.133 (sign-off)
+     - 0
+     - +0.114 (sign-off)
+     - \-
+     - 0 router violations
+     - as in release 1.3
+   * - `148 <148-fire-low-by-the-buffers.rst>`_
+     - top
+     - buffers on payload bit 3 and FIRE_LOW, exclusive ORs by the output buffers: 714 unchanged endpoints moved by coupling to the core trunk
+     - +0.553 (sign-off)
+     - 0
+     - +0.115 (sign-off)
+     - \-
+     - 0 router violations
+     - as in release 1.3
+   * - `149 <149-fire-low-below-the-trunk.rst>`_
+     - top
+     - changed nets on Metal2 to Metal4: 76 unchanged endpoints moved, by the old route of a fire flop's net
+     - +0.555 (sign-off)
+     - 0
+     - +0.114 (sign-off)
+     - \-
+     - 0 router violations
+     - as in release 1.3
+   * - `150 <150-fire-low-after-the-buffers.rst>`_
+     - top
+     - exclusive ORs after the output buffers: 12 unchanged endpoints moved, ports without a buffer
+     - +0.555 (sign-off)
+     - 0
+     - +0.114 (sign-off)
+     - \-
+     - 0 router violations
+     - as in release 1.3
+   * - `152 <152-top-mutants-command-1.6d.rst>`_
+     - top
+     - release 1.3's top mutants with the command's version 1.6d: 24 of 30 again, the same survivors
      - \-
      - \-
      - \-
