@@ -33,6 +33,12 @@ SRAMs are listed apart.
      - 57,469 to 97,477
      - all four channels transform at once
 
+Release 1.4's changed top gives the same figures to the microwatt in all
+three windows (``make checks-fire-low``, run 151): idle 5.400 mW, single
+pair 18.826 mW and full load 88.815 mW. The workload leaves FIRE_LOW at 0,
+so the new register and gates do not switch in it, and the sixteen spares
+they use add no cell.
+
 Power by window
 ---------------
 

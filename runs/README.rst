@@ -560,6 +560,15 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - 0 router violations
      - as in release 1.3
+   * - `151 <151-fire-low-final-change.rst>`_
+     - top
+     - release 1.4's change: 16 spares, 36 nets routed on Metal2 to Metal4, no other net moved, base layers the same, equal to the patched RTL; 12 unchanged endpoints moved by coupling
+     - +0.555 (sign-off)
+     - 0
+     - +0.114 (sign-off)
+     - \-
+     - 0 router violations
+     - as in release 1.3, none added, removed, moved or resized
    * - `152 <152-top-mutants-command-1.6d.rst>`_
      - top
      - release 1.3's top mutants with the command's version 1.6d: 24 of 30 again, the same survivors
@@ -569,3 +578,12 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - \-
      - \-
+   * - `153 <153-fire-low-signoff.rst>`_
+     - top
+     - whole sign-off of the changed top: 30 checks pass, mutants 23 of 30 open as a fault of the command, record row added; HANDOFF PASS with 40 checks; abstract pins identical to release 1.3's
+     - +0.555 (sign-off)
+     - 0
+     - +0.114 (sign-off)
+     - \-
+     - 0, DRC and LVS PASS
+     - 501,760 um2 of cells, as in release 1.3
