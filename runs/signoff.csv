@@ -62,4 +62,5 @@ xta_top_fire_low,period_ns,7.8125
 xta_top_fire_low,power_mw,177.62
 xta_top_fire_low,setup_slack_ns,0.555084
 xta_top_fire_low,synth_cells,22565
+xta_top_fire_low,timed_endpoints,19968
 xta_top_fire_low,wire_length_um,2.08472e+06
