@@ -1534,18 +1534,19 @@ The register uses its scan multiplexer as the load enable, so it needs no
 gate of its own, and it takes the same clock gate, enable and clear as
 ``reg_role``, so it gets their next-state function and leaves reset on the
 same edge. The decoder's gate is an RTL gate whose test enable holds it open
-in reset (Clock structure), so FIRE_LOW is cleared by the first edge of a
-reset from a random start, as the other CONTROL fields are. The register
-stays off the scan chains. Putting it on one would change that chain's
-length and order, which the tester's patterns and the hand-off carry, and its
-scan multiplexer already serves as the load enable. One flop of the top's
-chains goes untested by scan.
+in reset (Clock structure), so FIRE_LOW reads its clear in a reset from a
+random start, as the other CONTROL fields do. The register stays off the
+scan chains. Putting it on one would change that chain's length and order,
+which the tester's patterns and the hand-off carry, and its scan
+multiplexer already serves as the load enable. The register itself is
+therefore not tested by scan.
 
 The change touches 36 nets: 15 new ones, the fire flops' nets of bits 2 and
 3, the port nets of bits 0 and 1, the clock and reset leaves, the write
 enable, payload bit 3, ``net5312``, ``_04106_`` and ``_04107_``, and 10 tie
-nets that lose spare inputs (one also takes the freed inverter's input). Every changed net keeps the kit's fanout limit of eight.
-Only the touched nets lose their wires and are routed again, on Metal2 to
+nets that lose spare inputs (one also takes the freed inverter's input).
+Every changed net keeps the kit's fanout limit of eight. Only the touched
+nets lose their wires and are routed again, on Metal2 to
 Metal4 with pin access on Metal1, below the core clock trunk on Metal5 and
 TopMetal1, so that no new wire runs beside the trunk. Every other net's
 wiring is held as fixed shapes while the router runs, so that no neighbour

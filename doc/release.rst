@@ -1,6 +1,62 @@
 Sandomierz-XTA releases
 =======================
 
+Release 1.4
+-----------
+
+Release 1.4 (the commit "Release 1.4") adds CONTROL bit 3, FIRE_LOW, which
+inverts ``pulse_fire`` for an active-low pulse driver, as a metal-only
+change of release 1.3 (commit ``98c50ad``). In release 1.4:
+
+* the specification defines FIRE_LOW, its reset value of 0, its readback in
+  status word 0 bit 3 and what ``pulse_fire`` shows around resets, writes
+  and in ``shift`` mode, with the board's gating of an active-low driver
+  (design review F1 to F12);
+* the RTL, model and testbench are release 1.3's with the patches in
+  ``eco/fire_low/``, applied by make to a copy under ``build/``; the bench's
+  FIRE_LOW phases fail on release 1.3's RTL and release 1.3's bench passes
+  on the patched RTL (run 145);
+* the change file ``eco/fire_low/top.eco`` makes the register, the four
+  exclusive ORs and the status bit from 16 spares of the top, and the stage
+  routes its 36 nets on Metal2 to Metal4 with every other net's wiring held
+  (runs 144 and 147 to 151);
+* the masks to remake are Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4,
+  Metal5, TopVia1 and TopMetal1. Every base layer, Metal1, TopVia2, TopMetal2,
+  every cell and its place, the pins and the partition are release 1.3's;
+* the timing views differ from release 1.3's in the arcs from ``core_clk`` to
+  ``pulse_fire[3:0]``, and the abstract's pins are identical.
+
+The changed top is not signed off. Its draw of mutants catches 23 of 30
+against 26, release 1.3's six survivors and one that the command set aside
+on release 1.3's top, and the pending list gives it as a fault of the
+command, as for release 1.3. Release 1.0 is the last release signed off at
+both levels.
+
+The layouts, views and figures come from the release run (run 154): ``make
+-k signoff SIGNOFF_FLAGS=--release``, ``make handoff`` and ``make
+check-fire-low-lef`` from a clean checkout of commit ``2630e8c``. The release
+commit differs from that checkout only in run records, documents and the
+reason text of the changed top's pending row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict with the release bars
+     - Main figures
+   * - ``xta_channel``
+     - PASS in the release run (run 154, 30 checks), release 1.3's partition
+     - setup +0.436 ns, hold +0.088 ns, 22,548 cells, 899.52 x 1,542.24 um
+   * - ``xta_top`` (changed, ``xta_top_fire_low.toml``)
+     - FAIL in the release run (run 154): mutants only (31 checks passed), in the pending list as a fault of the command
+     - setup +0.555 ns, hold +0.114 ns, shift +3.786 ns; 0 cells added, removed, moved or resized; 36 nets routed again; every base layer unchanged
+
+The release run's first top run also failed the record check, because the
+row of ``runs/signoff.csv`` lacked the count of timed endpoints. The row was
+completed (commit ``a5d8fa8``, which changes no input of the build), and the
+top's sign-off was run again with the release bars on the release run's
+build.
+
 Release 1.3
 -----------
 

@@ -286,7 +286,8 @@ status bit or the inversion at the pins, which only the bench's FIRE_LOW
 phases and their cross-check against release 1.3's RTL test (run 145). It
 catches 23 of 30. The seventh survivor is 11, below, which the command set
 aside on release 1.3's top (runs 140 and 152) and here kept when its
-set-aside analysis reached its CPU limit. Sign-off replaces a survivor that a proof shows to change no
+set-aside analysis reached its CPU limit. The partition's proof
+``owner_transform_reset`` covers the same change. Sign-off replaces a survivor that a proof shows to change no
 output, or whose analysis shows that it changes only reads that no output
 uses or a memory's idle pins. On the top both analyses end without an answer
 on all six survivors. Their command lines carry CPU limits of 20 s for the
@@ -334,8 +335,8 @@ mutant-proofs`` stands in for the analyses below.
      - no reader takes a word that only an extra read has loaded, under the input rules; the access check was proved once and has no answer within 15 minutes on its own (below)
    * - top 11
      - ``xta_channel_ctrl`` of partition 3: ``owner_transform`` never reset
-     - none of our own
-     - open. The draw's runs start from zeros, where a register that is never reset holds what its reset would give, so no run of the bench can catch it. Sign-off's set-aside analysis took it as an unused read in runs 140 and 152
+     - proof ``owner_transform_reset``, written for the partition's draw
+     - unobservable at the partition's ports (run 154). The draw's runs start from zeros, where a register that is never reset holds what its reset would give, so no run of the bench can catch it, and sign-off's set-aside analysis took it as an unused read in runs 140 and 152
    * - top 108 (control)
      - ``xta_transform``: bit 15 of bank 3's write data taken from slot 0 whenever slot 0 writes
      - proof ``transform_write_select``

@@ -587,3 +587,12 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - 0, DRC and LVS PASS
      - 501,760 um2 of cells, as in release 1.3
+   * - `154 <154-release-1.4.rst>`_
+     - both
+     - release run of release 1.4 from a clean clone: partition SIGNOFF PASS (30 checks), changed top FAIL on mutants only (31 passed, after the record row was completed), every project check but the listed slack miss, HANDOFF PASS with 40 checks, abstract pins identical to release 1.3's
+     - +0.436 (partition); +0.555 (top), sign-off
+     - 0
+     - +0.088 (partition); +0.114 (top), sign-off
+     - \-
+     - 0, DRC and LVS PASS at both levels
+     - partition as release 1.3; top cells as release 1.3, 16 spares used
