@@ -4,7 +4,7 @@ Sandomierz-XTA releases
 Release 1.4
 -----------
 
-Release 1.4 (the commit "Release 1.4") adds CONTROL bit 3, FIRE_LOW, which
+Release 1.4 (commit ``b7e4b01``) adds CONTROL bit 3, FIRE_LOW, which
 inverts ``pulse_fire`` for an active-low pulse driver, as a metal-only
 change of release 1.3 (commit ``98c50ad``). In release 1.4:
 
