@@ -27,7 +27,7 @@ beside it. The stage now routes the FIRE_LOW nets on Metal2 to Metal4.
 
 Two spares could not be used with the wiring held: the router found no
 access to the output of ``spare_r0c9_mux2_0`` and then of
-``spare_r0c11_inv_0`` (DRT-0073, the pin shut in by fixed metal), so the
+``spare_r0c11_inv_0`` (no access point, the pin shut in by fixed metal), so the
 change file names the next spare of the island.
 
 Not run on this layout: decks, function groups and the project's checks.

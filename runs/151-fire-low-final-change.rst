@@ -33,11 +33,13 @@ register's scan enable and scan data swapped failed it:
 
 .. code-block:: text
 
-   make THREADS=4 equivalence-fire-low
-   Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ... scan_en=0, scan_mode=0
+   make THREADS=4 equivalence-fire-low         exit 0, equivalent, registers free, scan_en and scan_mode at 0
    make THREADS=4 check-fire-low-cases
    check-fire-low-cases: swapped scan pins fail the equivalence as expected (exit 2)
-   Verdict: INCONCLUSIVE
+
+The faulty case ends with no answer (exit 2), because no relation between
+the two designs' registers is found, which fails the job as a difference
+would.
 
 Sign-off's timing of the changed top (``--only timing,layout``) passed
 every item. Against release 1.3's release run (run 142), 12 endpoints at the

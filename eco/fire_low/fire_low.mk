@@ -100,7 +100,6 @@ check-fire-low-cases: synth-top-fire-low
 	  EQUIVALENCE_DIR=$(FIRE_LOW_CASE)/equivalence tools/top_equivalence.sh > $(FIRE_LOW_CASE)/equivalence.log 2>&1 || status=$$?; \
 	  if [ $$status -eq 1 ] || [ $$status -eq 2 ]; then \
 	    echo "check-fire-low-cases: swapped scan pins fail the equivalence as expected (exit $$status)"; \
-	    grep -m1 -o 'Verdict: [A-Z ]*' $(FIRE_LOW_CASE)/equivalence/equivalence.log || true; \
 	  else echo "check-fire-low-cases: equivalence of the faulty change ended with $$status; see $(FIRE_LOW_CASE)/equivalence.log"; exit 1; fi
 
 # HAND-OFF
