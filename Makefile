@@ -146,32 +146,25 @@ early-channel: place-channel
 include scripts/handoff.mk
 include scripts/integration.mk
 include flow/metal_eco.mk
-include eco/fire_low/fire_low.mk
-include scripts/fire_low_bench.mk
 
 # LANDING CHECKS
-# The bench, coverage and mutants of the partition and of release 1.4's top,
-# the flow at full size through detailed routing, the early sign-off of each
-# placed level, the routed slack and router check against the pending list,
-# the floorplan and scan targets, the routed levels' equivalence with their
-# RTL, and release 1.4's metal-only change with its frozen and equivalence
-# checks and the bench cross-check against release 1.3.
+# The bench, coverage and mutants of both levels, the flow at full size
+# through detailed routing, the early sign-off of each placed level, the
+# routed slack and router check against the pending list, the floorplan and
+# scan targets, and the routed levels' equivalence with their RTL.
 CI := build/ci
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-routed ci-floorplan ci-fire-low signoff signoff-channel signoff-top project-checks
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-routed ci-floorplan signoff signoff-channel signoff-top project-checks
 
-ci: ci-model ci-function ci-flow ci-early ci-routed ci-floorplan equivalence-channel equivalence-top ci-fire-low
+ci: ci-model ci-function ci-flow ci-early ci-routed ci-floorplan equivalence-channel equivalence-top
 
-ci-model: fire-low-model
+ci-model:
 	python3 -m pytest -q model
 
-ci-function: fire-low-source
+ci-function:
 	$(SIGNOFF) run signoff/xta_channel.toml $(SIGNOFF_JOBS) --only $(SIGNOFF_CI_CHECKS) --out $(CI)/function_channel
-	$(SIGNOFF) run signoff/xta_top_fire_low.toml $(SIGNOFF_JOBS) --only $(SIGNOFF_CI_CHECKS) --out $(CI)/function_top
-
-ci-fire-low: ci-flow synth-top-fire-low final-top-fire-low check-fire-low-bench
-	$(SIGNOFF) run signoff/xta_top_fire_low.toml $(SIGNOFF_JOBS) --only frozen,equiv --out $(CI)/frozen_top
+	$(SIGNOFF) run signoff/xta_top.toml $(SIGNOFF_JOBS) --only $(SIGNOFF_CI_CHECKS) --out $(CI)/function_top
 
 ci-flow: layout-channel final-top
 
@@ -188,36 +181,24 @@ ci-floorplan: ci-flow
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the partition first, then the
-# sign-off command on the partition and on release 1.4's changed top, and the
-# project's own scripts on both releases' layouts. signoff-top-release13 runs
-# release 1.3's top configuration.
-# SIGNOFF_FLAGS=--release runs the release bars, --record renews runs/signoff.csv.
+# sign-off command on both levels and the project's own scripts on their
+# layouts. SIGNOFF_FLAGS=--release runs the release bars, --record renews
+# runs/signoff.csv.
 SIGNOFF_WHOLE_JOBS ?= -j 8
 SIGNOFF_FLAGS ?=
-
-.PHONY: signoff-top-release13 project-checks-release13 project-checks-fire-low
 
 signoff: signoff-channel signoff-top project-checks
 
 signoff-channel: layout-channel
 	$(SIGNOFF) run signoff/xta_channel.toml $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/xta_channel
 
-signoff-top: signoff-channel synth-top-fire-low final-top-fire-low
-	$(SIGNOFF) run signoff/xta_top_fire_low.toml $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/xta_top_fire_low
-
-signoff-top-release13: signoff-channel final-top
+signoff-top: signoff-channel final-top
 	$(SIGNOFF) run signoff/xta_top.toml $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/xta_top
 
-project-checks: project-checks-release13 project-checks-fire-low
-
-project-checks-release13: layout-channel final-top
+project-checks: layout-channel final-top
 	$(MAKE) check-floorplan-channel check-floorplan-top check-tm2-top check-scan-channel check-scan-top \
 	    check-fourstate check-fourstate-netlist check-reset-start power-ratios ir-map equivalence-channel equivalence-top flat-timing \
 	    mutant-proofs
-
-project-checks-fire-low: layout-channel final-top-fire-low
-	$(MAKE) -k fire-low-model check-fire-low-bench eco-checks-fire-low equivalence-fire-low check-fire-low-cases checks-fire-low \
-	    check-fire-low-slack
 
 # SPARE ISLANDS
 # The island tables of the integration notes are written from both final

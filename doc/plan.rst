@@ -1451,6 +1451,11 @@ netlists and parasitics.
 Release 1.4 change
 ------------------
 
+From release 1.5 on, FIRE_LOW stands in the RTL and is made from ordinary
+cells by synthesis. Its register is an ordinary scan flop of the top on a
+scan chain, and the top is laid out again with release 1.3's partition. This
+section describes release 1.4's metal-only change on release 1.3's layout.
+
 Release 1.4 adds FIRE_LOW (Fire strobe level) to release 1.3 as a change of
 the top's metal and via layers alone. The base layers of release 1.3 (active,
 poly, contacts, implants and the place of every cell) are kept, and so is the

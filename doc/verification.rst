@@ -131,9 +131,10 @@ each of which must break a rule.
 Release 1.4 testbench
 ---------------------
 
-FIRE_LOW is tested by a patch to the bench (``eco/fire_low/tb.patch``),
-which ``make fire-low-source`` applies with the RTL and model patches to the
-copy under ``build/fire_low/src``. It was written from the specification
+FIRE_LOW is tested by release 1.4's additions to the bench, made as a patch
+to release 1.3's bench and folded into ``tb/`` with the RTL and model
+patches for release 1.5. The bench of ``tb/`` is release 1.4's and is held
+unchanged in release 1.5. The additions were written from the specification
 (section Fire strobe level) and the interface document, with the patched
 RTL run only as a black box. The run list stays the twelve runs of release
 1.3. Four of them end with a FIRE_LOW phase after their release 1.3 test, and
@@ -166,11 +167,10 @@ remote role ``pulse_phase`` must stay low.
    * - ``reset_fab``
      - minimum-length fabric resets at FIRE_LOW 1 at idle and in a capture window, ``pulse_fire`` kept high; STATUS and REG_WRITE as the first access, FIRE_LOW read back as 1 and then cleared by that first write; the measurement goes on with its shots at FIRE_LOW 1 and its RESULT packet whole
 
-``make check-fire-low-bench`` runs the patched bench on release 1.3's RTL
-and release 1.3's bench on the patched RTL, each from a design file of its
-own under ``build/fire_low_bench``. The four runs above must fail on the
-release RTL, in a FIRE_LOW check, and every other run of both pairings must
-pass (run 145). Sign-off's coverage and mutants on the patched design are in
+Release 1.4's cross-check (``make check-fire-low-bench`` at release 1.4's
+commit) ran the patched bench on release 1.3's RTL and release 1.3's bench on
+the patched RTL. The four runs above failed on release 1.3's RTL, in a
+FIRE_LOW check, and every other run of both pairings passed (run 145). Sign-off's coverage and mutants on the patched design are in
 run 146. No mutant of that draw falls in the FIRE_LOW register, the status
 bit or the inversion at the pins.
 

@@ -326,6 +326,20 @@ def test_db_code_limits():
 
 # PACKETS
 
+def test_fire_low_decode_and_levels():
+    words = model.register_write(model.CONTROL, 0x1F8) + [model.header(model.START, 0, 0, 0)]
+    settings = model.decode_commands(words)
+    assert (settings["fire_low"], settings["pair"], settings["role"], settings["mask"]) == (1, 0, 0, 0xF)
+    assert model.decode_commands(model.register_write(model.CONTROL, 0xF7))["fire_low"] == 0
+    assert [model.pulse_fire(strobe, 0) for strobe in (0, 1, 8)] == [0, 1, 8]
+    assert [model.pulse_fire(strobe, 1) for strobe in (0, 1, 8)] == [0xF, 0xE, 0x7]
+
+
+def test_status_word0_fire_low_bit():
+    assert model.status_word0(0, 0, 0, 0, 0, 0, 0, 0, 1) == 0x8
+    assert model.status_word0(1, 0xA, 1, 1, 1, 0, 1, 0x1234, 0) == 0x123417A1
+
+
 def test_result_packet_layout():
     codes = list(range(-500, 525))
     packet = model.result_packet(2, 1, codes)

@@ -345,6 +345,7 @@ def decode_commands(words):
     settings.update(
         pair=control & 3,
         role=(control >> 2) & 1,
+        fire_low=(control >> 3) & 1,
         mask=(control >> 4) & 0xF,
         shots_code=min((control >> 8) & 0xF, 8),
         delay=registers.get(DELAY, 0) & 0xFFFF,
@@ -353,6 +354,19 @@ def decode_commands(words):
         limit=(threshold >> 16) & 0xFFFF,
         offsets=[registers.get(OFFSET0 + i, 0) & 0xFFF for i in range(PAIRS)])
     return settings
+
+
+# FIRE STROBE
+
+def pulse_fire(strobe, fire_low):
+    """Port value of pulse_fire for the sequencer's one-hot, active-high strobe."""
+    return strobe ^ (0xF if fire_low else 0)
+
+
+def status_word0(state, mask, role, twiddle_valid, reference_valid, last_incomplete, last_abort,
+                 triggers, fire_low):
+    return (state | fire_low << 3 | mask << 4 | role << 8 | twiddle_valid << 9
+            | reference_valid << 10 | last_incomplete << 11 | last_abort << 12 | triggers << 16)
 
 
 # MAIN ROLE

@@ -14,6 +14,7 @@ module xta_cmd_decode (
   // Registers
   output logic [1:0]  reg_pair,
   output logic        reg_role,
+  output logic        reg_fire_low,
   output logic [3:0]  reg_mask,
   output logic [3:0]  reg_shots,
   output logic [15:0] reg_delay,
@@ -308,6 +309,7 @@ module xta_cmd_decode (
     if (!rst_n) begin
       reg_pair       <= '0;
       reg_role       <= 1'b0;
+      reg_fire_low   <= 1'b0;
       reg_mask       <= '0;
       reg_shots      <= '0;
       reg_delay      <= '0;
@@ -317,10 +319,11 @@ module xta_cmd_decode (
     end else if (payload_in && payload == PAYLOAD_REGISTER) begin
       case (reg_address)
         8'h00: begin
-          reg_pair  <= word[1:0];
-          reg_role  <= word[2];
-          reg_mask  <= word[7:4];
-          reg_shots <= (word[11:8] > 4'd8) ? 4'd8 : word[11:8];
+          reg_pair     <= word[1:0];
+          reg_role     <= word[2];
+          reg_fire_low <= word[3];
+          reg_mask     <= word[7:4];
+          reg_shots    <= (word[11:8] > 4'd8) ? 4'd8 : word[11:8];
         end
         8'h01: begin
           reg_delay <= word[15:0];
@@ -458,7 +461,7 @@ module xta_cmd_decode (
 
   // STATUS WORDS
   assign status_word0 = {seq_trig_count, 3'b000, seq_last_abort, seq_last_incomplete,
-                         reference_valid, twiddle_valid, reg_role, reg_mask, 1'b0, seq_state};
+                         reference_valid, twiddle_valid, reg_role, reg_mask, reg_fire_low, seq_state};
   assign status_word1 = {error_total, seq_xform_cycles};
 
 endmodule

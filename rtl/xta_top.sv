@@ -137,6 +137,7 @@ module xta_top (
   // COMMAND DECODE
   logic [1:0]  reg_pair;
   logic        reg_role;
+  logic        reg_fire_low;
   logic [3:0]  reg_mask;
   logic [3:0]  reg_shots;
   logic [15:0] reg_delay;
@@ -180,6 +181,7 @@ module xta_top (
     .fab_in_reset_core   (fab_in_reset_core),
     .reg_pair            (reg_pair),
     .reg_role            (reg_role),
+    .reg_fire_low        (reg_fire_low),
     .reg_mask            (reg_mask),
     .reg_shots           (reg_shots),
     .reg_delay           (reg_delay),
@@ -306,6 +308,7 @@ module xta_top (
   logic        fill_done;
   logic        fill_buf;
   logic [1:0]  fill_channel;
+  logic [3:0]  fire_strobe;
 
   xta_clock_gate u_sequencer_gate (
     .clk     (core_clk),
@@ -334,7 +337,7 @@ module xta_top (
     .trig_cross          (trig_cross),
     .trig_half           (trig_half),
     .pair_enable         (pair_enable),
-    .pulse_fire          (pulse_fire),
+    .pulse_fire          (fire_strobe),
     .pulse_phase         (pulse_phase),
     .win_valid           (win_valid),
     .win_lane            (win_lane),
@@ -361,6 +364,11 @@ module xta_top (
     .seq_last_abort      (seq_last_abort),
     .busy                (sequencer_busy)
   );
+
+  // FIRE STROBE LEVEL
+  // FIRE_LOW inverts the strobe after the sequencer's fire register, so the
+  // sequencer and its busy flag keep the active-high value.
+  assign pulse_fire = fire_strobe ^ {4{reg_fire_low}};
 
   // CHANNEL PARTITIONS
   // Every partition port has a register here, so the long routes to the

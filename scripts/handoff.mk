@@ -2,11 +2,11 @@
 # Each level gets a folder of its own under build/handoff. HANDOFF_LAYOUTS=
 # takes the layouts as they stand in build/ and rebuilds none of them.
 # HANDOFF_TOP_BUILD holds the top's final database under its usual names:
-# release 1.4's changed top by default, build/xta_top for release 1.3.
+# build/xta_top by default.
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
-HANDOFF_TOP_BUILD ?= build/fire_low/final
-HANDOFF_LAYOUTS ?= gds-channel views-channel final-top-fire-low
+HANDOFF_TOP_BUILD ?= $(TOP_BUILD)
+HANDOFF_LAYOUTS ?= gds-channel views-channel final-top
 HANDOFF_LEVELS := xta_channel xta_top
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_ROLE_slow_1p08V_125C := slow

@@ -30,6 +30,7 @@ package xta_tb_pkg;
   localparam logic [7:0] INTERVAL  = 8'h02;
   localparam logic [7:0] THRESHOLD = 8'h03;
   localparam logic [7:0] OFFSET0   = 8'h10;
+  localparam logic [31:0] FIRE_LOW = 32'h0000_0008;   // CONTROL bit 3
 
   // SIZES
   localparam logic [31:0] FILL_WORD = 32'h8000_8000;
