@@ -37,9 +37,22 @@ set_dont_touch [get_cells {core_trunk_* fab_clk_stem*}]
 # arrive 0.13 ns earlier and the fabric registers 0.07 ns earlier at this stage (run 130).
 set clock_cells {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
   sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# TREE ESTIMATES
+# With the platform's wire values the fabric tree's upper nets carried 2.7 times the resistance and
+# five sixths of the capacitance that extraction found on them once routed. The tree builder therefore
+# overrated the far branches and slowed the near ones with small cells, whose delay follows the load,
+# and after routing the near branches came out up to 0.07 ns late (run 160). While the tree is built,
+# the hook has the estimates follow the extraction rules, which came within 6% of the routed nets.
+if {[info exists ::env(CTS_ESTIMATES_TCL)] && $::env(CTS_ESTIMATES_TCL) ne ""} {
+  source $::env(CTS_ESTIMATES_TCL)
+}
 clock_tree_synthesis -sink_clustering_size 8 -useful_skew 0.5 -max_skew 0.5 -root_buf sg13g2_inv_4 -buf_list $clock_cells
 remove_root_pair core_clk core_trunk_root
 remove_root_pair fab_clk fab_clk_stem_root
+
+# Repair keeps the platform's wire values, for which its margins were set.
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 # CLOCK ROOTS AT THE PINS
 # Left to itself the tree builder took an sg13g2_inv_8 (21 fF) for each root and set that of fab_clk

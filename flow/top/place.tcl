@@ -14,6 +14,55 @@ set reset_nets [reset_nets 64]
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+# FABRIC RESET SYNCHRONIZER
+# The fabric's synchronizer drives only its bypass multiplexer, and the multiplexer only the fabric's
+# clears, so placement left all three at the fab_rst_n pin, about 550 um from the nearest register of
+# the ungated fabric tree. The tree builder reached the two flops by a branch that ran back west along
+# the strip through the command FIFO's memory, and they became the latest registers of fab_clk (run
+# 160). They move to the middle of the clears that they release, among the registers of their tree.
+set block [ord::get_db_block]
+set synchronizer [get_cells u_fab_reset_sync.*]
+if {[llength $synchronizer] != 2} {
+  error "fabric reset synchronizer: found [llength $synchronizer] cells, not its two flops"
+}
+set synchronizer_names [lmap cell $synchronizer {get_full_name $cell}]
+set outputs [get_nets -of_objects [get_pins -of_objects $synchronizer -filter "direction == output"]]
+set bypass {}
+foreach cell [get_cells -of_objects [get_pins -of_objects $outputs -filter "direction == input"]] {
+  if {[get_full_name $cell] ni $synchronizer_names} {
+    lappend bypass $cell
+  }
+}
+if {[llength $bypass] != 1} {
+  error "fabric reset synchronizer: its flops drive [llength $bypass] other cells, not one multiplexer"
+}
+set clears {}
+foreach pin [get_fanout -from [get_pins -of_objects $bypass -filter "direction == output"] -endpoints_only -flat] {
+  if {[get_property $pin lib_pin_name] eq "RESET_B"} {
+    lappend clears [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  }
+}
+if {[llength $clears] < 64} {
+  error "fabric reset synchronizer: its multiplexer reaches [llength $clears] clears"
+}
+set xs {}
+set ys {}
+foreach inst $clears {
+  lassign [$inst getLocation] x y
+  lappend xs $x
+  lappend ys $y
+}
+set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+foreach cell [concat $synchronizer $bypass] {
+  set inst [$block findInst [get_full_name $cell]]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+set dbu [$block getDbUnitsPerMicron]
+puts [format "fabric reset synchronizer: flops and multiplexer moved to (%.1f, %.1f) um, the middle of %d clears" \
+  [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $clears]]
+
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # SPARE CELLS

@@ -42,6 +42,10 @@ TOP_PLACE_SETTINGS := SLEW_MARGIN=20 CAP_MARGIN=20 PLACE_DENSITY=0.70 MIN_ROUTIN
 # because the slow corner's extraction read the deconvolution's multiplier paths over 0.2 ns slower
 # than the flow's (run 118).
 TOP_CTS_SETTINGS := SETUP_MARGIN=0.5 HOLD_MARGIN=0.15 TOP_SRAM=$(TOP_SRAM)
+
+# The tree is balanced on estimates that follow the extraction rules of the routed layout.
+TOP_CTS_ESTIMATES := tools/top_cts_estimates.tcl
+
 # Sign-off times the slow corner with 12% more capacitance than the flow's nominal extraction, which
 # took up to 0.26 ns from the top's command decode paths, so the repair on routes aims that much higher.
 TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=0.75
@@ -71,7 +75,7 @@ $(TOP_BUILD)/place.stamp: top-always | $(TOP_BUILD)/2_floorplan.odb
 	$(call top_stamp,$(TOP_BUILD)/2_floorplan.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(addprefix $(TOP_FLOW)/,load.tcl place.tcl scan_stitch.tcl) flow/scan_ends.tcl flow/unloaded.tcl flow/reset_tree.tcl flow/spares.tcl flow/spare_mix.tcl,$(TOP_PLACE_SETTINGS))
 
 $(TOP_BUILD)/cts.stamp: top-always | $(TOP_BUILD)/3_place.odb
-	$(call top_stamp,$(TOP_BUILD)/3_place.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_trunks.tcl flow/unloaded.tcl flow/clock_roots.tcl,$(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS))
+	$(call top_stamp,$(TOP_BUILD)/3_place.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_trunks.tcl flow/unloaded.tcl flow/clock_roots.tcl $(TOP_CTS_ESTIMATES),$(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS))
 
 $(TOP_BUILD)/grt.stamp: top-always | $(TOP_BUILD)/4_cts.odb
 	$(call top_stamp,$(TOP_BUILD)/4_cts.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/global_route.tcl,$(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS))
@@ -118,7 +122,8 @@ cts-top: $(TOP_BUILD)/4_cts.odb
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
 	@mkdir -p $(TOP_BUILD)/logs
-	$(TOP_ENV) $(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS) $(PNR) $(TOP_FLOW)/cts.tcl > $(TOP_BUILD)/logs/4_cts.log 2>&1
+	$(TOP_ENV) $(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS) CTS_ESTIMATES_TCL=$(TOP_CTS_ESTIMATES) $(PNR) $(TOP_FLOW)/cts.tcl \
+	  > $(TOP_BUILD)/logs/4_cts.log 2>&1
 
 # ROUTING
 route-top: $(TOP_BUILD)/5_2_route.odb
