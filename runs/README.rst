@@ -596,3 +596,12 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - 0, DRC and LVS PASS at both levels
      - partition as release 1.3; top cells as release 1.3, 16 spares used
+   * - `160 <160-fabric-clock-skew.rst>`_
+     - top
+     - from synthesis with the folded RTL, the fabric reset synchronizer placed among its clears and the clock tree built on the extraction rules' estimates; ``fab_clk`` skew 0.051 ns at the slow corner against 0.072 ns with the flow unchanged (0.115 ns in release 1.3)
+     - +0.410 (sign-off)
+     - 0
+     - +0.149 (sign-off)
+     - \-
+     - 0 router violations
+     - 496,525 um2 of cells at the top, 65.2%
