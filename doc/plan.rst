@@ -103,12 +103,11 @@ the averaging pipeline 12 cycles to finish its writes.
 Remote role
 ~~~~~~~~~~~
 
-The block never fires. The top compares every raw sample of the driven pair
-``p`` with the threshold ``T`` (register THRESHOLD) ahead of its input
-register, so the comparison and the samples are registered together. Samples
-are ordered lane 0 to lane 3 within a word, and the sample before lane 0 is
-lane 3 of the previous word. A trigger is the first sample ``s[n]`` of a word
-for which ``s[n] > T`` and ``s[n-1] <= T``.
+The block never fires. The top compares every sample of the driven pair
+``p`` with the threshold ``T`` (register THRESHOLD). Samples are ordered lane
+0 to lane 3 within a word, and the sample before lane 0 is lane 3 of the
+previous word. A trigger is the first sample ``s[n]`` of a word for which
+``s[n] > T`` and ``s[n-1] <= T``.
 
 The crossing lies in the first half of the sample interval when
 ``2 (T - s[n-1]) < s[n] - s[n-1]``. The sample ``s[n]`` then comes more than
@@ -126,6 +125,102 @@ than ``N`` shots after that trigger, the measurement ends with an error packet
 of code INCOMPLETE and sends no results. A trigger that fills the last open
 half is used even when it is the ``L``-th. Triggers are taken from the fourth
 cycle after START.
+
+Trigger pipeline
+~~~~~~~~~~~~~~~~
+
+Each converter input meets the pair's input register through buffers alone,
+so a converter that keeps delivering samples at idle switches nothing beyond
+the register's data pins while the pair's clock is gated. The comparisons
+run in the cycle after the input register, on registered values only. With
+each word the pair's front end also registers the threshold, lane 3 of the
+previous word and that sample's comparison, all on the pair's gated clock.
+The flags that the sequencer reads in a cycle are therefore those that
+release 1.4 registered with the word, computed from the same samples and the
+same threshold value, so every decision falls in the same cycle as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Front end of pair ``i``
+     - Sequencer and partition ports
+   * - 0
+     - input register loads word ``W``, THRESHOLD as ``T_W``, lane 3 of
+       ``W-1`` and ``s > T`` of that lane under ``T_(W-1)``
+     - \-
+   * - 0 to 1
+     - four comparisons ``s[k] > T_W`` and four half decisions
+       ``s[k] + s[k-1] > 2 T_W`` on the registered values
+     - pair select, first crossing lane, its half, and the decision to open
+       a window, count the trigger or end the measurement
+   * - 1
+     - \-
+     - window strobe, lane, phase, first and last flags in the top's
+       partition port registers, sequencer state
+   * - 2
+     - \-
+     - the same in the channel's input registers (window pipeline above)
+
+The comparison of lane 3 with the threshold of its own word is registered as
+the flag that lane 0 of the next word needs, and it is cleared with the
+other trigger flags by the core reset. A flag that says whether the pair's
+registers have loaded since the reset holds every comparison output at 0
+until the first load, as release 1.4's cleared flag registers did.
+
+The threshold copy keeps every flag equal to release 1.4's in every cycle.
+A write of THRESHOLD is refused while a measurement runs, but the first word
+of a measurement pairs its lane 0 with a lane 3 loaded in the previous one,
+under a threshold that may since have been written. The sequencer does not
+read that word's flags, since it listens from the fourth cycle after START,
+but with equal flags in every cycle the front end can be proved equal to
+release 1.4's without that argument. Each pair's front end holds 26
+registers besides its word (threshold copy, previous lane 3, its flag and the
+loaded flag) in place of release 1.4's 9 flag registers.
+
+The sequencer's decision is written so that the late signals come last. The
+outcome of a trigger in either half (open a window, fill the last half, end
+INCOMPLETE) is formed from the sequencer's registers alone, and the first
+crossing lane and its half decision only select between those outcomes.
+
+*Timing budget.* The path runs from a pair's input register through its
+comparisons, the pair select and the decision to the window gates, the
+partition port registers and the sequencer's state, in one period at the
+slow corner. Release 1.4's layout (run 155) gives the figures of the
+existing parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget (ns)
+   * - period less setup uncertainty, 7.8125 - 0.2344
+     - 7.578
+   * - launch at the pair's gated leaf after the capture clock
+     - 0.15
+   * - setup of the capturing register or clock gate
+     - 0.35
+   * - input register clock to output, local load
+     - 0.45
+   * - half decision, 13-bit sum against ``2 T``
+     - 1.60
+   * - wire from the pair's front end to the sequencer
+     - 0.80
+   * - pair select, first crossing lane and its half
+     - 0.70
+   * - selection of the precomputed outcome and fanout to the window gates
+     - 0.80
+   * - left as slack
+     - 2.73
+
+In release 1.4 the flag registers' outputs reached the sequencer at 1.56 ns
+after the clock, and the decision then took 4.05 ns to the sequencer's state,
+for +1.51 ns of slack. Adding the comparisons to that logic unchanged would
+leave about +0.2 ns, below release 1.4's worst path, so the decision is
+rewritten as above. The goal for the
+top's worst path stays release 1.4's +0.555 ns, and the converter inputs must
+keep at least 2.0 ns, which buffers alone leave with margin after the 3.5 ns
+input delay.
 
 Fire strobe level
 ~~~~~~~~~~~~~~~~~
@@ -1246,8 +1341,11 @@ reference load or a bin is in flight, and the result gate while a packet is
 being filled or drained. The top's core registers at the partition ports that carry a
 configuration word, a bin index or a window's lane, phase and shot flags load
 only with their strobe. Each partition has three gates for them, opened by the
-strobe itself. The strobes, ``busy``, ``exponent`` and bin-valid registers at
-the partition ports stay on the ungated tree, and so do the FIFO pointers,
+strobe itself. Each pair's front end clocks its input register, the threshold copy, the
+previous lane 3, its flag and the loaded flag under the pair's own gate,
+which the measurement's mask or driven pair opens. The strobes, ``busy``,
+``exponent`` and bin-valid registers at the partition ports stay on the
+ungated tree, and so do the FIFO pointers,
 their synchronizers and the reset synchronizers.
 
 .. list-table::
