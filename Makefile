@@ -157,7 +157,7 @@ SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-function ci-flow ci-early ci-routed ci-floorplan signoff signoff-channel signoff-top project-checks
 
-ci: ci-model ci-function ci-flow ci-early ci-routed ci-floorplan equivalence-channel equivalence-top
+ci: ci-model ci-function ci-flow ci-early ci-routed ci-floorplan equivalence-channel equivalence-top check-trigger-release14
 
 ci-model:
 	python3 -m pytest -q model
@@ -198,7 +198,7 @@ signoff-top: signoff-channel final-top
 project-checks: layout-channel final-top
 	$(MAKE) check-floorplan-channel check-floorplan-top check-tm2-top check-scan-channel check-scan-top \
 	    check-fourstate check-fourstate-netlist check-reset-start power-ratios ir-map equivalence-channel equivalence-top flat-timing \
-	    mutant-proofs
+	    mutant-proofs check-trigger-release14
 
 # SPARE ISLANDS
 # The island tables of the integration notes are written from both final

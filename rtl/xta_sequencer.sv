@@ -123,9 +123,10 @@ module xta_sequencer (
   assign meas_shots = shots;
 
   // TRIGGER DETECTION
-  // This path runs from the flag registers at the pins to the window
-  // registers at the partition ports in one cycle, so the half counters
-  // keep their decisions in flags.
+  // The flags arrive late from the comparisons behind the pairs' input
+  // registers. What a trigger in either half would do is formed from the
+  // sequencer's own registers, and the first crossing lane and its half
+  // flag only select between the two outcomes.
   logic [3:0] crossing;
   logic [3:0] half;
   logic       trigger;
@@ -170,19 +171,28 @@ module xta_sequencer (
   logic [15:0] trig_left;
   logic        trig_final;      // the next accepted trigger reaches the limit
 
-  logic listening;
-  logic accepted;
-  logic half_open;
-  logic completes;
-  logic incomplete_now;
-  logic remote_window;
+  logic       listening;
+  logic       accepted;
+  logic       completes;
+  logic       incomplete_now;
+  logic       remote_window;
+  logic [1:0] fills_last;       // a trigger in this half ends the averaging
+  logic [1:0] ends_short;       // a trigger in this half ends it INCOMPLETE
+  logic [1:0] opens;            // a trigger in this half opens a window
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      fills_last[h] = ~half_full[h] & half_last[h] & half_full[1-h];
+      ends_short[h] = trig_final & limit_on & ~fills_last[h];
+      opens[h]      = ~half_full[h] & ~ends_short[h];
+    end
+  end
 
   assign listening      = (state == AVERAGE) && role && (guard == '0);
   assign accepted       = listening && trigger;
-  assign half_open      = ~half_full[trigger_half];
-  assign completes      = half_open && half_last[trigger_half] && half_full[~trigger_half];
-  assign incomplete_now = accepted && trig_final && limit_on && !completes;
-  assign remote_window  = accepted && half_open && !incomplete_now;
+  assign completes      = trigger_half ? fills_last[1] : fills_last[0];
+  assign incomplete_now = accepted && (trigger_half ? ends_short[1] : ends_short[0]);
+  assign remote_window  = accepted && (trigger_half ? opens[1] : opens[0]);
 
   // SHOT TIMING
   logic [16:0] shot_timer;
@@ -397,6 +407,17 @@ module xta_sequencer (
   end
 
   // REMOTE ROLE HALVES AND TRIGGER LIMIT
+  // Both halves' next counts are ready before the trigger's half is known.
+  logic [8:0] count_next [2];
+  logic [1:0] last_next;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      count_next[h] = half_count[h] + 9'd1;
+      last_next[h]  = (count_next[h] == last_index);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       half_count[0]  <= '0;
@@ -422,11 +443,13 @@ module xta_sequencer (
       if (seq_trig_count != '1) begin
         seq_trig_count <= seq_trig_count + 16'd1;
       end
-      if (remote_window) begin
-        half_count[trigger_half] <= half_count[trigger_half] + 9'd1;
-        half_empty[trigger_half] <= 1'b0;
-        half_last[trigger_half]  <= (half_count[trigger_half] + 9'd1 == last_index);
-        half_full[trigger_half]  <= half_last[trigger_half];
+      for (int h = 0; h < 2; h++) begin
+        if (remote_window && trigger_half == 1'(h)) begin
+          half_count[h] <= count_next[h];
+          half_empty[h] <= 1'b0;
+          half_last[h]  <= last_next[h];
+          half_full[h]  <= half_last[h];
+        end
       end
     end
   end

@@ -214,10 +214,10 @@ module xta_top (
     .error_taken         (error_taken)
   );
 
-  // CONVERTER INPUT REGISTERS AND TRIGGER FLAGS
-  // The remote-role comparisons run on the raw pins, so each flag is
-  // registered with its own sample word. A crossing in the first half of
-  // the interval, 2 (T - s[n-1]) < s[n] - s[n-1], is 2 T < s[n] + s[n-1].
+  // CONVERTER INPUTS AND TRIGGER FLAGS
+  // Each pair's front end registers the raw word first and compares it in
+  // the next cycle, so a gated pair stops converter activity at its
+  // registers' data pins.
   logic [47:0] adc_pin [4];
   logic [47:0] adc_word [4];
   logic [3:0]  pair_enable;
@@ -232,14 +232,7 @@ module xta_top (
   assign adc_pin[3] = adc_pair3;
 
   for (genvar i = 0; i < 4; i++) begin : g_pair
-    logic        pair_clk;
-    logic [47:0] word;
-    logic [3:0]  above;
-    logic [3:0]  crossing;
-    logic [3:0]  half;
-    logic [3:0]  crossing_q;
-    logic [3:0]  half_q;
-    logic        above_last;    // lane 3 of the registered word
+    logic pair_clk;
 
     xta_clock_gate u_clock_gate (
       .clk     (core_clk),
@@ -249,37 +242,15 @@ module xta_top (
       .gclk    (pair_clk)
     );
 
-    always_comb begin
-      for (int k = 0; k < 4; k++) begin
-        logic [11:0] sample;
-        logic [11:0] previous;
-        sample   = adc_pin[i][12*k +: 12];
-        previous = (k == 0) ? word[47:36] : adc_pin[i][12*k-12 +: 12];
-        above[k] = sample > reg_threshold;
-        half[k]  = ({1'b0, sample} + {1'b0, previous}) > {reg_threshold, 1'b0};
-      end
-      crossing = above & ~{above[2:0], above_last};
-    end
-
-    always_ff @(posedge pair_clk) begin
-      word <= adc_pin[i];
-    end
-
-    always_ff @(posedge pair_clk or negedge core_rst_top_n) begin
-      if (!core_rst_top_n) begin
-        crossing_q <= '0;
-        half_q     <= '0;
-        above_last <= 1'b0;
-      end else begin
-        crossing_q <= crossing;
-        half_q     <= half;
-        above_last <= above[3];
-      end
-    end
-
-    assign adc_word[i]   = word;
-    assign pair_cross[i] = crossing_q;
-    assign pair_half[i]  = half_q;
+    xta_pair_input u_input (
+      .clk       (pair_clk),
+      .rst_n     (core_rst_top_n),
+      .adc_data  (adc_pin[i]),
+      .threshold (reg_threshold),
+      .word      (adc_word[i]),
+      .crossing  (pair_cross[i]),
+      .half      (pair_half[i])
+    );
   end
 
   assign trig_cross = {pair_cross[3], pair_cross[2], pair_cross[1], pair_cross[0]};

@@ -80,3 +80,15 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) $(FLAT_TIMING) > $(FLAT_TIMING_OUT)/$*.log 2>&1; \
 	  status=$$?; grep -E '^(func|shift) |^(Error|FAIL):' $(FLAT_TIMING_OUT)/$*.log || tail -20 $(FLAT_TIMING_OUT)/$*.log; \
 	  exit $$status
+
+# TRIGGER AGAINST RELEASE 1.4
+# The pair front end must equal release 1.4's input register and flag
+# registers at its outputs on every edge after a reset, and the sequencer
+# must equal release 1.4's register for register. A faulty copy of each must
+# fail its proof.
+TRIGGER_CHECK := build/trigger_check
+TRIGGER_RELEASE := b7e4b01
+
+.PHONY: check-trigger-release14
+check-trigger-release14:
+	scripts/trigger_equivalence.sh $(TRIGGER_CHECK) $(TRIGGER_RELEASE)
