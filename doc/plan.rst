@@ -162,19 +162,31 @@ same threshold value, so every decision falls in the same cycle as before.
      - \-
      - the same in the channel's input registers (window pipeline above)
 
-The comparison of lane 3 with the threshold of its own word is registered as
-the flag that lane 0 of the next word needs, and it is cleared with the
-other trigger flags by the core reset. A flag that says whether the pair's
-registers have loaded since the reset holds every comparison output at 0
-until the first load, as release 1.4's cleared flag registers did.
+Release 1.4 held nine flag registers for each pair: four crossing flags and
+four half flags of the word just loaded, and the comparison of its lane 3.
+Release 1.5 keeps the last one as the flag that lane 0 of the next word needs,
+loaded one word later (the comparison of the previous word's lane 3 under
+that word's threshold copy), and cleared by the core reset. A flag that says
+whether the pair's registers have loaded since the reset holds every output
+at 0 until the first load, as release 1.4's cleared registers did. The eight
+outputs that the sequencer reads equal release 1.4's eight registers in
+every cycle after a reset, and ``make check-trigger-release14`` proves it
+with a sequential comparison of the two front ends from reset, with free
+converter words and free THRESHOLD values on every edge of the pair's clock.
+
+With START decoded in cycle 0, the sequencer sets the enables of the
+measurement's pairs at edge 1, so each pair's gate first lets edge 2
+through. The guard set in SETUP reaches 0 at edge 4, and the sequencer
+listens from cycle 4 on, to the third word loaded. Its lane 0 pairs with the
+lane 3 of the second, so no trigger that the sequencer takes rests on a
+sample of an earlier measurement.
 
 The threshold copy keeps every flag equal to release 1.4's in every cycle.
 A write of THRESHOLD is refused while a measurement runs, but the first word
 of a measurement pairs its lane 0 with a lane 3 loaded in the previous one,
 under a threshold that may since have been written. The sequencer does not
-read that word's flags, since it listens from the fourth cycle after START,
-but with equal flags in every cycle the front end can be proved equal to
-release 1.4's without that argument. Each pair's front end holds 26
+read that word's flags, as shown above, but with equal flags in every cycle
+the front end can be proved equal to release 1.4's without that argument. Each pair's front end holds 26
 registers besides its word (threshold copy, previous lane 3, its flag and the
 loaded flag) in place of release 1.4's 9 flag registers.
 
@@ -186,8 +198,11 @@ crossing lane and its half decision only select between those outcomes.
 *Timing budget.* The path runs from a pair's input register through its
 comparisons, the pair select and the decision to the window gates, the
 partition port registers and the sequencer's state, in one period at the
-slow corner. Release 1.4's layout (run 155) gives the figures of the
-existing parts.
+slow corner. The worst endpoint is the enable of the window gate of the
+partition farthest from the driven pair (pair 0 and partition 3, or pair 3
+and partition 0), about 3.1 mm of route along the strip. A gating check is
+made at the gate's own clock pin, which leads the registers, and the two
+clock branches share only the trunk's root and centre stages.
 
 .. list-table::
    :header-rows: 1
@@ -196,31 +211,40 @@ existing parts.
      - Budget (ns)
    * - period less setup uncertainty, 7.8125 - 0.2344
      - 7.578
-   * - launch at the pair's gated leaf after the capture clock
-     - 0.15
-   * - setup of the capturing register or clock gate
-     - 0.35
+   * - launch at the pair's gated leaf after the far window gate's clock pin
+     - 0.70
+   * - 5% OCV on the unshared clock branches
+     - 0.17
+   * - setup of the window gate
+     - 0.20
    * - input register clock to output, local load
      - 0.45
-   * - half decision, 13-bit sum against ``2 T``
-     - 1.60
+   * - half decision, 13-bit sum against ``2 T``, with the loaded term
+     - 1.70
    * - wire from the pair's front end to the sequencer
-     - 0.80
+     - 0.95
    * - pair select, first crossing lane and its half
      - 0.70
-   * - selection of the precomputed outcome and fanout to the window gates
-     - 0.80
+   * - selection of the precomputed outcome
+     - 0.25
+   * - wire to the far partition's window gate
+     - 1.00
    * - left as slack
-     - 2.73
+     - 1.46
 
-In release 1.4 the flag registers' outputs reached the sequencer at 1.56 ns
-after the clock, and the decision then took 4.05 ns to the sequencer's state,
-for +1.51 ns of slack. Adding the comparisons to that logic unchanged would
-leave about +0.2 ns, below release 1.4's worst path, so the decision is
-rewritten as above. The goal for the
-top's worst path stays release 1.4's +0.555 ns, and the converter inputs must
-keep at least 2.0 ns, which buffers alone leave with margin after the 3.5 ns
-input delay.
+The wire figures take 0.63 ns/mm of buffered wire and release 1.4's layout
+(run 155), in which the flag registers' outputs reached the sequencer at
+1.56 ns after the clock. The half decision's 1.70 ns is a target for
+synthesis, which must build it as a log-depth comparison: release 1.4's
+comparators, which had slack, took about 2.7 ns from the pin to the flag.
+In release 1.4 the decision took 4.05 ns after the flags to the sequencer's
+state, for +1.51 ns of slack. The comparisons added to that logic unchanged
+would leave -0.1 to +0.1 ns, so the decision is rewritten as above. The goal
+for the top's worst path stays release 1.4's +0.555 ns, and the converter
+inputs must keep at least 2.0 ns, which buffers alone leave with margin
+after the 3.5 ns input delay. The routed layout gives +0.845 ns at the worst
+window gate and +0.777 ns at the sequencer's state, both from the pair
+select register (run 156).
 
 Fire strobe level
 ~~~~~~~~~~~~~~~~~
@@ -283,9 +307,8 @@ of CONTROL was ignored and status word 0 bit 3 read 0.
    * - ``shift`` mode
      - not a strobe, and not compared by the test patterns. The fire
        register is on a scan chain, so the pins show its scan data, inverted
-       while FIRE_LOW is 1. FIRE_LOW is on no chain, and its load enable comes
-       from decoder registers that shift, so it can take a new value during
-       test
+       while FIRE_LOW is 1. FIRE_LOW is on a chain too, so the inversion
+       follows its scan data
 
 An active-low pulse driver therefore sees its active level on every pair at
 power-up, while a core reset is asserted, after every reset until FIRE_LOW =
@@ -1053,10 +1076,8 @@ its tile's row and column from the south-west corner (``r0c2``), so a
 metal-only change finds each island and type by a name query.
 
 Release 1.4 took 16 of the top's spares for FIRE_LOW (Release 1.4 change).
-They keep their names but serve the function, so the spare rule of the
-floorplan check holds for release 1.3's layout only, and the scan check,
-which finds spare flops by name, counts the FIRE_LOW register among the
-flops left off the chains.
+From release 1.5 the top is laid out again with fresh islands, FIRE_LOW is
+made by synthesis from ordinary cells, and every spare is unused again.
 
 .. list-table:: Mix of one island
    :header-rows: 1
@@ -1342,8 +1363,10 @@ being filled or drained. The top's core registers at the partition ports that ca
 configuration word, a bin index or a window's lane, phase and shot flags load
 only with their strobe. Each partition has three gates for them, opened by the
 strobe itself. Each pair's front end clocks its input register, the threshold copy, the
-previous lane 3, its flag and the loaded flag under the pair's own gate,
-which the measurement's mask or driven pair opens. The strobes, ``busy``,
+previous lane 3, its flag and the loaded flag under the pair's own gate. The
+comparisons of an open pair that the sequencer does not select keep
+switching, since holding them would make their flags differ from release
+1.4's. The strobes, ``busy``,
 ``exponent`` and bin-valid registers at the partition ports stay on the
 ungated tree, and so do the FIFO pointers,
 their synchronizers and the reset synchronizers.
@@ -1363,7 +1386,11 @@ their synchronizers and the reset synchronizers.
    * - ``g_channel[i].u_window_gate``
      - ``lane_q[i]``, ``phase_q[i]``, ``first_q[i]``, ``last_q[i]``
      - the sequencer opens a window in partition ``i``
-   * - sequencer, deconvolution, dB, fill, result, command decode, pair front ends, result FIFO memory
+   * - ``g_pair[i].u_clock_gate``
+     - pair ``i``'s input register, threshold copy, previous lane 3 and flags
+     - from the cycle after START until the drain ends, when mask bit ``i``
+       is set or the role is remote and ``i`` is the driven pair
+   * - sequencer, deconvolution, dB, fill, result, command decode, result FIFO memory
      - their units
      - as before: a measurement is active, or the unit has work
    * - none
