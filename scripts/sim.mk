@@ -74,6 +74,17 @@ check-reset-start: $(SIM_CELLS)
 	SIM_CELLS=$(SIM_CELLS) scripts/reset_start.sh $(SIM_BUILD)/reset_start_synth $(RESET_START_SYNTH)
 	SIM_CELLS=$(SIM_CELLS) scripts/reset_start.sh $(SIM_BUILD)/reset_start_final $(RESET_START_FINAL)
 
+# FABRIC RESET ACROSS A CONTROL WRITE
+# The whole top's RTL, with a minimum-length fabric reset at each fabric
+# cycle of a REG_WRITE of CONTROL that changes FIRE_LOW.
+FAB_RESET_WRITE := tb/unit/run_fab_reset_write.sh
+FAB_RESET_WRITE_CASES := $(SIM_CASES)/fab_reset_write
+
+.PHONY: check-fabric-reset-write check-fabric-reset-write-cases
+
+check-fabric-reset-write:
+	THREADS=$(THREADS) $(FAB_RESET_WRITE) --out build/unit_fab_reset_write
+
 # POWER
 # Routed netlists when both levels have them, else the synthesized ones, and
 # the result is then marked as an estimate.
@@ -101,7 +112,8 @@ expect_failure = log=$(SIM_CASES)/$(strip $(1)).check.log; \
 	  echo "$(strip $(1)): check failed as expected"; grep -E '$(strip $(2))' $$log | head -2; \
 	fi
 
-check-sim-cases: check-scan-cases check-fourstate-cases check-reset-start-cases check-power-cases check-power-inputs-cases
+check-sim-cases: check-scan-cases check-fourstate-cases check-reset-start-cases check-power-cases check-power-inputs-cases \
+  check-fabric-reset-write-cases
 
 check-scan-cases: $(SIM_CELLS) $(CHANNEL_SCAN_NETLIST)
 	@mkdir -p $(SIM_CASES)
@@ -124,6 +136,28 @@ check-reset-start-cases: $(SIM_CELLS)
 	  build/xta_channel/1_synth.forced.tsv $(SIM_CASES)/reset_start_channel.v
 	@$(call expect_failure,reset_start_gates,^FAIL +seed,\
 	  scripts/reset_start.sh $(SIM_CASES)/reset_start build/xta_top/1_synth.v $(SIM_CASES)/reset_start_channel.v)
+
+# Four faulty copies of the RTL, and the bench's rule moved one core edge
+# either way on the RTL as it stands.
+check-fabric-reset-write-cases:
+	@mkdir -p $(FAB_RESET_WRITE_CASES)
+	$(SIM_PYTHON) tests/cases/checks/make_fab_reset_write_cases.py rtl $(FAB_RESET_WRITE_CASES)
+	@$(call expect_failure,fab_reset_fire_low_no_clear,ERROR .*after the core reset status word 0 is 00000008,\
+	  THREADS=$(THREADS) $(FAB_RESET_WRITE) --rtl $(FAB_RESET_WRITE_CASES)/fire_low_no_clear \
+	  --out $(FAB_RESET_WRITE_CASES)/fire_low_no_clear.build)
+	@$(call expect_failure,fab_reset_fire_low_late,ERROR .*write dropped. expected written,\
+	  THREADS=$(THREADS) $(FAB_RESET_WRITE) --rtl $(FAB_RESET_WRITE_CASES)/fire_low_late \
+	  --out $(FAB_RESET_WRITE_CASES)/fire_low_late.build)
+	@$(call expect_failure,fab_reset_write_after_reset_seen,ERROR .*write written. expected dropped,\
+	  THREADS=$(THREADS) $(FAB_RESET_WRITE) --rtl $(FAB_RESET_WRITE_CASES)/write_after_reset_seen \
+	  --out $(FAB_RESET_WRITE_CASES)/write_after_reset_seen.build)
+	@$(call expect_failure,fab_reset_ready_in_reset,ERROR .*cmd_ready high while the fabric logic is in reset,\
+	  THREADS=$(THREADS) $(FAB_RESET_WRITE) --rtl $(FAB_RESET_WRITE_CASES)/ready_in_reset \
+	  --out $(FAB_RESET_WRITE_CASES)/ready_in_reset.build)
+	@$(call expect_failure,fab_reset_rule_early,ERROR .*write dropped. expected written,\
+	  THREADS=$(THREADS) $(FAB_RESET_WRITE) --out $(FAB_RESET_WRITE_CASES)/rule_early.build +reach_edges=2)
+	@$(call expect_failure,fab_reset_rule_late,ERROR .*write written. expected dropped,\
+	  THREADS=$(THREADS) $(FAB_RESET_WRITE) --out $(FAB_RESET_WRITE_CASES)/rule_late.build +reach_edges=4)
 
 # The power cases take their windows from the workload log of the last
 # power-ratios run, which is made here if there is none.
