@@ -347,6 +347,7 @@ module xta_fab_reset_write_tb;
   int phase_step = 1;
   int cases = 0;
   int free_cases = 0;
+  int failed_cases = 0;
   int outcomes [2][2][OFFSETS][2];   // direction, reset position, offset, written
   int dropped_in_flight [2];         // payload taken at the port, write dropped
   int written_in_reset [2];          // write took effect after the assertion
@@ -372,6 +373,7 @@ module xta_fab_reset_write_tb;
     int          taken_before;
     int          seen;
     int          index;
+    int          errors_before;
 
     old_control = (direction != 0) ? CONTROL_LOW : CONTROL_RESET;
     new_control = (direction != 0) ? CONTROL_HIGH : CONTROL_LOW;
@@ -379,6 +381,7 @@ module xta_fab_reset_write_tb;
     if (position != 0) begin
       where = {where, " late"};
     end
+    errors_before = errors;
     clean_start(old_control);
 
     // Edge 0 takes the header. Edge -3 is the one before the host queues it.
@@ -513,6 +516,9 @@ module xta_fab_reset_write_tb;
       dropped_in_flight[direction]++;
     end
     expect_quiet(20);
+    if (errors != errors_before) begin
+      failed_cases++;
+    end
   endtask
 
   // MAIN
@@ -573,7 +579,8 @@ module xta_fab_reset_write_tb;
         fail("the sweep did not reach both sides of the rule");
       end
     end
-    $display("%0d cases, %0d free, checker takes core edge %0d, %0d errors", cases, free_cases, reach_edges, errors);
+    $display("%0d cases, %0d free, %0d failed, checker takes core edge %0d, %0d errors", cases, free_cases,
+             failed_cases, reach_edges, errors);
     if (errors != 0) begin
       $display("BENCH FAIL");
       $fatal(1, "%0d errors", errors);
