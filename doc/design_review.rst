@@ -351,7 +351,7 @@ says otherwise.
      - A fabric reset in the middle of a REG_WRITE of CONTROL leaves open whether FIRE_LOW changed.
      - minor
      - The write took effect if its payload word reached the core side before the reset, and the host reads STATUS after a fabric reset.
-     - Bench run of a fabric reset alone with FIRE_LOW kept (Verification, section FIRE_LOW). A fabric reset at each cycle of a write was not run.
+     - Bench run of a fabric reset alone with FIRE_LOW kept (Verification, section Release 1.4 testbench). ``make check-fabric-reset-write``: a minimum-length fabric reset after each fabric edge from before the header to five cycles after the payload word, at 25 core phases and in both directions, 900 cases, each as the rule decides, with the payload word at the core side three core edges after its take (Verification, section Fabric reset across a CONTROL write, run 162).
    * - F12
      - The top ports table called ``pulse_fire`` one-hot, which it is not at FIRE_LOW = 1.
      - minor

@@ -47,6 +47,8 @@ Unit benches
      - every command and error code, back-pressure with status and abort, each reset alone and together in mid-traffic, 64 minimum-length resets during traffic (21 tests)
    * - ``tb/unit/run_datapath.sh``
      - 9,784 deconvolution and dB codes against a model; sequencer timing in both roles, shot spacing, triggers in every lane and half, the trigger limit
+   * - ``tb/unit/run_fab_reset_write.sh``
+     - the whole top with a minimum-length fabric reset after each fabric cycle of a REG_WRITE of CONTROL that changes FIRE_LOW, at 25 core phases (900 cases, section Fabric reset across a CONTROL write)
 
 Top-level testbench
 -------------------
@@ -178,6 +180,130 @@ Not tested: the strobe in ``shift`` mode, since the RTL bench has no scan
 chains, and the exact edge on which FIRE_LOW loads. The ports show only
 that it loads after its value word is taken, before the first shot of a
 START right behind it and before the reply to a STATUS behind it.
+
+Fabric reset across a CONTROL write
+-----------------------------------
+
+``tb/unit/run_fab_reset_write.sh`` (``make check-fabric-reset-write``)
+builds the whole top's RTL with the clock-gate and SRAM models of the
+top-level testbench and watches its ports alone. Each case starts from both
+resets held for the minimum length and a STATUS, and a case that clears
+FIRE_LOW first writes CONTROL ``0x259`` (pair 1, FIRE_LOW, mask 5). The host
+then offers a REG_WRITE of CONTROL that changes FIRE_LOW, the mask and the
+pair (``0x259`` over the reset value, or ``0x3A2`` over ``0x259``) and
+``fab_rst_n`` is held low for 160 ns. The host offers STATUS from the
+middle of the reset, so that it is the first access after it.
+
+We number the fabric edges from the one that takes the header (edge 0), so
+the payload word is taken at edge 1. The reset is asserted 1.25 ns or
+8.75 ns after each edge from -2 to 6, that is from before the header is
+offered to five cycles after the payload word is taken, when the write has
+reached its register in every phase. The core clock takes 25 phases against
+the fabric edges in the 250 ns beat of the two clocks, 0.3125 ns apart, and
+each offset is run at all of them and in both directions of FIRE_LOW. That
+makes 900 cases in 1 ms of simulated time, 13 s with the build.
+
+The specification decides a case by whether the payload word had reached
+the core side before the reset (section Fire strobe level). We take the
+time at which it does from the Resets section. The core side sees the
+fabric side's status through a two-stage synchronizer, within three core
+cycles, and the pointer of a word crosses through one stage more, so a word
+taken at a fabric edge reaches the core side at the third core edge after
+it. The reset counts from its assertion, which reaches every
+register at once. The bench therefore expects:
+
+* CONTROL unchanged where the port had not taken the payload word when the
+  reset was asserted, or where the third core edge after its take came
+  after the assertion;
+* CONTROL at the new value where that edge came before the assertion.
+
+The specification gives the stages of the pointer only through this
+comparison with the status, so the faulty inputs below include the rule
+moved one core edge either way. Both fail on the RTL, so the RTL's boundary
+lies at exactly the third edge.
+
+The outcome is left free only where the two clocks meet. With a core edge
+within 0.1 ns of the payload word's take, or the third core edge within
+0.1 ns of the assertion, a synchronizer may resolve either way in silicon,
+and the bench then checks only that the outcome is one of the two and that
+the pins and the status agree. The band is a setting of the bench, not a
+figure of the specification. The clocks are placed so that no core edge
+comes within 0.156 ns of a fabric edge or an assertion, so none of the 900
+cases is free.
+With the band widened to 0.2 ns (``+guard_ns=0.2``) 56 cases are free and
+the run passes.
+
+In every case the bench also checks that:
+
+* status word 0 bit 3, the mask and the role are all old or all new, and
+  ``pulse_fire`` rests at the level of bit 3;
+* ``pulse_fire`` reads 0000 or 1111 after every change, with ``pulse_phase``
+  low, and changes at most once, after the port took the payload word and
+  before the STATUS reply;
+* ``cmd_ready`` and ``res_valid`` are low from the assertion of a fabric
+  reset to the second fabric edge after its release, at every edge and, for
+  ``cmd_ready``, in mid-cycle, and ``cmd_ready`` is low from the third
+  fabric edge of a core reset until the core logic leaves reset;
+* the STATUS offered in the reset is the first word taken after it, within
+  8 fabric cycles of the release, its reply is the first packet, status word
+  1 reads 0 and no other word follows;
+* after each core reset FIRE_LOW reads 0, and ``pulse_fire`` is 0000 from
+  1 ns after the assertion.
+
+The outcomes were the same in both directions (run 162). Where an offset
+shows both, the delay from the payload word's take to the next core edge
+decides between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Reset 1.25 ns after the edge
+     - Reset 8.75 ns after the edge
+   * - -2 to 1
+     - dropped in every phase
+     - dropped in every phase
+   * - 2
+     - dropped in every phase
+     - written in 10 phases, with the first core edge 0.156 to 2.969 ns after the take, dropped in 15 (3.281 to 7.656 ns)
+   * - 3
+     - written in 18 phases (0.156 to 5.469 ns), dropped in 7 (5.781 to 7.656 ns)
+     - written in every phase
+   * - 4 to 6
+     - written in every phase
+     - written in every phase
+
+In each direction 97 writes were dropped after the port had taken their
+payload word, and 79 took effect after the reset was asserted.
+``make check-fabric-reset-write-cases`` runs the bench on six faulty inputs,
+each of which must fail with its line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - First failing check
+   * - ``fire_low_no_clear``
+     - FIRE_LOW in a register without reset
+     - FIRE_LOW read as 1 after a core reset (647 cases)
+   * - ``fire_low_late``
+     - FIRE_LOW loads a core cycle after the other CONTROL fields, while the core side sees the fabric side
+     - write dropped where the rule has it written (72 cases)
+   * - ``write_after_reset_seen``
+     - the register file takes a payload word registered in the cycle in which the core side sees the reset
+     - write taken where the rule has it dropped (72 cases)
+   * - ``ready_in_reset``
+     - the command FIFO ready whenever it has room
+     - ``cmd_ready`` high while the fabric logic is in reset (every case)
+   * - ``rule_early``, ``rule_late``
+     - the bench's rule at the second or the fourth core edge, on the RTL as it stands
+     - 72 cases each against the rule
+
+Not covered: netlists, since the bench runs the RTL alone; glitches within
+a time step and the delay from a reset to the pins, which rest on static
+timing; writes during a measurement, which are refused with BUSY; and
+resets longer than the minimum.
 
 Sign-off's checks
 -----------------

@@ -596,3 +596,12 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - 0, DRC and LVS PASS at both levels
      - partition as release 1.3; top cells as release 1.3, 16 spares used
+   * - `162 <162-fabric-reset-write.rst>`_
+     - top
+     - fabric reset after each fabric cycle of a CONTROL write that changes FIRE_LOW, at 25 core phases: 900 cases as the specification's rule decides, six faulty inputs fail
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
