@@ -384,7 +384,8 @@ module xta_fab_reset_write_tb;
     errors_before = errors;
     clean_start(old_control);
 
-    // Edge 0 takes the header. Edge -3 is the one before the host queues it.
+    // Align on edge -3. The host queues the write between edges -2 and -1,
+    // so edge 0 takes the header and edge 1 the payload word.
     do begin
       @(posedge fab_clk);
     end while (fab_index($realtime) % BEAT != (phase + BEAT - 3) % BEAT);
