@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Compare the pins of a macro in two LEF files: names, direction, use and shapes."""
 import argparse
+import json
 import re
 import sys
 
@@ -31,13 +32,37 @@ def read_pins(path, macro):
     return pins
 
 
+# A pin table written by --write stands in for a released LEF.
+def read_reference(path, macro):
+    if not path.endswith(".json"):
+        return read_pins(path, macro)
+    table = json.load(open(path))
+    if table.get("macro") != macro or not table.get("pins"):
+        sys.exit(f"FAIL  {path}: no pins of {macro}")
+    return {name: (pin[0], pin[1], sorted((shape[0], shape[1], tuple(shape[2])) for shape in pin[2]))
+            for name, pin in table["pins"].items()}
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("reference")
-    parser.add_argument("candidate")
+    parser.add_argument("reference", help="a LEF file, or a pin table written by --write")
+    parser.add_argument("candidate", nargs="?")
     parser.add_argument("--macro", required=True)
+    parser.add_argument("--write", help="write the reference's pins as a table and compare nothing")
+    parser.add_argument("--source", default="", help="what the table was written from, kept in it")
     args = parser.parse_args()
-    reference = read_pins(args.reference, args.macro)
+    reference = read_reference(args.reference, args.macro)
+    if args.write:
+        table = {"generator": "scripts/compare_lef_pins.py --write", "source": args.source,
+                 "macro": args.macro, "pins": reference}
+        pins = ",\n".join(f" {json.dumps(name)}: {json.dumps(pin)}" for name, pin in sorted(reference.items()))
+        head = {key: value for key, value in table.items() if key != "pins"}
+        with open(args.write, "w") as handle:
+            handle.write(json.dumps(head)[:-1] + ', "pins": {\n' + pins + "\n}}\n")
+        print(f"pins  {len(reference)} pins of {args.macro} written to {args.write}")
+        return 0
+    if not args.candidate:
+        sys.exit("FAIL  pins  no candidate LEF given")
     candidate = read_pins(args.candidate, args.macro)
     faults = []
     for name in sorted(set(reference) | set(candidate)):

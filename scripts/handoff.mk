@@ -244,3 +244,13 @@ $(addprefix handoff-check-sdc.,$(HANDOFF_SDC_READS)): handoff-check-sdc.%:
 # FAULTY VIEWS
 handoff-cases:
 	tests/cases/handoff/run_bad_inputs.sh
+
+# PINS AGAINST RELEASE 1.4
+# The top's abstract must keep release 1.4's pins, shape for shape. The table
+# was written from release 1.4's hand-off LEF by the same script (--write).
+LEF_PINS_REFERENCE := tests/cases/handoff/xta_top_pins_release14.json
+
+.PHONY: check-lef-pins
+check-lef-pins:
+	python3 scripts/compare_lef_pins.py $(LEF_PINS_REFERENCE) $(HANDOFF)/xta_top/xta_top.lef --macro xta_top
+	tests/cases/eco/lef_pins_cases.sh $(HANDOFF)/xta_top/xta_top.lef $(HANDOFF_WORK)/lef_pins_cases $(LEF_PINS_REFERENCE)

@@ -1,9 +1,11 @@
 #!/bin/bash
 # Faulty copies of a LEF for scripts/compare_lef_pins.py: one pin's first
-# shape moved by 0.1 um, and one pin taken out. Each must fail.
+# shape moved by 0.1 um, and one pin taken out. Each must fail against the
+# reference, a LEF or pin table, by default the LEF itself.
 set -euo pipefail
 lef=$1
 work=$2
+reference=${3:-$1}
 mkdir -p "$work"
 python3 - "$lef" "$work" <<'PY'
 import re, sys
@@ -17,7 +19,7 @@ open(f"{sys.argv[2]}/missing.lef", "w").write(block.sub("", text, count=1))
 PY
 failed=0
 for case in moved missing; do
-    if python3 scripts/compare_lef_pins.py "$lef" "$work/$case.lef" --macro xta_top > "$work/$case.log" 2>&1; then
+    if python3 scripts/compare_lef_pins.py "$reference" "$work/$case.lef" --macro xta_top > "$work/$case.log" 2>&1; then
         echo "$case: the pin comparison passed on a faulty LEF"
         failed=1
     else
