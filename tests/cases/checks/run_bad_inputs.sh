@@ -206,6 +206,27 @@ else
     failures=$((failures + 1))
 fi
 
+# RESET TO FIRE STROBE
+"$PYTHON_EXE" tests/cases/checks/make_reset_fire_case.py build/xta_top/6_final.v "$out/reset_fire_tied.v" \
+    > "$out/logs/make_reset_fire_tied.log"
+reset_fire_case() {
+    make -s -f scripts/checks.mk reset-to-fire-slow RESET_FIRE_NETLIST="$2" RESET_FIRE_OUT="$out/$1" \
+        > "$out/logs/$1.log" 2>&1
+}
+set +e
+reset_fire_case reset_fire_source build/xta_top/6_final.v
+before=$?
+reset_fire_case reset_fire_tied "$out/reset_fire_tied.v"
+after=$?
+set -e
+line=$(grep -E "^FAIL: reset_to_fire " "$out/logs/reset_fire_tied.log" | head -1 || true)
+if [ "$before" -eq 0 ] && [ "$after" -ne 0 ] && [ -n "$line" ]; then
+    printf '%-22s %-12s source PASS, case FAIL\n%24s%s\n' reset_fire_tied reset_to_fire "" "$line"
+else
+    printf '%-22s %-12s NOT SHOWN (source exit %d, case exit %d), see %s\n' reset_fire_tied reset_to_fire "$before" "$after" "$out/logs/reset_fire_tied.log"
+    failures=$((failures + 1))
+fi
+
 if [ "$failures" -ne 0 ]; then
     echo "$failures cases did not show their check failing"
     exit 1
