@@ -101,3 +101,34 @@ reset-to-fire-slow reset-to-fire-fast: reset-to-fire-%:
 	  CHANNEL_VIEWS=$(RESET_FIRE_VIEWS) $(RESET_FIRE) > $(RESET_FIRE_OUT)/$*.log 2>&1; \
 	  status=$$?; grep -E '^(slow|fast) |^(Error|FAIL|PASS):' $(RESET_FIRE_OUT)/$*.log || tail -20 $(RESET_FIRE_OUT)/$*.log; \
 	  exit $$status
+
+# METAL DENSITY
+# The kit's density deck on a level's final GDS. The GDS carries no fill, so
+# the minimums named in DENSITY_FILL_RULES are left to the chip's fill, as
+# the integration notes list them; any other miss and every maximum fail.
+DENSITY_THREADS ?= 4
+DENSITY_TIME_LIMIT ?= 2h
+DENSITY_FILL_RULES ?= M1.j M2.j M3.j M4.j M5.j TM1.c TM2.c M2Fil.h M3Fil.h M4Fil.h M5Fil.h
+DENSITY_TOP_GDS ?= $(TOP_CHECK_GDS)
+DENSITY_TOP_CELL ?= xta_top
+DENSITY_TOP_OUT ?= build/density_top
+DENSITY_CHANNEL_GDS ?= build/xta_channel/6_final.gds
+DENSITY_CHANNEL_CELL ?= xta_channel
+DENSITY_CHANNEL_OUT ?= build/density_channel
+
+.PHONY: density-top density-channel
+
+density-top: DENSITY_GDS = $(DENSITY_TOP_GDS)
+density-top: DENSITY_CELL = $(DENSITY_TOP_CELL)
+density-top: DENSITY_OUT = $(DENSITY_TOP_OUT)
+density-channel: DENSITY_GDS = $(DENSITY_CHANNEL_GDS)
+density-channel: DENSITY_CELL = $(DENSITY_CHANNEL_CELL)
+density-channel: DENSITY_OUT = $(DENSITY_CHANNEL_OUT)
+
+density-top density-channel:
+	@test -s $(DENSITY_GDS) || { echo "FAIL density: no layout $(DENSITY_GDS)"; exit 1; }
+	@rm -rf $(DENSITY_OUT)/run && mkdir -p $(DENSITY_OUT)
+	@timeout -k 1m $(DENSITY_TIME_LIMIT) $(PYTHON_EXE) $(DRC_DECK) --path=$(DENSITY_GDS) --topcell=$(DENSITY_CELL) \
+	  --run_dir=$(DENSITY_OUT)/run --density_only --density_thr=$(DENSITY_THREADS) > $(DENSITY_OUT)/density.log 2>&1; \
+	  $(PYTHON_EXE) scripts/density_report.py --cell $(DENSITY_CELL) --fill-rules "$(DENSITY_FILL_RULES)" --deck-status $$? \
+	    --summary $(DENSITY_OUT)/summary.txt $(DENSITY_OUT)/run $(DENSITY_OUT)/density.log

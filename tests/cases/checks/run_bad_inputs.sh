@@ -206,6 +206,26 @@ else
     failures=$((failures + 1))
 fi
 
+# METAL DENSITY
+"$PYTHON_EXE" tests/cases/checks/make_density_case.py "$out"
+density_case() {
+    make -s -f scripts/checks.mk density-top DENSITY_TOP_GDS="$out/$1.gds" DENSITY_TOP_CELL=density_case \
+        DENSITY_TOP_OUT="$out/$1" DENSITY_THREADS=1 > "$out/logs/$1.log" 2>&1
+}
+set +e
+density_case density_good
+before=$?
+density_case density_bad
+after=$?
+set -e
+line=$(grep -E "^M3.k .*FAIL" "$out/logs/density_bad.log" | head -1 || true)
+if [ "$before" -eq 0 ] && [ "$after" -ne 0 ] && [ -n "$line" ]; then
+    printf '%-22s %-12s source PASS, case FAIL\n%24s%s\n' density_metal3_dense density "" "$line"
+else
+    printf '%-22s %-12s NOT SHOWN (good exit %d, bad exit %d), see %s\n' density_metal3_dense density "$before" "$after" "$out/logs/density_bad.log"
+    failures=$((failures + 1))
+fi
+
 # RESET TO FIRE STROBE
 "$PYTHON_EXE" tests/cases/checks/make_reset_fire_case.py build/xta_top/6_final.v "$out/reset_fire_tied.v" \
     > "$out/logs/make_reset_fire_tied.log"
