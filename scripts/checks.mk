@@ -132,3 +132,35 @@ density-top density-channel:
 	  --run_dir=$(DENSITY_OUT)/run --density_only --density_thr=$(DENSITY_THREADS) > $(DENSITY_OUT)/density.log 2>&1; \
 	  $(PYTHON_EXE) scripts/density_report.py --cell $(DENSITY_CELL) --fill-rules "$(DENSITY_FILL_RULES)" --deck-status $$? \
 	    --summary $(DENSITY_OUT)/summary.txt $(DENSITY_OUT)/run $(DENSITY_OUT)/density.log
+
+# STRICTER ANTENNA DECK AT THE TOP
+# The kit's antenna deck takes a net as protected when a diode joins it on
+# any layer, so a gate inside a partition that the top reaches only through
+# TopMetal1 passes. The run-time copy below counts each layer's area until a
+# diode is joined at or below that layer, and judges every net against the
+# limit without a diode (Ant.b, Ant.d). One more edit keeps the kit's own
+# diode flag, so that a net with a diode on a higher layer can be told from
+# one without any. No copy of the deck is kept in the project: it is
+# rewritten from the installed one on every run.
+ANTENNA_GDS ?= $(TOP_CHECK_GDS)
+ANTENNA_TOPCELL ?= xta_top
+ANTENNA_OUT ?= build/antenna_strict_top
+ANTENNA_THREADS ?= 1
+ANTENNA_STAND_RATIO ?= 220
+ANTENNA_TIME_LIMIT ?= 4h
+ANTENNA_KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: antenna-strict-top
+antenna-strict-top:
+	@test -s $(ANTENNA_GDS) || { echo "FAIL antenna_strict: no layout $(ANTENNA_GDS)"; exit 1; }
+	@mkdir -p $(ANTENNA_OUT)
+	rm -f $(ANTENNA_OUT)/antenna.lyrdb $(ANTENNA_OUT)/antenna.log
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_KIT_DECKS)'|" \
+	  -e "s/put('has_diode', 0)/&; put('kit_diode', area(d) > 0.16 ? 1 : 0)/" \
+	  $(ANTENNA_KIT_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
+	@timeout -k 1m $(ANTENNA_TIME_LIMIT) klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) \
+	  -rd topcell=$(ANTENNA_TOPCELL) -rd report=$(abspath $(ANTENNA_OUT))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) \
+	  > $(ANTENNA_OUT)/antenna.log 2>&1; deck=$$?; \
+	  $(PYTHON_EXE) scripts/antenna_strict.py --deck $(ANTENNA_OUT)/strict.drc --stand-ratio $(ANTENNA_STAND_RATIO) \
+	    --deck-status $$deck --listing $(ANTENNA_OUT)/markers.txt $(ANTENNA_OUT)/antenna.lyrdb $(ANTENNA_OUT)/antenna.log

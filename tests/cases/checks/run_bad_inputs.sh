@@ -226,6 +226,33 @@ else
     failures=$((failures + 1))
 fi
 
+# STRICTER ANTENNA DECK
+"$PYTHON_EXE" tests/cases/checks/make_antenna_case.py "$out"
+antenna_case() {
+    make -s -f scripts/checks.mk antenna-strict-top ANTENNA_GDS="$out/$1.gds" ANTENNA_TOPCELL=antenna_case \
+        ANTENNA_OUT="$out/$1" > "$out/logs/$1.log" 2>&1
+}
+set +e
+antenna_case antenna_good
+good=$?
+antenna_case antenna_stand
+stand=$?
+set -e
+for case in antenna_bare antenna_bad; do
+    set +e
+    antenna_case "$case"
+    after=$?
+    set -e
+    line=$(grep -E "^fail  Ant.b_" "$out/logs/$case.log" | head -1 || true)
+    if [ "$good" -eq 0 ] && [ "$stand" -eq 0 ] && [ "$after" -ne 0 ] && [ -n "$line" ]; then
+        printf '%-22s %-12s source PASS, case FAIL\n%24s%s\n' "$case" antenna "" "$line"
+    else
+        printf '%-22s %-12s NOT SHOWN (good exit %d, stand exit %d, case exit %d), see %s\n' \
+            "$case" antenna "$good" "$stand" "$after" "$out/logs/$case.log"
+        failures=$((failures + 1))
+    fi
+done
+
 # RESET TO FIRE STROBE
 "$PYTHON_EXE" tests/cases/checks/make_reset_fire_case.py build/xta_top/6_final.v "$out/reset_fire_tied.v" \
     > "$out/logs/make_reset_fire_tied.log"
