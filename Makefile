@@ -198,7 +198,7 @@ signoff-top: signoff-channel final-top
 project-checks: layout-channel final-top
 	$(MAKE) check-floorplan-channel check-floorplan-top check-tm2-top check-scan-channel check-scan-top \
 	    check-fourstate check-fourstate-netlist check-reset-start power-ratios ir-map equivalence-channel equivalence-top flat-timing \
-	    mutant-proofs
+	    mutant-proofs density-channel density-top antenna-strict-top reset-to-fire
 
 # SPARE ISLANDS
 # The island tables of the integration notes are written from both final

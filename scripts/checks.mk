@@ -106,7 +106,7 @@ reset-to-fire-slow reset-to-fire-fast: reset-to-fire-%:
 # The kit's density deck on a level's final GDS. The GDS carries no fill, so
 # the minimums named in DENSITY_FILL_RULES are left to the chip's fill, as
 # the integration notes list them; any other miss and every maximum fail.
-DENSITY_THREADS ?= 4
+DENSITY_THREADS ?= $(or $(THREADS),4)
 DENSITY_TIME_LIMIT ?= 2h
 DENSITY_FILL_RULES ?= M1.j M2.j M3.j M4.j M5.j TM1.c TM2.c M2Fil.h M3Fil.h M4Fil.h M5Fil.h
 DENSITY_TOP_GDS ?= $(TOP_CHECK_GDS)
