@@ -105,7 +105,7 @@ reset-to-fire-slow reset-to-fire-fast: reset-to-fire-%:
 # METAL DENSITY
 # The kit's density deck on a level's final GDS. The GDS carries no fill, so
 # the minimums named in DENSITY_FILL_RULES are left to the chip's fill, as
-# the integration notes list them; any other miss and every maximum fail.
+# the integration notes list them. Any other miss and every maximum fail.
 DENSITY_THREADS ?= $(or $(THREADS),4)
 DENSITY_TIME_LIMIT ?= 2h
 DENSITY_FILL_RULES ?= M1.j M2.j M3.j M4.j M5.j TM1.c TM2.c M2Fil.h M3Fil.h M4Fil.h M5Fil.h
@@ -159,6 +159,7 @@ antenna-strict-top:
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_KIT_DECKS)'|" \
 	  -e "s/put('has_diode', 0)/&; put('kit_diode', area(d) > 0.16 ? 1 : 0)/" \
 	  $(ANTENNA_KIT_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
+	@# The deck takes a relative report path from the layout's folder, so both paths are absolute.
 	@timeout -k 1m $(ANTENNA_TIME_LIMIT) klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) \
 	  -rd topcell=$(ANTENNA_TOPCELL) -rd report=$(abspath $(ANTENNA_OUT))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) \
 	  > $(ANTENNA_OUT)/antenna.log 2>&1; deck=$$?; \
