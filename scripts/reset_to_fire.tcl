@@ -68,12 +68,12 @@ proc read_path {file port} {
         error "$file: the path runs from [lindex $pins 0] to [lindex $pins end]"
     }
 
-    # A clear arc is a register's RESET_B followed by its own Q.
+    # A clear or preset arc is a register's RESET_B or SET_B followed by its own Q.
     set clears {}
     for {set i 1} {$i < [llength $pins]} {incr i} {
         set previous [lindex $pins [expr {$i - 1}]]
         set pin [lindex $pins $i]
-        if {[regexp {^(.*)/RESET_B$} $previous -> instance] && $pin eq "$instance/Q"} {
+        if {[regexp {^(.*)/(RESET_B|SET_B)$} $previous -> instance] && $pin eq "$instance/Q"} {
             lappend clears $instance
         }
     }
@@ -159,7 +159,7 @@ if {[catch {
                 continue
             }
             lassign $path arrival clears
-            if {![llength $clears]} { error "$file: the path passes no register's clear arc" }
+            if {![llength $clears]} { error "$file: the path passes no register's clear or preset arc" }
             dict set figures $label [format %.3f $arrival]
         }
         set line [format "%-5s %-15s %-14s earliest %7s latest %7s ns" \
