@@ -206,6 +206,74 @@ else
     failures=$((failures + 1))
 fi
 
+# METAL DENSITY
+"$PYTHON_EXE" tests/cases/checks/make_density_case.py "$out"
+density_case() {
+    make -s -f scripts/checks.mk density-top DENSITY_TOP_GDS="$out/$1.gds" DENSITY_TOP_CELL=density_case \
+        DENSITY_TOP_OUT="$out/$1" DENSITY_THREADS=1 > "$out/logs/$1.log" 2>&1
+}
+set +e
+density_case density_good
+before=$?
+density_case density_bad
+after=$?
+set -e
+line=$(grep -E "^M3.k .*FAIL" "$out/logs/density_bad.log" | head -1 || true)
+if [ "$before" -eq 0 ] && [ "$after" -ne 0 ] && [ -n "$line" ]; then
+    printf '%-22s %-12s source PASS, case FAIL\n%24s%s\n' density_metal3_dense density "" "$line"
+else
+    printf '%-22s %-12s NOT SHOWN (good exit %d, bad exit %d), see %s\n' density_metal3_dense density "$before" "$after" "$out/logs/density_bad.log"
+    failures=$((failures + 1))
+fi
+
+# STRICTER ANTENNA DECK
+"$PYTHON_EXE" tests/cases/checks/make_antenna_case.py "$out"
+antenna_case() {
+    make -s -f scripts/checks.mk antenna-strict-top ANTENNA_GDS="$out/$1.gds" ANTENNA_TOPCELL=antenna_case \
+        ANTENNA_OUT="$out/$1" > "$out/logs/$1.log" 2>&1
+}
+set +e
+antenna_case antenna_good
+good=$?
+antenna_case antenna_stand
+stand=$?
+set -e
+for case in antenna_bare antenna_bad; do
+    set +e
+    antenna_case "$case"
+    after=$?
+    set -e
+    line=$(grep -E "^fail  Ant.b_" "$out/logs/$case.log" | head -1 || true)
+    if [ "$good" -eq 0 ] && [ "$stand" -eq 0 ] && [ "$after" -ne 0 ] && [ -n "$line" ]; then
+        printf '%-22s %-12s source PASS, case FAIL\n%24s%s\n' "$case" antenna "" "$line"
+    else
+        printf '%-22s %-12s NOT SHOWN (good exit %d, stand exit %d, case exit %d), see %s\n' \
+            "$case" antenna "$good" "$stand" "$after" "$out/logs/$case.log"
+        failures=$((failures + 1))
+    fi
+done
+
+# RESET TO FIRE STROBE
+"$PYTHON_EXE" tests/cases/checks/make_reset_fire_case.py build/xta_top/6_final.v "$out/reset_fire_tied.v" \
+    > "$out/logs/make_reset_fire_tied.log"
+reset_fire_case() {
+    make -s -f scripts/checks.mk reset-to-fire-slow RESET_FIRE_NETLIST="$2" RESET_FIRE_OUT="$out/$1" \
+        > "$out/logs/$1.log" 2>&1
+}
+set +e
+reset_fire_case reset_fire_source build/xta_top/6_final.v
+before=$?
+reset_fire_case reset_fire_tied "$out/reset_fire_tied.v"
+after=$?
+set -e
+line=$(grep -E "^FAIL: reset_to_fire " "$out/logs/reset_fire_tied.log" | head -1 || true)
+if [ "$before" -eq 0 ] && [ "$after" -ne 0 ] && [ -n "$line" ]; then
+    printf '%-22s %-12s source PASS, case FAIL\n%24s%s\n' reset_fire_tied reset_to_fire "" "$line"
+else
+    printf '%-22s %-12s NOT SHOWN (source exit %d, case exit %d), see %s\n' reset_fire_tied reset_to_fire "$before" "$after" "$out/logs/reset_fire_tied.log"
+    failures=$((failures + 1))
+fi
+
 if [ "$failures" -ne 0 ]; then
     echo "$failures cases did not show their check failing"
     exit 1
