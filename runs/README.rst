@@ -596,10 +596,6 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - 0, DRC and LVS PASS at both levels
      - partition as release 1.3; top cells as release 1.3, 16 spares used
-   * - `162 <162-fabric-reset-write.rst>`_
-     - top
-     - fabric reset after each fabric cycle of a CONTROL write that changes FIRE_LOW, at 25 core phases: 900 cases as the specification's rule decides, six faulty inputs fail
-     - \-
    * - `161 <161-density-antenna-reset-release13.rst>`_
      - both
      - checks of release 1.3's final layouts: density PASS at both levels, every maximum met and 9 (partition) and 10 (top) minimums left to the chip's fill; stricter antenna copy PASS with no marker at the top; core_rst_n to pulse_fire 3.824 to 4.562 ns slow, 1.437 to 1.713 ns fast
@@ -608,4 +604,13 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - \-
      - 0 density maximums missed, 0 antenna markers
+     - \-
+   * - `162 <162-fabric-reset-write.rst>`_
+     - top
+     - fabric reset after each fabric cycle of a CONTROL write that changes FIRE_LOW, at 25 core phases: 900 cases as the specification's rule decides, six faulty inputs fail
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
      - \-
