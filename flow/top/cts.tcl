@@ -52,9 +52,12 @@ check_clock_roots $clock_ports 15
 estimate_parasitics -placement
 
 # SRAM CLOCK LEAD
-foreach macro [get_cells -filter "ref_name == $::env(TOP_SRAM)"] {
-  set name [get_full_name $macro]
-  set clock_pin [get_pins $name/A_CLK]
+# The read path runs from an SRAM's clock through its 6.8 ns access time to its read-data flops, so
+# each SRAM must be clocked ahead of them. The tree builder's useful skew gave 0.33 to 0.46 ns in
+# release 1.3 but 0.08 ns for u_res0 once the trigger moved, and routing took another 0.27 ns of it
+# (run 156). Where the lead falls short of 0.30 ns, the SRAM's clock pin moves up its own branch to
+# the next net of the same phase, below the unit's clock gate and within the fanout limit of 8.
+proc sram_lead {name} {
   set arrivals {}
   foreach endpoint [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -flat] {
     set flop_clock [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "is_register_clock == 1"]
@@ -65,8 +68,71 @@ foreach macro [get_cells -filter "ref_name == $::env(TOP_SRAM)"] {
   if {![llength $arrivals]} {
     error "no read-data flops behind $name"
   }
-  set lead [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - [get_property $clock_pin arrival_max_rise]}]
-  puts [format "SRAM %s clocked %.3f ns ahead of its %d read-data flops" $name $lead [llength $arrivals]]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  return [list [expr {$mean - [get_property [get_pins $name/A_CLK] arrival_max_rise]}] [llength $arrivals]]
+}
+
+proc net_driver {net} {
+  set drivers [lmap pin [$net getITerms] { if {[$pin isOutputSignal]} { set pin } else continue }]
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  return [[lindex $drivers 0] getInst]
+}
+
+# The next net up of the same phase, or "" at a gate, a port or the fanout limit.
+proc sram_clock_parent {net} {
+  set inverted 0
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf_* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+    if {!$inverted} {
+      set sinks [expr {[llength [$net getITerms]] - 1}]
+      return [expr {$sinks < 8 ? $net : ""}]
+    }
+  }
+}
+
+# Drivers left without a load go, up the branch.
+proc remove_unloaded_branch {net} {
+  while {[llength [$net getITerms]] == 1} {
+    set driver [net_driver $net]
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+set block [ord::get_db_block]
+foreach macro [get_cells -filter "ref_name == $::env(TOP_SRAM)"] {
+  set name [get_full_name $macro]
+  lassign [sram_lead $name] lead flops
+  puts [format "SRAM %s clocked %.3f ns ahead of its %d read-data flops" $name $lead $flops]
+  set clock_pin [[$block findInst $name] findITerm A_CLK]
+  while {$lead < 0.30} {
+    set old_net [$clock_pin getNet]
+    set parent [sram_clock_parent $old_net]
+    if {$parent eq ""} {
+      puts "SRAM $name: no net of the same phase above [$old_net getName], so the lead stays"
+      break
+    }
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    remove_unloaded_branch $old_net
+    estimate_parasitics -placement
+    lassign [sram_lead $name] lead flops
+    puts [format "SRAM %s moved to %s, now %.3f ns ahead" $name [$parent getName] $lead]
+  }
 }
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again once it stands.
