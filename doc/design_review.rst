@@ -14,7 +14,10 @@ trunk and the held-open gates of synthesis were read the same way, from the
 requirements and the specification alone, before their layout was judged
 (E1 to E13). For release 1.4 the FIRE_LOW change and its metal-only plan were
 read the same way, from the requirements, the specification and the change
-as asked, before the netlist change was judged (F1 to F12). Each row names the test or run that covers it. The fixes are in the specification unless the row
+as asked, before the netlist change was judged (F1 to F12). For release 1.5
+the trigger behind the input registers was read the same way, from the
+requirements, the specification and the change, while its first layout was
+made (H1 to H8). Each row names the test or run that covers it. The fixes are in the specification unless the row
 says otherwise.
 
 .. list-table::
@@ -357,3 +360,43 @@ says otherwise.
      - minor
      - Wording corrected.
      - None needed.
+   * - H1
+     - The trigger's budget ended at the register arrival, although the worst endpoint is the far partition's window gate, whose clock pin leads its registers by 0.4 to 0.8 ns. The route from pair 0 to partition 3 is about 3.1 mm, against 0.8 ns of wire in the budget, and the loaded term and clock OCV were left out. Its +2.73 ns came to about +1.2 to +1.6 ns.
+     - minor
+     - The budget now ends at that gate, with its lead, 0.17 ns of OCV, 1.95 ns of wire and the loaded term, for +1.46 ns.
+     - Sign-off's timing of the routed top: +0.845 ns at the worst window gate, +0.777 ns at the sequencer's state, both from the pair select register, and +0.931 ns on the worst path from a front end (run 156).
+   * - H2
+     - The half decision's 1.60 ns was presented as a figure of release 1.4's layout, whose comparators took about 2.7 ns from the pin to the flag. At that speed the budget's slack falls to about 0.1 ns.
+     - minor
+     - The plan gives 1.70 ns as a target for synthesis, which must build a log-depth comparison, and says that release 1.4's took about 2.7 ns.
+     - Sign-off's timing of the routed top (run 156).
+   * - H3
+     - The plan gave the front-end gate's enable two ways ("mask or driven pair", and "a measurement is active"), and whether an open pair's comparisons switch in the single-pair window depends on which.
+     - minor
+     - One enable in the gate table: mask bit ``i``, or the remote role with ``i`` the driven pair, from the cycle after START until the drain ends. The comparisons of an open pair that is not selected keep switching, so their flags stay release 1.4's.
+     - ``make power-ratios`` on the routed top, whose single-pair window runs the main role (run 156). The remote role's single-pair power was not run.
+   * - H4
+     - The plan did not say in which cycle after START a pair's gate first opens, so whether the first word read pairs its lane 0 with a lane 3 of the previous measurement was left open.
+     - minor
+     - The plan states that START decoded in cycle 0 opens the gates for edge 2, and that the sequencer listens from cycle 4 to the third word loaded, whose lane 0 pairs with the second word's lane 3. Release 1.4 behaves the same.
+     - ``make check-trigger-release14`` proves the flags equal to release 1.4's in every cycle after a reset. The locked bench runs the remote role. No run drives a stale lane 3 across START.
+   * - H5
+     - The plan put FIRE_LOW on a scan chain in one place and off every chain in two others, and gave no chain lengths against the limit of 1,200 flops.
+     - minor
+     - The ``shift`` row and the spare-cell paragraph are corrected for release 1.5.
+     - ``make check-scan-top``: scan shift through every chain of the routed top, with the chain lengths it reports (run 156).
+   * - H6
+     - The plan's "about +0.2 ns" for the comparisons added to the old decision could not be reproduced from its own figures, which give -0.1 to +0.1 ns.
+     - note
+     - Figure corrected.
+     - None needed.
+   * - H7
+     - "Every flag equal in every cycle" holds for the eight flags that the sequencer reads, not for the lane-3 flag, which loads one word later than release 1.4's. The mapping of release 1.4's nine registers was not written down.
+     - note
+     - The plan lists the nine registers, their mapping and the proof.
+     - ``make check-trigger-release14``: a sequential comparison of both front ends from reset with free words and thresholds on every edge, and a faulty copy that fails.
+   * - H8
+     - While a pair's clock is gated low, the master latch of every word flop stays transparent, so converter activity still switches inside the 192 flops. Liberty books it as data-pin power, so the claim holds in the power report's terms.
+     - note
+     - None needed. The power notes give the figure with the data pins as a group of their own.
+     - ``make power-idle-inputs`` on the routed top (run 156).
