@@ -381,47 +381,64 @@ that edge (``race: hold``), as the mutant proofs do (section Proofs).
 Without it the partition's check reports the 144 registers beneath the
 forced-open gates as different, each with ``core_rst_n`` low.
 
+Trigger against release 1.4
+---------------------------
+
+Release 1.5 moves the remote trigger's comparisons behind the input
+registers (specification, section Trigger pipeline) with the bench held as
+released, so two proofs compare the new logic with release 1.4's, in ``make
+check-trigger-release14`` (``scripts/trigger_equivalence.sh``):
+
+* The pair front end ``xta_pair_input`` against release 1.4's input register
+  and nine flag registers (``tests/cases/trigger/pair_flags_release14.sv``),
+  in a sequential comparison that asserts equal words, crossing flags and
+  half flags on every edge of the pair's clock after a reset of two edges,
+  with free converter words, free THRESHOLD values and the reset free
+  afterwards. It is proved by k-induction.
+* The sequencer against release 1.4's, taken from release 1.4's commit, with
+  the same registers, so the proof matches them by name and proves every
+  register input and output equal (358 points).
+
+Each proof runs once more on a faulty copy, the loaded term left out of the
+lane-3 flag and the two halves' window outcomes swapped, and must fail
+there. Both proofs and both faulty copies ran as expected in 30 s.
+
 Surviving mutants
 -----------------
 
 The draws are sign-off's mutants checks on the RTL with the reset stages at
 the top and the clock gates open in reset, run with the testbench and its
-port checks. The top's draw catches 24 of 30 against the 26 it needs (19 of 20
-in control logic), which stands in the pending list. The partition's passes
-with 27 of 30 (16 of 20 in control logic). Its mutants are simulated in
-``dut.u_channel0`` under the top's testbench, so its survivors too would have
-to show at the top's ports.
+port checks. Release 1.5's top draw catches 23 of 30 against the 26 it needs,
+which stands in the pending list. The partition's passes with 27 of 30 (16
+of 20 in control logic). Its mutants are simulated in ``dut.u_channel0``
+under the top's testbench, so its survivors too would have to show at the
+top's ports.
+
+The draw comes from each expression's own text, so the new front ends and
+the rewritten decision moved the numbers of release 1.4's draw (runs 146 and
+153) and put two mutants in the new logic, ``lane`` of the sequencer and the
+loaded flag of pair 1, which the ``remote`` run catches. The seven survivors
+are release 1.4's seven changes under new numbers (run 157), and the table
+gives both.
 
 We answer a survivor with a testbench check where a port of the top can show
 it, and otherwise with a proof that no port of its unit can. Sign-off lets no
 bench reach into the design, so a check on the partition interface or on the
-memory pins cannot be part of the runs that the draws use. Of the top's seven
-survivors only mutant 24 changes what the top's ports show. The others change
-the release of one partition by an edge, extra reads that no reader takes
-before its own next read, a read-data register in cycles without a reader, a
-memory clock edge, or an address that the fill loads early, and the top's
-sequencer drives no input that brings any of these to its ports.
-
-Release 1.3 changes no RTL and no testbench, so both draws are those of
-release 1.2, and the partition's whole run of run 141 gives the same
-survivors. Release 1.4's patch adds a few lines to the decoder and the top
-and none to the partition, and the draw comes from each
-expression's own text, so the changed top's draw is release 1.3's
-(runs 146 and 153). No mutant of it lies in the FIRE_LOW register, the
-status bit or the inversion at the pins, which only the bench's FIRE_LOW
-phases and their cross-check against release 1.3's RTL test (run 145). It
-catches 23 of 30. The seventh survivor is 11, below, which the command set
-aside on release 1.3's top (runs 140 and 152) and here kept when its
-set-aside analysis reached its CPU limit. The partition's proof
-``owner_transform_reset`` covers the same change. Sign-off replaces a survivor that a proof shows to change no
-output, or whose analysis shows that it changes only reads that no output
-uses or a memory's idle pins. On the top both analyses end without an answer
-on all six survivors. Their command lines carry CPU limits of 20 s for the
-proof and 27 s for the set-aside analysis, the same at a patience of 4
-(run 127), 10 and 20 (run 140, the mutants check alone on the machine with
-twelve jobs), so no setting of the configuration gives them longer. We list
-this in the pending list as a fault of the command, and ``make
-mutant-proofs`` stands in for the analyses below.
+memory pins cannot be part of the runs that the draws use. None of the seven
+changes what the top's ports show. They change the release of one partition
+by an edge, extra reads that no reader takes before its own next read, a
+read-data register in cycles without a reader, a memory clock edge, an
+address that the fill loads early, or a flag that no reset clears but that
+is set before it is read, and the top's sequencer drives no input that
+brings any of these to its ports. Sign-off replaces a survivor that a proof
+shows to change no output, or whose analysis shows that it changes only
+reads that no output uses or a memory's idle pins. On the top both analyses
+end without an answer on every survivor. Their command lines carry CPU
+limits of 20 s for the proof and 27 s for the set-aside analysis, the same
+at a patience of 4 (run 127), 10 and 20 (run 140, the mutants check alone on
+the machine with twelve jobs), so no setting of the configuration gives them
+longer. We list this in the pending list as a fault of the command, and
+``make mutant-proofs`` stands in for the analyses below.
 
 .. list-table::
    :header-rows: 1
@@ -431,35 +448,35 @@ mutant-proofs`` stands in for the analyses below.
      - Change
      - Answer
      - Result
-   * - top 24
+   * - top 25 (1.4: 24)
      - ``xta_reset_sync``: the core synchronizer bypassed, so the core side leaves reset two edges early
      - check of ``cmd_ready`` after a core reset (``tb/xta_tb_checks.sv``)
      - caught in the draw (``reset_sweep``)
-   * - top 17
+   * - top 18 (1.4: 17)
      - ``xta_sram_2p512x32`` of bank 1: ``b_read_done`` left out of ``read_due``
      - check ``bank1_read_due``
      - the memory gate's enable never changes under the partition's input rules
-   * - top 18
+   * - top 19 (1.4: 18)
      - ``xta_sram_1p256x32``: bit 21 of ``rdata`` set in every cycle that holds it
      - read check ``twiddle_hold_bit``
      - no reader takes a different word under the input rules
-   * - top 20
+   * - top 21 (1.4: 20)
      - ``xta_fill``: load condition of ``fill_wr_addr`` inverted
      - read check ``fill_pair_address``
      - every result buffer write is the same, with bins in the readout's order
-   * - top 23
+   * - top 24 (1.4: 23)
      - ``xta_reset_stage``: partition 3's stage bypassed, so it leaves reset one edge before the top
      - proof ``partition_release_early`` under the first window rule, which ``top_window_rules`` proves at the top
      - open, no answer within 1,411 s (below)
-   * - top 29
+   * - top 29 (1.4: 29)
      - ``xta_channel``: ``bank_b_en`` never reset
      - read check ``bank_b_en_reset``
      - every port B word is taken after a read that followed the last reset, so the one extra read in a reset is never taken
-   * - top 30
+   * - top 30 (1.4: 30)
      - ``xta_average``: port A enable of bank 1 stuck at 1
      - read check ``average_bank1_enable`` with ``take_average``, ``take_transform`` and ``take_readout``
      - no reader takes a word that only an extra read has loaded, under the input rules; the access check was proved once and has no answer within 15 minutes on its own (below)
-   * - top 11
+   * - top 11 (1.4: 11)
      - ``xta_channel_ctrl`` of partition 3: ``owner_transform`` never reset
      - proof ``owner_transform_reset``, written for the partition's draw
      - unobservable at the partition's ports (run 154). The draw's runs start from zeros, where a register that is never reset holds what its reset would give, so no run of the bench can catch it, and sign-off's set-aside analysis took it as an unused read in runs 140 and 152
