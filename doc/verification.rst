@@ -47,6 +47,8 @@ Unit benches
      - every command and error code, back-pressure with status and abort, each reset alone and together in mid-traffic, 64 minimum-length resets during traffic (21 tests)
    * - ``tb/unit/run_datapath.sh``
      - 9,784 deconvolution and dB codes against a model; sequencer timing in both roles, shot spacing, triggers in every lane and half, the trigger limit
+   * - ``tb/unit/run_fab_reset_write.sh``
+     - the whole top with a minimum-length fabric reset after each fabric cycle of a REG_WRITE of CONTROL that changes FIRE_LOW, at 25 core phases (900 cases, section Fabric reset across a CONTROL write)
 
 Top-level testbench
 -------------------
@@ -179,6 +181,130 @@ chains, and the exact edge on which FIRE_LOW loads. The ports show only
 that it loads after its value word is taken, before the first shot of a
 START right behind it and before the reply to a STATUS behind it.
 
+Fabric reset across a CONTROL write
+-----------------------------------
+
+``tb/unit/run_fab_reset_write.sh`` (``make check-fabric-reset-write``)
+builds the whole top's RTL with the clock-gate and SRAM models of the
+top-level testbench and watches its ports alone. Each case starts from both
+resets held for the minimum length and a STATUS, and a case that clears
+FIRE_LOW first writes CONTROL ``0x259`` (pair 1, FIRE_LOW, mask 5). The host
+then offers a REG_WRITE of CONTROL that changes FIRE_LOW, the mask and the
+pair (``0x259`` over the reset value, or ``0x3A2`` over ``0x259``) and
+``fab_rst_n`` is held low for 160 ns. The host offers STATUS from the
+middle of the reset, so that it is the first access after it.
+
+We number the fabric edges from the one that takes the header (edge 0), so
+the payload word is taken at edge 1. The reset is asserted 1.25 ns or
+8.75 ns after each edge from -2 to 6, that is from before the header is
+offered to five cycles after the payload word is taken, when the write has
+reached its register in every phase. The core clock takes 25 phases against
+the fabric edges in the 250 ns beat of the two clocks, 0.3125 ns apart, and
+each offset is run at all of them and in both directions of FIRE_LOW. That
+makes 900 cases in 1 ms of simulated time, 13 s with the build.
+
+The specification decides a case by whether the payload word had reached
+the core side before the reset (section Fire strobe level). We take the
+time at which it does from the Resets section. The core side sees the
+fabric side's status through a two-stage synchronizer, within three core
+cycles, and the pointer of a word crosses through one stage more, so a word
+taken at a fabric edge reaches the core side at the third core edge after
+it. The reset counts from its assertion, which reaches every
+register at once. The bench therefore expects:
+
+* CONTROL unchanged where the port had not taken the payload word when the
+  reset was asserted, or where the third core edge after its take came
+  after the assertion;
+* CONTROL at the new value where that edge came before the assertion.
+
+The specification gives the stages of the pointer only through this
+comparison with the status, so the faulty inputs below include the rule
+moved one core edge either way. Both fail on the RTL, so the RTL's boundary
+lies at exactly the third edge.
+
+The outcome is left free only where the two clocks meet. With a core edge
+within 0.1 ns of the payload word's take, or the third core edge within
+0.1 ns of the assertion, a synchronizer may resolve either way in silicon,
+and the bench then checks only that the outcome is one of the two and that
+the pins and the status agree. The band is a setting of the bench, not a
+figure of the specification. The clocks are placed so that no core edge
+comes within 0.156 ns of a fabric edge or an assertion, so none of the 900
+cases is free.
+With the band widened to 0.2 ns (``+guard_ns=0.2``) 56 cases are free and
+the run passes.
+
+In every case the bench also checks that:
+
+* status word 0 bit 3, the mask and the role are all old or all new, and
+  ``pulse_fire`` rests at the level of bit 3;
+* ``pulse_fire`` reads 0000 or 1111 after every change, with ``pulse_phase``
+  low, and changes at most once, after the port took the payload word and
+  before the STATUS reply;
+* ``cmd_ready`` and ``res_valid`` are low from the assertion of a fabric
+  reset to the second fabric edge after its release, at every edge and, for
+  ``cmd_ready``, in mid-cycle, and ``cmd_ready`` is low from the third
+  fabric edge of a core reset until the core logic leaves reset;
+* the STATUS offered in the reset is the first word taken after it, within
+  8 fabric cycles of the release, its reply is the first packet, status word
+  1 reads 0 and no other word follows;
+* after each core reset FIRE_LOW reads 0, and ``pulse_fire`` is 0000 from
+  1 ns after the assertion.
+
+The outcomes were the same in both directions (run 162). Where an offset
+shows both, the delay from the payload word's take to the next core edge
+decides between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Reset 1.25 ns after the edge
+     - Reset 8.75 ns after the edge
+   * - -2 to 1
+     - dropped in every phase
+     - dropped in every phase
+   * - 2
+     - dropped in every phase
+     - written in 10 phases, with the first core edge 0.156 to 2.969 ns after the take, dropped in 15 (3.281 to 7.656 ns)
+   * - 3
+     - written in 18 phases (0.156 to 5.469 ns), dropped in 7 (5.781 to 7.656 ns)
+     - written in every phase
+   * - 4 to 6
+     - written in every phase
+     - written in every phase
+
+In each direction 97 writes were dropped after the port had taken their
+payload word, and 79 took effect after the reset was asserted.
+``make check-fabric-reset-write-cases`` runs the bench on six faulty inputs,
+each of which must fail with its line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - First failing check
+   * - ``fire_low_no_clear``
+     - FIRE_LOW in a register without reset
+     - FIRE_LOW read as 1 after a core reset (647 cases)
+   * - ``fire_low_late``
+     - FIRE_LOW loads a core cycle after the other CONTROL fields, while the core side sees the fabric side
+     - write dropped where the rule has it written (72 cases)
+   * - ``write_after_reset_seen``
+     - the register file takes a payload word registered in the cycle in which the core side sees the reset
+     - write taken where the rule has it dropped (72 cases)
+   * - ``ready_in_reset``
+     - the command FIFO ready whenever it has room
+     - ``cmd_ready`` high while the fabric logic is in reset (every case)
+   * - ``rule_early``, ``rule_late``
+     - the bench's rule at the second or the fourth core edge, on the RTL as it stands
+     - 72 cases each against the rule
+
+Not covered: netlists, since the bench runs the RTL alone; glitches within
+a time step and the delay from a reset to the pins, which rest on static
+timing; writes during a measurement, which are refused with BUSY; and
+resets longer than the minimum.
+
 Sign-off's checks
 -----------------
 
@@ -255,47 +381,64 @@ that edge (``race: hold``), as the mutant proofs do (section Proofs).
 Without it the partition's check reports the 144 registers beneath the
 forced-open gates as different, each with ``core_rst_n`` low.
 
+Trigger against release 1.4
+---------------------------
+
+Release 1.5 moves the remote trigger's comparisons behind the input
+registers (specification, section Trigger pipeline) with the bench held as
+released, so two proofs compare the new logic with release 1.4's, in ``make
+check-trigger-release14`` (``scripts/trigger_equivalence.sh``):
+
+* The pair front end ``xta_pair_input`` against release 1.4's input register
+  and nine flag registers (``tests/cases/trigger/pair_flags_release14.sv``),
+  in a sequential comparison that asserts equal words, crossing flags and
+  half flags on every edge of the pair's clock after a reset of two edges,
+  with free converter words, free THRESHOLD values and the reset free
+  afterwards. It is proved by k-induction.
+* The sequencer against release 1.4's, taken from release 1.4's commit, with
+  the same registers, so the proof matches them by name and proves every
+  register input and output equal (358 points).
+
+Each proof runs once more on a faulty copy, the loaded term left out of the
+lane-3 flag and the two halves' window outcomes swapped, and must fail
+there. Both proofs and both faulty copies ran as expected in 30 s.
+
 Surviving mutants
 -----------------
 
 The draws are sign-off's mutants checks on the RTL with the reset stages at
 the top and the clock gates open in reset, run with the testbench and its
-port checks. The top's draw catches 24 of 30 against the 26 it needs (19 of 20
-in control logic), which stands in the pending list. The partition's passes
-with 27 of 30 (16 of 20 in control logic). Its mutants are simulated in
-``dut.u_channel0`` under the top's testbench, so its survivors too would have
-to show at the top's ports.
+port checks. Release 1.5's top draw catches 23 of 30 against the 26 it needs,
+which stands in the pending list. The partition's passes with 27 of 30 (16
+of 20 in control logic). Its mutants are simulated in ``dut.u_channel0``
+under the top's testbench, so its survivors too would have to show at the
+top's ports.
+
+The draw comes from each expression's own text, so the new front ends and
+the rewritten decision moved the numbers of release 1.4's draw (runs 146 and
+153) and put two mutants in the new logic, ``lane`` of the sequencer and the
+loaded flag of pair 1, which the ``remote`` run catches. The seven survivors
+are release 1.4's seven changes under new numbers (run 157), and the table
+gives both.
 
 We answer a survivor with a testbench check where a port of the top can show
 it, and otherwise with a proof that no port of its unit can. Sign-off lets no
 bench reach into the design, so a check on the partition interface or on the
-memory pins cannot be part of the runs that the draws use. Of the top's seven
-survivors only mutant 24 changes what the top's ports show. The others change
-the release of one partition by an edge, extra reads that no reader takes
-before its own next read, a read-data register in cycles without a reader, a
-memory clock edge, or an address that the fill loads early, and the top's
-sequencer drives no input that brings any of these to its ports.
-
-Release 1.3 changes no RTL and no testbench, so both draws are those of
-release 1.2, and the partition's whole run of run 141 gives the same
-survivors. Release 1.4's patch adds a few lines to the decoder and the top
-and none to the partition, and the draw comes from each
-expression's own text, so the changed top's draw is release 1.3's
-(runs 146 and 153). No mutant of it lies in the FIRE_LOW register, the
-status bit or the inversion at the pins, which only the bench's FIRE_LOW
-phases and their cross-check against release 1.3's RTL test (run 145). It
-catches 23 of 30. The seventh survivor is 11, below, which the command set
-aside on release 1.3's top (runs 140 and 152) and here kept when its
-set-aside analysis reached its CPU limit. The partition's proof
-``owner_transform_reset`` covers the same change. Sign-off replaces a survivor that a proof shows to change no
-output, or whose analysis shows that it changes only reads that no output
-uses or a memory's idle pins. On the top both analyses end without an answer
-on all six survivors. Their command lines carry CPU limits of 20 s for the
-proof and 27 s for the set-aside analysis, the same at a patience of 4
-(run 127), 10 and 20 (run 140, the mutants check alone on the machine with
-twelve jobs), so no setting of the configuration gives them longer. We list
-this in the pending list as a fault of the command, and ``make
-mutant-proofs`` stands in for the analyses below.
+memory pins cannot be part of the runs that the draws use. None of the seven
+changes what the top's ports show. They change the release of one partition
+by an edge, extra reads that no reader takes before its own next read, a
+read-data register in cycles without a reader, a memory clock edge, an
+address that the fill loads early, or a flag that no reset clears but that
+is set before it is read, and the top's sequencer drives no input that
+brings any of these to its ports. Sign-off replaces a survivor that a proof
+shows to change no output, or whose analysis shows that it changes only
+reads that no output uses or a memory's idle pins. On the top both analyses
+end without an answer on every survivor. Their command lines carry CPU
+limits of 20 s for the proof and 27 s for the set-aside analysis, the same
+at a patience of 4 (run 127), 10 and 20 (run 140, the mutants check alone on
+the machine with twelve jobs), so no setting of the configuration gives them
+longer. We list this in the pending list as a fault of the command, and
+``make mutant-proofs`` stands in for the analyses below.
 
 .. list-table::
    :header-rows: 1
@@ -305,35 +448,35 @@ mutant-proofs`` stands in for the analyses below.
      - Change
      - Answer
      - Result
-   * - top 24
+   * - top 25 (1.4: 24)
      - ``xta_reset_sync``: the core synchronizer bypassed, so the core side leaves reset two edges early
      - check of ``cmd_ready`` after a core reset (``tb/xta_tb_checks.sv``)
      - caught in the draw (``reset_sweep``)
-   * - top 17
+   * - top 18 (1.4: 17)
      - ``xta_sram_2p512x32`` of bank 1: ``b_read_done`` left out of ``read_due``
      - check ``bank1_read_due``
      - the memory gate's enable never changes under the partition's input rules
-   * - top 18
+   * - top 19 (1.4: 18)
      - ``xta_sram_1p256x32``: bit 21 of ``rdata`` set in every cycle that holds it
      - read check ``twiddle_hold_bit``
      - no reader takes a different word under the input rules
-   * - top 20
+   * - top 21 (1.4: 20)
      - ``xta_fill``: load condition of ``fill_wr_addr`` inverted
      - read check ``fill_pair_address``
      - every result buffer write is the same, with bins in the readout's order
-   * - top 23
+   * - top 24 (1.4: 23)
      - ``xta_reset_stage``: partition 3's stage bypassed, so it leaves reset one edge before the top
      - proof ``partition_release_early`` under the first window rule, which ``top_window_rules`` proves at the top
      - open, no answer within 1,411 s (below)
-   * - top 29
+   * - top 29 (1.4: 29)
      - ``xta_channel``: ``bank_b_en`` never reset
      - read check ``bank_b_en_reset``
      - every port B word is taken after a read that followed the last reset, so the one extra read in a reset is never taken
-   * - top 30
+   * - top 30 (1.4: 30)
      - ``xta_average``: port A enable of bank 1 stuck at 1
      - read check ``average_bank1_enable`` with ``take_average``, ``take_transform`` and ``take_readout``
      - no reader takes a word that only an extra read has loaded, under the input rules; the access check was proved once and has no answer within 15 minutes on its own (below)
-   * - top 11
+   * - top 11 (1.4: 11)
      - ``xta_channel_ctrl`` of partition 3: ``owner_transform`` never reset
      - proof ``owner_transform_reset``, written for the partition's draw
      - unobservable at the partition's ports (run 154). The draw's runs start from zeros, where a register that is never reset holds what its reset would give, so no run of the bench can catch it, and sign-off's set-aside analysis took it as an unused read in runs 140 and 152
