@@ -304,7 +304,7 @@ says otherwise.
      - With FIRE_LOW at 1 and the driver enabled, a core reset clears FIRE_LOW and drops all four pins to the active level within the clear's delay, and keeps them there until software writes the bit again. At power-up the pins can show either level. Software cannot react to an asynchronous reset in time.
      - serious
      - The reset value of 0 is kept, as asked. The specification adds the power-up case and requires the board to gate the driver's enable in hardware with ``core_rst_n``, power-good and the test mode, and to enable it only after software has read FIRE_LOW back as 1. The latest delay from ``core_rst_n`` to ``pulse_fire`` is 4.9 ns at the slow corner and 2.0 ns at the fast one (run 151's layout), where the earliest was not timed.
-     - Bench runs with a core reset at FIRE_LOW = 1 (Verification, section FIRE_LOW). ``make reset-to-fire`` (run 161): over the four bits, earliest 3.824 ns and latest 4.562 ns at the slow corner, 1.437 ns and 1.713 ns at the fast one, on release 1.3's top until release 1.5's layout is timed.
+     - Bench runs with a core reset at FIRE_LOW = 1 (Verification, section FIRE_LOW). ``make reset-to-fire`` on release 1.5's top (run 157): over the four bits, earliest 4.710 ns and latest 6.419 ns at the slow corner, 1.750 ns and 2.323 ns at the fast one. Release 1.3's top gave 3.824 to 4.562 ns and 1.437 to 1.713 ns (run 161).
    * - F2
      - The inversion adds gates and wire between each fire flop and its pin, so the 3.1 ns output budget and the skew between the four bits were not derived.
      - minor

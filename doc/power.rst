@@ -34,13 +34,58 @@ SRAMs are listed apart.
      - all four channels transform at once
 
 Release 1.4's changed top gives the same figures to the microwatt in all
-three windows (``make checks-fire-low``, run 151): idle 5.400 mW, single
-pair 18.826 mW and full load 88.815 mW. The workload leaves FIRE_LOW at 0,
-so the new register and gates do not switch in it, and the sixteen spares
-they use add no cell.
+three windows as release 1.3 (``make checks-fire-low``, run 151): idle
+5.400 mW, single pair 18.826 mW and full load 88.815 mW. Release 1.5 lays
+the top out again with the trigger's comparisons behind the input registers
+and release 1.3's partition (run 157).
 
 Power by window
 ---------------
+
+.. list-table:: Standard-cell power, release 1.5 (mW)
+   :header-rows: 1
+
+   * - Window
+     - One partition (``u_channel0``)
+     - Top's own cells
+     - Whole block
+     - Whole block, release 1.4
+   * - idle
+     - 0.544
+     - 3.204
+     - 5.382
+     - 5.400
+   * - single pair
+     - 10.076
+     - 6.709
+     - 18.420
+     - 18.826
+   * - full load
+     - 20.932
+     - 5.408
+     - 88.743
+     - 88.815
+   * - idle / full load (at most 15% for the block)
+     - 2.6%
+     - \-
+     - 6.1%
+     - 6.1%
+   * - single pair / full load (at most 35% for the block)
+     - 48.1%
+     - \-
+     - 20.8%
+     - 21.2%
+
+The release 1.5 figures come from ``make power-ratios`` on the layouts of
+run 157. The partition's figures are release 1.3's to the microwatt. At the
+top, idle fell by 0.018 mW, mostly in the clock network of ``fab_clk``
+(0.379 mW against 0.395 mW), whose tree the fabric reset synchronizer's
+new place shortened (run 160). The single-pair window fell by 0.406 mW
+(2.2%): in release 1.4 the comparisons of all four pairs switched with the
+converter words at their pins, and now only those of the pairs whose
+registers are clocked do. This lies outside the 1% band that the release
+asked of the single-pair window, on the low side. The full load moved by
+0.08%.
 
 .. list-table:: Standard-cell power, release 1.3 (mW)
    :header-rows: 1
@@ -370,64 +415,82 @@ real converters keep delivering samples. ``make power-idle-inputs``
 (``scripts/power_inputs.py``, build folder ``build/power_inputs``) analyses
 the idle window of the power run again with the converter inputs switching.
 It releases the bench's activity on the cells between the ``adc_pair`` ports
-and the data pins of the first registers (2,937 cells, ending at 228
-register data pins), sets a toggle density on the ports and lets the
-analysis propagate it through that cone. The rest of the block keeps the
-bench's activity. The top's sample registers are gated at idle, so a
-changing word goes no further than their data pins. Two activities were
-analysed on the layouts of run 119:
+and the data pins of the first registers, sets a toggle density on the ports
+and lets the analysis propagate it through that cone. The rest of the block
+keeps the bench's activity. The top's input registers are gated at idle, so
+a changing word goes no further than their data pins. Two activities are
+analysed:
 
 * every bit of every lane at 0.5 toggles per ``core_clk`` cycle, which bounds
   full-scale noise,
 * the four low bits of each lane at 0.5, for a quiet converter.
 
-.. list-table:: Idle with the converter inputs switching (mW, standard cells)
+Up to release 1.4 the remote trigger compared every raw sample of all four
+pairs with the threshold ahead of the input registers, so the comparators
+switched with the converter at idle. Release 1.5 compares behind the
+registers (specification, section Trigger pipeline), and the cone ends at
+the 192 data pins of the input registers after 256 buffers and delay cells.
+
+.. list-table:: Rise of idle with the converter inputs switching, by group (mW, standard cells)
    :header-rows: 1
 
-   * - Activity
-     - Idle, 1.0
-     - Idle, 1.1
-     - Rise, 1.1
-     - Idle / full load, 1.1
+   * - Activity, release
+     - Idle
+     - Rise
+     - Idle / full load
      - Input wires and buffers
      - Trigger comparators
      - Data pins of the first registers
-   * - none (bench)
-     - 12.750
-     - 5.854
+   * - none (bench), 1.4 / 1.5
+     - 5.400 / 5.382
      - \-
-     - 6.5%
-     - \-
+     - 6.1% / 6.1%
      - \-
      - \-
-   * - four low bits
-     - 13.707
-     - 6.873
-     - 1.019
-     - 7.7%
-     - 0.268 (26.3%)
-     - 0.584 (57.3%)
-     - 0.167 (16.4%)
-   * - every bit
-     - 16.504
-     - 9.562
-     - 3.708
-     - 10.7%
-     - 0.740 (20.0%)
-     - 2.389 (64.4%)
-     - 0.578 (15.6%)
+     - \-
+   * - four low bits, 1.4 (run 155)
+     - 6.374
+     - 0.974
+     - 7.2%
+     - 0.290 (29.7%)
+     - 0.518 (53.2%)
+     - 0.167 (17.1%)
+   * - four low bits, 1.5 (run 157)
+     - 5.702
+     - 0.320
+     - 6.4%
+     - 0.154 (48.1%)
+     - \-
+     - 0.166 (51.9%)
+   * - every bit, 1.4 (run 155)
+     - 9.890
+     - 4.489
+     - 11.1%
+     - 0.882 (19.7%)
+     - 3.032 (67.5%)
+     - 0.575 (12.8%)
+   * - every bit, 1.5 (run 157)
+     - 6.339
+     - 0.957
+     - 7.1%
+     - 0.459 (47.9%)
+     - \-
+     - 0.498 (52.1%)
 
-Most of the rise falls in the remote trigger's comparators ahead of the
-top's input registers (2,236 cells), which compare every raw sample with the
-threshold. The last three columns split the rise. The port wires, which
-the converters' drivers charge, take another 0.024 and 0.069 mW outside the
-block and are not counted. Both cases keep the idle ratio under 15%, where
-release 1.0 would have reached 15.2% and 18.3%.
+The rise falls to 21% of release 1.4's with every bit switching and to 33%
+with the four low bits, within the half that release 1.5 aimed at. What is
+left is the input wires and buffers, which the converters' edges charge up
+to the registers, and the registers' data pins, which Liberty books for the
+scan multiplexer and the master latch that stay transparent while the clock
+is held low. Release 1.4's 228 data pins also held the 36 flag registers
+beside the words. The port wires, which the converters' drivers charge, take
+another 0.058 and 0.021 mW outside the block in release 1.5 (0.094 and
+0.030 mW in release 1.4) and are not counted. Release 1.1's layouts gave
++3.708 mW and +1.019 mW (run 119).
 
 These figures carry three caveats:
 
-* The activity is propagated without delays, so glitches in the comparators
-  are not counted.
+* The activity is propagated without delays, so glitches are not counted.
 * Every input bit switches independently of the others, while real samples
   are correlated between bits and lanes.
 * Only the typical corner was analysed.

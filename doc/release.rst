@@ -1,6 +1,52 @@
 Sandomierz-XTA releases
 =======================
 
+Release 1.5
+-----------
+
+Release 1.5 moves the remote trigger's comparisons
+behind the converter input registers and lays the top out again, from
+release 1.4 (commit ``b7e4b01``). Its function at the ports is release
+1.4's, FIRE_LOW included, and the bench, its vectors and the power windows
+are release 1.4's. In release 1.5:
+
+* release 1.4's patches are folded into ``rtl/``, ``model/`` and ``tb/``, and
+  FIRE_LOW is an ordinary register of the decoder on a scan chain. The
+  metal-only change and its configuration stay in release 1.4's commit;
+* each pair's front end (``xta_pair_input``) registers the raw word with the
+  threshold and the previous lane 3 and compares in the next cycle, and the
+  sequencer's decision lets the late flags select between outcomes formed
+  from its own registers (specification, section Trigger pipeline, design
+  review H1 to H8). Both are proved equal to release 1.4's logic, the front
+  end on every edge after a reset and the sequencer register for register
+  (``make check-trigger-release14``);
+* every converter input meets its register through one delay cell, with
+  +2.422 ns of setup at the slow corner against +0.555 ns, and idle with
+  every converter bit switching rises by 0.957 mW over the bench's idle,
+  against 4.489 mW (runs 155 and 157);
+* the clock tree stage leads each top SRAM's clock over its read-data flops
+  by at least 0.30 ns (run 156), and the fabric reset synchronizer stands
+  among the clears it releases, with the tree balanced on the extraction
+  rules' estimates, which takes ``fab_clk``'s skew from 0.115 to 0.054 ns
+  (run 160);
+* the partition is release 1.3's, its GDS byte-identical and its views
+  unchanged, and the top's abstract keeps release 1.4's pins shape for
+  shape. Every mask of the top is new;
+* new checks cover the kit's density rules and a stricter copy of its
+  antenna deck on the release GDS, the earliest and latest delay from
+  ``core_rst_n`` to ``pulse_fire``, and a fabric reset at each cycle of a
+  CONTROL write in a unit bench of its own (design review F1 and F11).
+
+The top is not signed off. Its draw of mutants catches 24 of 30 against 26
+(23 in run 156 on the same draw), the seven survivors being release 1.4's
+seven changes, and the pending list gives it as a fault of the command, as
+for releases 1.3 and 1.4. Release 1.0 is the last release signed off at
+both levels.
+
+The layouts, views and figures come from run 157 and from the release run
+(run 158): ``make -k signoff SIGNOFF_FLAGS=--release``, ``make handoff`` and
+``make check-lef-pins`` from a clean checkout of commit ``35c21d8``.
+
 Release 1.4
 -----------
 

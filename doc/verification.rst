@@ -408,8 +408,10 @@ Surviving mutants
 
 The draws are sign-off's mutants checks on the RTL with the reset stages at
 the top and the clock gates open in reset, run with the testbench and its
-port checks. Release 1.5's top draw catches 23 of 30 against the 26 it needs,
-which stands in the pending list. The partition's passes with 27 of 30 (16
+port checks. Release 1.5's top draw catches 24 of 30 against the 26 it needs
+(run 157), and 23 in run 156 on the same draw, which stands in the pending
+list. The command set aside survivor 18 in run 157 and kept it in run 156,
+when its set-aside analysis reached its CPU limit. The partition's passes with 27 of 30 (16
 of 20 in control logic). Its mutants are simulated in ``dut.u_channel0``
 under the top's testbench, so its survivors too would have to show at the
 top's ports.
@@ -418,8 +420,8 @@ The draw comes from each expression's own text, so the new front ends and
 the rewritten decision moved the numbers of release 1.4's draw (runs 146 and
 153) and put two mutants in the new logic, ``lane`` of the sequencer and the
 loaded flag of pair 1, which the ``remote`` run catches. The seven survivors
-are release 1.4's seven changes under new numbers (run 157), and the table
-gives both.
+are release 1.4's seven changes under new numbers (runs 156 and 157), and
+the table gives both.
 
 We answer a survivor with a testbench check where a port of the top can show
 it, and otherwise with a proof that no port of its unit can. Sign-off lets no

@@ -596,6 +596,33 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - 0, DRC and LVS PASS at both levels
      - partition as release 1.3; top cells as release 1.3, 16 spares used
+   * - `155 <155-idle-inputs-release14.rst>`_
+     - top
+     - release 1.4's layout, idle with the converter inputs switching: +4.489 mW with every bit, +0.974 mW with the four low bits, two thirds in the trigger's comparators ahead of the input registers
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - as release 1.4
+   * - `156 <156-trigger-behind-registers.rst>`_
+     - top
+     - trigger behind the input registers, two layouts to the final stage: the first lost an SRAM read path whose clock lead the tree builder left out, the second leads each top SRAM by at least 0.30 ns; idle rise 0.965 / 0.323 mW
+     - +0.777 (sign-off, second layout; +0.461 first)
+     - 0
+     - +0.154 (sign-off)
+     - \-
+     - 0 router violations
+     - 21,829 cells synthesized
+   * - `157 <157-release15-layouts.rst>`_
+     - both
+     - release 1.5's layouts with run 160's fabric synchronizer and tree estimates: partition SIGNOFF PASS, top OPEN on mutants only (24 of 30), every project check passes, HANDOFF PASS, abstract pins as release 1.4's
+     - +0.702 (top, sign-off)
+     - 0
+     - +0.156 (top, sign-off)
+     - \-
+     - 0, DRC and LVS PASS
+     - 482,108 um2 of top cells, 21,832 synthesized
    * - `160 <160-fabric-clock-skew.rst>`_
      - top
      - from synthesis with the folded RTL, the fabric reset synchronizer placed among its clears and the clock tree built on the extraction rules' estimates; ``fab_clk`` skew 0.051 ns at the slow corner against 0.072 ns with the flow unchanged (0.115 ns in release 1.3)
