@@ -43,9 +43,24 @@ seven changes, and the pending list gives it as a fault of the command, as
 for releases 1.3 and 1.4. Release 1.0 is the last release signed off at
 both levels.
 
-The layouts, views and figures come from run 157 and from the release run
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict with the release bars
+     - Main figures
+   * - ``xta_channel``
+     - PASS in the release run (run 158, 30 checks), release 1.3's partition
+     - setup +0.436 ns, hold +0.088 ns, 22,548 cells, 899.52 x 1,542.24 um
+   * - ``xta_top``
+     - FAIL in the release run (run 158): mutants only (30 checks passed), in the pending list as a fault of the command
+     - setup +0.702 ns, hold +0.156 ns, shift +3.823 ns; 21,832 cells synthesized, 482,108 um2; 3,697.92 x 1,882.44 um
+
+The layouts, views and figures come from run 157 and from the release runs
 (run 158): ``make -k signoff SIGNOFF_FLAGS=--release``, ``make handoff`` and
-``make check-lef-pins`` from a clean checkout of commit ``35c21d8``.
+``make check-lef-pins`` from clean checkouts of commit ``35c21d8`` and of
+the release commit, which differs from it only in documents and run
+records.
 
 Release 1.4
 -----------
