@@ -4,7 +4,7 @@ Sandomierz-XTA releases
 Release 1.5
 -----------
 
-Release 1.5 moves the remote trigger's comparisons
+Release 1.5 (commit ``969a8f8``) moves the remote trigger's comparisons
 behind the converter input registers and lays the top out again, from
 release 1.4 (commit ``b7e4b01``). Its function at the ports is release
 1.4's, FIRE_LOW included, and the bench, its vectors and the power windows

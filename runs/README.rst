@@ -623,6 +623,15 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - 0, DRC and LVS PASS
      - 482,108 um2 of top cells, 21,832 synthesized
+   * - `158 <158-release-1.5.rst>`_
+     - both
+     - release runs of release 1.5 from clean clones of 35c21d8 and of the release commit: partition SIGNOFF PASS (30 checks), top FAIL on mutants only (30 passed, 24 of 30), every project check, HANDOFF PASS with 40 checks, abstract pins identical to release 1.4's
+     - +0.436 (partition); +0.702 (top), sign-off
+     - 0
+     - +0.088 (partition); +0.156 (top), sign-off
+     - \-
+     - 0, DRC and LVS PASS at both levels
+     - partition as release 1.3; top 482,108 um2 of cells
    * - `160 <160-fabric-clock-skew.rst>`_
      - top
      - from synthesis with the folded RTL, the fabric reset synchronizer placed among its clears and the clock tree built on the extraction rules' estimates; ``fab_clk`` skew 0.051 ns at the slow corner against 0.072 ns with the flow unchanged (0.115 ns in release 1.3)
