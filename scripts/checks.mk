@@ -6,10 +6,10 @@ CHECK_LEFS := $(CHECK_PLATFORM)/sg13g2_tech.lef $(CHECK_PLATFORM)/sg13g2_stdcell
 CHECK_FLOORPLAN := openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl
 
 # The latest placed or routed DEF of each level is checked, unless one is named.
-# Unstitched chains fail only where a level is required to have them, which
-# the partition is since its flow stitches them.
+# Both flows stitch their chains in placement, so a level whose scan inputs
+# reach no flop fails.
 CHANNEL_REQUIRE_SCAN ?= 1
-TOP_REQUIRE_SCAN ?= 0
+TOP_REQUIRE_SCAN ?= 1
 CHANNEL_CHECK_DEF ?= $(or $(lastword $(sort $(wildcard build/xta_channel/[3-6]_*.def))),build/xta_channel/3_place.def)
 TOP_CHECK_DEF ?= $(or $(lastword $(sort $(wildcard build/xta_top/[3-6]_*.def))),build/xta_top/3_place.def)
 CHANNEL_CHECK_LEF ?= build/xta_channel/xta_channel.lef
