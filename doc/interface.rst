@@ -133,7 +133,7 @@ Where requests meet
    * - The two ports of one bank in one cycle
      - They never touch one address. In averaging and passes 3 to 10, port A writes and port B reads. In the load pass and the readout both ports read, or both write, different words. An assertion in the transform and in the averaging engine checks it.
    * - A window strobe while the previous window of the channel is still writing
-     - Cannot happen, because shots are at least ``D + 268`` cycles apart and triggers are ignored for 12 cycles after a window. The first write of a window is at least 8 cycles after the last write of the one before.
+     - Cannot happen, because shots are at least ``D + 268`` cycles apart and triggers are ignored in the 267 words after the word of a trigger that opens a window, whatever its lane. The first write of a window is at least 8 cycles after the last write of the one before.
    * - REG_WRITE, TWIDDLE_LOAD, REF_LOAD or START during a measurement
      - Consumed without effect and answered with ERROR code BUSY. The measurement goes on.
    * - TWIDDLE_LOAD during a transform

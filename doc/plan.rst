@@ -115,8 +115,8 @@ half a sample after the crossing, and the shot goes to the odd points
 (``f = 1``). Otherwise it goes to the even points (``f = 0``). The window
 starts at ``s[n]``, at whatever lane it is, and holds 1024 samples.
 
-While a window is open, and for 12 cycles after the word that holds its last
-sample, triggers are ignored. A
+Triggers are ignored in the 267 words after the word of a trigger that opens
+a window, whatever its lane, so windows open at least 268 words apart. A
 trigger whose half already holds ``N`` shots is counted but opens no window.
 Each accepted trigger, used or not, counts against the trigger limit ``L``
 (THRESHOLD bits 31:16, 0 for no limit). The averaging ends when both halves
@@ -124,7 +124,7 @@ hold ``N`` shots. If the count reaches ``L`` while a half still holds fewer
 than ``N`` shots after that trigger, the measurement ends with an error packet
 of code INCOMPLETE and sends no results. A trigger that fills the last open
 half is used even when it is the ``L``-th. Triggers are taken from the fourth
-cycle after START.
+cycle after START until the averaging ends.
 
 Trigger pipeline
 ~~~~~~~~~~~~~~~~
