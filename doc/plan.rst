@@ -484,21 +484,43 @@ The block exponent of the transform is ``E = e + sum of sh`` over passes 3 to
 10. After pass 10 the words hold ``Z[k]``, the DFT of ``z`` divided by
 ``2^E``, with ``Z[k]`` at word ``bitrev10(k)``.
 
-Cycle budget (one butterfly doubles the butterfly terms):
+The cycle budget is counted at the partition ports, from the cycle of
+``ctl_transform`` to the first cycle with ``ctl_busy`` low. A drain lasts from
+the end of a pass to the first read of the next, or after pass 10 to the fall
+of the transform unit's busy.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pass
-     - Cycles
+   * - Part
+     - Cycles, two butterflies
+     - Cycles, one butterfly
+   * - ``ctl_transform`` to the first read request (port register, start)
+     - 2
+     - 2
    * - load pass, stages 1 and 2
      - 512
+     - 1,024
+   * - drain after the load pass
+     - 10
+     - 12
    * - passes 3 to 10
      - 8 x 256
-   * - pipeline drain between passes (11 cycles after the load pass, 8 after each other pass)
-     - 75
-   * - total, from the start strobe to busy low
-     - 2,635 at two butterflies (5,197 at one), against the goal of 2,950
+     - 8 x 512
+   * - drain after each of passes 3 to 10
+     - 8 x 8
+     - 8 x 8
+   * - last write at the bank pins, ``ctl_busy`` register
+     - 1
+     - 1
+   * - total at the partition ports
+     - 2,637
+     - 5,199
+
+The goal is 5,700 cycles at one butterfly. Status word 1 counts two cycles
+more, one for the top's register on ``ctl_transform`` and one for its register
+on ``ctl_busy``, so it reads 2,639 and 5,201. The testbench reports that
+figure against the goal.
 
 Readout and split
 -----------------
