@@ -145,7 +145,7 @@ Where requests meet
    * - ABORT at idle
      - No effect and no reply.
    * - STATUS while a RESULT packet waits on ``res_ready``
-     - The request is decoded at once and the reply waits in a register. The STATUS packet follows the packet in progress, and its words are taken when its header is sent. Further requests before it is sent give no further packet.
+     - The request is decoded at once and the reply waits in a register. The STATUS packet follows the packet in progress, and its words are taken when its header enters the result FIFO. Further requests before then give no further packet.
    * - An error while an error reply waits
      - The waiting reply keeps its code and its count grows by one. Its payload gives the count.
    * - STATUS and ERROR replies both waiting at a packet boundary

@@ -690,8 +690,10 @@ is checked for type, length and register address before it is checked for
 BUSY and NOT_READY. Commands
 are decoded without waiting on the result stream. One status reply and one
 error reply are held in registers and sent at the next packet boundary. A
-second error before the first is sent adds to its count and keeps the first
-code. A second status request before the first is sent is merged with it.
+reply counts as sent when its header enters the 16-word result FIFO, and its
+words are taken then. A second error before the first is sent adds to its
+count and keeps the first code. A second status request before the first is
+sent is merged with it.
 
 A measurement lasts from START until the last result packet is complete in
 the result buffer, or until ABORT or INCOMPLETE. ABORT and STATUS are taken at
