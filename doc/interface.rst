@@ -15,7 +15,7 @@ a cycle in which valid and ready are both high. A word once offered on
 ``res_data`` is held with ``res_valid`` high until it is taken, across a core
 reset too. ``cmd_ready`` may fall in any cycle and says nothing about the
 packet in progress. If ``core_clk`` stops while commands are offered, the
-block takes 16 more words (the depth of the command FIFO) and then holds
+block takes words until its 16-word command FIFO is full and then holds
 ``cmd_ready`` low; once the clock returns, every word taken is decoded once
 and in order.
 
