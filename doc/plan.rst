@@ -886,9 +886,10 @@ in progress is lost.
 
 *Fabric reset alone.* The core side abandons the command being decoded
 (a cut table load leaves that table invalid) and drops the status or error
-reply that waits when the reset begins. An error that arises during the reset
-is kept and sent afterwards. A result packet in progress is sent again in full from its buffer
-once the fabric side is out of reset. A measurement in progress goes on, and
+reply that waits when the reset begins, or whose packet is in progress. An
+error that arises during the reset is kept and sent afterwards. A result
+packet in progress is sent again in full from its buffer once the fabric side
+is out of reset. A measurement in progress goes on, and
 its results are sent once the fabric side is out of reset.
 
 Partition interface
