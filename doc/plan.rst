@@ -761,10 +761,10 @@ All registers reset to 0.
      - last measurement ended by ABORT
    * - 0
      - 31:16
-     - triggers counted in the current or last measurement
+     - triggers counted in the current or last measurement, saturating at 65535
    * - 1
      - 15:0
-     - transform cycles of the last measurement: from the cycle after the top's transform register is set to the first cycle in which the top's busy registers of every enabled channel are low
+     - transform cycles of the last transform that ran to its end, 0 after a core reset: from the cycle after the top's transform register is set to the first cycle in which the top's busy registers of every enabled channel are low
    * - 1
      - 31:16
      - errors counted by the core side since its reset, CUT aside, saturating at 65535
