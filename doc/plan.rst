@@ -876,7 +876,8 @@ fabric reset is dropped with the reply that waits.
 sees a core reset within three ``fab_clk`` cycles of its assertion. It drops
 the rest of a command that the reset cut, taking its words once the core side
 is out of reset, and then sends an error packet of code CUT. Words of that
-command taken before the reset was seen are dropped with it. A command that
+command taken before the reset was seen are dropped with it. A command cut by
+several core resets is reported once. A command that
 was already complete at the port when the reset was seen is lost without a
 report. A result
 word already offered stays offered until it is taken. The rest of a cut result
