@@ -598,9 +598,9 @@ Both streams carry packets of a header word and ``length`` payload words.
    * - 31:28
      - type
    * - 27:24
-     - channel (result packets), else 0
+     - channel (result packets), else 0 and ignored in commands
    * - 23:16
-     - register address (REG_WRITE), error code (ERROR), flags (RESULT), else 0
+     - register address (REG_WRITE), error code (ERROR), flags (RESULT), else 0 and ignored in commands
    * - 15:0
      - length in payload words
 
