@@ -140,7 +140,7 @@ Where requests meet
      - Refused as above, so the single-port table is never written while the transform or the readout reads it.
    * - A command after ABORT
      - ABORT ends the measurement in the cycle after it is decoded. The partitions then finish the bin requests in flight, reading their banks and twiddle tables for up to 13 more cycles, so the decoder takes the next word 17 cycles later than it otherwise would. A command behind the ABORT is decoded after that and is taken as at idle, a table load or a START included.
-   * - ABORT while a RESULT packet is being sent
+   * - ABORT during a measurement while a RESULT packet is being sent
      - The packet is completed. No further RESULT packet is sent.
    * - ABORT at idle
      - No effect and no reply.
