@@ -517,10 +517,11 @@ of the transform unit's busy.
      - 2,637
      - 5,199
 
-The goal is 5,700 cycles at one butterfly. Status word 1 counts two cycles
-more, one for the top's register on ``ctl_transform`` and one for its register
-on ``ctl_busy``, so it reads 2,639 and 5,201. The testbench reports that
-figure against the goal.
+The goal is 5,700 cycles at one butterfly. Status word 1 is counted on the
+top's side of the port registers, from the cycle before ``ctl_transform`` to
+the cycle after the first with ``ctl_busy`` low. It therefore reads two cycles
+more (2,639 and 5,201), and the testbench reports that figure against the
+goal.
 
 Readout and split
 -----------------
