@@ -15,7 +15,7 @@ a cycle in which valid and ready are both high. A word once offered on
 ``res_data`` is held with ``res_valid`` high until it is taken, across a core
 reset too. ``cmd_ready`` may fall in any cycle and says nothing about the
 packet in progress. If ``core_clk`` stops while commands are offered, the
-block takes 16 more words (the depth of the command FIFO) and then holds
+block takes words until its 16-word command FIFO is full and then holds
 ``cmd_ready`` low; once the clock returns, every word taken is decoded once
 and in order.
 
@@ -133,19 +133,19 @@ Where requests meet
    * - The two ports of one bank in one cycle
      - They never touch one address. In averaging and passes 3 to 10, port A writes and port B reads. In the load pass and the readout both ports read, or both write, different words. An assertion in the transform and in the averaging engine checks it.
    * - A window strobe while the previous window of the channel is still writing
-     - Cannot happen, because shots are at least ``D + 268`` cycles apart and triggers are ignored for 12 cycles after a window. The first write of a window is at least 8 cycles after the last write of the one before.
+     - Cannot happen, because shots are at least ``D + 268`` cycles apart and triggers are ignored in the 267 words after the word of a trigger that opens a window, whatever its lane. The first write of a window is at least 8 cycles after the last write of the one before.
    * - REG_WRITE, TWIDDLE_LOAD, REF_LOAD or START during a measurement
      - Consumed without effect and answered with ERROR code BUSY. The measurement goes on.
    * - TWIDDLE_LOAD during a transform
      - Refused as above, so the single-port table is never written while the transform or the readout reads it.
    * - A command after ABORT
      - ABORT ends the measurement in the cycle after it is decoded. The partitions then finish the bin requests in flight, reading their banks and twiddle tables for up to 13 more cycles, so the decoder takes the next word 17 cycles later than it otherwise would. A command behind the ABORT is decoded after that and is taken as at idle, a table load or a START included.
-   * - ABORT while a RESULT packet is being sent
+   * - ABORT during a measurement while a RESULT packet is being sent
      - The packet is completed. No further RESULT packet is sent.
    * - ABORT at idle
      - No effect and no reply.
    * - STATUS while a RESULT packet waits on ``res_ready``
-     - The request is decoded at once and the reply waits in a register. The STATUS packet follows the packet in progress, and its words are taken when its header is sent. Further requests before it is sent give no further packet.
+     - The request is decoded at once and the reply waits in a register. The STATUS packet follows the packet in progress, and its words are taken when its header enters the result FIFO. Further requests before then give no further packet.
    * - An error while an error reply waits
      - The waiting reply keeps its code and its count grows by one. Its payload gives the count.
    * - STATUS and ERROR replies both waiting at a packet boundary
@@ -157,7 +157,7 @@ Where requests meet
    * - A core reset during a command
      - ``cmd_ready`` is low during the reset. Afterwards the rest of the cut command is taken and dropped, and an ERROR packet of code CUT is sent at the next packet boundary.
    * - A fabric reset during a command or a result packet
-     - The core side drops the command being decoded (a cut table load leaves the table invalid) and its waiting replies. The RESULT packet in progress is sent again in full once the fabric side is out of reset.
+     - The core side drops the command being decoded (a cut table load leaves the table invalid), its waiting replies and a STATUS or ERROR packet in progress. The RESULT packet in progress is sent again in full once the fabric side is out of reset.
 
 Reset lengths
 -------------

@@ -115,8 +115,8 @@ half a sample after the crossing, and the shot goes to the odd points
 (``f = 1``). Otherwise it goes to the even points (``f = 0``). The window
 starts at ``s[n]``, at whatever lane it is, and holds 1024 samples.
 
-While a window is open, and for 12 cycles after the word that holds its last
-sample, triggers are ignored. A
+Triggers are ignored in the 267 words after the word of a trigger that opens
+a window, whatever its lane, so windows open at least 268 words apart. A
 trigger whose half already holds ``N`` shots is counted but opens no window.
 Each accepted trigger, used or not, counts against the trigger limit ``L``
 (THRESHOLD bits 31:16, 0 for no limit). The averaging ends when both halves
@@ -124,7 +124,7 @@ hold ``N`` shots. If the count reaches ``L`` while a half still holds fewer
 than ``N`` shots after that trigger, the measurement ends with an error packet
 of code INCOMPLETE and sends no results. A trigger that fills the last open
 half is used even when it is the ``L``-th. Triggers are taken from the fourth
-cycle after START.
+cycle after START until the averaging ends.
 
 Trigger pipeline
 ~~~~~~~~~~~~~~~~
@@ -484,21 +484,44 @@ The block exponent of the transform is ``E = e + sum of sh`` over passes 3 to
 10. After pass 10 the words hold ``Z[k]``, the DFT of ``z`` divided by
 ``2^E``, with ``Z[k]`` at word ``bitrev10(k)``.
 
-Cycle budget (one butterfly doubles the butterfly terms):
+The cycle budget is counted at the partition ports, from the cycle of
+``ctl_transform`` to the first cycle with ``ctl_busy`` low. A drain lasts from
+the end of a pass to the first read of the next, or after pass 10 to the fall
+of the transform unit's busy.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pass
-     - Cycles
+   * - Part
+     - Cycles, two butterflies
+     - Cycles, one butterfly
+   * - ``ctl_transform`` to the first read request (port register, start)
+     - 2
+     - 2
    * - load pass, stages 1 and 2
      - 512
+     - 1,024
+   * - drain after the load pass
+     - 10
+     - 12
    * - passes 3 to 10
      - 8 x 256
-   * - pipeline drain between passes (11 cycles after the load pass, 8 after each other pass)
-     - 75
-   * - total, from the start strobe to busy low
-     - 2,635 at two butterflies (5,197 at one), against the goal of 2,950
+     - 8 x 512
+   * - drain after each of passes 3 to 10
+     - 8 x 8
+     - 8 x 8
+   * - last write at the bank pins, ``ctl_busy`` register
+     - 1
+     - 1
+   * - total at the partition ports
+     - 2,637
+     - 5,199
+
+The goal is 5,700 cycles at one butterfly. Status word 1 is counted on the
+top's side of the port registers, from the cycle before ``ctl_transform`` to
+the cycle after the first with ``ctl_busy`` low. It therefore reads two cycles
+more (2,639 and 5,201), and the testbench reports that figure against the
+goal.
 
 Readout and split
 -----------------
@@ -576,9 +599,9 @@ Both streams carry packets of a header word and ``length`` payload words.
    * - 31:28
      - type
    * - 27:24
-     - channel (result packets), else 0
+     - channel (result packets), else 0 and ignored in commands
    * - 23:16
-     - register address (REG_WRITE), error code (ERROR), flags (RESULT), else 0
+     - register address (REG_WRITE), error code (ERROR), flags (RESULT), else 0 and ignored in commands
    * - 15:0
      - length in payload words
 
@@ -668,8 +691,10 @@ is checked for type, length and register address before it is checked for
 BUSY and NOT_READY. Commands
 are decoded without waiting on the result stream. One status reply and one
 error reply are held in registers and sent at the next packet boundary. A
-second error before the first is sent adds to its count and keeps the first
-code. A second status request before the first is sent is merged with it.
+reply counts as sent when its header enters the 16-word result FIFO, and its
+words are taken then. A second error before the first is sent adds to its
+count and keeps the first code. A second status request before the first is
+sent is merged with it.
 
 A measurement lasts from START until the last result packet is complete in
 the result buffer, or until ABORT or INCOMPLETE. ABORT and STATUS are taken at
@@ -737,10 +762,10 @@ All registers reset to 0.
      - last measurement ended by ABORT
    * - 0
      - 31:16
-     - triggers counted in the current or last measurement
+     - triggers counted in the current or last measurement, saturating at 65535
    * - 1
      - 15:0
-     - transform cycles of the last measurement: from the cycle after the top's transform register is set to the first cycle in which the top's busy registers of every enabled channel are low
+     - transform cycles of the last transform that ran to its end, 0 after a core reset: from the cycle after the top's transform register is set to the first cycle in which the top's busy registers of every enabled channel are low
    * - 1
      - 31:16
      - errors counted by the core side since its reset, CUT aside, saturating at 65535
@@ -852,7 +877,8 @@ fabric reset is dropped with the reply that waits.
 sees a core reset within three ``fab_clk`` cycles of its assertion. It drops
 the rest of a command that the reset cut, taking its words once the core side
 is out of reset, and then sends an error packet of code CUT. Words of that
-command taken before the reset was seen are dropped with it. A command that
+command taken before the reset was seen are dropped with it. A command cut by
+several core resets is reported once. A command that
 was already complete at the port when the reset was seen is lost without a
 report. A result
 word already offered stays offered until it is taken. The rest of a cut result
@@ -862,9 +888,10 @@ in progress is lost.
 
 *Fabric reset alone.* The core side abandons the command being decoded
 (a cut table load leaves that table invalid) and drops the status or error
-reply that waits when the reset begins. An error that arises during the reset
-is kept and sent afterwards. A result packet in progress is sent again in full from its buffer
-once the fabric side is out of reset. A measurement in progress goes on, and
+reply that waits when the reset begins, or whose packet is in progress. An
+error that arises during the reset is kept and sent afterwards. A result
+packet in progress is sent again in full from its buffer once the fabric side
+is out of reset. A measurement in progress goes on, and
 its results are sent once the fabric side is out of reset.
 
 Partition interface
