@@ -637,8 +637,9 @@ module xta_streams_tb;
       fail($sformatf("commands not taken, %0d left", cmd_queue.size()));
       cmd_queue.delete();
     end
-    // Let the last word cross and be decoded
-    fab_cycles(12);
+    // Let the last word cross and be decoded, also behind an ABORT's hold of
+    // 17 core cycles
+    fab_cycles(24);
   endtask
 
   task automatic get_word(output logic [31:0] word, input int limit = 20000);
