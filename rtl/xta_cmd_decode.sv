@@ -82,6 +82,7 @@ module xta_cmd_decode (
   logic        fab_was_active;
   logic        fab_drop;
 
+  logic        abort_decoded;
   logic        start_wait;      // START sent, sequencer not yet seen active
   logic        abort_wait;      // ABORT sent, sequencer not yet seen idle
   logic [3:0]  wait_count;
@@ -121,7 +122,7 @@ module xta_cmd_decode (
               | (|chan_cfg_valid)
               | ref_wr_valid
               | meas_start
-              | meas_abort
+              | abort_decoded
               | start_wait
               | abort_wait
               | abort_hold;
@@ -377,13 +378,18 @@ module xta_cmd_decode (
   // MEASUREMENT CONTROL
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      meas_start <= 1'b0;
-      meas_abort <= 1'b0;
+      meas_start    <= 1'b0;
+      abort_decoded <= 1'b0;
     end else begin
-      meas_start <= header_in & accept_start;
-      meas_abort <= header_in & accept_abort;
+      meas_start    <= header_in & accept_start;
+      abort_decoded <= header_in & accept_abort;
     end
   end
+
+  // The strobe is qualified in its own cycle, in which meas_active is high
+  // exactly when the sequencer takes it, so an ABORT that meets an idle block
+  // reaches no unit, not even the result buffers still waiting to be sent.
+  assign meas_abort = abort_decoded & meas_active;
 
   // The sequencer answers the strobes a few cycles later. Until it does,
   // a START counts as busy and the old measurement's meas_active is ignored

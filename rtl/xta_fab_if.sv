@@ -13,6 +13,10 @@ module xta_fab_if (
   output logic [31:0] res_data,
   output logic        res_valid,
   input  logic        res_ready,
+  output logic        res_idle,         // output register empty, a reset counts as full
+
+  // Core side out of reset, cleared as core_rst_n falls
+  input  logic        core_alive,
 
   // Command FIFO, write side
   output logic [32:0] cmd_fifo_data,
@@ -57,8 +61,8 @@ module xta_fab_if (
 
   // COMMAND FRAMING
   assign cmd_header = (cmd_remaining == 16'd0);
-  assign cmd_ready = cmd_dropping ? cmd_fifo_active : cmd_fifo_ready;
-  assign cmd_fifo_valid = cmd_valid & ~cmd_dropping;
+  assign cmd_ready = core_alive & (cmd_dropping ? cmd_fifo_active : cmd_fifo_ready);
+  assign cmd_fifo_valid = cmd_valid & ~cmd_dropping & core_alive;
   assign cmd_fifo_data = {cmd_header, cmd_data};
   assign cmd_take = cmd_valid & cmd_ready;
   assign cut_new = ~cmd_fifo_active & ~cmd_header & ~cmd_dropping;
@@ -172,6 +176,19 @@ module xta_fab_if (
       res_data <= '0;
     end else if (out_free && offer) begin
       res_data <= offer_word;
+    end
+  end
+
+  // The core side frees a result buffer only once the packet's last word has
+  // left this register. A fabric reset clears the register before that word
+  // is taken, so the flag reads busy in reset and the packet is sent again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_idle <= 1'b0;
+    end else if (out_free) begin
+      res_idle <= ~offer;
+    end else begin
+      res_idle <= 1'b0;
     end
   end
 

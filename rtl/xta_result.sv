@@ -10,6 +10,7 @@ module xta_result (
   input  logic        res_ready,
   input  logic        res_active,
   input  logic        res_empty,
+  input  logic        res_port_idle,   // fabric output register seen empty
 
   // Buffer fill
   input  logic        fill_wr_valid,
@@ -202,9 +203,11 @@ module xta_result (
           end
         end
         SEND_DRAIN: begin
-          // The buffer is kept until the fabric side has read every word,
-          // so that a fabric reset before then can still send it again.
-          if (res_empty) begin
+          // The buffer is kept until the host has taken the last word, so
+          // that a fabric reset before then can still send it again. The
+          // port flag passes one stage fewer than the read pointer, so once
+          // the pointer shows the last word read, the flag shows it offered.
+          if (res_empty && res_port_idle) begin
             started <= 1'b0;
             state   <= SEND_IDLE;
           end
@@ -224,7 +227,7 @@ module xta_result (
   end
 
   // BUFFER QUEUE
-  assign free_now = (state == SEND_DRAIN) & res_active & res_empty;
+  assign free_now = (state == SEND_DRAIN) & res_active & res_empty & res_port_idle;
   assign fill_accept = fill_done & ~dropping & ~meas_abort;
 
   always_comb begin

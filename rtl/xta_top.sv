@@ -27,6 +27,7 @@ module xta_top (
   logic core_rst_top_n;
   logic [3:0] channel_rst_n;
   logic fab_rst_sync_n;
+  logic core_alive_fab;
 
   xta_reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -40,6 +41,16 @@ module xta_top (
     .rst_n_in  (fab_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (fab_rst_sync_n)
+  );
+
+  // The command port closes as core_rst_n falls, not when the command FIFO's
+  // status crosses over, so no word is taken while the core side is in reset.
+  // The flag is data, not a reset, so it has no scan bypass.
+  xta_sync #(.WIDTH(1)) u_core_alive_sync (
+    .clk   (fab_clk),
+    .rst_n (core_rst_n),
+    .d     (1'b1),
+    .q     (core_alive_fab)
   );
 
   // The top's core logic and each partition release one stage after the synchronizer, in the same
@@ -73,6 +84,8 @@ module xta_top (
   logic        res_rd_valid;
   logic        res_rd_ready;
   logic        res_rd_active;
+  logic        res_idle;
+  logic        res_port_idle;
 
   xta_fab_if u_fab_if (
     .clk             (fab_clk),
@@ -84,6 +97,8 @@ module xta_top (
     .res_data        (res_data),
     .res_valid       (res_valid),
     .res_ready       (res_ready),
+    .res_idle        (res_idle),
+    .core_alive      (core_alive_fab),
     .cmd_fifo_data   (cmd_wr_data),
     .cmd_fifo_valid  (cmd_wr_valid),
     .cmd_fifo_ready  (cmd_wr_ready),
@@ -132,6 +147,13 @@ module xta_top (
     .rd_data   (res_rd_data),
     .rd_ready  (res_rd_ready),
     .rd_active (res_rd_active)
+  );
+
+  xta_sync #(.WIDTH(1)) u_res_idle_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_top_n),
+    .d     (res_idle),
+    .q     (res_port_idle)
   );
 
   // COMMAND DECODE
@@ -761,6 +783,7 @@ module xta_top (
     .res_ready      (res_wr_ready),
     .res_active     (res_wr_active),
     .res_empty      (res_wr_empty),
+    .res_port_idle  (res_port_idle),
     .fill_wr_valid  (fill_wr_valid),
     .fill_wr_buf    (fill_wr_buf),
     .fill_wr_addr   (fill_wr_addr),

@@ -60,6 +60,9 @@ module xta_streams_tb;
   logic        res_rd_valid;
   logic        res_rd_ready;
   logic        res_rd_active;
+  logic        res_idle;
+  logic        res_port_idle;
+  logic        core_alive_fab;
 
   logic        fab_in_reset_core;
   logic [1:0]  reg_pair;
@@ -107,6 +110,20 @@ module xta_streams_tb;
   logic [1:0]  buf_free;
 
   // UNITS UNDER TEST
+  xta_sync #(.WIDTH(1)) u_core_alive_sync (
+    .clk   (fab_clk),
+    .rst_n (core_rst_n),
+    .d     (1'b1),
+    .q     (core_alive_fab)
+  );
+
+  xta_sync #(.WIDTH(1)) u_res_idle_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (res_idle),
+    .q     (res_port_idle)
+  );
+
   xta_fab_if u_fab_if (
     .clk             (fab_clk),
     .rst_n           (fab_rst_n),
@@ -117,6 +134,8 @@ module xta_streams_tb;
     .res_data        (res_data),
     .res_valid       (res_valid),
     .res_ready       (res_ready),
+    .res_idle        (res_idle),
+    .core_alive      (core_alive_fab),
     .cmd_fifo_data   (cmd_wr_data),
     .cmd_fifo_valid  (cmd_wr_valid),
     .cmd_fifo_ready  (cmd_wr_ready),
@@ -213,6 +232,7 @@ module xta_streams_tb;
     .res_ready      (res_wr_ready),
     .res_active     (res_wr_active),
     .res_empty      (res_wr_empty),
+    .res_port_idle  (res_port_idle),
     .fill_wr_valid  (fill_wr_valid),
     .fill_wr_buf    (fill_wr_buf),
     .fill_wr_addr   (fill_wr_addr),
