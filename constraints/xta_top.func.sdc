@@ -44,7 +44,8 @@ set_output_delay {*}$fab_edge -min 0.0 $fab_outputs
 
 # RESETS
 # Both resets assert asynchronously and release through a two-stage synchronizer in their own domain,
-# so they carry a bound of one core period instead of an input delay.
+# so they carry a bound of one core period instead of an input delay. core_rst_n also clears a
+# synchronizer on fab_clk whose output closes the command port, under the same bound.
 set_max_delay -ignore_clock_latency 7.8 -from [get_ports {core_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 

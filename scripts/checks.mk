@@ -95,9 +95,10 @@ check-trigger-release14:
 
 # RESET TO FIRE STROBE
 # The earliest and latest delay from the assertion of core_rst_n to each bit
-# of pulse_fire, one corner a session. RESET_FIRE_NETLIST takes a faulty copy
-# of the top's netlist.
+# of pulse_fire and to cmd_ready, one corner a session, with cmd_ready held to
+# its bound. RESET_FIRE_NETLIST takes a faulty copy of the top's netlist.
 RESET_FIRE_OUT ?= build/reset_to_fire
+RESET_FIRE_READY_LIMIT ?= 2.0
 RESET_FIRE_NETLIST ?= build/xta_top/6_final.v
 RESET_FIRE_SPEF ?= build/xta_top/6_final.spef
 RESET_FIRE_VIEWS ?= build/xta_channel/views
@@ -110,7 +111,7 @@ reset-to-fire: reset-to-fire-slow reset-to-fire-fast
 reset-to-fire-slow reset-to-fire-fast: reset-to-fire-%:
 	@mkdir -p $(RESET_FIRE_OUT)
 	@CORNER=$* OUT=$(RESET_FIRE_OUT) TOP_NETLIST=$(RESET_FIRE_NETLIST) TOP_SPEF=$(RESET_FIRE_SPEF) \
-	  CHANNEL_VIEWS=$(RESET_FIRE_VIEWS) $(RESET_FIRE) > $(RESET_FIRE_OUT)/$*.log 2>&1; \
+	  CHANNEL_VIEWS=$(RESET_FIRE_VIEWS) CMD_READY_LIMIT=$(RESET_FIRE_READY_LIMIT) $(RESET_FIRE) > $(RESET_FIRE_OUT)/$*.log 2>&1; \
 	  status=$$?; grep -E '^(slow|fast) |^(Error|FAIL|PASS):' $(RESET_FIRE_OUT)/$*.log || tail -20 $(RESET_FIRE_OUT)/$*.log; \
 	  exit $$status
 

@@ -1,5 +1,5 @@
 # CORNER=slow|fast sta -no_init -no_splash -exit scripts/reset_to_fire.tcl
-# Optional: TOP_NETLIST, TOP_SPEF, CHANNEL_VIEWS, OUT.
+# Optional: TOP_NETLIST, TOP_SPEF, CHANNEL_VIEWS, OUT, CMD_READY_LIMIT.
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -140,16 +140,23 @@ if {[catch {
     unset_path_exceptions -hold -from [get_ports core_rst_n]
 
     # PATHS
+    # cmd_ready falls through the clear of the fabric's flag for the core reset and must do so
+    # within its bound, so that no word is taken at a fabric edge after the fall.
     set ports [get_ports {pulse_fire[*]}]
     if {[llength $ports] != 4} { error "[llength $ports] bits of pulse_fire, 4 expected" }
+    set port_names [lsort -dictionary [lmap port $ports { get_full_name $port }]]
+    if {[llength [get_ports cmd_ready]] != 1} { error "no port cmd_ready" }
+    lappend port_names cmd_ready
+    set ready_limit [setting CMD_READY_LIMIT 2.0]
     set missing {}
+    set over {}
     set lines {}
-    foreach port [lsort -dictionary [lmap port $ports { get_full_name $port }]] {
-        set bit [regexp -inline {[0-9]+} $port]
+    foreach port $port_names {
+        set name [string map {[ _ ] {}} $port]
         set figures {}
         set clears {}
         foreach {side label} {min earliest max latest} {
-            set file $out/${side}_bit$bit.rpt
+            set file $out/${side}_$name.rpt
             report_checks -unconstrained -path_delay $side -fall_from [get_ports core_rst_n] -to [get_ports $port] \
                 -format full -fields {input_pins} -digits 3 > $file
             set path [read_path $file $port]
@@ -168,6 +175,13 @@ if {[catch {
             append line [format "  %d clear arcs, last %s" [llength $clears] [lindex $clears end]]
         } else {
             append line "  no path"
+        }
+        if {$port eq "cmd_ready"} {
+            set latest [dict get $figures latest]
+            append line "  (limit $ready_limit)"
+            if {$latest ne "-" && $latest > $ready_limit} {
+                lappend over "cmd_ready latest $latest ns over $ready_limit ns"
+            }
         }
         lappend lines $line
     }
@@ -189,5 +203,9 @@ if {[llength $missing]} {
     puts "FAIL: reset_to_fire $corner found no path for [join $missing {, }] (reports in $out)"
     exit 1
 }
-puts "PASS: reset_to_fire $corner, every bit of pulse_fire has an earliest and a latest path"
+if {[llength $over]} {
+    puts "FAIL: reset_to_fire $corner [join $over {, }] (reports in $out)"
+    exit 1
+}
+puts "PASS: reset_to_fire $corner, every bit of pulse_fire and cmd_ready has an earliest and a latest path, cmd_ready within $ready_limit ns"
 exit 0

@@ -59,6 +59,11 @@ from = ["u_cmd_fifo.wr_alive", "u_cmd_fifo.rd_alive", "u_res_fifo.wr_alive", "u_
 reason = "each FIFO side's status flag is a level that changes only when that side enters or leaves reset"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_fab_if.res_idle"]
+reason = "the result port's idle flag is a level that enters the core domain through a two-stage synchronizer, and the packet builder reads it only once the read pointer, one stage later, shows the packet's last word read"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cmd_fifo.memory", "u_res_fifo.memory"]
 reason = "a FIFO word is read only once the synchronized write pointer shows it written, and is not written again before the synchronized read pointer frees it"
@@ -67,7 +72,7 @@ reason = "a FIFO word is read only once the synchronized write pointer shows it 
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
-reason = "both resets assert asynchronously and are released through a two-stage synchronizer in their own domain"
+reason = "both resets assert asynchronously and are released through a two-stage synchronizer in their own domain, and core_rst_n through one in the fabric domain too, which closes the command port"
 
 [[crossing]]
 scheme = "other"

@@ -63,6 +63,30 @@ set dbu [$block getDbUnitsPerMicron]
 puts [format "fabric reset synchronizer: flops and multiplexer moved to (%.1f, %.1f) um, the middle of %d clears" \
   [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $clears]]
 
+# COMMAND PORT FLAG
+# core_rst_n closes the command port through the clear of the fabric's flag of the core reset. The
+# timer leaves clear arcs out, so placement puts the flag's flops with the fabric logic, hundreds of
+# um from the pins, and the fall reaches cmd_ready late (make reset-to-fire holds it to its bound).
+# The flops and the gate that drives cmd_ready move to the cmd_ready pin.
+set flag [get_cells u_core_alive_sync.*]
+if {[llength $flag] != 2} {
+  error "command port flag: found [llength $flag] cells, not its two flops"
+}
+set ready_driver [get_cells -of_objects [get_pins -of_objects [get_nets cmd_ready] -filter "direction == output"]]
+if {[llength $ready_driver] != 1} {
+  error "command port flag: cmd_ready has [llength $ready_driver] drivers"
+}
+set ready_pin [[$block findBTerm cmd_ready] getBBox]
+set x [expr {([$ready_pin xMin] + [$ready_pin xMax]) / 2}]
+set y [[$block getCoreArea] yMin]
+foreach cell [concat $flag $ready_driver] {
+  set inst [$block findInst [get_full_name $cell]]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+puts [format "command port flag: flops and the cmd_ready gate moved to (%.1f, %.1f) um" \
+  [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # SPARE CELLS

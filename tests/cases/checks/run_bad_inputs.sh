@@ -274,6 +274,20 @@ else
     failures=$((failures + 1))
 fi
 
+# The same netlist against a bound on cmd_ready that no path can meet
+set +e
+make -s -f scripts/checks.mk reset-to-fire-slow RESET_FIRE_READY_LIMIT=0.001 RESET_FIRE_OUT="$out/reset_fire_ready_bound" \
+    > "$out/logs/reset_fire_ready_bound.log" 2>&1
+after=$?
+set -e
+line=$(grep -E "^FAIL: reset_to_fire .*cmd_ready latest" "$out/logs/reset_fire_ready_bound.log" | head -1 || true)
+if [ "$before" -eq 0 ] && [ "$after" -ne 0 ] && [ -n "$line" ]; then
+    printf '%-22s %-12s source PASS, case FAIL\n%24s%s\n' reset_fire_ready_bound reset_to_fire "" "$line"
+else
+    printf '%-22s %-12s NOT SHOWN (source exit %d, case exit %d), see %s\n' reset_fire_ready_bound reset_to_fire "$before" "$after" "$out/logs/reset_fire_ready_bound.log"
+    failures=$((failures + 1))
+fi
+
 if [ "$failures" -ne 0 ]; then
     echo "$failures cases did not show their check failing"
     exit 1
