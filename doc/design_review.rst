@@ -167,7 +167,7 @@ says otherwise.
    * - C11
      - The transform's cycle table adds up to 5,195 at one butterfly, not the 5,197 in the text.
      - minor
-     - Not changed here, since it lies outside the clock structure. The goal is judged by the bench's figure (5,201 cycles).
+     - The table now counts at the partition ports, from ``ctl_transform`` to ``ctl_busy`` low, with rows that add up to 2,637 and 5,199 cycles, and states how status word 1's count (5,201 at one butterfly) differs (specification, section Transform).
      - ``FIGURE transform_cycles`` of the bench run ``workload``.
    * - G1
      - A register beneath a gate of synthesis whose enable is low in reset (OFFSET under ``cfg_valid_q``, for example) sees no clock edge through the reset. In an event-driven simulation from a random start whose reset settles without an edge it keeps its start value.

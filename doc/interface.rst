@@ -41,7 +41,7 @@ and in order.
      - out
      - 1
      - ``fab_clk``
-     - the block takes the word; low while either domain is in reset
+     - the block takes the word; low while either domain is in reset, and at most 2 ns after ``core_rst_n`` falls
    * - ``res_data``
      - out
      - 32
@@ -155,7 +155,7 @@ Where requests meet
    * - A core reset while ``res_valid`` is high and ``res_ready`` low
      - The word stays offered until taken. Nothing new is offered until the core side is out of reset, and the rest of the cut packet is then padded with ``0x80008000``.
    * - A core reset during a command
-     - ``cmd_ready`` is low during the reset. Afterwards the rest of the cut command is taken and dropped, and an ERROR packet of code CUT is sent at the next packet boundary.
+     - ``cmd_ready`` falls with ``core_rst_n`` and is low during the reset. Afterwards the rest of the cut command is taken and dropped, and an ERROR packet of code CUT is sent at the next packet boundary.
    * - A fabric reset during a command or a result packet
      - The core side drops the command being decoded (a cut table load leaves the table invalid), its waiting replies and a STATUS or ERROR packet in progress. The RESULT packet in progress is sent again in full once the fabric side is out of reset.
 

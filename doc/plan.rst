@@ -584,7 +584,8 @@ Result buffers
 Bins 0 to 1023 fill the 512 words of one result buffer, bin ``2w`` in bits
 15:0 and bin ``2w+1`` in bits 31:16 of word ``w``, and bin 1024 is held in a
 register. While one buffer is filled for one channel, the other drains to the
-fabric as a result packet. Enabled channels are read out in index order.
+fabric as a result packet. A buffer is free again once the host has taken the
+packet's last word at the port. Enabled channels are read out in index order.
 
 Packets
 -------
@@ -853,6 +854,10 @@ of the slower clock, so 16 cycles of each leave four times that.
      - its port
      - second edge of its clock after the port rises
      - none
+   * - the fabric's command port flag (``u_core_alive_sync``)
+     - ``core_rst_n``
+     - second fabric edge after ``core_rst_n`` rises
+     - none
    * - ``u_core_reset_stage``, ``g_channel[i].u_reset_stage``
      - the core synchronizer
      - third core edge
@@ -868,19 +873,20 @@ of the slower clock, so 16 cycles of each leave four times that.
 
 A reset of either domain alone clears both sides of both FIFOs. While a
 domain, or the FIFO behind a port, is in reset, ``cmd_ready`` is low and no
-new word is offered on ``res_data``. The fabric side learns of a core reset
-within three ``fab_clk`` cycles, so ``cmd_ready`` falls within three cycles of
-the assertion, and an error that arises in the core side before it sees a
-fabric reset is dropped with the reply that waits.
+new word is offered on ``res_data``. ``core_rst_n`` also clears a flag on the
+fabric side at once, which a two-stage synchronizer on ``fab_clk`` sets again,
+so ``cmd_ready`` falls at most 2 ns after the assertion and no word is taken at
+a later ``fab_clk`` edge. An error that arises in the core side before it
+sees a fabric reset is dropped with the reply that waits.
 
 *Core reset alone.* The fabric side keeps the framing of both streams. It
-sees a core reset within three ``fab_clk`` cycles of its assertion. It drops
-the rest of a command that the reset cut, taking its words once the core side
-is out of reset, and then sends an error packet of code CUT. Words of that
-command taken before the reset was seen are dropped with it. A command cut by
-several core resets is reported once. A command that
-was already complete at the port when the reset was seen is lost without a
-report. A result
+takes no command word from the assertion until the core side is out of
+reset. It drops the rest of a command that the reset cut, taking its words
+once the core side is out of reset, and then sends an error packet of code
+CUT. Words of that command taken before the reset are dropped with it. A
+command cut by several core resets is reported once. A command that was
+complete at the port but not yet decoded when the reset came is lost without
+a report. A result
 word already offered stays offered until it is taken. The rest of a cut result
 packet is padded to its stated length with the fill word ``0x80008000`` once
 the core side is out of reset. Both tables become invalid, and a measurement
