@@ -85,6 +85,39 @@ FAB_RESET_WRITE_CASES := $(SIM_CASES)/fab_reset_write
 check-fabric-reset-write:
 	THREADS=$(THREADS) $(FAB_RESET_WRITE) --out build/unit_fab_reset_write
 
+# STREAM CASES
+# The whole top's RTL driven at its ports: an ABORT at idle while a RESULT
+# packet waits on res_ready, a fabric reset while the host stalls the last
+# word of a packet, and core resets under a full command stream.
+STREAM_CASES := tb/unit/run_stream_cases.sh
+STREAM_CASES_RELEASE15 := build/stream_cases_release15
+
+.PHONY: check-stream-cases check-stream-cases-release15
+
+check-stream-cases:
+	THREADS=$(THREADS) $(STREAM_CASES) --out build/unit_stream_cases
+
+# Release 1.5's RTL (097bf07) has all three faults, so each of its cases must
+# fail for its own reason, and the packet sent again with two words left
+# must still pass.
+check-stream-cases-release15:
+	rm -rf $(STREAM_CASES_RELEASE15)/rtl
+	mkdir -p $(STREAM_CASES_RELEASE15)
+	git archive 097bf07 rtl | tar -x -C $(STREAM_CASES_RELEASE15)
+	test -f $(STREAM_CASES_RELEASE15)/rtl/xta_top.sv
+	@log=$(STREAM_CASES_RELEASE15)/cases.log; \
+	if THREADS=$(THREADS) $(STREAM_CASES) --rtl $(STREAM_CASES_RELEASE15)/rtl --out $(STREAM_CASES_RELEASE15)/build \
+	  > $$log 2>&1; then \
+	  cat $$log; echo "FAIL stream cases passed on release 1.5's RTL"; exit 1; \
+	fi; \
+	cat $$log; \
+	for expected in 'abort_idle: .*never came after the ABORT at idle' 'fab_reset_last: .*channel 0 not sent again' \
+	  'fab_reset_last4: .*is RESULT ch1 .*not channel 0 sent again' 'core_reset_cmd: .*words taken after core_rst_n fell'; do \
+	  grep -qE "^FAIL case $$expected" $$log || { echo "FAIL no line FAIL case $$expected"; exit 1; }; \
+	done; \
+	grep -q '^PASS case fab_reset_before_last ' $$log || { echo "FAIL fab_reset_before_last did not pass"; exit 1; }; \
+	echo "PASS stream cases fail on release 1.5's RTL"
+
 # POWER
 # Routed netlists when both levels have them, else the synthesized ones, and
 # the result is then marked as an estimate.
@@ -113,7 +146,7 @@ expect_failure = log=$(SIM_CASES)/$(strip $(1)).check.log; \
 	fi
 
 check-sim-cases: check-scan-cases check-fourstate-cases check-reset-start-cases check-power-cases check-power-inputs-cases \
-  check-fabric-reset-write-cases
+  check-fabric-reset-write-cases check-stream-cases-release15
 
 check-scan-cases: $(SIM_CELLS) $(CHANNEL_SCAN_NETLIST)
 	@mkdir -p $(SIM_CASES)
