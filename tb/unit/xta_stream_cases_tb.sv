@@ -565,7 +565,7 @@ module xta_stream_cases_tb;
       return;
     end
     first_words.push_back(res_data);
-    while ($realtime - ready_fell < FAB_PERIOD * real'(stall - 1)) begin
+    while ($realtime - ready_fell < FAB_PERIOD * real'(stall)) begin
       @(posedge fab_clk);
     end
     if (!(res_valid && res_data === first_words[PACKET_WORDS - left])) begin
