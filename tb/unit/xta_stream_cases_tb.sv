@@ -780,6 +780,10 @@ module xta_stream_cases_tb;
       adc_pair[pair] = '0;
     end
 
+    // The design's assertions wait for the first reset, because a reset
+    // stage that starts high from a random state lets them see that state
+    // at the first core edge.
+    $assertoff;
     #0.5;
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
@@ -787,6 +791,7 @@ module xta_stream_cases_tb;
     core_rst_n = 1'b1;
     fab_rst_n = 1'b1;
     fab_cycles(20);
+    $asserton;
 
     case (case_name)
       "abort_idle":            case_abort_idle(detail);
