@@ -151,13 +151,15 @@ include flow/metal_eco.mk
 # The bench, coverage and mutants of both levels, the flow at full size
 # through detailed routing, the early sign-off of each placed level, the
 # routed slack and router check against the pending list, the floorplan and
-# scan targets, and the routed levels' equivalence with their RTL.
+# scan targets, the routed levels' equivalence with their RTL, and the stream
+# cases, which must pass here and fail on release 1.5's RTL.
 CI := build/ci
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-function ci-flow ci-early ci-routed ci-floorplan signoff signoff-channel signoff-top project-checks
 
-ci: ci-model ci-function ci-flow ci-early ci-routed ci-floorplan equivalence-channel equivalence-top check-trigger-release14
+ci: ci-model ci-function ci-flow ci-early ci-routed ci-floorplan equivalence-channel equivalence-top check-trigger-release14 \
+  check-stream-cases check-stream-cases-release15
 
 ci-model:
 	python3 -m pytest -q model
@@ -198,7 +200,7 @@ signoff-top: signoff-channel final-top
 project-checks: layout-channel final-top
 	$(MAKE) check-floorplan-channel check-floorplan-top check-tm2-top check-scan-channel check-scan-top \
 	    check-fourstate check-fourstate-netlist check-reset-start power-ratios ir-map equivalence-channel equivalence-top flat-timing \
-	    mutant-proofs check-trigger-release14 check-fabric-reset-write density-channel density-top antenna-strict-top reset-to-fire
+	    mutant-proofs check-trigger-release14 check-fabric-reset-write check-stream-cases density-channel density-top antenna-strict-top reset-to-fire
 
 # SPARE ISLANDS
 # The island tables of the integration notes are written from both final
