@@ -49,6 +49,8 @@ Unit benches
      - 9,784 deconvolution and dB codes against a model; sequencer timing in both roles, shot spacing, triggers in every lane and half, the trigger limit
    * - ``tb/unit/run_fab_reset_write.sh``
      - the whole top with a minimum-length fabric reset after each fabric cycle of a REG_WRITE of CONTROL that changes FIRE_LOW, at 25 core phases (900 cases, section Fabric reset across a CONTROL write)
+   * - ``tb/unit/run_stream_cases.sh``
+     - the whole top at its ports: an ABORT at idle while the second RESULT packet of a measurement waits behind a stalled first one, at masks 0011 and 1100 and ``n`` from 0 to 2; a minimum-length fabric reset while the host stalls the last word of the first packet for 20 to 220 fabric cycles, with one and with four channels, and with two words left; eight core resets falling at phases from 0.5 to 9.5 ns of a fabric cycle under a full stream of REG_WRITEs, with no word taken after the fall. ``make check-stream-cases-release15`` sees each case but the last fabric one fail on release 1.5's RTL
 
 Top-level testbench
 -------------------
@@ -304,6 +306,41 @@ Not covered: netlists, since the bench runs the RTL alone; glitches within
 a time step and the delay from a reset to the pins, which rest on static
 timing; writes during a measurement, which are refused with BUSY; and
 resets longer than the minimum.
+
+Stream cases
+------------
+
+``tb/unit/run_stream_cases.sh`` (``make check-stream-cases``) builds the
+whole top's RTL like the bench above and runs each case as a simulation of
+its own, a time-out or a missing verdict counting as a failure.
+
+* ``abort_idle``: two channels, the host stalls the first RESULT packet
+  after its header and three words, the measurement ends (a REG_WRITE of
+  DELAY gives no error), and an ABORT follows. Both RESULT packets must come
+  whole, with the STATUS packet between them and its bit 12 clear.
+* ``fab_reset_last`` and ``fab_reset_last4``: with one and with four
+  channels, the host takes 512 payload words and stalls the last for 20, a
+  random number or 220 fabric cycles, then a fabric reset of the minimum
+  length. The packet must come again word for word, then the rest.
+  ``fab_reset_before_last`` stalls with two words left.
+* ``core_reset_cmd``: eight core resets, falling 0.5 to 9.5 ns after a
+  fabric edge, under a full stream of REG_WRITEs of OFFSET0 to OFFSET3. No
+  word may be taken from the fall until the third core edge after the
+  release, the first word after the release must be taken within 8 fabric
+  cycles, and at most one CUT report may come for each reset.
+
+On release 1.5's RTL the first four fail for the reasons that the mends
+address, and ``fab_reset_before_last`` passes
+(``make check-stream-cases-release15``, which ``make ci`` runs).
+
+Not covered: payload values against the model (the resent packet is
+compared with the words first offered), a STATUS or ERROR packet or a later
+channel's packet cut by the fabric reset, resets longer than the minimum,
+a cut table load, and the delay from ``core_rst_n`` to ``cmd_ready``, which
+``make reset-to-fire`` times on the layout. The bench holds the design's
+assertions off until the first reset has settled, as the top-level bench
+does, because a reset stage that starts high in a random start keeps a
+partition out of reset until the first core edge in simulation.
 
 Sign-off's checks
 -----------------
