@@ -659,3 +659,21 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - \-
      - \-
+   * - `163 <163-stream-mends-layout.rst>`_
+     - top
+     - the three stream mends laid out twice to the final stage: the first flag took the reset synchronizer's bypass, failed shift setup at ``cmd_ready`` by 3.887 ns and reached it 3.613 ns after ``core_rst_n``; the second, without the bypass and placed at the pin, 1.303 ns
+     - +0.691 (sign-off, second layout)
+     - 0
+     - +0.139 (sign-off)
+     - \-
+     - 0 router violations
+     - 21,795 cells synthesized
+   * - `164 <164-stream-mends-signoff.rst>`_
+     - both
+     - whole sign-off of the partition (SIGNOFF PASS) and twice of the top (record and mutants, then OPEN on mutants only with the new record row, 23 of 30 in both), every project check, the stream cases, HANDOFF PASS, abstract pins as release 1.4's
+     - +0.691 (top, sign-off)
+     - 0
+     - +0.139 (top, sign-off)
+     - \-
+     - 0, DRC and LVS PASS
+     - 485,350 um2 of top cells, 21,787 synthesized
