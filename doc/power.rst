@@ -37,10 +37,51 @@ Release 1.4's changed top gives the same figures to the microwatt in all
 three windows as release 1.3 (``make checks-fire-low``, run 151): idle
 5.400 mW, single pair 18.826 mW and full load 88.815 mW. Release 1.5 lays
 the top out again with the trigger's comparisons behind the input registers
-and release 1.3's partition (run 157).
+and release 1.3's partition (run 157), and release 1.6 lays it out again
+with the stream mends (run 164).
 
 Power by window
 ---------------
+
+.. list-table:: Standard-cell power, release 1.6 (mW)
+   :header-rows: 1
+
+   * - Window
+     - One partition (``u_channel0``)
+     - Top's own cells
+     - Whole block
+     - Whole block, release 1.5
+   * - idle
+     - 0.544
+     - 3.248
+     - 5.426
+     - 5.382
+   * - single pair
+     - 10.076
+     - 6.778
+     - 18.489
+     - 18.420
+   * - full load
+     - 20.931
+     - 5.550
+     - 88.876
+     - 88.743
+   * - idle / full load (at most 15% for the block)
+     - 2.6%
+     - \-
+     - 6.1%
+     - 6.1%
+   * - single pair / full load (at most 35% for the block)
+     - 48.1%
+     - \-
+     - 20.8%
+     - 20.8%
+
+The release 1.6 figures come from ``make power-ratios`` on the layouts of
+run 164. The partition's figures are release 1.3's within a microwatt. The
+top's own cells draw 0.044 mW more at idle, 0.069 mW more with a single
+pair and 0.142 mW more at full load than in release 1.5's layout. We did
+not split the difference by group.
 
 .. list-table:: Standard-cell power, release 1.5 (mW)
    :header-rows: 1

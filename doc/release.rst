@@ -1,6 +1,65 @@
 Sandomierz-XTA releases
 =======================
 
+Release 1.6
+-----------
+
+Release 1.6 mends three faults of the top's streams and lays the top out
+again, from release 1.5 (commit ``969a8f8``). The partition, the pins and
+every other function at the ports are release 1.5's. In release 1.6:
+
+* an ABORT that meets an idle block reaches no unit. The decoder's strobe
+  is qualified by the sequencer's ``meas_active`` in its own cycle, so a
+  RESULT packet that waits in the second buffer behind a stalled one is
+  sent, where release 1.5 dropped it without an error;
+* a result buffer is freed once the host has taken the packet's last word.
+  The fabric side's output register reports that it is empty through a flag
+  that a fabric reset clears to busy and that reaches the packet builder one
+  stage ahead of the read pointer, so a fabric reset while the host stalls
+  the last word sends the packet again in full;
+* ``cmd_ready`` and the command FIFO's write also need a flag on
+  ``fab_clk`` that ``core_rst_n`` clears at once and a two-stage
+  synchronizer sets again (``u_core_alive_sync``). The layout places the
+  flag and the gate of ``cmd_ready`` at the pin, and ``cmd_ready`` falls
+  1.177 to 1.303 ns after ``core_rst_n`` at the slow corner, against up to
+  three fabric cycles in release 1.5, when the port took up to two more
+  words;
+* a whole-top bench of the three cases (``make check-stream-cases``) passes,
+  and fails on release 1.5's RTL (``make check-stream-cases-release15``,
+  in ``make ci``), and ``make reset-to-fire`` holds the fall of
+  ``cmd_ready`` to 2 ns;
+* ``make ci``'s floorplan check requires the top's scan chains, and the
+  specification and the interface note state eleven rules as the design
+  keeps them (trigger hold-off and end of detection, the transform's cycle
+  count, when a reply counts as sent, the command FIFO at a stopped clock,
+  replies at a fabric reset, the saturating trigger count, the transform
+  count's reset value, a command cut twice, unused header bits and ABORT
+  during a measurement).
+
+The top is not signed off. Its draw of mutants catches 23 of 30 against 26
+in both whole runs (24 in release 1.5's run 157 on the same draw), and the
+pending list gives it as a fault of the command, as for releases 1.3 to
+1.5. Release 1.0 is the last release signed off at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict with the release bars
+     - Main figures
+   * - ``xta_channel``
+     - PASS in the release run (run 165, 30 checks), release 1.3's partition
+     - setup +0.436 ns, hold +0.088 ns, 22,548 cells, 899.52 x 1,542.24 um
+   * - ``xta_top``
+     - FAIL in the release run (run 165): mutants only (30 checks passed), in the pending list as a fault of the command
+     - setup +0.691 ns, hold +0.139 ns, shift +4.026 ns; 21,787 cells synthesized, 485,350 um2; 3,697.92 x 1,882.44 um
+
+The layouts, views and figures come from runs 163 and 164 and from the
+release run (run 165): ``make -k signoff SIGNOFF_FLAGS=--release``, ``make
+handoff`` and ``make check-lef-pins`` from a clean checkout of commit
+``1274743``, which differs from the release commit only in documents and
+run records.
+
 Release 1.5
 -----------
 
