@@ -677,3 +677,12 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - 0, DRC and LVS PASS
      - 485,350 um2 of top cells, 21,787 synthesized
+   * - `165 <165-release-1.6.rst>`_
+     - both
+     - release run of release 1.6 from a clean clone of 1274743: partition SIGNOFF PASS (30 checks), top FAIL on mutants only (30 passed, 23 of 30), every project check with the stream cases, HANDOFF PASS with 40 checks, abstract pins identical to release 1.4's; CI passed beside it in 48 minutes
+     - +0.436 (partition); +0.691 (top), sign-off
+     - 0
+     - +0.088 (partition); +0.139 (top), sign-off
+     - \-
+     - 0, DRC and LVS PASS at both levels
+     - partition as release 1.3; top 485,350 um2 of cells
