@@ -4,8 +4,8 @@ Sandomierz-XTA releases
 Release 1.6
 -----------
 
-Release 1.6 mends three faults of the top's streams and lays the top out
-again, from release 1.5 (commit ``969a8f8``). The partition, the pins and
+Release 1.6 (commit ``d543568``) mends three faults of the top's streams and
+lays the top out again, from release 1.5 (commit ``969a8f8``). The partition, the pins and
 every other function at the ports are release 1.5's. In release 1.6:
 
 * an ABORT that meets an idle block reaches no unit. The decoder's strobe
