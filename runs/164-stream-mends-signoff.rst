@@ -14,7 +14,13 @@ On the partition rebuilt from its committed inputs (GDS ``2998e41e``, release
 
 Before the change the same flow rebuilt release 1.5's top to its GDS
 (``d7f68600``) byte for byte, and its floorplan check with the top's chains
-required passed (utilization 63.3%).
+required passed (utilization 63.3%). A copy of that DEF with ``scan_in[16]``
+to ``scan_in[19]`` disconnected failed it:
+
+.. code-block:: text
+
+   FAIL  scan         chains not yet stitched (4060 scan flops, no scan_in port reaches one); REQUIRE_SCAN is set
+   check_floorplan xta_top: FAIL (1 failed, 0 open)
 
 Sign-off
 --------
