@@ -13,7 +13,7 @@ module xta_fab_if (
   output logic [31:0] res_data,
   output logic        res_valid,
   input  logic        res_ready,
-  output logic        res_idle,         // output register empty, a reset counts as full
+  output logic        res_taken,        // toggles as the host takes a RESULT packet's last word
 
   // Core side out of reset, cleared as core_rst_n falls
   input  logic        core_alive,
@@ -58,6 +58,9 @@ module xta_fab_if (
   source_t     offer_source;
   logic        offer_from_fifo;
   logic        discard;
+  logic        res_result;      // packet in progress is a RESULT packet of the core side
+  logic        offer_last;
+  logic        out_last;        // output register holds a RESULT packet's last word
 
   // COMMAND FRAMING
   assign cmd_header = (cmd_remaining == 16'd0);
@@ -179,16 +182,28 @@ module xta_fab_if (
     end
   end
 
-  // The core side frees a result buffer only once the packet's last word has
-  // left this register. A fabric reset clears the register before that word
-  // is taken, so the flag reads busy in reset and the packet is sent again.
+  // LAST WORD TAKEN
+  // The core side frees a result buffer when this flag toggles. The fabric
+  // reset leaves it alone, so a packet whose last word was taken before the
+  // reset is not sent again. The core reset clears it, as it clears the
+  // buffers, and a word loaded before that reset does not count.
+  assign offer_last = offer_from_fifo & res_result & (res_remaining != 16'd0) & (offer_remaining == 16'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      res_idle <= 1'b0;
+      out_last <= 1'b0;
+    end else if (!core_alive) begin
+      out_last <= 1'b0;
     end else if (out_free) begin
-      res_idle <= ~offer;
-    end else begin
-      res_idle <= 1'b0;
+      out_last <= offer_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_alive) begin
+      res_taken <= 1'b0;
+    end else if (res_valid && res_ready && out_last) begin
+      res_taken <= ~res_taken;
     end
   end
 
@@ -197,11 +212,15 @@ module xta_fab_if (
     if (!rst_n) begin
       res_remaining <= '0;
       res_source    <= SOURCE_FIFO;
+      res_result    <= 1'b0;
       cut_reported  <= '0;
     end else begin
       if (out_free && offer) begin
         res_remaining <= offer_remaining;
         res_source    <= offer_source;
+        if (res_remaining == 16'd0) begin
+          res_result <= offer_from_fifo & (res_fifo_data[31:28] == 4'h8);
+        end
         if (cut_sent) begin
           cut_reported <= cut_count;
         end

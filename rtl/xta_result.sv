@@ -9,8 +9,7 @@ module xta_result (
   output logic        res_valid,
   input  logic        res_ready,
   input  logic        res_active,
-  input  logic        res_empty,
-  input  logic        res_port_idle,   // fabric output register seen empty
+  input  logic        res_taken,       // toggles as the host takes a RESULT packet's last word
 
   // Buffer fill
   input  logic        fill_wr_valid,
@@ -59,6 +58,7 @@ module xta_result (
   logic        head;            // older buffer when both are full
   logic        current;         // buffer of the packet in progress
   logic        started;         // its header has been sent
+  logic        taken_count;     // packets freed, modulo 2
   logic        dropping;        // fills after ABORT are not sent
   logic [1:0]  meta_channel [2];
   logic        meta_role [2];
@@ -121,7 +121,7 @@ module xta_result (
   assign start_error = (state == SEND_IDLE) & res_active & error_pending;
   assign start_status = (state == SEND_IDLE) & res_active & ~error_pending & status_pending;
   assign start_result = (state == SEND_IDLE) & res_active & ~error_pending & ~status_pending
-                      & (|full) & (read_pipe == 3'd0);
+                      & (|full) & (read_pipe == 3'd0) & ~free_now;
 
   always_comb begin
     res_valid = 1'b0;
@@ -167,67 +167,73 @@ module xta_result (
       state       <= SEND_IDLE;
       current     <= 1'b0;
       started     <= 1'b0;
+      taken_count <= 1'b0;
       sent_count  <= '0;
       reply_word0 <= '0;
       reply_word1 <= '0;
-    end else if (!res_active) begin
-      state <= SEND_IDLE;
     end else begin
-      case (state)
-        SEND_IDLE: begin
-          if (error_taken) begin
-            reply_word0 <= {16'h0, error_count};
-            state       <= SEND_ERROR;
-          end else if (status_taken) begin
-            reply_word0 <= status_word0;
-            reply_word1 <= status_word1;
-            state       <= SEND_STATUS0;
-          end else if (start_result && res_ready) begin
-            current    <= pick;
-            started    <= 1'b1;
-            sent_count <= '0;
-            state      <= SEND_DATA;
-          end
-        end
-        SEND_DATA: begin
-          if (take) begin
-            sent_count <= sent_count + 9'd1;
-            if (sent_count == 9'd511) begin
-              state <= SEND_BIN1024;
+      if (free_now) begin
+        started     <= 1'b0;
+        taken_count <= ~taken_count;
+      end
+      if (!res_active) begin
+        state <= SEND_IDLE;
+      end else begin
+        case (state)
+          SEND_IDLE: begin
+            if (error_taken) begin
+              reply_word0 <= {16'h0, error_count};
+              state       <= SEND_ERROR;
+            end else if (status_taken) begin
+              reply_word0 <= status_word0;
+              reply_word1 <= status_word1;
+              state       <= SEND_STATUS0;
+            end else if (start_result && res_ready) begin
+              current    <= pick;
+              started    <= 1'b1;
+              sent_count <= '0;
+              state      <= SEND_DATA;
             end
           end
-        end
-        SEND_BIN1024: begin
-          if (take) begin
-            state <= SEND_DRAIN;
+          SEND_DATA: begin
+            if (take) begin
+              sent_count <= sent_count + 9'd1;
+              if (sent_count == 9'd511) begin
+                state <= SEND_BIN1024;
+              end
+            end
           end
-        end
-        SEND_DRAIN: begin
-          // The buffer is kept until the host has taken the last word, so
-          // that a fabric reset before then can still send it again. The
-          // port flag passes one stage fewer than the read pointer, so once
-          // the pointer shows the last word read, the flag shows it offered.
-          if (res_empty && res_port_idle) begin
-            started <= 1'b0;
-            state   <= SEND_IDLE;
+          SEND_BIN1024: begin
+            if (take) begin
+              state <= SEND_DRAIN;
+            end
           end
-        end
-        SEND_STATUS0: begin
-          if (take) begin
-            state <= SEND_STATUS1;
+          SEND_DRAIN: begin
+            if (free_now) begin
+              state <= SEND_IDLE;
+            end
           end
-        end
-        default: begin
-          if (take) begin
-            state <= SEND_IDLE;
+          SEND_STATUS0: begin
+            if (take) begin
+              state <= SEND_STATUS1;
+            end
           end
-        end
-      endcase
+          default: begin
+            if (take) begin
+              state <= SEND_IDLE;
+            end
+          end
+        endcase
+      end
     end
   end
 
   // BUFFER QUEUE
-  assign free_now = (state == SEND_DRAIN) & res_active & res_empty & res_port_idle;
+  // A buffer is kept until the host has taken its packet's last word, so a
+  // fabric reset before then sends the packet again. The fabric side's flag
+  // keeps its value through that reset, and the flag's synchronizer settles
+  // long before the FIFO's status shows the reset released.
+  assign free_now = started & (res_taken != taken_count);
   assign fill_accept = fill_done & ~dropping & ~meas_abort;
 
   always_comb begin

@@ -60,8 +60,8 @@ module xta_streams_tb;
   logic        res_rd_valid;
   logic        res_rd_ready;
   logic        res_rd_active;
-  logic        res_idle;
-  logic        res_port_idle;
+  logic        res_taken_fab;
+  logic        res_taken;
   logic        core_alive_fab;
 
   logic        fab_in_reset_core;
@@ -117,11 +117,11 @@ module xta_streams_tb;
     .q     (core_alive_fab)
   );
 
-  xta_sync #(.WIDTH(1)) u_res_idle_sync (
+  xta_sync #(.WIDTH(1)) u_res_taken_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
-    .d     (res_idle),
-    .q     (res_port_idle)
+    .d     (res_taken_fab),
+    .q     (res_taken)
   );
 
   xta_fab_if u_fab_if (
@@ -134,7 +134,7 @@ module xta_streams_tb;
     .res_data        (res_data),
     .res_valid       (res_valid),
     .res_ready       (res_ready),
-    .res_idle        (res_idle),
+    .res_taken       (res_taken_fab),
     .core_alive      (core_alive_fab),
     .cmd_fifo_data   (cmd_wr_data),
     .cmd_fifo_valid  (cmd_wr_valid),
@@ -231,8 +231,7 @@ module xta_streams_tb;
     .res_valid      (res_wr_valid),
     .res_ready      (res_wr_ready),
     .res_active     (res_wr_active),
-    .res_empty      (res_wr_empty),
-    .res_port_idle  (res_port_idle),
+    .res_taken      (res_taken),
     .fill_wr_valid  (fill_wr_valid),
     .fill_wr_buf    (fill_wr_buf),
     .fill_wr_addr   (fill_wr_addr),
