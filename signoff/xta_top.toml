@@ -60,8 +60,8 @@ reason = "each FIFO side's status flag is a level that changes only when that si
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fab_if.res_idle"]
-reason = "the result port's idle flag is a level that enters the core domain through a two-stage synchronizer, and the packet builder reads it only once the read pointer, one stage later, shows the packet's last word read"
+from = ["u_fab_if.res_taken"]
+reason = "the flag toggles once as the host takes a RESULT packet's last word and enters the core domain through a two-stage synchronizer, where the packet builder compares it with its own count of freed buffers"
 
 [[crossing]]
 scheme = "qualified"
