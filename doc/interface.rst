@@ -153,7 +153,7 @@ Where requests meet
    * - A filled result buffer while both buffers hold unsent packets
      - The readout pauses with its channel's spectrum kept in the banks until a buffer is free.
    * - A core reset while ``res_valid`` is high and ``res_ready`` low
-     - The word stays offered until taken. Nothing new is offered until the core side is out of reset, and the rest of the cut packet is then padded with ``0x80008000``.
+     - The word stays offered until taken. Apart from words written before the reset, which can still be offered at the first two ``fab_clk`` edges after the fall, nothing new is offered until the core side is out of reset, and the rest of the cut packet is then padded with ``0x80008000``.
    * - A core reset during a command
      - ``cmd_ready`` falls with ``core_rst_n`` and is low during the reset. Afterwards the rest of the cut command is taken and dropped, and an ERROR packet of code CUT is sent at the next packet boundary.
    * - A fabric reset during a command or a result packet

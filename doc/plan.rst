@@ -873,7 +873,9 @@ of the slower clock, so 16 cycles of each leave four times that.
 
 A reset of either domain alone clears both sides of both FIFOs. While a
 domain, or the FIFO behind a port, is in reset, ``cmd_ready`` is low and no
-new word is offered on ``res_data``. ``core_rst_n`` also clears a flag on the
+new word is offered on ``res_data``, except that at the first two ``fab_clk``
+edges after ``core_rst_n`` falls, words that the core side wrote to the result
+FIFO before the reset can still be offered. ``core_rst_n`` also clears a flag on the
 fabric side at once, which a two-stage synchronizer on ``fab_clk`` sets again,
 so ``cmd_ready`` falls at most 2 ns after the assertion and no word is taken at
 a later ``fab_clk`` edge. An error that arises in the core side before it
