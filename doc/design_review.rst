@@ -102,7 +102,7 @@ says otherwise.
    * - S4
      - A core reset both holds and withdraws an offered result word.
      - serious
-     - The offered word sits in a fabric-domain register reset only by ``fab_rst_n`` and stays offered until taken. Nothing new is offered until the FIFO leaves reset, and the cut packet is then padded.
+     - The offered word sits in a fabric-domain register reset only by ``fab_rst_n`` and stays offered until taken. Apart from words written before the reset, which can still be offered at the first two ``fab_clk`` edges after the fall, nothing new is offered until the FIFO leaves reset, and the cut packet is then padded.
      - Bench run ``reset_core`` with ``res_ready`` low across the reset.
    * - A1
      - An in-place split pass pairs four points that may share a bank, so it needs both ports, a reorder buffer and a conflict-free schedule, which no cycle-level rule in the plan gave.

@@ -92,7 +92,9 @@ edge and first loads at the fourth, and the fabric side's two-stage
 synchronizer shows it two of its own edges later at the earliest.
 
 The stream monitor holds the ports in every run. While a domain is in reset
-``cmd_ready`` is low and no new word is offered on ``res_data``. The core
+``cmd_ready`` is low and no new word is offered on ``res_data``, which the
+monitor holds from the fifth ``fab_clk`` edge after ``core_rst_n`` falls, since
+words written before the reset can still be offered at the first two. The core
 logic stays in reset until the third ``core_clk`` edge after ``core_rst_n``
 rises and the fabric logic until the second ``fab_clk`` edge after
 ``fab_rst_n`` rises, so the monitor holds both ports to that too.
