@@ -157,7 +157,7 @@ Where requests meet
    * - A core reset during a command
      - ``cmd_ready`` falls with ``core_rst_n`` and is low during the reset. Afterwards the rest of the cut command is taken and dropped, and an ERROR packet of code CUT is sent at the next packet boundary.
    * - A fabric reset during a command or a result packet
-     - The core side drops the command being decoded (a cut table load leaves the table invalid), its waiting replies and a STATUS or ERROR packet in progress. The RESULT packet in progress is sent again in full once the fabric side is out of reset.
+     - The core side drops the command being decoded (a cut table load leaves the table invalid), its waiting replies and a STATUS or ERROR packet in progress. The RESULT packet in progress is sent again in full once the fabric side is out of reset. A packet whose last word the host took before the reset is complete and is not sent again.
 
 Reset lengths
 -------------

@@ -587,6 +587,14 @@ register. While one buffer is filled for one channel, the other drains to the
 fabric as a result packet. A buffer is free again once the host has taken the
 packet's last word at the port. Enabled channels are read out in index order.
 
+The fabric side toggles a flag (``u_fab_if.res_taken``) at the ``fab_clk``
+edge that takes a RESULT packet's last word, and only then. The flag counts
+only words that the core side wrote since its last reset, the fabric reset
+leaves it as it is, and the core reset clears it. The packet builder reads
+it through a two-stage synchronizer and frees the buffer of the packet in
+progress once the flag differs from its own count of freed buffers, whether
+or not the fabric side is in reset at that time.
+
 Packets
 -------
 
@@ -866,6 +874,10 @@ of the slower clock, so 16 cycles of each leave four times that.
      - the fabric synchronizer
      - second fabric edge
      - the fabric gates, the command FIFO's memory gate
+   * - the result port's last-word flag (``u_fab_if.res_taken``)
+     - the command port flag while it is low (a synchronous clear)
+     - with that flag
+     - none
    * - a FIFO side's pointers and status flag
      - its own domain's reset
      - with that domain, then held clear while the other side's status is low (a synchronous clear)
@@ -899,7 +911,8 @@ in progress is lost.
 reply that waits when the reset begins, or whose packet is in progress. An
 error that arises during the reset is kept and sent afterwards. A result
 packet in progress is sent again in full from its buffer once the fabric side
-is out of reset. A measurement in progress goes on, and
+is out of reset, unless the host took its last word before the reset. A
+measurement in progress goes on, and
 its results are sent once the fabric side is out of reset.
 
 Partition interface
