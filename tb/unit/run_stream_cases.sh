@@ -5,7 +5,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl_dir=$root/rtl
 build=$root/build/unit_stream_cases
 threads=${THREADS:-2}
-all_cases=(abort_idle fab_reset_last fab_reset_last4 fab_reset_before_last core_reset_cmd)
+all_cases=(abort_idle fab_reset_last fab_reset_last4 fab_reset_before_last fab_reset_taken fab_reset_taken2
+  fab_reset_taken4 core_reset_cmd)
 cases=()
 plusargs=()
 

@@ -660,6 +660,183 @@ module xta_stream_cases_tb;
     detail = {detail, "; ", run_detail};
   endtask
 
+  // CASE FAB_RESET_TAKEN
+  // The host takes the whole first packet, res_ready falls after the edge
+  // that takes its last word, and a minimum-length fabric reset follows at
+  // one of seven points after that edge. The packet is complete, so the rest
+  // of the stream holds each later channel once and channel 0 never again.
+  // The core clock gates take their enables while core_clk is low, so the
+  // points sit on both sides of the first falling as well as the first
+  // rising core edge after the take.
+  localparam realtime TAKEN_EARLIEST = 0.25;   // from the take edge
+  localparam realtime TAKEN_MARGIN = 0.1;      // from a core edge
+  localparam int      TAKEN_POINTS = 7;
+
+  function automatic realtime next_core_rise(input realtime at);
+    realtime period;
+    period = 2.0 * CORE_HALF;
+    return CORE_FIRST_EDGE + period * ($floor((at - CORE_FIRST_EDGE) / period) + 1.0);
+  endfunction
+
+  function automatic realtime next_core_fall(input realtime at);
+    realtime rise;
+    rise = next_core_rise(at);
+    return (rise - CORE_HALF > at) ? rise - CORE_HALF : rise + CORE_HALF;
+  endfunction
+
+  function automatic string taken_point_name(input int point);
+    case (point)
+      0:       return "take +0.25 ns";
+      1:       return "before the first core fall";
+      2:       return "after the first core fall";
+      3:       return "before the first core rise";
+      4:       return "after the first core rise";
+      5:       return "second fabric cycle";
+      default: return "third fabric cycle";
+    endcase
+  endfunction
+
+  // A core edge can lie within 0.25 ns of the take, and a point before it
+  // then falls 0.25 ns after the take.
+  function automatic realtime taken_reset_offset(input int point, input realtime first_fall,
+                                                 input realtime first_rise);
+    realtime offset;
+    case (point)
+      0:       offset = TAKEN_EARLIEST;
+      1:       offset = first_fall - TAKEN_MARGIN;
+      2:       offset = first_fall + TAKEN_MARGIN;
+      3:       offset = first_rise - TAKEN_MARGIN;
+      4:       offset = first_rise + TAKEN_MARGIN;
+      default: offset = FAB_PERIOD * real'(point - 4) + TAKEN_EARLIEST;
+    endcase
+    return (offset < TAKEN_EARLIEST) ? TAKEN_EARLIEST : offset;
+  endfunction
+
+  task automatic fab_reset_taken_run(input logic [3:0] mask, input int point, output string detail);
+    logic [31:0] word0;
+    logic [31:0] word1;
+    bit          found;
+    int          channels [$];
+    logic [31:0] head;
+    int          copies [16];
+    int          waited;
+    int          errors_before;
+    int          before_status;
+    realtime     take;
+    realtime     first_fall;
+    realtime     first_rise;
+    realtime     offset;
+    string       expected;
+
+    for (int channel = 0; channel < 4; channel++) begin
+      if (mask[channel]) begin
+        channels.push_back(channel);
+      end
+    end
+    foreach (copies[channel]) begin
+      copies[channel] = 0;
+    end
+
+    run_label = $sformatf("mask %b, %s", mask, taken_point_name(point));
+    errors_before = reasons.size();
+    detail = "";
+
+    // WHOLE FIRST PACKET
+    prepare(mask, 0);
+    result_budget = PACKET_WORDS;
+    send(header(START, 8'h00, 16'd0));
+    fork
+      wait (result_budget == 0);
+      core_cycles(RESULT_WAIT);
+    join_any
+    disable fork;
+    if (result_budget != 0) begin
+      fail($sformatf("first RESULT packet: %0d words still to take after %0d core cycles, packets %s", result_budget,
+                     RESULT_WAIT, packet_list(0)));
+      return;
+    end
+    take = $realtime;
+    if (packet_size.size() != 1 || open_words.size() != 0) begin
+      fail($sformatf("words taken are not one whole packet: %s, %0d words open", packet_list(0), open_words.size()));
+      return;
+    end
+    check_result(0, channels[0], "first packet");
+    if (reasons.size() != errors_before) return;
+
+    // FABRIC RESET
+    first_fall = next_core_fall(take) - take;
+    first_rise = next_core_rise(take) - take;
+    offset = taken_reset_offset(point, first_fall, first_rise);
+    #offset;
+    fab_rst_n = 1'b0;
+    $display("%t %s: fab_rst_n falls %.3f ns after the take, the first core fall and rise %.3f and %.3f ns after it",
+             $realtime, run_label, offset, first_fall, first_rise);
+    #RESET_LENGTH;
+    fab_rst_n = 1'b1;
+    result_budget = -1;
+
+    waited = 0;
+    while (packet_size.size() < channels.size() && waited < RESULT_WAIT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    fab_cycles(QUIET_CYCLES);
+
+    // SECOND COPIES
+    foreach (packet_size[i]) begin
+      head = packet_word(i, 0);
+      if (head[31:28] == RESULT_PACKET) begin
+        copies[head[27:24]]++;
+      end
+    end
+    foreach (copies[channel]) begin
+      if (copies[channel] > 1) begin
+        fail($sformatf("RESULT packet of channel %0d sent a second time after the fabric reset, stream %s", channel,
+                       packet_list(0)));
+      end
+    end
+
+    // REST OF THE MEASUREMENT
+    expected = "";
+    foreach (channels[i]) begin
+      expected = {expected, (i == 0) ? "" : ", ", $sformatf("ch%0d", channels[i])};
+    end
+    if (packet_size.size() != channels.size()) begin
+      fail($sformatf("stream is %s, expected one RESULT packet each of %s", packet_list(0), expected));
+    end
+    for (int i = 1; i < packet_size.size() && i < channels.size(); i++) begin
+      check_result(i, channels[i], $sformatf("packet %0d", i));
+    end
+    if (cut_sizes.size() != 0) begin
+      fail($sformatf("%0d packets cut by the fabric reset, the first after %0d words", cut_sizes.size(),
+                     cut_sizes[0]));
+    end
+    check_no_error(0, "after the fabric reset");
+
+    // IDLE AGAIN
+    before_status = packet_size.size();
+    request_status(word0, word1, found);
+    if (!found) begin
+      fail($sformatf("no STATUS reply after the measurement, stream %s", packet_list(before_status)));
+    end else if (word0[2:0] != 3'd0 || word0[12] != 1'b0 || word0[7:4] != mask) begin
+      fail($sformatf("status word 0 %08h after the measurement, expected idle, mask %b and bit 12 clear", word0,
+                     mask));
+    end else if (packet_size.size() != before_status + 1) begin
+      fail($sformatf("packets besides the STATUS reply: %s", packet_list(before_status)));
+    end
+
+    detail = $sformatf("%s: reset at take +%.3f ns, first core fall +%.3f ns, rise +%.3f ns, %s", run_label, offset,
+                       first_fall, first_rise, packet_list(0));
+  endtask
+
+  task automatic case_fab_reset_taken(input logic [3:0] mask, output string detail);
+    string run_detail;
+    for (int point = 0; point < TAKEN_POINTS; point++) begin
+      fab_reset_taken_run(mask, point, run_detail);
+      detail = (point == 0) ? run_detail : {detail, "; ", run_detail};
+    end
+  endtask
+
   // CASE CORE_RESET_CMD
   // The host streams REG_WRITEs while core_rst_n falls at a point of a
   // fabric cycle that moves from reset to reset.
@@ -798,6 +975,9 @@ module xta_stream_cases_tb;
       "fab_reset_last":        case_fab_reset(4'b0001, 1, detail);
       "fab_reset_last4":       case_fab_reset(4'b1111, 1, detail);
       "fab_reset_before_last": case_fab_reset(4'b0001, 2, detail);
+      "fab_reset_taken":       case_fab_reset_taken(4'b0001, detail);
+      "fab_reset_taken2":      case_fab_reset_taken(4'b0011, detail);
+      "fab_reset_taken4":      case_fab_reset_taken(4'b1111, detail);
       "core_reset_cmd":        case_core_reset_cmd(detail);
       default:                 fail("unknown case, give +case=NAME");
     endcase
