@@ -152,14 +152,14 @@ include flow/metal_eco.mk
 # through detailed routing, the early sign-off of each placed level, the
 # routed slack and router check against the pending list, the floorplan and
 # scan targets, the routed levels' equivalence with their RTL, and the stream
-# cases, which must pass here and fail on release 1.5's RTL.
+# cases, which must pass here and fail on the RTL of releases 1.5 and 1.6.
 CI := build/ci
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-function ci-flow ci-early ci-routed ci-floorplan signoff signoff-channel signoff-top project-checks
 
 ci: ci-model ci-function ci-flow ci-early ci-routed ci-floorplan equivalence-channel equivalence-top check-trigger-release14 \
-  check-stream-cases check-stream-cases-release15
+  check-stream-cases check-stream-cases-release15 check-stream-cases-release16
 
 ci-model:
 	python3 -m pytest -q model

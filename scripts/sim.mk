@@ -88,18 +88,22 @@ check-fabric-reset-write:
 # STREAM CASES
 # The whole top's RTL driven at its ports: an ABORT at idle while a RESULT
 # packet waits on res_ready, a fabric reset while the host stalls the last
-# word of a packet, and core resets under a full command stream.
+# word of a packet or just after it has taken the last word, and core resets
+# under a full command stream.
 STREAM_CASES := tb/unit/run_stream_cases.sh
 STREAM_CASES_RELEASE15 := build/stream_cases_release15
+STREAM_CASES_RELEASE16 := build/stream_cases_release16
+STREAM_CASES_TAKEN := fab_reset_taken fab_reset_taken2 fab_reset_taken4
 
-.PHONY: check-stream-cases check-stream-cases-release15
+.PHONY: check-stream-cases check-stream-cases-release15 check-stream-cases-release16
 
 check-stream-cases:
 	THREADS=$(THREADS) $(STREAM_CASES) --out build/unit_stream_cases
 
 # Release 1.5's RTL (097bf07) has all three faults, so each of its cases must
 # fail for its own reason, and the packet sent again with two words left
-# must still pass.
+# must still pass. It also sends a packet again after a fabric reset that
+# follows the take of its last word, as release 1.6 does.
 check-stream-cases-release15:
 	rm -rf $(STREAM_CASES_RELEASE15)/rtl
 	mkdir -p $(STREAM_CASES_RELEASE15)
@@ -115,8 +119,33 @@ check-stream-cases-release15:
 	  'fab_reset_last4: .*is RESULT ch1 .*not channel 0 sent again' 'core_reset_cmd: .*words taken after core_rst_n fell'; do \
 	  grep -qE "^FAIL case $$expected" $$log || { echo "FAIL no line FAIL case $$expected"; exit 1; }; \
 	done; \
+	for name in $(STREAM_CASES_TAKEN); do \
+	  expected="$$name: .*RESULT packet of channel 0 sent a second time"; \
+	  grep -qE "^FAIL case $$expected" $$log || { echo "FAIL no line FAIL case $$expected"; exit 1; }; \
+	done; \
 	grep -q '^PASS case fab_reset_before_last ' $$log || { echo "FAIL fab_reset_before_last did not pass"; exit 1; }; \
 	echo "PASS stream cases fail on release 1.5's RTL"
+
+# Release 1.6's RTL (447ec74) sends a RESULT packet a second time when the
+# fabric reset falls between the take of its last word and the next falling
+# core_clk edge, so each case of a reset after the take must fail with that
+# copy.
+check-stream-cases-release16:
+	rm -rf $(STREAM_CASES_RELEASE16)/rtl
+	mkdir -p $(STREAM_CASES_RELEASE16)
+	git archive 447ec74 rtl | tar -x -C $(STREAM_CASES_RELEASE16)
+	test -f $(STREAM_CASES_RELEASE16)/rtl/xta_top.sv
+	@log=$(STREAM_CASES_RELEASE16)/cases.log; \
+	if THREADS=$(THREADS) $(STREAM_CASES) --rtl $(STREAM_CASES_RELEASE16)/rtl --out $(STREAM_CASES_RELEASE16)/build \
+	  $(addprefix +case=,$(STREAM_CASES_TAKEN)) > $$log 2>&1; then \
+	  cat $$log; echo "FAIL stream cases passed on release 1.6's RTL"; exit 1; \
+	fi; \
+	cat $$log; \
+	for name in $(STREAM_CASES_TAKEN); do \
+	  expected="$$name: .*RESULT packet of channel 0 sent a second time"; \
+	  grep -qE "^FAIL case $$expected" $$log || { echo "FAIL no line FAIL case $$expected"; exit 1; }; \
+	done; \
+	echo "PASS stream cases of a fabric reset after the take fail on release 1.6's RTL"
 
 # POWER
 # Routed netlists when both levels have them, else the synthesized ones, and
@@ -146,7 +175,7 @@ expect_failure = log=$(SIM_CASES)/$(strip $(1)).check.log; \
 	fi
 
 check-sim-cases: check-scan-cases check-fourstate-cases check-reset-start-cases check-power-cases check-power-inputs-cases \
-  check-fabric-reset-write-cases check-stream-cases-release15
+  check-fabric-reset-write-cases check-stream-cases-release15 check-stream-cases-release16
 
 check-scan-cases: $(SIM_CELLS) $(CHANNEL_SCAN_NETLIST)
 	@mkdir -p $(SIM_CASES)
