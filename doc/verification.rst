@@ -50,7 +50,7 @@ Unit benches
    * - ``tb/unit/run_fab_reset_write.sh``
      - the whole top with a minimum-length fabric reset after each fabric cycle of a REG_WRITE of CONTROL that changes FIRE_LOW, at 25 core phases (900 cases, section Fabric reset across a CONTROL write)
    * - ``tb/unit/run_stream_cases.sh``
-     - the whole top at its ports: an ABORT at idle while the second RESULT packet of a measurement waits behind a stalled first one, at masks 0011 and 1100 and ``n`` from 0 to 2; a minimum-length fabric reset while the host stalls the last word of the first packet for 20 to 220 fabric cycles, with one and with four channels, and with two words left; eight core resets falling at phases from 0.5 to 9.5 ns of a fabric cycle under a full stream of REG_WRITEs, with no word taken after the fall. ``make check-stream-cases-release15`` sees each case but the last fabric one fail on release 1.5's RTL
+     - the whole top at its ports: an ABORT at idle while the second RESULT packet of a measurement waits behind a stalled first one, at masks 0011 and 1100 and ``n`` from 0 to 2; a minimum-length fabric reset while the host stalls the last word of the first packet for 20 to 220 fabric cycles, with one and with four channels, and with two words left; the same reset at seven points from 0.25 ns to three fabric cycles after the host has taken the first packet's last word, with one, two and four channels; eight core resets falling at phases from 0.5 to 9.5 ns of a fabric cycle under a full stream of REG_WRITEs, with no word taken after the fall. ``make check-stream-cases-release15`` sees each case but ``fab_reset_before_last`` fail on release 1.5's RTL, and ``make check-stream-cases-release16`` sees the three cases of a reset after the last word fail on release 1.6's
 
 Top-level testbench
 -------------------
@@ -323,6 +323,17 @@ its own, a time-out or a missing verdict counting as a failure.
   random number or 220 fabric cycles, then a fabric reset of the minimum
   length. The packet must come again word for word, then the rest.
   ``fab_reset_before_last`` stalls with two words left.
+* ``fab_reset_taken``, ``fab_reset_taken2`` and ``fab_reset_taken4``: with
+  masks 0001, 0011 and 1111, the host takes the whole first packet and
+  ``res_ready`` falls after the edge that takes its last word. A
+  minimum-length fabric reset then falls in one of seven runs: 0.25 ns after
+  that edge, 0.1 ns before and after the first falling and the first rising
+  ``core_clk`` edge after it (never earlier than 0.25 ns), and 0.25 ns into
+  the second and third fabric cycles. The taken packet is complete, so no
+  packet may be cut, each later channel's packet must come once and in
+  order, channel 0's must not come again, no ERROR packet may come, and a
+  STATUS reply must then show idle with bit 12 clear. Each run prints where
+  its reset fell against the take and both core edges.
 * ``core_reset_cmd``: eight core resets, falling 0.5 to 9.5 ns after a
   fabric edge, under a full stream of REG_WRITEs of OFFSET0 to OFFSET3. No
   word may be taken from the fall until the third core edge after the
@@ -333,9 +344,22 @@ On release 1.5's RTL the first four fail for the reasons that the mends
 address, and ``fab_reset_before_last`` passes
 (``make check-stream-cases-release15``, which ``make ci`` runs).
 
+In release 1.6 the core side freed a buffer only on seeing a fabric-side
+flag that the fabric reset clears, so a reset soon after the take sent the
+packet again. ``make check-stream-cases-release16`` (also in ``make ci``)
+runs the three cases above on that RTL and requires each to fail with a
+second copy of channel 0's packet. There the copy came in every run whose
+reset fell before the first falling ``core_clk`` edge after the take, and
+in none after it. Of the 21 runs, 8 fail: the runs at 0.25 ns and just
+before that edge in every case, and two more whose reset, placed against
+the first rising edge, also fell before the first falling one. Release 1.5
+fails the same way, and its check requires that too.
+
 Not covered: payload values against the model (the resent packet is
 compared with the words first offered), a STATUS or ERROR packet or a later
-channel's packet cut by the fabric reset, resets longer than the minimum,
+channel's packet cut by the fabric reset, a reset after the host has gone on
+to take the next packet's header, a reset within 0.25 ns of the take or
+later than the third fabric cycle after it, resets longer than the minimum,
 a cut table load, and the delay from ``core_rst_n`` to ``cmd_ready``, which
 ``make reset-to-fire`` times on the layout. The bench holds the design's
 assertions off until the first reset has settled, as the top-level bench
