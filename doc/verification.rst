@@ -346,16 +346,13 @@ On release 1.5's RTL the first four fail for the reasons that the mends
 address, and ``fab_reset_before_last`` passes
 (``make check-stream-cases-release15``, which ``make ci`` runs).
 
-In release 1.6 the core side freed a buffer only on seeing a fabric-side
-flag that the fabric reset clears, so a reset soon after the take sent the
-packet again. ``make check-stream-cases-release16`` (also in ``make ci``)
-runs the three cases above on that RTL and requires each to fail with a
-second copy of channel 0's packet. There the copy came in every run whose
-reset fell before the first falling ``core_clk`` edge after the take, and
-in none after it. Of the 21 runs, 8 fail: the runs at 0.25 ns and just
-before that edge in every case, and two more whose reset, placed against
-the first rising edge, also fell before the first falling one. Release 1.5
-fails the same way, and its check requires that too.
+``make check-stream-cases-release16`` (also in ``make ci``) runs the three
+cases above on release 1.6's RTL and requires each to fail with a second copy
+of channel 0's packet. That RTL sends the copy when the reset falls before the
+first falling ``core_clk`` edge after the take, so the check rests on the
+clock phases that the bench's seed gives (at least two such runs in each
+case with seed 7). Release 1.5 fails the same way, and its check requires
+that too.
 
 Not covered: payload values against the model (the resent packet is
 compared with the words first offered), a STATUS or ERROR packet or a later
