@@ -148,6 +148,31 @@ foreach macro [get_cells -filter "ref_name == $::env(TOP_SRAM)"] {
   }
 }
 
+# COMMAND PORT FLAG LOADS
+# Placement puts the flag that closes the command port at the cmd_ready pin. The flag also clears
+# the result port's last-word flag and gates the command FIFO's write, out in the fabric logic, and
+# wired straight to the flag those loads slowed its output to 1 ns and the fall of cmd_ready to
+# 2.15 ns. A buffer beside the flag takes every load but the cmd_ready gate. It goes in once the
+# tree stands, since the tree builder's insertion delays moved by up to 0.07 ns with a cell more
+# at placement.
+set flag_cell [get_cells u_core_alive_sync.q*]
+set flag_net [get_nets -of_objects [get_pins -of_objects $flag_cell -filter "direction == output"]]
+set ready_driver [get_cells -of_objects [get_pins -of_objects [get_nets cmd_ready] -filter "direction == output"]]
+set far_loads {}
+foreach pin [get_pins -of_objects $flag_net -filter "direction == input"] {
+  if {[get_full_name [get_cells -of_objects $pin]] ne [get_full_name $ready_driver]} {
+    lappend far_loads $pin
+  }
+}
+if {[llength $far_loads]} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[$block findInst [get_full_name $flag_cell]] getLocation] flag_x flag_y
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $far_loads -buffer_name core_alive_fanout \
+    -net_name core_alive_fanout -location [list [expr {$flag_x / double($dbu)}] [expr {($flag_y + $row_height) / double($dbu)}]]
+  puts "command port flag: [llength $far_loads] other loads moved behind one buffer"
+}
+
 # Port budgets count from the tree's mean arrival, so the constraints are read again once it stands.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
