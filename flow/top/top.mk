@@ -48,7 +48,7 @@ TOP_CTS_ESTIMATES := tools/top_cts_estimates.tcl
 
 # Sign-off times the slow corner with 12% more capacitance than the flow's nominal extraction, which
 # took up to 0.26 ns from the top's command decode paths, so the repair on routes aims that much higher.
-TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=0.75
+TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=0.75 CONVERTER_SETUP_TARGET=2.10 CONVERTER_BUFFER=sg13g2_buf_2
 
 TOP_ENV := THREADS=$(TOP_THREADS) FLOW_DIR=$(TOP_FLOW) RESULTS=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) \
   TECH_LEF=$(word 1,$(TOP_LEFS)) SC_LEF=$(word 2,$(TOP_LEFS)) MACRO_LEFS="$(wordlist 3,9,$(TOP_LEFS))" \
@@ -84,7 +84,7 @@ $(TOP_BUILD)/route.stamp: top-always | $(TOP_BUILD)/5_1_grt.odb
 	$(call top_stamp,$(TOP_BUILD)/5_1_grt.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/route.tcl,$(TOP_PLACE_SETTINGS))
 
 $(TOP_BUILD)/eco.stamp: top-always | $(TOP_BUILD)/5_2_route.odb
-	$(call top_stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(TOP_FLOW)/load.tcl tools/top_eco.tcl flow/unloaded.tcl,$(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS) $(TOP_ECO_SETTINGS))
+	$(call top_stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_SDC_FUNC) $(TOP_SDC_FLOW) $(TOP_LIBS) $(TOP_FLOW)/load.tcl tools/top_eco.tcl $(TOP_FLOW)/converter_inputs.tcl flow/unloaded.tcl,$(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS) $(TOP_ECO_SETTINGS))
 
 $(TOP_BUILD)/final.stamp: top-always | $(TOP_BUILD)/5_3_eco.odb
 	$(call top_stamp,$(TOP_BUILD)/5_3_eco.odb $(TOP_SDC_FUNC) $(TOP_LIBS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/final.tcl,)
