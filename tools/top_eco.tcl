@@ -27,6 +27,42 @@ repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(
   -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
 report_violations "after repair"
 
+# CONVERTER INPUTS
+# flow/top/converter_inputs.tcl picks the converter ports' delay cells that are to become buffers. Only
+# the nets at those cells are routed again: every other net with wires is made special for the route,
+# which laypnr's detailed_route takes as fixed shapes, and is made a signal net again after it. Its own
+# antenna cure is left out, as in the metal-only change, and a second pass mends any violation with
+# jumpers alone.
+source flow/top/converter_inputs.tcl
+global_route -start_incremental
+set touched [repair_converter_inputs $::env(RESULTS)/5_3_inputs.spef]
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+if {[dict size $touched] > 0} {
+  set held_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $touched [$net getName]] || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    $net setSpecial
+    lappend held_nets $net
+  }
+  puts "converter inputs: [dict size $touched] nets routed again, [llength $held_nets] held as fixed shapes"
+  set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+  detailed_route -output_drc $::env(RESULTS)/reports/5_3_inputs_drc.rpt {*}$route_args -skip_antennas -verbose 1
+  if {[check_antennas] > 0} {
+    detailed_route -output_drc $::env(RESULTS)/reports/5_3_inputs_drc.rpt {*}$route_args -bridge_antennas -verbose 1
+  }
+  foreach net $held_nets {
+    $net clearSpecial
+  }
+  extract_parasitics -for_timing -ext_model_file $rules
+  report_violations "after the converter inputs"
+}
+
 # FILL
 # Decap cells break the kit's Metal1 spacing (M1.b) beside routed wires, so the rows take plain fill.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
