@@ -29,19 +29,19 @@ xta_top,bench_result_words_per_us,70.4
 xta_top,bench_single_end_ns,155291
 xta_top,bench_single_start_ns,135761
 xta_top,bench_transform_cycles,5201
-xta_top,cell_area_um2,485350
+xta_top,cell_area_um2,485274
 xta_top,core_area_um2,1.14323e+06
 xta_top,die_area_um2,6.96111e+06
-xta_top,excepted_endpoints,3082
+xta_top,excepted_endpoints,3098
 xta_top,exceptions,26
-xta_top,hold_slack_ns,0.139218
+xta_top,hold_slack_ns,0.130271
 xta_top,max_delays_ns,7.8
 xta_top,period_ns,7.8125
-xta_top,power_mw,177.661
-xta_top,setup_slack_ns,0.691338
-xta_top,synth_cells,21787
-xta_top,timed_endpoints,20186
-xta_top,wire_length_um,2.20961e+06
+xta_top,power_mw,177.523
+xta_top,setup_slack_ns,0.750614
+xta_top,synth_cells,21818
+xta_top,timed_endpoints,20218
+xta_top,wire_length_um,2.24394e+06
 xta_top_fire_low,bench_cycles,12540
 xta_top_fire_low,bench_full_load_end_ns,97461
 xta_top_fire_low,bench_full_load_start_ns,57453
