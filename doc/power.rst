@@ -37,11 +37,54 @@ Release 1.4's changed top gives the same figures to the microwatt in all
 three windows as release 1.3 (``make checks-fire-low``, run 151): idle
 5.400 mW, single pair 18.826 mW and full load 88.815 mW. Release 1.5 lays
 the top out again with the trigger's comparisons behind the input registers
-and release 1.3's partition (run 157), and release 1.6 lays it out again
-with the stream mends (run 164).
+and release 1.3's partition (run 157), release 1.6 lays it out again
+with the stream mends (run 164), and release 1.7 with the result port's
+last-word flag (run 168).
 
 Power by window
 ---------------
+
+.. list-table:: Standard-cell power, release 1.7 (mW)
+   :header-rows: 1
+
+   * - Window
+     - One partition (``u_channel0``)
+     - Top's own cells
+     - Whole block
+     - Whole block, release 1.6
+   * - idle
+     - 0.544
+     - 3.230
+     - 5.407
+     - 5.426
+   * - single pair
+     - 10.076
+     - 6.715
+     - 18.425
+     - 18.489
+   * - full load
+     - 20.932
+     - 5.375
+     - 88.706
+     - 88.876
+   * - idle / full load (at most 15% for the block)
+     - 2.6%
+     - \-
+     - 6.1%
+     - 6.1%
+   * - single pair / full load (at most 35% for the block)
+     - 48.1%
+     - \-
+     - 20.8%
+     - 20.8%
+
+The release 1.7 figures come from ``make power-ratios`` on the layouts of
+run 168. The partition's figures are release 1.3's within a microwatt. The
+top's own cells draw 0.018 mW less at idle, 0.063 mW less with a single
+pair and 0.175 mW less at full load than in release 1.6's layout. We did
+not split the difference by group. The single-pair window is 2.1% below
+release 1.4's 18.826 mW, outside the 1% band that release 1.5 was asked to
+keep, on the low side, for the reason given under release 1.5 below.
 
 .. list-table:: Standard-cell power, release 1.6 (mW)
    :header-rows: 1

@@ -1,6 +1,59 @@
 Sandomierz-XTA releases
 =======================
 
+Release 1.7
+-----------
+
+Release 1.7 (commit ``@REL@``) mends the top's result port at a fabric
+reset and lays the top out again, from release 1.6 (commit ``d543568``). The
+partition, the pins and every other function at the ports are release
+1.6's. In release 1.7:
+
+* the record that the host has taken a RESULT packet's last word is a flag
+  of the fabric side (``res_taken`` in ``xta_fab_if``) that toggles at that
+  take and that the fabric reset leaves as it is. The packet builder frees
+  the buffer when the synchronized flag differs from its own count, also
+  after the fabric reset has ended the packet, so a packet taken in full
+  just before a fabric reset is not sent again, and one whose last word is
+  still offered at the reset is sent again in full, as in release 1.6. The
+  core reset clears both sides. The flag replaces release 1.6's idle flag of
+  the result port;
+* the stream cases of a fabric reset after the take, at seven points of the
+  first fabric cycles with one, two and four channels, pass, and fail on
+  release 1.6's RTL (``make check-stream-cases-release16``, in ``make ci``);
+* a buffer beside the flag that closes the command port, put in once the
+  clock tree stands, drives the flag's far loads, so ``cmd_ready`` still
+  falls within 2 ns of ``core_rst_n`` (1.383 to 1.535 ns at the slow corner);
+* the new layout brings ``core_clk``'s mean insertion delay to 2.132 ns,
+  against 2.174 ns in release 1.6 and 2.137 ns in release 1.5, and a step
+  of the repair on routes turns a converter port's delay cell back into a
+  buffer where it would drive a long wire below the inputs' setup target
+  (two ports in this layout, ``adc_pair0[10]`` and ``[22]``).
+
+The top is not signed off. Its draw of mutants catches 23 of 30 against 26
+in both whole runs, as in release 1.6, and the pending list gives it as a
+fault of the command. Release 1.0 is the last release signed off at both
+levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict with the release bars
+     - Main figures
+   * - ``xta_channel``
+     - PASS in the release run (run 168, 30 checks), release 1.3's partition
+     - setup +0.436 ns, hold +0.088 ns, 22,548 cells, 899.52 x 1,542.24 um
+   * - ``xta_top``
+     - FAIL in the release run (run 168): mutants only (30 checks passed), in the pending list as a fault of the command
+     - setup +0.751 ns, hold +0.130 ns, shift +3.234 ns; 21,818 cells synthesized, 485,274 um2; 3,697.92 x 1,882.44 um
+
+The layouts, views and figures come from runs 166 and 167 and from the
+release run (run 168): ``make signoff`` with ``SIGNOFF_FLAGS=--release``,
+``make handoff`` and ``make check-lef-pins`` from a clean checkout of commit
+``ba8f350``, which differs from the release commit only in documents and
+run records.
+
 Release 1.6
 -----------
 

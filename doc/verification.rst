@@ -468,13 +468,14 @@ Surviving mutants
 
 The draws are sign-off's mutants checks on the RTL with the reset stages at
 the top and the clock gates open in reset, run with the testbench and its
-port checks. Release 1.6's top draw is release 1.5's, since the mends left
-the numbers of the earlier expressions as they were. It catches 23 of 30
-against the 26 it needs in both whole runs of run 164 and in the release run
-(run 165), and caught 24 on release 1.5's top in run 157, which stands in
-the pending list. The command kept survivor 18 in runs 156, 164 and 165 and
-set it aside in run 157, when its set-aside analysis reached its CPU
-limit. The partition's passes with 27 of 30 (16
+port checks. Release 1.7's top draw is release 1.5's, since the mends of
+releases 1.6 and 1.7 left the numbers of the earlier expressions as they
+were. It catches 23 of 30 against the 26 it needs in the whole runs of
+runs 164 and 167 and in the release runs (runs 165 and 168), with the same
+seven survivors, and caught 24 on release 1.5's top in run 157, which
+stands in the pending list. The command kept survivor 18 in runs 156, 164,
+165, 167 and 168 and set it aside in run 157, when its set-aside analysis
+reached its CPU limit. The partition's passes with 27 of 30 (16
 of 20 in control logic). Its mutants are simulated in ``dut.u_channel0``
 under the top's testbench, so its survivors too would have to show at the
 top's ports.

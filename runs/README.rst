@@ -686,3 +686,30 @@ estimated wires. A dash means the stage that gives the figure was not reached.
      - \-
      - 0, DRC and LVS PASS at both levels
      - partition as release 1.3; top 485,350 um2 of cells
+   * - `166 <166-result-taken-layout.rst>`_
+     - top
+     - the last-word flag laid out three times: wired straight to the command port flag, ``cmd_ready`` fell 2.152 ns after ``core_rst_n``; a buffer for the far loads at placement moved ``core_clk``'s mean to 2.145 ns; put in after the tree, 1.535 ns and a mean of 2.132 ns; a repair-on-routes step then turned two far converter ports' delay cells into buffers (worst input setup +1.929 to +2.128 ns)
+     - +0.753 (flow, after repair on routes)
+     - 0
+     - +0.150 (flow)
+     - \-
+     - 0 router violations
+     - 21,818 cells synthesized
+   * - `167 <167-result-taken-signoff.rst>`_
+     - top
+     - whole sign-off of the new top for the record: mutants 23 of 30 open as a fault of the command, levels failed on a copied partition report from before the RTL change, record row renewed
+     - +0.751 (sign-off)
+     - 0
+     - +0.130 (sign-off)
+     - \-
+     - 0, DRC and LVS PASS
+     - 485,274 um2 of top cells
+   * - `168 <168-release-1.7.rst>`_
+     - both
+     - release run of release 1.7 from clean clones of 138661c, 2eb0b78 and ba8f350: partition SIGNOFF PASS (30 checks), top FAIL on mutants only (30 passed, 23 of 30), every project check with the stream cases, ``core_clk`` mean 2.132 ns, HANDOFF PASS with 40 checks, abstract pins identical to release 1.4's; CI passed beside it in 51 minutes
+     - +0.436 (partition); +0.751 (top), sign-off
+     - 0
+     - +0.088 (partition); +0.130 (top), sign-off
+     - \-
+     - 0, DRC and LVS PASS at both levels
+     - partition as release 1.3; top 485,274 um2 of cells
