@@ -4,7 +4,7 @@ Sandomierz-XTA releases
 Release 1.7
 -----------
 
-Release 1.7 (commit ``@REL@``) mends the top's result port at a fabric
+Release 1.7 (commit ``11d4c55``) mends the top's result port at a fabric
 reset and lays the top out again, from release 1.6 (commit ``d543568``). The
 partition, the pins and every other function at the ports are release
 1.6's. In release 1.7:
