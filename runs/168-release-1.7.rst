@@ -28,7 +28,9 @@ first ran in a clone with no locked files beside it, where the lock check
 has nothing to compare, and the second emptied the partition's report
 folder, which the top's levels check reads, so the partition was signed off
 once more before the top. Beside them, ``.ci/run`` ran with an empty ``HOME`` in a second clean
-clone of ``ba8f350`` and passed in 3,084 s (51 minutes). The release commit
+clone of ``ba8f350`` and passed in 3,084 s (51 minutes), and once more in a
+clean clone of ``b951a9d``, which adds the documents of the release, in
+3,146 s. The release commit
 differs from ``ba8f350`` only in documents and run records.
 
 Sign-off
